@@ -1,0 +1,413 @@
+=========================
+Conch-DEMOD implementation
+=========================
+
+Conch-DEMOD is the wideband carrier demodulator of the payload processor.
+It takes one carrier from the channelizer as eight subchannels, realigns
+them, rebuilds the carrier at 165 Msps, recovers symbol timing and carrier
+phase, and hands one soft QPSK symbol per cycle to the decoder at a
+programmed, constant latency. It is one flat block, ``conch_demod``, in
+sky130hd at 82.5 MHz (12.121 ns) at ss_100C_1v60, with about 37,000
+standard cells and six SRAM macros. The payload carries four copies.
+
+The ports and registers are specified in ``doc/interface.rst``. This
+document covers the function, the number formats that the reference model
+and the RTL share bit for bit, the latency, the floorplan, the clocking
+and the budgets.
+
+Data flow
+=========
+
+Samples enter on the west edge and symbols leave on the east edge. Every
+unit is a fixed-latency pipeline with a valid bit beside the data. Nothing
+stalls and nothing pushes back, because neither the channelizer nor the
+decoder has a ready signal. Filter delay lines, loop integrators and NCOs
+advance only on valid data, so bubbles pass through without corrupting
+state.
+
+.. table:: Units
+
+   ==================== ================================================================ ========
+   Module               Work                                                             Cycles
+   ==================== ================================================================ ========
+   ``deskew_buffer``    writes each frame by its tags, reads each subchannel at its      6
+                        offset, captures read data at the macro, assembles frames
+   ``synth_bank``       8-point inverse DFT, eight branch filters of ``BRANCH_TAPS``      12
+                        taps, commutator to two samples per cycle
+   ``timing_recovery``  RRC matched filter, cubic Farrow interpolator, Gardner           12
+                        detector, PI loop filter, timing NCO
+   ``carrier_recovery`` derotator, decision-directed phase detector, PI loop filter,     6
+                        phase NCO with sine and cosine table, soft-symbol quantizer
+   ``symbol_buffer``    time-indexed delay line over two macros, pad, blanking           1 + pad
+   ``reg_bridge``       register port in clk_reg and the handshake into clk_core
+   ``cfg_regs``         configuration and status registers in clk_core
+   ==================== ================================================================ ========
+
+Conventions
+-----------
+
+Cycle numbers count rising edges of clk_core. A register value "in cycle
+t" is the value it holds after edge t. An equation ``R[t+1] = f(...[t])``
+describes a register loaded at edge t+1 from values held in cycle t.
+
+All arithmetic is two's complement. ``a >>> k`` is an arithmetic right
+shift (rounding toward minus infinity). ``satN(v)`` limits v to the range
+of an N-bit signed number. ``sat127(v)`` limits v to -127 ... 127. Rounding
+is always written out as an added constant before the shift.
+
+Input framing
+-------------
+
+A frame is four cycles and carries one sample of each of the eight
+subchannels. In the cycle with frame phase c, lane 0 carries subchannel
+2c and lane 1 carries subchannel 2c+1. ``smp_data`` is
+``{lane 1 Q, lane 1 I, lane 0 Q, lane 0 I}`` with 8-bit signed fields, and
+``smp_tag`` is ``{lane 1 tag, lane 0 tag}`` with 3-bit subchannel numbers.
+
+A pair has good tags when the lane 0 tag is even and the lane 1 tag is the
+lane 0 tag plus one. Its phase is then ``c = tag0[2:1]``.
+
+Deskew buffer
+=============
+
+Alignment and frame count
+-------------------------
+
+After a core reset the deskew buffer waits for the first pair with
+``smp_valid`` high, good tags and phase 0. That pair defines frame 0,
+phase 0, and its arrival edge is called c0. From then on a free-running
+phase counter and an 8-bit frame counter step once per cycle and never
+realign until the next core reset. A channelizer that slips must be
+recovered by a core reset.
+
+After alignment, in the cycle in which the input register holds phase c of
+frame f:
+
+* a pair with ``smp_valid`` high, good tags and phase c is written to
+  macro c at address ``f mod 256`` as the 32-bit word ``smp_data``;
+* a pair with ``smp_valid`` high whose tags are bad or whose phase is not c
+  is dropped, and the ``BAD_TAG`` status bit is set;
+* a cycle with ``smp_valid`` low writes nothing and sets the ``GAP``
+  status bit.
+
+Latency is guaranteed only for continuous input. A dropped or missing pair
+leaves the old word in place, and its frame is later read with stale data.
+Because writes only ever happen in the slot that the schedule keeps free,
+a write and a read never meet on one macro.
+
+Reads
+-----
+
+Subchannel s of output frame f is read at address ``(f - 1 - d(s)) mod
+256``, where d(s) is its offset in frames (0 to 250). The eight reads of
+frame f are spread over its phases 1, 2 and 3, in the three slots in which
+the macro is not written:
+
+========= ============== ==============
+Macro     Subchannels    Read phases
+========= ============== ==============
+0         0, 1           1, 2
+1         2, 3           2, 3
+2         4, 5           1, 3
+3         6, 7           1, 2
+========= ============== ==============
+
+The lower subchannel of a macro is read in the earlier phase. Each macro's
+``dout0`` goes straight into a 32-bit capture register at its pins, and the
+wanted half is then moved into the assembled frame. The working offsets
+are copied from the configuration registers at phase 0 of every frame, so
+a frame is always read with one consistent set.
+
+Start-up
+--------
+
+A read must never return a word that has not been written since the
+core reset. The deskew buffer counts the frames completed since alignment,
+saturating at 255. Output frame f is valid only when that count is at
+least ``1 + max d(s)`` for the working offsets of frame f. The comparison is
+made for every frame, so raising an offset beyond the frames written so far
+also holds the output invalid until enough frames have been written. While
+it is invalid the synthesis bank, the loops and the NCOs hold their state,
+and the symbol buffer writes empty slots. When the output becomes valid
+again the symbol buffer starts a blanking window (see below).
+
+Synthesis bank
+==============
+
+Inverse DFT
+-----------
+
+For each valid deskew frame f with subchannel samples ``X[s]`` (complex,
+8-bit parts), the inverse DFT gives eight complex branch inputs
+
+.. code-block:: none
+
+   y[p] = (sum over s of X[s] * Wq(s*p mod 8)) >>> 8       p = 0 ... 7
+
+with the twiddles ``Wq(k) = 256 * exp(+j*2*pi*k/8)`` rounded to
+integers, so their parts are 0, +-256 and +-181. The sum is exact, and
+the shift is applied once to the real and imaginary parts of the exact
+sum. Any radix-2 arrangement gives the same result as long as no
+intermediate result is rounded. The results fit 12 bits (at most 1448).
+
+Branch filters and commutator
+-----------------------------
+
+Branch p filters its own sequence of ``y[p]`` with the polyphase
+component p of the prototype filter ``hq`` of length 8T, where T is
+``BRANCH_TAPS``:
+
+.. code-block:: none
+
+   v[8f + p] = sat12((sum over t = 0 ... T-1 of hq[8t + p] * yp[f - t] + 512) >>> 10)
+
+Here ``yp[f - t]`` is branch p's input from the t-th previous valid frame.
+The delay lines start at zero after a core reset. The rebuilt carrier ``v``
+leaves the commutator two samples per cycle, ``(v[2m], v[2m+1])`` in the
+cycle of pair m, where pair m = 4f + j carries samples 8f + 2j and
+8f + 2j + 1.
+
+The prototype is a Kaiser-windowed sinc with cutoff at one sixteenth of
+the carrier sample rate, β = 5, scaled to a DC gain of 8 and rounded to
+12-bit signed coefficients with 1024 standing for 1.0:
+
+.. code-block:: none
+
+   g[k]  = sinc((k - c) / 8) * kaiser(8T, 5)[k],     c = (8T - 1) / 2
+   hq[k] = round(1024 * 8 * g[k] / sum(g))
+
+``model/coeffs.py`` computes these tables for T = 4 to 8, the matched
+filter and the sine and cosine table, and writes
+``rtl/conch_coeffs_pkg.sv``. The package is generated and must not be
+edited by hand.
+
+Timing recovery
+===============
+
+Matched filter
+--------------
+
+The matched filter is a 13-tap root-raised-cosine filter at two samples
+per symbol with roll-off 0.35, normalised to unity DC gain:
+
+.. code-block:: none
+
+   r[k]  = rrc((k - 6) / 2, 0.35),   k = 0 ... 12
+   mq[k] = round(1024 * r[k] / sum(r))
+   u[n]  = sat12((sum over k of mq[k] * v[n - k] + 512) >>> 10)
+
+Its delay line advances only on valid pairs and starts at zero.
+
+Interpolator
+------------
+
+A cubic Lagrange interpolator in Farrow form gives the value at
+``k + mu`` from ``u[k-1] ... u[k+2]``. The basis terms are six times the
+Lagrange coefficients, so that they need no division:
+
+.. code-block:: none
+
+   B3(k) = -u[k-1] + 3u[k] - 3u[k+1] + u[k+2]
+   B2(k) = 3u[k-1] - 6u[k] + 3u[k+1]
+   B1(k) = -2u[k-1] - 3u[k] + 6u[k+1] - u[k+2]
+   B0(k) = 6u[k]
+
+With a 10-bit unsigned fraction mu (0 to 1023, 1024 standing for one
+sample) the Horner evaluation is
+
+.. code-block:: none
+
+   H2 = ((B3 * mu) >>> 10) + B2
+   H1 = ((H2 * mu) >>> 10) + B1
+   H0 = ((H1 * mu) >>> 10) + B0
+   y  = sat12((H0 * 2731 + 8192) >>> 14)
+
+The basis terms depend only on the sample stream, so they are computed
+ahead of the loop for every sample index. The loop only selects among them.
+
+Timing NCO
+----------
+
+The NCO keeps the position of the next symbol in samples, relative to the
+first sample of the current pair, as ``p`` with 2 integer and 20 fraction
+bits. The symbol period is ``2 + X`` samples, where the excess ``X`` is
+held in 20 fraction bits (``0 <= X < 1``). A period of exactly two samples
+is one symbol per cycle. In every cycle in which the timing recovery takes
+a valid pair m:
+
+.. code-block:: none
+
+   strobe[m] = p[m] < 2.0
+   p[m+1]    = p[m] - 2.0 + (strobe[m] ? 2.0 + X[m] : 0)
+
+On a strobe the on-time point is at sample ``2m + p[m]`` and the midpoint
+at ``2m + q[m]`` with ``q = p - 1.0 - (X >> 1)`` (in units of 2^-20,
+signed). For either point the base index is ``2m + floor(position)`` and mu
+is bits 19 to 10 of the position. The on-time base is ``2m`` or ``2m+1``,
+and the midpoint base is ``2m - 2``, ``2m - 1`` or ``2m``. In cycles with
+an invalid pair, p holds. After a core reset p is 0.
+
+Gardner detector and loop filter
+--------------------------------
+
+With the on-time point ``y``, the midpoint ``ym`` and the previous strobe's
+on-time point ``yp`` (zero after reset):
+
+.. code-block:: none
+
+   e = sat16((ym.I * (yp.I - y.I) + ym.Q * (yp.Q - y.Q)) >>> 4)
+
+The loop filter is proportional plus integral, with gains as right shifts
+``kp`` and ``ki`` (0 to 15) from ``TR_GAIN``. The word is clamped at
+``X = 0``, one symbol per cycle, only as a guard. Supported carriers run
+at up to 0.999 symbol per cycle. While the clamp acts, the integrator
+holds against every update that would lower the period further, but it
+always takes updates that raise it, so that a loop pushed onto the clamp
+by a change of the nominal word unwinds by itself. The same holds at the
+upper guard, ``X = 2^20 - 1``.
+
+The loop registers, in cycle terms, with E the detector output register
+and VE its valid bit:
+
+.. code-block:: none
+
+   Pr[t+1]  = (VE[t] and not TR_OPEN) ? E[t] >>> kp : 0
+   inc      = E[t] >>> ki
+   I[t+1]   = sat24(I[t] + inc)  if VE[t], not TR_OPEN, and not
+                                 (LOW[t] and inc < 0) and not (HIGH[t] and inc > 0)
+            = I[t]               otherwise
+   s        = TR_PERIOD + Pr[t] + I[t]
+   X[t+1]   = 0 if s < 0, 2^20 - 1 if s > 2^20 - 1, else s
+   LOW[t+1] = s < 0,  HIGH[t+1] = s > 2^20 - 1
+
+``TR_PERIOD`` is the nominal excess in units of 2^-20 samples, so a
+carrier at r symbols per cycle takes ``round((2/r - 2) * 2^20)`` (2099 for
+0.999). A cycle with ``LOW`` set sets the ``TR_CLAMP`` status bit.
+
+Loop timing
+-----------
+
+The timing loop takes 7 cycles from the mu register to the period word:
+
+=============================== ========
+Step                            Cycles
+=============================== ========
+Farrow Horner evaluation        3
+Gardner detector                2
+loop filter (Pr, I)             1
+period word X                   1
+=============================== ========
+
+So the strobe of pair m gives ``E`` and ``VE`` in cycle m + 5, ``Pr`` and
+``I`` in cycle m + 6 and ``X`` in cycle m + 7, which first moves ``p[m+8]``.
+The reference model reproduces these register relations exactly.
+
+Carrier recovery
+================
+
+The timing recovery hands the carrier recovery one on-time point ``Y``
+with valid bit ``V`` per cycle. ``V`` is the strobe of that pair.
+
+.. code-block:: none
+
+   CS[t+1] = (C, S) of table index theta[t] bits 23 to 16
+   Z[t+2]  = derotate(Y[t], CS[t])
+   Ec[t+1] = sgn(Z.I[t]) * Z.Q[t] - sgn(Z.Q[t]) * Z.I[t]      (sgn(v) = -1 if v < 0, else +1)
+   Pc[t+1] = (VEc[t] and not CR_OPEN) ? (Ec[t] << 12) >>> kp : 0
+   Ic[t+1] = sat24(Ic[t] + ((Ec[t] << 12) >>> ki))  if VEc[t] and not CR_OPEN, else Ic[t]
+   theta[t+1] = theta[t] + Pc[t] + (V[t] ? (CR_FREQ << 8) + Ic[t] : 0)   mod 2^24
+
+with the derotation
+
+.. code-block:: none
+
+   Z.I = sat12((Y.I * C + Y.Q * S + 512) >>> 10)
+   Z.Q = sat12((Y.Q * C - Y.I * S + 512) >>> 10)
+
+and the table ``C[i] = min(1023, round(1024 cos(2 pi i / 256)))``,
+``S[i] = min(1023, round(1024 sin(2 pi i / 256)))`` (with -1023 as the
+lower limit too). The symbol in cycle t0 thus moves the phase used for the
+symbol in cycle t0 + 6. ``CR_FREQ`` is signed, in units of 2^-16 turn per
+symbol. ``kp`` and ``ki`` come from ``CR_GAIN``. After a core reset theta,
+Ic, Pc and the table register are 0 (the table register then holds the
+entry for index 0 from the first cycle on).
+
+The soft symbol is ``sat127((Z + 4) >>> 3)`` for each part, so I = -128
+never occurs in a symbol and marks an empty slot.
+
+Symbol buffer and constant latency
+==================================
+
+Each cycle writes one 16-bit slot, ``{Q, I}`` of the soft symbol, or
+``16'h0080`` (I = -128, Q = 0) when the cycle has no symbol. Two slots
+form a 32-bit word. Even cycles write a word and odd cycles read one,
+through port 0 of whichever macro holds it, so 1,024 words give 2,048
+cycles of delay. The read lags the write by the pad.
+
+Latency
+-------
+
+Latency counts from the edge at which the input register captures the
+last sample that a carrier frame uses to the edge at which the output
+register presents the symbol centred on that frame.
+
+Output frame f uses subchannel s from input frame f - 1 - d(s), which
+arrives at edge ``c0 + 4(f - 1 - d(s)) + floor(s/2)``. The last of these
+arrives at
+
+.. code-block:: none
+
+   A(f) = c0 + 4(f - 1) - min over s of (4 d(s) - floor(s/2))
+
+The symbol centred on frame f is the one made in pair ``4f + K``, where K
+accounts for the group delay of the branch filters and the matched filter:
+the centre of frame f lies at carrier sample 8f + 3.5, and the two filters
+delay it by (8T - 1)/2 + 6 samples, so
+
+.. code-block:: none
+
+   K = floor((3.5 + (8T - 1)/2 + 6) / 2) = 2T + 4
+
+The symbol buffer slot of pair m therefore leaves at edge
+
+.. code-block:: none
+
+   out(m) = c0 + m + L - 4 - K - min over s of (4 d(s) - floor(s/2))
+
+which the reference model uses for every slot, and the pad is
+
+.. code-block:: none
+
+   pad = L - P - F - min over s of (4 d(s) - floor(s/2))
+
+P counts the pipeline cycles from a frame's first read address to the
+symbol-buffer write of the last pair of that frame. F is the fixed count
+outside P: the input register, the one-frame read lag, the output register
+and the group delay K. ``rtl/symbol_buffer.sv`` holds P + F as one
+constant, and the latency table below gives it term by term.
+
+The pad is limited to 4 ... 2040. A value outside is clamped and sets the
+``PAD_CLAMP`` status bit; the latency is then wrong by the clamped amount.
+
+Blanking
+--------
+
+A write to ``LATENCY`` or to any offset moves the read pointer and the
+data behind it, so ``sym_valid`` is held low until every slot read was
+written after the change settled. The window runs for ``pad + P + F``
+cycles, counted from the cycle in which the write reaches the symbol
+buffer, with the new pad.
+
+After a core reset the buffer holds slots that were never written. The
+write pointer starts at the reset release and every cycle writes a slot,
+so ``sym_valid`` is held low for the first ``pad + 8`` cycles, which
+covers every slot read before it was written. The first real symbol leaves
+later than that for every offset setting, because the deskew buffer waits
+at least one frame and the pipeline is longer than 8 cycles.
+
+While the deskew output is invalid, every slot written is empty, so the
+return of valid deskew frames needs no window of its own. While
+``sym_valid`` is low, ``sym_data`` is ``16'h0080``.
+
+Other configuration writes take effect at the next frame or symbol
+boundary without blanking.
