@@ -411,3 +411,181 @@ return of valid deskew frames needs no window of its own. While
 
 Other configuration writes take effect at the next frame or symbol
 boundary without blanking.
+
+Carrier range and the timing clamp
+==================================
+
+The symbol bus carries at most one symbol per cycle, so a carrier faster
+than 82.5 Msymbol/s cannot pass. A loop whose nominal rate sat exactly on
+that ceiling could never move its strobes earlier, so the supported range
+ends at 0.999 symbol per cycle (82.42 Msymbol/s). The 0.1% left over
+covers oscillator and Doppler error and the loop's proportional swing. The
+fixed matched filter is designed for two samples per symbol, and
+``TR_PERIOD`` reaches 0.0625 sample of excess, so the block supports
+carriers from 0.97 to 0.999 symbol per cycle. At 0.999 an empty slot
+appears once in every thousand cycles.
+
+The clamp at one symbol per cycle is a guard. A carrier above the ceiling
+drives the period word onto it, sets ``TR_CLAMP`` and loses symbols. With
+the anti-windup rule above, the integrator unwinds as soon as the error
+turns, for example after the nominal word is corrected in mid-traffic.
+
+Latency budget
+==============
+
+The logic between the two buffers is counted from a frame's first read
+address to the symbol-buffer write of the last pair of that frame. The
+specification allows 40 cycles.
+
+========================================================= ======== =======
+Term                                                      Plan     RTL
+========================================================= ======== =======
+deskew: SRAM access                                       1
+deskew: a frame's eight reads spread over three phases    3
+deskew: capture and assembly                              2
+synthesis bank: inverse DFT, branch filters, commutator   12
+timing recovery: matched filter, interpolator             12
+carrier recovery: derotator, quantizer                    6
+symbol buffer write                                       1
+total P                                                   37
+========================================================= ======== =======
+
+The loops have their own budgets, which are part of the function and are
+met exactly:
+
+=================================== =========== ========
+Loop                                Budget      Design
+=================================== =========== ========
+timing (mu register to period word) 8           7
+carrier (derotator input to phase)  7           6
+timing NCO position                 1           1
+carrier NCO phase                   1           1
+=================================== =========== ========
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle with the long axis west to east, sized for
+46% utilization, defined as synthesized standard-cell area over the core
+area less the macro footprints. The six macros cover
+
+.. code-block:: none
+
+   4 x 479.78 x 397.50 + 2 x 683.10 x 416.54 = 1,331,930 um2
+
+so with a synthesized cell area A the core is about ``1.332 mm2 + A / 0.46``.
+The first synthesis sets A, and the outline is fixed at RTL freeze.
+
+.. code-block:: none
+
+   north  | ram2  ram3 |   reg pins, reg_bridge,   | symbuf ram1 |
+          |            |   cfg_regs                |             |
+   west   |  deskew    |   synth_bank,             | symbol_buf  |  east
+   pins > |  band      |   timing_recovery,        | band        | > pins
+          |            |   carrier_recovery        |             |
+   south  | ram0  ram1 |                           | symbuf ram0 |
+
+The deskew macros line the north and south edges at the west end and the
+symbol macros at the east end, flush with the core edge and 60 um apart.
+Each turns its port 0 pin edge toward the centre band, and its address
+side toward the logic:
+
+=================== ================================== =========== ==================
+Instance            Macro                              Orientation Place
+=================== ================================== =========== ==================
+``u_deskew/ram0``   sky130_sram_1kbyte_1rw1r_32x256_8  R180        south edge, west
+``u_deskew/ram1``   sky130_sram_1kbyte_1rw1r_32x256_8  R180        south edge, west
+``u_deskew/ram2``   sky130_sram_1kbyte_1rw1r_32x256_8  MY          north edge, west
+``u_deskew/ram3``   sky130_sram_1kbyte_1rw1r_32x256_8  MY          north edge, west
+``u_symbuf/ram0``   sky130_sram_2kbyte_1rw1r_32x512_8  MX          south edge, east
+``u_symbuf/ram1``   sky130_sram_2kbyte_1rw1r_32x512_8  R0          north edge, east
+=================== ================================== =========== ==================
+
+Macros get a 10 um halo, and soft blockages keep the mouths of the
+channels between macros free of logic, because global routing overflows
+there when the placer fills them. The units are shared out by free area so
+that no region starts above about 50% density: the west band takes the
+deskew logic, the inverse DFT and most of the branch filters, the middle
+section the rest of the synthesis bank, the timing recovery and the
+register block, and the east band the carrier recovery and the symbol
+buffer logic. These are soft regions, and the floorplan check reports each
+one's density.
+
+Pins sit by edge: the sample bus, ``clk_core`` and ``rst_core_n`` on the
+west edge, the symbol bus on the east edge, and the register port,
+``clk_reg``, ``rst_reg_n`` and the scan ports on the north edge of the
+middle section, the only stretch of that edge that no macro covers. The
+west and east port registers sit within 50 um of their pins.
+
+Clocking
+========
+
+=========== ================== ========= ======= ========
+Clock       Port               Period    Edge    Mode
+=========== ================== ========= ======= ========
+clk_core    clk_core           12.121 ns west    func
+clk_reg     clk_reg            40 ns     north   func
+clk_scan    clk_core, clk_reg  50 ns             shift
+=========== ================== ========= ======= ========
+
+Clock uncertainty is 0.36 ns for setup and 0.05 ns for hold. clk_core and
+clk_reg are asynchronous. Their crossings are bounded with
+``set_max_delay -ignore_clock_latency`` of 12 ns and ``set_false_path
+-hold``, never with clock groups. In shift mode the tester drives the
+20 MHz scan clock into both clock pins, so one clock is defined on both
+ports.
+
+clk_core is built as a multi-tap tree: a scripted trunk from the west pin
+along the centre band to the middle of the die, split into balanced west
+and east halves with about eight tap drivers at the centres of sink
+clusters of similar size, and a standard tree under each tap. The trunk
+runs on met3 and met4 at double width and double spacing, and every path
+from the pin to a tap has the same length, so tap arrivals match at every
+corner without padding. Every clock gate sits at the root of a local tree,
+directly under its tap, and every ungated group under a tap passes through
+a matching always-enabled gate, so every sink sees exactly one gate delay.
+The budget at ss is 1.5 ns to the taps and 1.5 ns below them, which leaves
+0.5 ns under the 3.5 ns insertion limit. Skew among unscheduled sinks is
+planned at 0.3 ns against the 0.6 ns limit. clk_reg drives only the
+register port logic and gets a plain tree.
+
+The six SRAM clock pins are the only scheduled sinks. They arrive about
+0.5 ns before the mean flop arrival, which gives the half-cycle read path
+margin against the typical-only macro model. The address and write-data
+paths pay for it out of a full cycle. ``doc/clock_schedule.rst`` gives the
+planned arrivals per corner and their reasons once the first tree is
+built.
+
+Budgets
+=======
+
+=========================================== =========================================== ==============================
+Item                                        Derivation                                  Budget
+=========================================== =========================================== ==============================
+logic per stage at ss                       12.121 - 0.36 uncertainty - 0.5 scan-flop   9.7 ns, about 8 full-adder
+                                            setup - 0.4 skew and clock OCV, with        delays
+                                            clock-to-output and 5% derate
+SRAM read path                              half a cycle (6.06 ns) less the typical     capture register at the pins,
+                                            access time with 10% derate                 SRAM clock 0.5 ns early
+input ports                                 12.121 - 4.8 - 0.36                         6.9 ns to the first register
+output ports                                12.121 - 5.5 - 0.36                         6.2 ns from the last register
+register port                               40 - 18 - 0.36                              21.6 ns each way
+placed timing at ss                         within 5% of the period                     WNS no worse than -0.6 ns
+clock insertion                             1.5 trunk + 1.5 local + 0.5 margin          at most 3.5 ns
+skew among unscheduled sinks                                                            0.6 ns (plan 0.3 ns)
+hold buffers                                                                            under 8% of cell area
+static IR drop                              about 100 mW fed at the west and east       2.5% per rail (estimate 1.5%)
+                                            met5 strap ends, SRAMs at 10 mW each
+                                            (an estimate)
+=========================================== =========================================== ==============================
+
+Power
+=====
+
+Rails are on met1. Vertical met4 straps cover the logic, and horizontal
+met5 straps cross the whole die including the macros. Each macro's met4
+supply pins join the met5 straps through a macro grid. The block's supply
+pins are the met5 strap ends on the west and east edges, and the IR
+analysis feeds the grid only there. With the macros at the two ends next
+to the feeds and about 100 mW in total, the estimated drop is about 1.5%.
+Each SRAM is taken at 10 mW, which is an estimate.
