@@ -128,8 +128,8 @@ least ``1 + max d(s)`` for the working offsets of frame f. The comparison is
 made for every frame, so raising an offset beyond the frames written so far
 also holds the output invalid until enough frames have been written. While
 it is invalid the synthesis bank, the loops and the NCOs hold their state,
-and the symbol buffer writes empty slots. When the output becomes valid
-again the symbol buffer starts a blanking window (see below).
+and the symbol buffer writes empty slots, so no symbol made from an
+unwritten word ever reaches the bus.
 
 Synthesis bank
 ==============
@@ -159,9 +159,12 @@ component p of the prototype filter ``hq`` of length 8T, where T is
 
 .. code-block:: none
 
-   v[8f + p] = sat12((sum over t = 0 ... T-1 of hq[8t + p] * yp[f - t] + 512) >>> 10)
+   v[8f + p] = sat12((sum over t = 0 ... T-1 of hq[8t + p] * yp[f - t] + 64) >>> 7)
 
 Here ``yp[f - t]`` is branch p's input from the t-th previous valid frame.
+The shift by 7 rather than 10 gives the bank a gain of 8, which brings a
+full-scale subchannel to the upper part of the 12-bit carrier range, where
+the detector and quantizer scaling expect it.
 The delay lines start at zero after a core reset. The rebuilt carrier ``v``
 leaves the commutator two samples per cycle, ``(v[2m], v[2m+1])`` in the
 cycle of pair m, where pair m = 4f + j carries samples 8f + 2j and

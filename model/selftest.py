@@ -1,0 +1,178 @@
+#!/usr/bin/env python3
+"""Checks of the reference model against the function it implements."""
+
+import sys
+import traceback
+
+import numpy as np
+
+import coeffs
+import conch_model
+import gen_cases
+import measure
+import source
+
+TAPS = gen_cases.BRANCH_TAPS
+
+
+class CheckFailed(Exception):
+    pass
+
+
+def expect(condition, message):
+    if not condition:
+        raise CheckFailed(message)
+
+
+def registers(offsets, rate=0.999):
+    return conch_model.Registers(offsets=tuple(offsets), tr_period=gen_cases.period_word(rate),
+                                 tr_gain=gen_cases.TR_GAIN, cr_gain=gen_cases.CR_GAIN)
+
+
+def check_inverse_dft():
+    rng = np.random.default_rng(1)
+    x_i = rng.integers(-128, 128, size=(200, 8))
+    x_q = rng.integers(-128, 128, size=(200, 8))
+    y_i, y_q = conch_model.inverse_dft(x_i, x_q)
+
+    # exact integer sum, one shift
+    twiddle = [complex(round(256 * np.cos(2 * np.pi * k / 8)), round(256 * np.sin(2 * np.pi * k / 8)))
+               for k in range(8)]
+    for f in range(len(x_i)):
+        for p in range(8):
+            total = sum(complex(int(x_i[f, s]), int(x_q[f, s])) * twiddle[s * p % 8] for s in range(8))
+            expect(int(total.real) >> 8 == y_i[f, p] and int(total.imag) >> 8 == y_q[f, p],
+                   f"frame {f} branch {p}: exact sum differs")
+
+    # floating point inverse DFT, within the twiddle rounding
+    reference = np.fft.ifft(x_i + 1j * x_q, axis=1) * 8
+    worst = np.max(np.abs(y_i + 1j * y_q - reference))
+    expect(worst < 2, f"inverse DFT {worst:.2f} from numpy")
+    expect(np.abs(y_i).max() <= 1448 and np.abs(y_q).max() <= 1448, "inverse DFT beyond 1448")
+
+
+def check_branch_impulse():
+    frames = 16
+    x_i = np.zeros((frames, 8), dtype=np.int64)
+    x_q = np.zeros((frames, 8), dtype=np.int64)
+    x_i[3, :] = -16
+    y_i, y_q = conch_model.inverse_dft(x_i, x_q)
+    v = conch_model.branch_filters(y_i, TAPS)
+    expected = np.zeros(8 * frames, dtype=np.int64)
+    proto = coeffs.prototype(TAPS)
+    for t in range(TAPS):
+        expected[8 * (3 + t)] = -proto[8 * t]
+    expect(np.array_equal(v, expected), "branch 0 impulse response is not its polyphase taps")
+    expect(not conch_model.branch_filters(y_q, TAPS).any(), "quadrature branch not zero")
+
+
+def check_symbols():
+    rng = np.random.default_rng(2)
+    frames = 2500
+    offsets = (0, 1, 0, 1, 2, 0, 0, 1)
+    stim = source.stimulus(rng, frames, TAPS, 0.999, gen_cases.CARRIER_LEVEL, timing=0.1,
+                           frequency=5e-5, lead=max(offsets))
+    regs = registers(offsets)
+    result = conch_model.run(stim.words(offsets, frames), regs, TAPS, frames)
+    lock = measure.lock(measure.track(result, stim, offsets))
+    expect(lock.settled is not None and lock.settled < 500, f"no lock: {lock}")
+    expect(lock.errors == 0 and lock.slips == 0, f"{lock.errors} errors, {lock.slips} slips after lock")
+
+    slots = result.slots
+    expect(all(slot == conch_model.EMPTY_SLOT for slot in slots if not slot >> 16),
+           "empty slot other than 16'h0080")
+    expect(all(slot & 0xFF != 0x80 for slot in slots if slot >> 16), "a symbol with I = -128")
+    window = slots[-8000:]
+    count = sum(slot >> 16 for slot in window)
+    expect(7990 <= count <= 7996, f"{count} symbols in 8000 cycles at 0.999")
+
+
+def check_constant_latency():
+    rng = np.random.default_rng(3)
+    frames = 800
+    settings = [(0, 0, 1, 1, 1, 1, 1, 1), (0,) * 8, (1, 1, 1, 1, 1, 1, 0, 0),
+                (5, 9, 3, 12, 7, 4, 10, 6)]
+    stim = source.stimulus(rng, frames, TAPS, 0.999, gen_cases.CARRIER_LEVEL, timing=0.2,
+                           es_n0_db=15, lead=12)
+    streams = []
+    for offsets in settings:
+        regs = registers(offsets)
+        result = conch_model.run(stim.words(offsets, frames), regs, TAPS, frames)
+        stream = conch_model.output_stream(result, regs, TAPS, 0)
+        # subchannel s of carrier frame 0 arrives in input frame max d - d(s), phase s/2
+        arrival = max(4 * (max(offsets) - d) + s // 2 for s, d in enumerate(offsets))
+        streams.append(stream[arrival + regs.latency:])
+    length = min(len(stream) for stream in streams)
+    expect(sum(word >> 16 for word in streams[0][:length]) > 3000, "too few symbols compared")
+    for offsets, stream in zip(settings[1:], streams[1:]):
+        expect(stream[:length] == streams[0][:length],
+               f"offsets {offsets}: symbols not at the same latency as {settings[0]}")
+
+
+def check_stale_words():
+    rng = np.random.default_rng(4)
+    frames = 400
+    offsets = (0,) * 8
+    stim = source.stimulus(rng, frames, TAPS, 0.999, gen_cases.CARRIER_LEVEL)
+    words = stim.words(offsets, frames)
+    clean = conch_model.deskew(words, offsets, frames)
+    expect(clean.first_valid == 1 and not clean.samples_i[0].any(), "frame 0 read before written")
+
+    faulty = list(words)
+    gen_cases.apply_fault(faulty, 4 * 300 + 1, "gap")
+    gen_cases.apply_fault(faulty, 4 * 310 + 2, "swap")
+    desk = conch_model.deskew(faulty, offsets, frames)
+    expect(desk.gaps == [1201] and desk.bad_tags == [1242], "faults not seen")
+    for frame, subchannels in ((301, (2, 3)), (311, (4, 5))):
+        for s in range(8):
+            source_frame = frame - 256 if s in subchannels else frame
+            expect(desk.samples_i[frame, s] == clean.samples_i[source_frame, s]
+                   and desk.samples_q[frame, s] == clean.samples_q[source_frame, s],
+                   f"frame {frame} subchannel {s} not the stale word")
+
+    early = list(words)
+    gen_cases.apply_fault(early, 4 * 10, "gap")
+    try:
+        conch_model.deskew(early, offsets, frames)
+    except conch_model.ModelError:
+        return
+    raise CheckFailed("a word never written was read")
+
+
+def check_clamp():
+    rng = np.random.default_rng(5)
+    frames = 1500
+    offsets = (0,) * 8
+    stim = source.stimulus(rng, frames, TAPS, 1.0005, gen_cases.CARRIER_LEVEL, es_n0_db=15)
+    regs = registers(offsets)
+    result = conch_model.run(stim.words(offsets, frames), regs, TAPS, frames)
+    trace = result.trace
+    expect(trace.clamp_cycles > 0, "period word never reached its clamp")
+    expect(min(trace.excess) == 0, "period word below zero or never zero")
+    expect(min(trace.integrator) > -regs.tr_period - (1 << 16), "integrator wound up past the clamp")
+
+
+CHECKS = [check_inverse_dft, check_branch_impulse, check_symbols, check_constant_latency,
+          check_stale_words, check_clamp]
+
+
+def main():
+    failed = 0
+    for check in CHECKS:
+        name = check.__name__.removeprefix("check_")
+        try:
+            check()
+            print(f"ok    {name}")
+        except CheckFailed as error:
+            failed += 1
+            print(f"FAIL  {name}: {error}")
+        except Exception:
+            failed += 1
+            print(f"FAIL  {name}: exception")
+            traceback.print_exc()
+    print("selftest " + ("failed" if failed else "passed"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
