@@ -1,0 +1,22 @@
+// Reset synchronizer with asynchronous assertion and release through two flops
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // In test mode the pin drives the reset directly, so the tester controls it during shift
+  assign rst_sync_n = test_mode ? rst_n : stage[1];
+
+endmodule
