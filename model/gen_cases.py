@@ -22,7 +22,7 @@ import conch_model
 import measure
 import source
 
-PIPELINE_FIXED = 59
+PIPELINE_FIXED = 48
 BRANCH_TAPS = 6
 
 CARRIER_LEVEL = 54

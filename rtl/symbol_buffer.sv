@@ -28,9 +28,10 @@ module symbol_buffer (
   output logic        blanking
 );
 
-  // Cycles of the path outside the pad (P + F), from the unit latencies.
+  // P + F: 29 pipeline cycles from the first deskew read address to this
+  // unit's write register, and 19 outside them (doc/plan.rst, Latency budget).
   // The blanking counter needs it to be at least 8.
-  localparam int PIPELINE_FIXED = 59;
+  localparam int PIPELINE_FIXED = 48;
 
   localparam logic [15:0] EMPTY_SLOT = 16'h0080;
   localparam logic [10:0] PAD_MIN    = 11'd4;
