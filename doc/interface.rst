@@ -49,7 +49,7 @@ Addr    Name           Access Reset    Function
 0x12    TR_GAIN        RW     0x00A2   bits 3:0 kp, bits 7:4 ki (right shifts)
 0x13    CR_FREQ        RW     0x0000   carrier frequency, signed, 2^-16 turn per symbol
 0x14    CR_GAIN        RW     0x00A4   bits 3:0 kp, bits 7:4 ki (right shifts)
-0x18    TR_WORD        RO     0x0000   period excess X, bits 19:4
+0x18    TR_WORD        RO     --       period excess X, bits 19:4 (TR_PERIOD >> 4 idle)
 0x19    CR_INTEG       RO     0x0000   carrier integrator Ic, bits 23:8
 0x1A    PAD            RO     --       pad in force, bits 10:0
 ======= ============== ====== ======== ===================================================

@@ -440,18 +440,41 @@ The logic between the two buffers is counted from a frame's first read
 address to the symbol-buffer write of the last pair of that frame. The
 specification allows 40 cycles.
 
-========================================================= ======== =======
-Term                                                      Plan     RTL
-========================================================= ======== =======
-deskew: SRAM access                                       1
-deskew: a frame's eight reads spread over three phases    3
-deskew: capture and assembly                              2
-synthesis bank: inverse DFT, branch filters, commutator   12
-timing recovery: matched filter, interpolator             12
-carrier recovery: derotator, quantizer                    6
-symbol buffer write                                       1
-total P                                                   37
-========================================================= ======== =======
+============================================================= ======== =======
+Term                                                          Plan     RTL
+============================================================= ======== =======
+deskew: SRAM access, reads over three phases, capture          6        5
+synthesis bank: inverse DFT and branch filters                 12       6
+synthesis bank: commutator, the frame's last pair              (in 12)  3
+timing recovery: matched filter, interpolator, detector        12       10
+carrier recovery: derotator, quantizer                         6        4
+symbol buffer write register                                   1        1
+total P                                                        37       29
+============================================================= ======== =======
+
+The deskew buffer takes one cycle less than planned because the address of
+the first read is registered in the frame's phase 1, so its access overlaps
+the second read. The synthesis bank shares one constant tree between the
+branches p and 7 - p, which the symmetric prototype allows, and needs only
+six cycles from the assembled frame to its first pair. The carrier recovery
+takes four cycles for a slot, although its loop is six cycles long, because
+the loop runs beside the data path from the derotator output.
+
+F holds the cycles outside P. With all offsets at zero the last sample of
+input frame f - 1 (subchannels 6 and 7, phase 3) is captured two cycles
+before the first read address of output frame f. The output register adds
+one cycle after the pad, and the symbol centred on the frame is pair
+4f + K, K - 3 pairs after the frame's last pair 4f + 3. The formula's
+minimum counts from phase 0, which adds the spread of 3:
+
+.. code-block:: none
+
+   F = 2 + 1 + (K - 3) + 3 = K + 3
+
+With four taps a branch (see Size) K is 12, F is 15 and P + F is 44, so the
+pad is ``L - 44 - min over s of (4 d(s) - floor(s/2))``, and the smallest
+total latency with all offsets at zero is 4 + 44 - 3 = 45 cycles.
+``BRANCH_TAPS`` moves K, and with it F, by two cycles a tap.
 
 The loops have their own budgets, which are part of the function and are
 met exactly:
@@ -592,3 +615,25 @@ pins are the met5 strap ends on the west and east edges, and the IR
 analysis feeds the grid only there. With the macros at the two ends next
 to the feeds and about 100 mW in total, the estimated drop is about 1.5%.
 Each SRAM is taken at 10 mW, which is an estimate.
+
+Size
+====
+
+The first syntheses of the whole design, with the flow's delay-driven
+mapping at ss, gave these counts for each ``BRANCH_TAPS`` (run record
+``runs/synth-branch-taps.rst``):
+
+=========== ======== ==========================
+Taps        Cells    Cell area (um2)
+=========== ======== ==========================
+4           81,342   about 490,000
+5           82,881
+6           84,390
+7           87,065
+8           89,204
+=========== ======== ==========================
+
+Each tap costs about 2,000 cells, close to the plan's 1,800, but the timing
+recovery is about four times its planned 12,500 cells, so no tap count
+comes near the planned 37,000. ``BRANCH_TAPS`` is set to 4, the count
+nearest the plan. The prototype then has 32 taps.

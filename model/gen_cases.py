@@ -22,10 +22,10 @@ import conch_model
 import measure
 import source
 
-PIPELINE_FIXED = 48
-BRANCH_TAPS = 6
+PIPELINE_FIXED = 44
+BRANCH_TAPS = 4
 
-CARRIER_LEVEL = 54
+CARRIER_LEVEL = 50
 ES_N0_DB = 15.0
 LATENCY = 0x0100
 TR_GAIN = 0x0084

@@ -1,6 +1,6 @@
 // Top of Conch-DEMOD, with the sample bus on the west edge, symbols on the east edge and registers on the north edge
 module conch_demod #(
-  parameter int BRANCH_TAPS = 6
+  parameter int BRANCH_TAPS = 4
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -152,7 +152,9 @@ module conch_demod #(
     .cr_integ  (cr_integ)
   );
 
-  symbol_buffer u_symbuf (
+  symbol_buffer #(
+    .BRANCH_TAPS (BRANCH_TAPS)
+  ) u_symbuf (
     .clk         (clk_core),
     .rst_n       (core_rst_n),
     .test_en     (scan_en),

@@ -6,7 +6,9 @@
 // capture register and for an odd pad one cycle later from the held word, so
 // the slot on the input in cycle w leaves the output register at edge
 // w + pad + 2 for every pad and either phase of the counter.
-module symbol_buffer (
+module symbol_buffer #(
+  parameter int BRANCH_TAPS = 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -29,9 +31,10 @@ module symbol_buffer (
 );
 
   // P + F: 29 pipeline cycles from the first deskew read address to this
-  // unit's write register, and 19 outside them (doc/plan.rst, Latency budget).
+  // unit's write register, and K + 3 outside them, where K = 2 BRANCH_TAPS + 4
+  // is the filters' group delay in pairs (doc/plan.rst, Latency budget).
   // The blanking counter needs it to be at least 8.
-  localparam int PIPELINE_FIXED = 48;
+  localparam int PIPELINE_FIXED = 29 + 2 * BRANCH_TAPS + 7;
 
   localparam logic [15:0] EMPTY_SLOT = 16'h0080;
   localparam logic [10:0] PAD_MIN    = 11'd4;

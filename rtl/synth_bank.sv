@@ -6,7 +6,7 @@
 // sends the eight outputs on as four pairs on consecutive cycles, pair j of a
 // frame leaving 6 + j cycles after its frame_valid.
 module synth_bank #(
-  parameter int BRANCH_TAPS = 6
+  parameter int BRANCH_TAPS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
