@@ -2,7 +2,7 @@
 module timing_loop (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               take,
+  input  logic               terms_valid,
   input  logic [21:0]        error,
   input  logic               error_valid,
   input  logic [15:0]        period,
@@ -11,39 +11,38 @@ module timing_loop (
   input  logic               open,
   output logic               strobe,
   output logic               shift,
-  output logic [9:0]         time_fraction,
-  output logic [3:0][4:0]    time_digits,
+  output logic [5:0]         time_negative,
+  output logic [11:0]        time_magnitude,
   output logic               middle_lower,
-  output logic [9:0]         middle_fraction,
-  output logic [3:0][4:0]    middle_digits,
+  output logic [5:0]         middle_negative,
+  output logic [1:0][11:0]   middle_magnitude,
   output logic [19:0]        word,
   output logic               clamp_low
 );
 
-  // Radix-8 digits {negative, one, two, three, four} of an unsigned 10-bit fraction
-  function automatic logic [3:0][4:0] radix8_digits(input logic [9:0] fraction);
-    logic [12:0]     bits;
-    logic [3:0][4:0] result;
-    int              value;
+  // Radix-4 digits {negative, one, two} of an unsigned 10-bit fraction
+  function automatic logic [17:0] radix4_digits(input logic [9:0] fraction);
+    logic [12:0] bits;
+    logic [5:0]  negative;
+    logic [5:0]  one;
+    logic [5:0]  two;
     bits = {2'b00, fraction, 1'b0};
-    for (int i = 0; i < 4; i++) begin
-      value = 2 * int'(bits[3 * i + 2]) + int'(bits[3 * i + 1]) + int'(bits[3 * i])
-            - 4 * int'(bits[3 * i + 3]);
-      result[i][4] = value < 0;
-      result[i][3] = value == 1 || value == -1;
-      result[i][2] = value == 2 || value == -2;
-      result[i][1] = value == 3 || value == -3;
-      result[i][0] = value == 4 || value == -4;
+    for (int i = 0; i < 6; i++) begin
+      negative[i] = bits[2 * i + 2] & ~(bits[2 * i + 1] & bits[2 * i]);
+      one[i] = bits[2 * i + 1] ^ bits[2 * i];
+      two[i] = (bits[2 * i + 2] & ~bits[2 * i + 1] & ~bits[2 * i])
+             | (~bits[2 * i + 2] & bits[2 * i + 1] & bits[2 * i]);
     end
-    return result;
+    return {negative, one, two};
   endfunction
 
+  logic               take;
   logic [21:0]        position;
   logic signed [15:0] proportional;
   logic signed [23:0] integral;
   logic               clamp_high;
 
-  // NCO step
+  // NCO step, one cycle after the terms of the pair were presented
   logic signed [25:0] step;
   logic [21:0]        position_next;
 
@@ -77,7 +76,6 @@ module timing_loop (
   logic [12:0]        middle_normal;
   logic [12:0]        middle_low;
   logic [12:0]        middle_high;
-  logic [12:0]        middle_next;
 
   assign partial = period_wide ^ proportional_wide ^ integral_wide;
   assign majority = (period_wide & proportional_wide) | (period_wide & integral_wide)
@@ -86,7 +84,24 @@ module timing_loop (
                                + 26'sd2 - 26'sd1048576) >>> 10);
   assign middle_low = 13'(($signed(26'(position)) + step - 26'sd1048576) >>> 10);
   assign middle_high = 13'(($signed(26'(position)) + step - 26'sd1048576 - 26'sd524287) >>> 10);
-  assign middle_next = low_next ? middle_low : high_next ? middle_high : middle_normal;
+
+  // The midpoint base is the lower or the upper of two candidates. Its
+  // digit magnitudes leave already split by candidate, so that the first
+  // Horner step selects rows without a separate operand mux. All three
+  // midpoint candidates are encoded before the clamp flags pick one.
+  function automatic logic [30:0] middle_fields(input logic [12:0] middle, input logic upper_position);
+    logic        lower;
+    logic [17:0] digits;
+    lower = upper_position ? middle[12:10] == 3'b111 : middle[12:10] == 3'b110;
+    digits = radix4_digits(middle[9:0]);
+    return {lower, digits[17:12], lower ? 12'd0 : digits[11:0], lower ? digits[11:0] : 12'd0};
+  endfunction
+
+  logic [30:0] middle_fields_next;
+
+  assign middle_fields_next = low_next ? middle_fields(middle_low, position_next[20])
+                            : high_next ? middle_fields(middle_high, position_next[20])
+                            : middle_fields(middle_normal, position_next[20]);
 
   // loop filter, saturating the error after the shift
   logic error_high;
@@ -120,24 +135,23 @@ module timing_loop (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      take <= 1'b0;
       position <= '0;
-      time_fraction <= '0;
-      time_digits <= '0;
+      time_negative <= '0;
+      time_magnitude <= '0;
       middle_lower <= 1'b0;
-      middle_fraction <= '0;
-      middle_digits <= '0;
+      middle_negative <= '0;
+      middle_magnitude <= '0;
       proportional <= '0;
       integral <= '0;
       word <= '0;
       clamp_low <= 1'b0;
       clamp_high <= 1'b0;
     end else begin
+      take <= terms_valid;
       position <= position_next;
-      time_fraction <= position_next[19:10];
-      time_digits <= radix8_digits(position_next[19:10]);
-      middle_lower <= position_next[20] ? middle_next[12:10] == 3'b111 : middle_next[12:10] == 3'b110;
-      middle_fraction <= middle_next[9:0];
-      middle_digits <= radix8_digits(middle_next[9:0]);
+      {time_negative, time_magnitude} <= radix4_digits(position_next[19:10]);
+      {middle_lower, middle_negative, middle_magnitude} <= middle_fields_next;
       proportional <= (error_valid & ~open) ? shifted_error(kp) : 16'sd0;
       if (!integral_hold) begin
         integral <= integral_limited;

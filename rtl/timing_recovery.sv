@@ -1,8 +1,8 @@
 // Symbol timing recovery for the rebuilt carrier at two samples per symbol.
-// The carrier is matched-filtered, and a cubic Farrow interpolator gives the
-// on-time point and the midpoint at the positions kept by the timing NCO.
-// A Gardner detector and a PI loop filter steer the period word, and every
-// cycle that takes a pair hands one slot on, valid when that pair held a strobe.
+// The carrier passes a matched filter, and a cubic Farrow interpolator gives
+// the on-time point and the midpoint at the positions kept by the timing NCO.
+// A Gardner detector and a PI loop filter steer the NCO period word. Every
+// cycle in which the NCO takes a pair hands on one slot, valid on a strobe.
 module timing_recovery (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,7 +19,7 @@ module timing_recovery (
 );
 
   // matched filter
-  logic            filter_valid;
+  logic             filter_valid;
   logic [3:0][11:0] filter_sample;
 
   matched_filter u_filter (
@@ -31,10 +31,9 @@ module timing_recovery (
     .out_sample (filter_sample)
   );
 
-  // basis window of the pair taken by the NCO
-  logic                  take;
+  // basis terms of the four bases of a pair
+  logic                  terms_valid;
   logic [3:0][1:0][14:0] cubic;
-  logic [3:0][1:0][16:0] triple;
   logic [3:0][1:0][15:0] square;
   logic [3:0][1:0][15:0] linear;
   logic [3:0][1:0][11:0] sample;
@@ -44,9 +43,8 @@ module timing_recovery (
     .rst_n        (rst_n),
     .in_valid     (filter_valid),
     .in_sample    (filter_sample),
-    .window_valid (take),
+    .terms_valid  (terms_valid),
     .cubic        (cubic),
-    .triple       (triple),
     .square       (square),
     .linear       (linear),
     .sample       (sample)
@@ -55,33 +53,33 @@ module timing_recovery (
   // NCO and loop filter
   logic               strobe;
   logic               shift;
-  logic [9:0]         time_fraction;
-  logic [3:0][4:0]    time_digits;
+  logic [5:0]         time_negative;
+  logic [11:0]        time_magnitude;
   logic               middle_lower;
-  logic [9:0]         middle_fraction;
-  logic [3:0][4:0]    middle_digits;
+  logic [5:0]         middle_negative;
+  logic [1:0][11:0]   middle_magnitude;
   logic [21:0]        error;
   logic               error_valid;
 
   timing_loop u_loop (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .take            (take),
-    .error           (error),
-    .error_valid     (error_valid),
-    .period          (tr_period),
-    .kp              (tr_kp),
-    .ki              (tr_ki),
-    .open            (tr_open),
-    .strobe          (strobe),
-    .shift           (shift),
-    .time_fraction   (time_fraction),
-    .time_digits     (time_digits),
-    .middle_lower    (middle_lower),
-    .middle_fraction (middle_fraction),
-    .middle_digits   (middle_digits),
-    .word            (tr_word),
-    .clamp_low       (tr_clamp)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .terms_valid      (terms_valid),
+    .error            (error),
+    .error_valid      (error_valid),
+    .period           (tr_period),
+    .kp               (tr_kp),
+    .ki               (tr_ki),
+    .open             (tr_open),
+    .strobe           (strobe),
+    .shift            (shift),
+    .time_negative    (time_negative),
+    .time_magnitude   (time_magnitude),
+    .middle_lower     (middle_lower),
+    .middle_negative  (middle_negative),
+    .middle_magnitude (middle_magnitude),
+    .word             (tr_word),
+    .clamp_low        (tr_clamp)
   );
 
   // on-time point, base 2m or 2m + 1
@@ -91,14 +89,13 @@ module timing_recovery (
   farrow_horner #(.LANES(1)) u_time (
     .clk       (clk),
     .cubic     (cubic[3:2]),
-    .triple    (triple[3:2]),
     .square    (square[3:2]),
     .linear    (linear[3:2]),
     .sample    (sample[3:2]),
     .shift     (shift),
     .lower     (1'b0),
-    .fraction  (time_fraction),
-    .digits    (time_digits),
+    .negative  (time_negative),
+    .magnitude (time_magnitude),
     .increment (time_increment),
     .base      (time_base)
   );
@@ -110,14 +107,13 @@ module timing_recovery (
   farrow_horner #(.LANES(2)) u_middle (
     .clk       (clk),
     .cubic     (cubic[2:0]),
-    .triple    (triple[2:0]),
     .square    (square[2:0]),
     .linear    (linear[2:0]),
     .sample    (sample[2:0]),
     .shift     (shift),
     .lower     (middle_lower),
-    .fraction  (middle_fraction),
-    .digits    (middle_digits),
+    .negative  (middle_negative),
+    .magnitude (middle_magnitude),
     .increment (middle_increment),
     .base      (middle_base)
   );
