@@ -527,6 +527,10 @@ Instance            Macro                              Orientation Place
 ``u_symbuf/ram1``   sky130_sram_2kbyte_1rw1r_32x512_8  R0          north edge, east
 =================== ================================== =========== ==================
 
+Only port 0 of each macro is used. Port 1 stays deselected (``csb1``
+high) and takes port 0's clock, because a clock pin tied low would leave
+that port's input registers unclocked in timing.
+
 Macros get a 10 um halo, and soft blockages keep the mouths of the
 channels between macros free of logic, because global routing overflows
 there when the placer fills them. The units are shared out by free area so

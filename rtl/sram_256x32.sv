@@ -1,4 +1,4 @@
-// 256 x 32 single-port view of the sky130 1rw1r SRAM macro, port 1 tied off
+// 256 x 32 single-port view of the sky130 1rw1r SRAM macro, port 1 held idle
 module sram_256x32 (
   input  logic        clk,
   input  logic        chip_enable,
@@ -12,6 +12,8 @@ module sram_256x32 (
   logic [31:0] unused_port1_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Port 1 stays deselected but takes port 0's clock, because a tied clock pin would leave its
+  // input registers unclocked in timing.
   sky130_sram_1kbyte_1rw1r_32x256_8 #(
     .VERBOSE (0)
   ) macro (
@@ -22,7 +24,7 @@ module sram_256x32 (
     .addr0  (address),
     .din0   (write_data),
     .dout0  (read_data),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (8'd0),
     .dout1  (unused_port1_data)
