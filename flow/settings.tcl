@@ -1,0 +1,110 @@
+# Conch-DEMOD flow settings by stage
+
+# platform
+set pdk_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_dir $flow_home/platforms/sky130hd
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set cell_lib_dir $pdk_root/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set lib_slow $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set lib_fast $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_dir $pdk_root/sky130A/libs.ref/sky130_sram_macros
+set sram_masters {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8}
+set sram_lefs {}
+foreach master $sram_masters { lappend sram_lefs $sram_dir/lef/$master.lef }
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+
+# Probe and low-power cells carry metal on every layer or need a second supply.
+set dont_use {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+}
+
+# synthesis
+set top conch_demod
+# Every flop must have a scan twin, so plain flops are limited to the families that have one.
+set synth_dont_use {
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+  sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfsbp_*
+}
+set synth_driver sky130_fd_sc_hd__buf_2
+set synth_load_ff 5
+
+# ABC maps for delay with buffering and sizing, and recovers area against this required time. Area
+# mapping left the Gardner detector about 0.9 ns short at ss before any wire. This target leaves
+# every path over 3 ns, for about 1.6 times the cells.
+set abc_required_ps 8000
+
+# floorplan outline
+set utilization 0.46
+set die_aspect 2.0
+set core_margin_x 10.12
+set core_margin_y 10.88
+
+# Global routing cells are 15 met2 pitches (6.9 um). SRAM top edges are kept just above a cell line.
+set gcell_pitch 6.9
+set macro_top_offset {0.8 1.5}
+
+# macros: instance pattern, orientation, edge, end, order from that end
+set macro_halo 10.0
+set macro_gap 60.0
+set macro_plan {
+  {*u_deskew*ram0*       R180 south west 0}
+  {*u_deskew*ram1*       R180 south west 1}
+  {*u_deskew*ram2*       MY   north west 0}
+  {*u_deskew*ram3*       MY   north west 1}
+  {*u_symbuf*ram0*       MX   south east 0}
+  {*u_symbuf*ram1*       R0   north east 0}
+}
+
+# Soft blockages reach this far past the macros' inner edges into the band.
+set channel_mouth 20.0
+
+# pins: edge and port patterns; west and east pins stay in the band between the macros
+set pin_hor_layer met3
+set pin_ver_layer met2
+set pin_sides {
+  west  {clk_core rst_core_n smp_valid smp_data* smp_tag*}
+  east  {sym_valid sym_data*}
+  north {clk_reg rst_reg_n reg_* scan_* test_mode}
+}
+
+# power grid
+set supply_layers {met4 met5}
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 27.14
+set strap5_width 1.6
+set strap5_pitch 27.2
+set supply_pin_length 4.0
+
+# Soft regions by column: west band, middle section and east band. A cell joins the region of the
+# first pattern that matches its name.
+set region_names {west middle east}
+set region_patterns {
+  u_deskew.*              west
+  u_synth.*               west
+  u_timing.u_detector.*   east
+  u_timing.*              middle
+  u_bridge.*              middle
+  u_cfg.*                 middle
+  u_carrier.*             east
+  u_symbuf.*              east
+}
+set region_density_limit 0.60
+
+# Clock trunk corridor along the middle of the band, kept free for the trunk and its taps.
+set trunk_width 20.0
+
+# placement
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
+# About 65% of the free rows hold cells once the flops have their scan twins.
+set place_density 0.66
+set signal_layers {met1 met4}
+set clock_layers {met3 met4}
