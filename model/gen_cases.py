@@ -58,6 +58,8 @@ class Case:
     faults: tuple = ()
     rewrite_at: int | None = None
     rewrite_value: int | None = None
+    tr_gain: int = TR_GAIN
+    full_scale: bool = False
 
 
 # words ahead of alignment: phases before 0, a bad pair and an idle cycle
@@ -109,25 +111,34 @@ def cases():
         Case("rate_step", "TR_PERIOD set for 0.997 against a carrier at 0.999, rewritten in traffic",
              seed=28, frames=3500, period_rate=0.997, timing=0.15,
              rewrite_at=10000, rewrite_value=period_word(0.999)),
+        Case("guards", "the largest loop gains swing the period word onto both of its guards",
+             seed=46, frames=2000, rate=0.97, period_rate=0.97, tr_gain=0x0000),
+        Case("full_scale", "random samples at full scale saturate the bank, the filters and the derotator",
+             seed=47, frames=500, full_scale=True),
     ]
 
 
 def build(case):
     rng = np.random.default_rng(case.seed)
     offsets = case.offsets
-    stim = source.stimulus(rng, case.frames, BRANCH_TAPS, case.rate, CARRIER_LEVEL,
-                           timing=case.timing, frequency=case.frequency,
-                           phase=float(rng.uniform(0, 2 * np.pi)), es_n0_db=case.es_n0_db,
-                           lead=max(offsets))
-    if stim.clipped:
-        raise conch_model.ModelError(f"{case.name}: {stim.clipped} subchannel values clipped")
-    lead = [lead_in_word(rng, kind) for kind in case.lead_in]
-    words = lead + stim.words(offsets, case.frames)
-    for frame, phase, kind in case.faults:
-        apply_fault(words, len(lead) + 4 * frame + phase, kind)
+    if case.full_scale:
+        stim = None
+        words = [conch_model.input_word(True, 2 * (i % 4), 2 * (i % 4) + 1, int(rng.integers(0, 1 << 32)))
+                 for i in range(4 * case.frames)]
+    else:
+        stim = source.stimulus(rng, case.frames, BRANCH_TAPS, case.rate, CARRIER_LEVEL,
+                               timing=case.timing, frequency=case.frequency,
+                               phase=float(rng.uniform(0, 2 * np.pi)), es_n0_db=case.es_n0_db,
+                               lead=max(offsets))
+        if stim.clipped:
+            raise conch_model.ModelError(f"{case.name}: {stim.clipped} subchannel values clipped")
+        lead = [lead_in_word(rng, kind) for kind in case.lead_in]
+        words = lead + stim.words(offsets, case.frames)
+        for frame, phase, kind in case.faults:
+            apply_fault(words, len(lead) + 4 * frame + phase, kind)
 
     regs = conch_model.Registers(offsets=offsets, tr_period=period_word(case.period_rate),
-                                 tr_gain=TR_GAIN, cr_freq=case.cr_freq, cr_gain=CR_GAIN)
+                                 tr_gain=case.tr_gain, cr_freq=case.cr_freq, cr_gain=CR_GAIN)
     spread = regs.arrival_spread()
     if case.latency is None:
         regs.latency = PAD_RANGE[0] + PIPELINE_FIXED + spread
@@ -160,7 +171,11 @@ def write_case(case, stim, words, regs, result):
         raise conch_model.ModelError(f"{case.name}: latency frame inconsistent")
 
     lines = [f"# {GENERATED}", f"# {case.name}: {case.note}"]
-    lines.append(f"# carrier {case.rate} symbol per cycle, Es/N0 {case.es_n0_db:g} dB, "
+    if stim is None:
+        source_text = "random samples at full scale"
+    else:
+        source_text = f"carrier {case.rate} symbol per cycle, Es/N0 {case.es_n0_db:g} dB"
+    lines.append(f"# {source_text}, "
                  f"offsets {tuple(regs.working_offsets())}, pad {regs.latency - PIPELINE_FIXED - spread} "
                  f"for P + F = {PIPELINE_FIXED}")
     desk = result.deskew
@@ -171,6 +186,10 @@ def write_case(case, stim, words, regs, result):
     clamp = sum(result.trace.low[:max(0, len(slots) - result.first_pair)])
     if clamp:
         lines.append(f"# period word on its low clamp (TR_CLAMP) in {clamp} cycles")
+    upper = sum(excess == conch_model.EXCESS_MAX
+                for excess in result.trace.excess[:max(0, len(slots) - result.first_pair)])
+    if upper:
+        lines.append(f"# period word on its upper guard in {upper} cycles")
     if case.rewrite_at is not None:
         lines.append("# TR_PERIOD is written with rewrite_value once input word rewrite_at has been driven,"
                      " and only output words launched before that edge are listed")
@@ -208,9 +227,13 @@ def main(names):
         result = conch_model.run(words, regs, BRANCH_TAPS, frames)
         count = write_case(case, stim, words, regs, result)
         elapsed = time.time() - start
-        lock = measure.lock(measure.track(result, stim, regs.working_offsets()))
         symbols = sum(slot >> 16 for slot in result.slots[:count])
         clamp = sum(result.trace.low[:max(0, count - result.first_pair)])
+        if stim is None:
+            print(f"{case.name:12} {len(words):6} {count:6} {symbols:7} {clamp:5} "
+                  f"{128:4} {'-':>8} {'-':>7} {'-':>6} {'-':>5} {'-':>5} {elapsed:7.2f}")
+            continue
+        lock = measure.lock(measure.track(result, stim, regs.working_offsets()))
         print(f"{case.name:12} {len(words):6} {count:6} {symbols:7} {clamp:5} "
               f"{stim.peak:4} {str(lock.acquired):>8} {str(lock.settled):>7} {lock.errors:6} "
               f"{lock.slips:5} {lock.soft_mean:5.1f} {elapsed:7.2f}")

@@ -75,7 +75,8 @@ module matched_filter
     end
   end
 
-  // symmetric pre-add, stream s = {odd, component}
+  // Symmetric pre-add, stream s = {odd, component}. The folding relies on
+  // MF_COEF[k] being equal to MF_COEF[12 - k], as in every RRC table.
   logic signed [12:0] fold [4][HALF + 1];
   logic               fold_valid;
   logic               group_valid;

@@ -252,6 +252,7 @@ module conch_demod_tb;
   bit inject_gap = 1'b0;
   bit inject_bad_tag = 1'b0;
   bit inject_wrong_phase = 1'b0;
+  bit inject_odd_lane0 = 1'b0;
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] value;
@@ -287,6 +288,11 @@ module conch_demod_tb;
       tag0 = {traffic_phase + 2'd1, 1'b0};
       tag1 = {traffic_phase + 2'd1, 1'b1};
       inject_wrong_phase = 1'b0;
+    end
+    // lane 1 matches the phase, but lane 0 is odd
+    if (inject_odd_lane0) begin
+      tag0 = {traffic_phase, 1'b1};
+      inject_odd_lane0 = 1'b0;
     end
     smp_valid = !inject_gap;
     inject_gap = 1'b0;
@@ -432,8 +438,17 @@ module conch_demod_tb;
   logic [15:0] last_rdata = 16'h0;
   bit rdata_known = 1'b0;
 
+  // clk_reg edges, counted before any process at the same edge reads them
+  int reg_edges = 0;
+  int request_edge = 0;
+  int ack_rise_edge = 0;
+
+  always @(posedge clk_reg)
+    reg_edges = reg_edges + 1;
+
   always @(posedge reg_ack) begin
     ack_rise_time = $realtime;
+    ack_rise_edge = reg_edges;
     if (monitor_on) begin
       if (!rst_core_n)
         fail("reg_ack rose while rst_core_n is asserted");
@@ -477,6 +492,7 @@ module conch_demod_tb;
     reg_req = 1'b1;
     req_cycle = cycle;
     req_time = $realtime;
+    request_edge = reg_edges + 1;
 
     waited = 0;
     while (!master_abort && reg_ack !== 1'b1) begin
@@ -602,6 +618,8 @@ module conch_demod_tb;
       shadow[address] = stored_value(address, data);
     end else if (address == ADDR_ID && rdata !== ID_VALUE)
       fail($sformatf("write to ID answered %04h", rdata));
+    else if (!is_listed(address) && rdata !== 16'h0000)
+      fail($sformatf("write to the unlisted address %02h answered %04h", address, rdata));
   endtask
 
   task automatic read_reg(input logic [7:0] address, output logic [15:0] rdata);
@@ -659,6 +677,7 @@ module conch_demod_tb;
 
   // resets
   int core_release_cycle = 0;
+  int core_release_edge = 0;
 
   task automatic assert_core_reset();
     rst_core_n = 1'b0;
@@ -671,6 +690,7 @@ module conch_demod_tb;
     logic [7:0] offsets [8];
     rst_core_n = 1'b1;
     core_release_cycle = cycle;
+    core_release_edge = reg_edges;
     shadow_offsets(offsets);
     hold_quiet(cycle + 4 * max_offset(offsets) + int'(shadow[ADDR_LATENCY]) - K_MAX - min_arrival(offsets),
                "after a core reset");
@@ -710,9 +730,28 @@ module conch_demod_tb;
     pad_base = int'(shadow[ADDR_LATENCY]) - int'(pad) - min_arrival(offsets);
   endtask
 
-  task automatic start_case(input string name, input int limit);
+  // A core reset pulse between two clk_core edges, asserted while traffic flows. The synchronizer
+  // holds the core in reset over the next two edges, and nothing from before the pulse may survive.
+  task automatic reset_in_traffic();
+    if (source != SOURCE_TRAFFIC || !rst_core_n)
+      fail("a reset in mid-traffic needs traffic and a running core");
+    do
+      @(posedge clk_core);
+    while (traffic_phase != 2'd3);
+    #(0.2 * core_period);
+    assert_core_reset();
+    source = SOURCE_IDLE;
+    #(0.3 * core_period);
+    release_core_reset();
+    repeat (3) @(negedge clk_reg);
+  endtask
+
+  task automatic start_case(input string name, input int limit, input bit in_traffic = 1'b0);
     load_case(name);
-    reset_all(1'b0);
+    if (in_traffic)
+      reset_in_traffic();
+    else
+      reset_all(1'b0);
     watchdog_limit = cycle + 40000 + case_cycles_in + case_out_first + case_cycles_out;
     apply_case_registers();
     wait_blanking_done(4000);
@@ -737,8 +776,8 @@ module conch_demod_tb;
     note($sformatf("case %s: %0d output words compared, %0d mismatches", case_name, compared, mismatches));
   endtask
 
-  task automatic play_case(input string name);
-    start_case(name, -1);
+  task automatic play_case(input string name, input bit in_traffic = 1'b0);
+    start_case(name, -1, in_traffic);
     finish_case();
   endtask
 
@@ -865,7 +904,7 @@ module conch_demod_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // timing loop at and above its ceiling
+  // timing loop from a late start, above its ceiling and at its guards, and the datapath at full scale
   task automatic test_late_start();
     play_case("late_start");
   endtask
@@ -889,6 +928,13 @@ module conch_demod_tb;
       fail($sformatf("TR_CLAMP still set after a write of 1 (STATUS %04h)", status));
     if (!status[GAP])
       fail($sformatf("GAP cleared by a write of 1 to TR_CLAMP alone (STATUS %04h)", status));
+
+    // the largest gains drive the word onto both guards, where the integrator must unwind by itself
+    play_case("guards");
+    check_status_bit(TR_CLAMP, 1'b1, "loop with the largest gains");
+
+    // samples at full scale reach the saturation of every stage
+    play_case("full_scale");
   endtask
 
   //--------------------------------------------------------------------------
@@ -990,21 +1036,28 @@ module conch_demod_tb;
   endtask
 
   // reg reset during a write: only the cut write may or may not land
-  task automatic reg_reset_during_write(input real delay, input real width, input bit check_all);
+  task automatic reg_reset_during_write(input real delay, input real width, input bit check_all, input bit write_first);
     logic [15:0] old_value;
     logic [15:0] new_value;
+    logic [15:0] other_value;
     logic [15:0] rdata;
     bit acknowledged;
     bit landed_known;
+    int reset_edge;
+    int release_edge;
+    int latest;
+    string what;
 
     old_value = shadow[ADDR_CR_FREQ];
     new_value = old_value ^ 16'h5A5A;
+    what = $sformatf("register port reset %.1f ns into a write, %.1f ns wide", delay, width);
     @(negedge clk_reg);
     fork
       reg_transfer(1'b1, ADDR_CR_FREQ, new_value, 1'b0, rdata, acknowledged);
       begin
         #(delay);
         rst_reg_n = 1'b0;
+        reset_edge = reg_edges;
         #(width);
         @(negedge clk_reg);
         #(1.3);
@@ -1016,21 +1069,40 @@ module conch_demod_tb;
     if (reg_rdata !== 16'h0000 || reg_ack !== 1'b0)
       fail($sformatf("register port reset: reg_ack %b and reg_rdata %04h, expected 0 and 0000", reg_ack, reg_rdata));
     rst_reg_n = 1'b1;
-    reg_transfer(1'b0, ADDR_CR_FREQ, 16'h0, 1'b0, rdata, acknowledged);
+    release_edge = reg_edges;
+    if (write_first) begin
+      other_value = shadow[ADDR_CR_GAIN] ^ 16'h0055;
+      reg_transfer(1'b1, ADDR_CR_GAIN, other_value, 1'b0, rdata, acknowledged);
+      if (acknowledged && rdata !== shadow[ADDR_CR_GAIN])
+        fail($sformatf("%s: the first write after it, to CR_GAIN, answered %04h, the register held %04h",
+                       what, rdata, shadow[ADDR_CR_GAIN]));
+      shadow[ADDR_CR_GAIN] = other_value;
+    end else
+      reg_transfer(1'b0, ADDR_CR_FREQ, 16'h0, 1'b0, rdata, acknowledged);
+
+    // The request is captured on the third clk_reg edge after the release, as R0, and accepted once
+    // the cut transfer has left the handshake, at most eight clk_reg cycles after the reset began.
+    latest = (release_edge + 4 > reset_edge + 9) ? release_edge + 4 : reset_edge + 9;
     if (!acknowledged)
-      fail("read in the first cycle after a register port reset was not acknowledged");
-    else if (landed_known && rdata !== new_value)
+      fail({what, ": the access in the first cycle after the release was not acknowledged"});
+    else if (ack_rise_edge < release_edge + 9 || ack_rise_edge > latest + 6)
+      fail($sformatf("%s: reg_ack of the first access rose on clk_reg edge %0d after the release, expected %0d to %0d",
+                     what, ack_rise_edge - release_edge, 9, latest + 6 - release_edge));
+
+    if (write_first)
+      read_reg(ADDR_CR_FREQ, rdata);
+    if (landed_known && rdata !== new_value)
       fail($sformatf("write acknowledged before the register port reset was lost: CR_FREQ %04h, expected %04h",
                      rdata, new_value));
     else if (rdata !== old_value && rdata !== new_value)
-      fail($sformatf("register port reset %.1f ns into a write: CR_FREQ %04h, expected %04h or %04h",
-                     delay, rdata, old_value, new_value));
+      fail($sformatf("%s: CR_FREQ %04h, expected %04h or %04h", what, rdata, old_value, new_value));
     shadow[ADDR_CR_FREQ] = rdata;
     if (check_all)
-      check_config($sformatf("register port reset %.1f ns into a write", delay), {1'b0, ADDR_CR_FREQ});
+      check_config(what, {1'b0, ADDR_CR_FREQ});
     else begin
-      check_reg(ADDR_LATENCY, shadow[ADDR_LATENCY], "after a register port reset");
-      check_reg(offset_address(7), shadow[offset_address(7)], "after a register port reset");
+      check_reg(ADDR_CR_GAIN, shadow[ADDR_CR_GAIN], what);
+      check_reg(ADDR_LATENCY, shadow[ADDR_LATENCY], what);
+      check_reg(offset_address(7), shadow[offset_address(7)], what);
     end
   endtask
 
@@ -1043,6 +1115,9 @@ module conch_demod_tb;
     real reset_end;
     real requested_at;
     real acknowledged_at;
+    int first_edge;
+    int release_edge;
+    int ack_edge;
     string what;
 
     write_reg(ADDR_LATENCY, 16'h0123);
@@ -1063,10 +1138,25 @@ module conch_demod_tb;
     join
     acknowledged_at = ack_rise_time;
     requested_at = req_time;
-    what = $sformatf("core reset %.1f ns from a %s request, %.1f ns wide", delay, write ? "write" : "read", width);
+    ack_edge = ack_rise_edge - request_edge;
+    release_edge = core_release_edge - request_edge;
+    what = $sformatf("core reset %.1f ns from a %s request, %.1f ns wide%s", delay, write ? "write" : "read", width,
+                     test_mode ? " in test mode" : "");
     if (!acknowledged) begin
       fail({what, ": request not completed"});
       return;
+    end
+
+    // A transfer that the reset held runs with the normal timing once the bridge leaves reset. Its
+    // internal request rises at R2, or on the third clk_reg edge after the release (the first in
+    // test mode), and reg_ack rises four or five edges after that.
+    if (acknowledged_at >= reset_start) begin
+      first_edge = release_edge + (test_mode ? 1 : 3);
+      if (first_edge < 2)
+        first_edge = 2;
+      if (ack_edge < first_edge + 4 || ack_edge > first_edge + 5)
+        fail($sformatf("%s: reg_ack rose at R%0d with the reset released before R%0d, expected R%0d or R%0d",
+                       what, ack_edge, release_edge + 1, first_edge + 4, first_edge + 5));
     end
 
     // a write whose reg_ack rose before the reset is cleared by it, a held one is made after it
@@ -1119,6 +1209,50 @@ module conch_demod_tb;
     check_reg(ADDR_ID, ID_VALUE, what);
   endtask
 
+  // In test mode the pins drive the resets directly, so a pulse between two clk_core edges must clear
+  // the core by itself. An event flagged on the edge before the pulse must not reach the sticky bits.
+  task automatic sticky_event_at_reset(input bit bad_pair);
+    logic [15:0] status;
+    string what;
+
+    what = $sformatf("core reset pulse in test mode just after %s", bad_pair ? "a bad pair" : "a gap");
+    wait_cycles(50);
+    @(posedge clk_core);
+    #(1.0);
+    if (bad_pair)
+      inject_bad_tag = 1'b1;
+    else
+      inject_gap = 1'b1;
+
+    // driven on the falling edge, taken by the input register and flagged on the next two edges
+    @(negedge clk_core);
+    repeat (2) @(posedge clk_core);
+    #(0.25 * core_period);
+    core_reset_pulse(0.3 * core_period);
+    wait_cycles(50);
+    read_status(status);
+    if (status[3:0] !== 4'h0)
+      fail($sformatf("%s: STATUS %04h, expected no sticky bit apart from TR_CLAMP", what, status));
+  endtask
+
+  task automatic test_mode_resets();
+    real end_offsets [3] = '{0.7, 3.1, 5.9};
+    real width;
+
+    test_mode = 1'b1;
+    sticky_event_at_reset(1'b1);
+    sticky_event_at_reset(1'b0);
+
+    // a short pulse released just before each clk_reg edge of a read and of a write
+    width = 1.2;
+    foreach (end_offsets[round])
+      for (int edge_index = 1; edge_index <= 11; edge_index++) begin
+        core_reset_during_access(1'b0, 20.0 + 40.0 * edge_index - end_offsets[round] - width, width);
+        core_reset_during_access(1'b1, 20.0 + 40.0 * edge_index - end_offsets[round] - width, width);
+      end
+    test_mode = 1'b0;
+  endtask
+
   task automatic test_resets();
     logic [15:0] rdata;
     real duration;
@@ -1142,8 +1276,9 @@ module conch_demod_tb;
     // a register port reset must not disturb the symbol stream
     low_run_limit = 3;
     step = 0;
-    for (delay = 3.1; delay < duration + 40.0; delay += 23.9) begin
-      reg_reset_during_write(delay, (step % 2 == 0) ? 41.0 : 157.0, step % 6 == 0);
+    for (delay = 3.1; delay < duration + 40.0; delay += 7.9) begin
+      reg_reset_during_write(delay, (step % 3 == 0) ? 41.0 : (step % 3 == 1) ? 157.0 : 4.3, step % 6 == 0,
+                             step % 4 >= 2);
       step++;
     end
     low_run_limit = 0;
@@ -1220,18 +1355,26 @@ module conch_demod_tb;
     held_request_through_reset(1'b1, 130.0, 400.0);
     held_request_through_reset(1'b0, 47.0, 60.0);
 
-    // nothing from before the resets may reach the model's output
-    source = SOURCE_IDLE;
+    // the same with the reset synchronizers bypassed
+    test_mode_resets();
+
+    // nothing from before a reset in mid-traffic may reach the model's output
     low_run_limit = 0;
-    play_case("deskew_a");
+    wait_symbols(int'(shadow[ADDR_LATENCY]) + 300, "traffic before the last core reset");
+    play_case("deskew_a", 1'b1);
   endtask
 
   //--------------------------------------------------------------------------
   // configuration through the register port
+  function automatic bit is_listed(input logic [7:0] address);
+    return is_rw(address) || address == ADDR_ID || address == ADDR_STATUS || address == ADDR_TR_WORD
+           || address == ADDR_CR_INTEG || address == ADDR_PAD;
+  endfunction
+
   task automatic check_unlisted(input string context_text);
-    logic [7:0] unlisted [12] = '{8'h03, 8'h04, 8'h07, 8'h15, 8'h17, 8'h1B, 8'h1F, 8'h20, 8'h40, 8'h7F, 8'h80, 8'hFF};
-    for (int i = 0; i < 12; i++)
-      check_reg(unlisted[i], 16'h0000, context_text);
+    for (int a = 0; a < 256; a++)
+      if (!is_listed(8'(a)))
+        check_reg(8'(a), 16'h0000, context_text);
   endtask
 
   // a write that moves the read pointer blanks the output for pad + P + F from its arrival
@@ -1279,6 +1422,28 @@ module conch_demod_tb;
       fail($sformatf("%s: no valid symbol within pad + 200 cycles of reg_ack", what));
     wait_cycles(20);
     low_run_limit = 3;
+  endtask
+
+  // computed pads on both sides of each limit, with the sticky bit cleared after each change
+  task automatic check_pad_limits();
+    int raw_pads [4] = '{3, 4, 2040, 2041};
+    logic [7:0] offsets [8];
+    bit outside;
+    string what;
+
+    shadow_offsets(offsets);
+    foreach (raw_pads[i]) begin
+      outside = raw_pads[i] < 4 || raw_pads[i] > 2040;
+      what = $sformatf("computed pad %0d", raw_pads[i]);
+      write_reg(ADDR_LATENCY, 16'(raw_pads[i] + pad_base + min_arrival(offsets)));
+      write_reg(ADDR_STATUS, 16'h0008);
+      check_reg(ADDR_PAD, 16'(expected_pad()), what);
+      check_status_bit(PAD_CLAMP, outside, what);
+    end
+    write_reg(ADDR_LATENCY, 16'h0100);
+    check_status_bit(PAD_CLAMP, 1'b1, "PAD_CLAMP once the pad is back in range");
+    write_reg(ADDR_STATUS, 16'h0008);
+    check_status_bit(PAD_CLAMP, 1'b0, "PAD_CLAMP after a write of 1");
   endtask
 
   // the three settings of equal smallest offset and a random one
@@ -1356,6 +1521,19 @@ module conch_demod_tb;
     wait_blanking_done(3000);
     check_status(16'h0000, 1'b0, "OFFSET_CLAMP after a write of 1");
 
+    // every offset value, each stored value checked by the answer to the next write of its register
+    for (int value = 0; value < 256; value++) begin
+      write_reg(offset_address(value % 8), 16'(value));
+      check_status_bit(OFFSET_CLAMP, value > 250, $sformatf("offset %0d", value));
+      if (value > 250)
+        write_reg(ADDR_STATUS, 16'h0004);
+    end
+    for (int s = 0; s < 8; s++)
+      write_reg(offset_address(s), 16'h0000);
+    write_reg(ADDR_STATUS, 16'h000C);
+    wait_blanking_done(3000);
+    check_status(16'h0000, 1'b0, "after every offset value");
+
     // pad clamp at both ends
     write_reg(ADDR_LATENCY, 16'h0FFF);
     check_reg(ADDR_PAD, 16'd2040, "LATENCY 0FFF");
@@ -1377,6 +1555,7 @@ module conch_demod_tb;
       write_reg(offset_address(s), 16'h0000);
     write_reg(ADDR_STATUS, 16'h0008);
     check_status_bit(PAD_CLAMP, 1'b0, "PAD_CLAMP after a write of 1");
+    check_pad_limits();
     check_pad_settings();
 
     // read-only and unlisted addresses ignore writes
@@ -1385,9 +1564,9 @@ module conch_demod_tb;
     write_reg(ADDR_TR_WORD, 16'hFFFF);
     write_reg(ADDR_CR_INTEG, 16'hFFFF);
     write_reg(ADDR_PAD, 16'h0005);
-    write_reg(8'h03, 16'hFFFF);
-    write_reg(8'h1F, 16'hFFFF);
-    write_reg(8'hFF, 16'hFFFF);
+    for (int a = 0; a < 256; a++)
+      if (!is_listed(8'(a)))
+        write_reg(8'(a), 16'hFFFF);
     check_reg(ADDR_PAD, pad, "PAD after a write to it");
     check_reg(ADDR_CR_INTEG, 16'h0000, "CR_INTEG after a write to it");
     check_reg(ADDR_TR_WORD, 16'h0083, "TR_WORD after a write to it");
@@ -1445,6 +1624,11 @@ module conch_demod_tb;
     inject_wrong_phase = 1'b1;
     wait_cycles(10);
     check_status(16'(live | (1 << BAD_TAG)), 1'b1, "a pair in the wrong phase");
+    write_reg(ADDR_STATUS, 16'h0001);
+    check_status(16'(live), 1'b1, "BAD_TAG after a write of 1");
+    inject_odd_lane0 = 1'b1;
+    wait_cycles(10);
+    check_status(16'(live | (1 << BAD_TAG)), 1'b1, "a pair with an odd lane 0 tag");
     write_reg(ADDR_STATUS, 16'h0001);
     check_status(16'(live), 1'b1, "BAD_TAG after a write of 1");
     low_run_limit = 0;
