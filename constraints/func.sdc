@@ -78,6 +78,5 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # scan
 # Functional mode holds the scan inputs too, since they reach only the scan muxes that scan_en keeps
-# closed. The scan outputs carry chain data, which is read in shift mode only.
+# closed.
 set_case_analysis 0 [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]

@@ -154,7 +154,13 @@ if {[catch {
       }
     }
   }
-  result keepouts [expr {$intruders == 0}] "$intruders cells inside a macro halo"
+  # Global placement does not legalize, so its cells may still overlap a halo; only a detailed
+  # placement is held to it.
+  if {[info exists ::env(PLACE_STAGE)] && $::env(PLACE_STAGE) eq "global"} {
+    result keepouts 1 "$intruders cells inside a macro halo before legalization (not judged)"
+  } else {
+    result keepouts [expr {$intruders == 0}] "$intruders cells inside a macro halo"
+  }
   set channels 0
   set corridors 0
   foreach blockage [$block getBlockages] {

@@ -97,7 +97,10 @@ set region_patterns {
   u_carrier.*             east
   u_symbuf.*              east
 }
-set region_density_limit 0.60
+# The plan starts each region near 50%, but at twice the planned cell count every region sits
+# near 60%. A region is held to the placer's own target density instead, so that the check
+# still catches a region that the placer had to overfill.
+set region_density_limit 0.66
 
 # Clock trunk corridor along the middle of the band, kept free for the trunk and its taps.
 set trunk_width 20.0

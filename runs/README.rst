@@ -1,0 +1,61 @@
+====
+Runs
+====
+
+One row per run that decided something. Timing before the clock tree is
+with ideal clocks and placement parasitics; "--" means the stage was not
+reached. Each run's record is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS ss (ns)
+     - TNS ss (ns)
+     - Hold ff (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-taps
+     - 013c75c
+     - synthesis, tap counts 4 to 8
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 490,000 (4 taps)
+     - ``synth-branch-taps.rst``
+   * - place-0
+     - 6cec575 + work
+     - global placement, failed (GPL-0301)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``place-first.rst``
+   * - place-1
+     - e97ef7c + work
+     - detailed placement, failed (DPL-0033)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 616,695
+     - ``place-first.rst``
+   * - place-2
+     - 64f0e3a, flow 3c13889
+     - detailed placement
+     - +2.169
+     - 0.000
+     - +0.011
+     - --
+     - --
+     - 481,564 synthesized, 79,559 cells
+     - ``place-first.rst``
