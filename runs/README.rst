@@ -59,3 +59,13 @@ reached. Each run's record is beside this table.
      - --
      - 481,564 synthesized, 79,559 cells
      - ``place-first.rst``
+   * - place-3
+     - 51dd68f
+     - detailed placement
+     - +2.237
+     - 0.000
+     - +0.011
+     - --
+     - --
+     - 548,068 placed, 80,864 cells
+     - ``place-first.rst``

@@ -73,3 +73,41 @@ a later one, which did not repeat when run alone), so slew and capacitance
 are not reported for place-2. A run of the same flow on the RTL of about
 08:55 reported 284 pins over the 0.5 ns slew limit, up to 1.16 ns, all on
 constant nets that ABC buffered and that ``repair_design`` skips.
+
+place-3: placed design, commit 51dd68f
+======================================
+
+The same flow on the committed RTL and scripts of 51dd68f
+(``make -C flow place``, four threads), which is the run behind the
+README's figures and picture.
+
+.. code-block:: none
+
+   cells 80864
+   buffers 3254
+   taps 12873
+   scan_flops 4863
+   cell_area_um2 548068
+   utilization 0.5255
+   setup_wns_ss 2.237
+   hold_wns_ff 0.011
+
+============================ =========== ===========
+Figure                        place-2     place-3
+============================ =========== ===========
+setup WNS at ss (ns)          +2.169      +2.237
+setup TNS at ss (ns)          0.000       0.000
+hold WNS at ff (ns)           +0.011      +0.011
+placed cells                  --          80,864
+============================ =========== ===========
+
+The worst register path is in the matched filter, from the symmetric
+pre-add register to the partial-sum stage, at +2.237 ns, followed by the
+Gardner detector's error stage at +2.430 ns. The reset recovery paths from
+the core reset synchronizer have 4.99 ns.
+
+``report_check_types`` lists 284 pins over the 0.5 ns slew limit, up to
+1.16 ns, all on constant nets that ABC buffered from a tie cell
+(``u_timing.u_middle._481_`` for example), which ``repair_design`` skips.
+They are open until the flow removes those buffers and repairs the tie
+fanout.

@@ -10,9 +10,9 @@ that pad every symbol to a programmed constant latency. It is one flat
 block, `conch_demod`, in sky130hd at 82.5 MHz (12.121 ns) at
 ss_100C_1v60, with six SRAM macros.
 
-![Placed layout, run place-2](runs/placed.png)
+![Placed layout, run place-3](runs/placed.png)
 
-The placed design (run place-2): the four deskew SRAMs at the west end, the
+The placed design (run place-3): the four deskew SRAMs at the west end, the
 two symbol SRAMs at the east end, standard cells in the centre band and the
 middle section, supply pins on the west and east edges.
 
@@ -24,17 +24,19 @@ involves them is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| throughput, symbols per 1,000 cycles | at least 995 | 999 | bench `+test=workload`, 0713b10 |
-| testbench, 12 runs against the model | all pass | 16 of 16 items pass | `signoff --only bench`, 0713b10 |
-| mutants caught, all and control | 85% of 30, 70% of 20 | pass (3 survivors listed below) | `signoff --only mutants`, 0713b10 |
+| throughput, symbols per 1,000 cycles | at least 995 | 999 | bench `+test=workload`, 51dd68f |
+| testbench, 12 runs against the model | all pass | 16 of 16 items pass | `signoff --only bench`, 51dd68f |
+| mutants caught, all and control | 85% of 30, 70% of 20 | pass (3 survivors listed below) | `signoff --only mutants`, 51dd68f |
 | latency between the buffers (P) | at most 40 cycles | 29 | RTL count, `doc/plan.rst`, 0713b10 |
 | timing loop, carrier loop | at most 8, 7 cycles | 7, 6 | RTL, 0713b10 |
-| die aspect ratio | 1.99 to 2.01 | 2.000 (2212.14 x 1106.07 um) | place-2, 64f0e3a |
-| utilization at the floorplan | 46% | 46.0% | place-2, 64f0e3a |
-| macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 | place-2, 64f0e3a |
-| cells | about 37,000 (ceiling 74,000) | 79,559 | place-2, 64f0e3a |
-| placed setup WNS at ss, before the tree | no worse than -0.6 ns | +2.169 ns, TNS 0 | place-2, 64f0e3a |
-| placed hold WNS at ff, before the tree | met | +0.011 ns | place-2, 64f0e3a |
+| die aspect ratio | 1.99 to 2.01 | 2.000 (2208.90 x 1104.45 um) | place-3, 51dd68f |
+| utilization at the floorplan | 46% | 46.0% (52.6% after placement) | place-3, 51dd68f |
+| macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 | place-3, 51dd68f |
+| cells | about 37,000 (ceiling 74,000) | 79,630 synthesized, 80,864 placed | place-3, 51dd68f |
+| placed setup WNS at ss, before the tree | no worse than -0.6 ns | +2.237 ns, TNS 0 | place-3, 51dd68f |
+| placed hold WNS at ff, before the tree | met | +0.011 ns | place-3, 51dd68f |
+| region densities at global placement | about 50% (plan) | west 60.4%, middle 59.1%, east 55.7% | CI global placement, 0713b10 |
+| slew at placement | 0.5 ns | 284 pins up to 1.16 ns on constant nets | place-3, 51dd68f |
 | clock insertion, skew, schedule | 3.5 ns, 0.6 ns, 0.2 ns | not built yet | -- |
 | hold buffers | under 8% of cell area | not built yet | -- |
 | static IR drop | at most 2.5% per rail | not run yet | -- |
@@ -58,8 +60,13 @@ Open:
   ceiling.
 - Scan chains are not stitched yet: every flop is a scan flop with its own
   output on its scan input, and `scan_out` is tied low.
-- No clock tree, routing, GDS or full sign-off run yet; `signoff/pending`
-  is not needed for the checks that CI runs.
+- No clock tree, routing, GDS or full sign-off run yet.
+- `signoff/pending` lists two items of the early run: the locked limits
+  give the sample, symbol and register ports budgets in `func` only, so in
+  `shift` the sdc check rejects their delays while the constrained check
+  requires them. `shift.sdc` keeps the functional budgets on `clk_scan`.
+- The region densities are near 60% against the plan's 50%, and 284 pins
+  on constant nets exceed the 0.5 ns slew limit (`runs/place-first.rst`).
 - Three mutants survive without failing the bar: a stuck bit in a branch
   filter's carry-save row, a Booth digit term in the Gardner detector,
   and the deskew frame counter's reset, which is always reloaded at
