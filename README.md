@@ -35,7 +35,7 @@ involves them is an estimate.
 | cells | about 37,000 (ceiling 74,000) | 79,630 synthesized, 80,864 placed | place-3, 51dd68f |
 | placed setup WNS at ss, before the tree | no worse than -0.6 ns | +2.237 ns, TNS 0 | place-3, 51dd68f |
 | placed hold WNS at ff, before the tree | met | +0.011 ns | place-3, 51dd68f |
-| region densities at global placement | about 50% (plan) | west 60.4%, middle 59.1%, east 55.7% | CI global placement, 0713b10 |
+| region densities at global placement | about 50% (plan) | west 60.4%, middle 59.1%, east 55.7% | CI global placement, 51dd68f |
 | slew at placement | 0.5 ns | 284 pins up to 1.16 ns on constant nets | place-3, 51dd68f |
 | clock insertion, skew, schedule | 3.5 ns, 0.6 ns, 0.2 ns | not built yet | -- |
 | hold buffers | under 8% of cell area | not built yet | -- |
@@ -52,10 +52,11 @@ detailed placement with placed timing at ss met before the clock tree.
 
 Open:
 
-- The cell count is 79,559 against the planned 37,000. The timing recovery
-  alone needs about 25,000 cells for its twelve multiply-adds per cycle,
-  two 13-tap filters and the detector, and the delay-driven mapping adds
-  about 15%. `BRANCH_TAPS` is set to 4, the nearest count
+- The cell count is 80,864 placed (79,630 synthesized) against the
+  planned 37,000. The timing recovery, with its twelve multiply-adds per
+  cycle, two 13-tap filters and the detector, takes about 55,000 cells in
+  the flow's delay-driven mapping at ss and about 25,000 in an area
+  mapping, against its planned 12,500. `BRANCH_TAPS` is set to 4, the nearest count
   (`runs/synth-branch-taps.rst`). The count is under the sign-off
   ceiling.
 - Scan chains are not stitched yet: every flop is a scan flop with its own
@@ -69,8 +70,8 @@ Open:
   on constant nets exceed the 0.5 ns slew limit (`runs/place-first.rst`).
 - Three mutants survive without failing the bar: a stuck bit in a branch
   filter's carry-save row, a Booth digit term in the Gardner detector,
-  and the deskew frame counter's reset, which is always reloaded at
-  alignment.
+  and the deskew frame counter's reset, whose start value shifts every
+  write and read address alike, so that no port shows it.
 - A gap or a dropped pair within the first 256 frames after a core reset
   leaves a word that was never written since the reset, and it is read
   later in a valid frame. This is an error condition that sets a status
