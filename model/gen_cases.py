@@ -201,6 +201,7 @@ def write_case(case, stim, words, regs, result):
     lines.append(f"latency_in {latency_in}")
     lines.append(f"latency_out {latency_out}")
     lines.append(f"latency_expect {regs.latency}")
+    lines.append(f"branch_taps {BRANCH_TAPS}")
     if case.rewrite_at is not None:
         lines.append(f"rewrite_at {case.rewrite_at}")
         lines.append(f"rewrite_value {case.rewrite_value:04X}")

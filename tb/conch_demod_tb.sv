@@ -892,10 +892,14 @@ module conch_demod_tb;
     if (status[PAD_CLAMP])
       fail("PAD_CLAMP set at the smallest latency");
 
-    // F is the input register, the one-frame read lag, the output register and K = 2T + 4
-    taps = header_extra.exists("branch_taps") ? header_extra["branch_taps"] : 6;
+    // F = K + 3 with K = 2T + 4, the filters' group delay in pairs
+    if (!header_extra.exists("branch_taps")) begin
+      fail("min_latency header gives no branch_taps");
+      return;
+    end
+    taps = header_extra["branch_taps"];
     shadow_offsets(offsets);
-    fixed = 1 + 4 + 1 + 2 * taps + 4;
+    fixed = 2 * taps + 4 + 3;
     pipeline = measured_latency - int'(pad) - fixed - min_arrival(offsets);
     note($sformatf("measured latency %0d, PAD %0d, min over s of (4 d(s) - s/2) = %0d, so P + F = %0d, F = %0d (T = %0d), P = %0d",
                    measured_latency, pad, min_arrival(offsets), pipeline + fixed, fixed, taps, pipeline));

@@ -68,10 +68,12 @@ Open:
   requires them. `shift.sdc` keeps the functional budgets on `clk_scan`.
 - The region densities are near 60% against the plan's 50%, and 284 pins
   on constant nets exceed the 0.5 ns slew limit (`runs/place-first.rst`).
-- Three mutants survive without failing the bar: a stuck bit in a branch
-  filter's carry-save row, a Booth digit term in the Gardner detector,
-  and the deskew frame counter's reset, whose start value shifts every
-  write and read address alike, so that no port shows it.
+- Three mutants survive without failing the bar, each found by reading
+  the RTL to change nothing at the ports (not proved by the tool): a
+  stuck bit in a branch filter's carry-save row that no carry reaches at
+  four taps, a Booth digit term that only turns a zero digit into a
+  negative zero, and the deskew frame counter's reset, whose start value
+  shifts every write and read address alike.
 - A gap or a dropped pair within the first 256 frames after a core reset
   leaves a word that was never written since the reset, and it is read
   later in a valid frame. This is an error condition that sets a status
