@@ -59,7 +59,9 @@ class Case:
     rewrite_at: int | None = None
     rewrite_value: int | None = None
     tr_gain: int = TR_GAIN
+    cr_gain: int = CR_GAIN
     full_scale: bool = False
+    carrier_limits: bool = False
 
 
 # words ahead of alignment: phases before 0, a bad pair and an idle cycle
@@ -113,8 +115,9 @@ def cases():
              rewrite_at=10000, rewrite_value=period_word(0.999)),
         Case("guards", "the largest loop gains swing the period word onto both of its guards",
              seed=46, frames=2000, rate=0.97, period_rate=0.97, tr_gain=0x0000),
-        Case("full_scale", "random samples at full scale saturate the bank, the filters and the derotator",
-             seed=47, frames=500, full_scale=True),
+        Case("full_scale", "random samples at full scale saturate the bank, the filters, the derotator and,"
+             " with the largest carrier gains, the carrier integrator at both limits",
+             seed=47, frames=500, full_scale=True, cr_gain=0x0000, carrier_limits=True),
     ]
 
 
@@ -138,7 +141,7 @@ def build(case):
             apply_fault(words, len(lead) + 4 * frame + phase, kind)
 
     regs = conch_model.Registers(offsets=offsets, tr_period=period_word(case.period_rate),
-                                 tr_gain=case.tr_gain, cr_freq=case.cr_freq, cr_gain=CR_GAIN)
+                                 tr_gain=case.tr_gain, cr_freq=case.cr_freq, cr_gain=case.cr_gain)
     spread = regs.arrival_spread()
     if case.latency is None:
         regs.latency = PAD_RANGE[0] + PIPELINE_FIXED + spread
@@ -190,6 +193,17 @@ def write_case(case, stim, words, regs, result):
                 for excess in result.trace.excess[:max(0, len(slots) - result.first_pair)])
     if upper:
         lines.append(f"# period word on its upper guard in {upper} cycles")
+
+    # carrier integrator on its 24-bit limits
+    listed = result.trace.carrier_integrator[:max(0, len(slots) - result.first_pair)]
+    carrier_high = sum(value == (1 << 23) - 1 for value in listed)
+    carrier_low = sum(value == -(1 << 23) for value in listed)
+    if case.carrier_limits and not (carrier_high and carrier_low):
+        raise conch_model.ModelError(f"{case.name}: carrier integrator reaches its upper limit in {carrier_high}"
+                                     f" cycles and its lower limit in {carrier_low}, both needed")
+    if carrier_high or carrier_low:
+        lines.append(f"# carrier integrator on its upper limit in {carrier_high} cycles"
+                     f" and on its lower limit in {carrier_low}")
     if case.rewrite_at is not None:
         lines.append("# TR_PERIOD is written with rewrite_value once input word rewrite_at has been driven,"
                      " and only output words launched before that edge are listed")
