@@ -20,7 +20,8 @@ OPENROAD ?= openroad
 
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_SRAM_LIBS := $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(sram)_TT_1p8V_25C.lib)
-SRAM_LEFS := $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef)
+KIT_SRAM_LEFS := $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(sram).lef)
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram).lef)
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(BUILD)/lib/$(sram)_TT_1p8V_25C.lib)
 CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -31,13 +32,16 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 PLACE_DB := $(BUILD)/place/$(TOP).odb
 
-.PHONY: lib synth floorplan place check clean
+.PHONY: lib synth floorplan place cts groute droute gds check clean
 
-# SRAM Liberty without the 40 ps pin limit, which no cell meets at ss; the SDC sets a limit instead
+# SRAM Liberty without the 40 ps pin limit, which no cell meets at ss; the SDC sets a limit instead.
+# SRAM LEF with a gate area on every input, which the kit's leaves out, so that antenna repair
+# protects the nets into the macros.
 lib:
 	@mkdir -p $(BUILD)/lib
-	@$(STAMP) $(BUILD)/lib $(lastword $(SRAM_LIBS)) $(BUILD)/lib/lib.log $(KIT_SRAM_LIBS) -- \
-	  sh -c 'for lib in $(KIT_SRAM_LIBS); do sed "/max_transition *: *0\.04 *;/d" $$lib > $(BUILD)/lib/$$(basename $$lib); done'
+	@$(STAMP) $(BUILD)/lib $(lastword $(SRAM_LEFS)) $(BUILD)/lib/lib.log $(KIT_SRAM_LIBS) $(KIT_SRAM_LEFS) -- \
+	  sh -c 'for lib in $(KIT_SRAM_LIBS); do sed "/max_transition *: *0\.04 *;/d" $$lib > $(BUILD)/lib/$$(basename $$lib); done; \
+	    for lef in $(KIT_SRAM_LEFS); do sed "/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;" $$lef > $(BUILD)/lib/$$(basename $$lef); done'
 
 synth: lib
 	@test -n "$(RTL_FILES)" || { echo "no RTL files: $(DESIGN) is missing or lists none" >&2; exit 1; }
@@ -51,16 +55,54 @@ floorplan: synth
 	@mkdir -p $(BUILD)/floorplan
 	@cd $(ROOT) && $(STAMP) $(BUILD)/floorplan $(FLOORPLAN_DB) $(BUILD)/floorplan/floorplan.log \
 	  $(NETLIST) flow/floorplan.tcl $(SETTINGS) $(SRAM_LIBS) $(SRAM_LEFS) $(CELL_LEFS) -- \
-	  env STAGE_DIR=$(BUILD)/floorplan NETLIST=$(NETLIST) SRAM_LIBS="$(SRAM_LIBS)" \
+	  env STAGE_DIR=$(BUILD)/floorplan NETLIST=$(NETLIST) SRAM_LIBS="$(SRAM_LIBS)" SRAM_LEFS="$(SRAM_LEFS)" \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/floorplan.tcl
 
 place: floorplan
 	@mkdir -p $(BUILD)/place
 	@cd $(ROOT) && $(STAMP) $(BUILD)/place $(PLACE_DB) $(BUILD)/place/place.log \
-	  $(FLOORPLAN_DB) $(SDC) flow/place.tcl flow/scan_swap.tcl flow/seed_regions.tcl $(SETTINGS) $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  $(FLOORPLAN_DB) $(SDC) flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/constants.tcl flow/seed_regions.tcl $(SETTINGS) $(SRAM_LIBS) $(CELL_LIBS) -- \
 	  env STAGE_DIR=$(BUILD)/place FLOORPLAN_DB=$(FLOORPLAN_DB) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
 	  THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/place.tcl
+
+CTS_DB := $(BUILD)/cts/$(TOP).odb
+
+cts: place
+	@mkdir -p $(BUILD)/cts
+	@cd $(ROOT) && $(STAMP) $(BUILD)/cts $(CTS_DB) $(BUILD)/cts/cts.log \
+	  $(PLACE_DB) $(SDC) flow/cts.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  env STAGE_DIR=$(BUILD)/cts PLACE_DB=$(PLACE_DB) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
+	  THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cts.tcl
+
+GROUTE_DB := $(BUILD)/groute/$(TOP).odb
+
+groute: cts
+	@mkdir -p $(BUILD)/groute
+	@cd $(ROOT) && $(STAMP) $(BUILD)/groute $(GROUTE_DB) $(BUILD)/groute/groute.log \
+	  $(CTS_DB) $(SDC) flow/groute.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  env STAGE_DIR=$(BUILD)/groute CTS_DB=$(CTS_DB) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
+	  THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/groute.tcl
+
+FINAL_DB := $(BUILD)/final/$(TOP).odb
+FINAL_GDS := $(BUILD)/gds/$(TOP).gds
+SRAM_GDS := $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
+
+droute: groute
+	@mkdir -p $(BUILD)/final
+	@cd $(ROOT) && $(STAMP) $(BUILD)/final $(FINAL_DB) $(BUILD)/final/droute.log \
+	  $(GROUTE_DB) flow/droute.tcl $(SETTINGS) flow/backend.tcl -- \
+	  env STAGE_DIR=$(BUILD)/final GROUTE_DB=$(GROUTE_DB) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/droute.tcl
+
+gds: droute
+	@mkdir -p $(BUILD)/gds
+	@cd $(ROOT) && $(STAMP) $(BUILD)/gds $(FINAL_GDS) $(BUILD)/gds/gds.log \
+	  $(FINAL_DB) flow/gds.py $(SRAM_LEFS) $(SRAM_GDS) -- \
+	  klayout -zz -rd def_file=$(BUILD)/final/$(TOP).def -rd gds_file=$(FINAL_GDS) -rd top_name=$(TOP) \
+	  -rd sram_lefs="$(SRAM_LEFS)" -rd sram_gds="$(SRAM_GDS)" -r flow/gds.py
 
 # floorplan targets held against the placed database; always runs
 check: place
@@ -80,3 +122,40 @@ global_check: floorplan
 	  > $(BUILD)/global/global_check.log 2>&1; status=$$?; \
 	  grep -E '^(MISS|global placement checks)' $(BUILD)/global/global_check.log; \
 	  if [ $$status -ne 0 ]; then tail -5 $(BUILD)/global/global_check.log; fi; exit $$status
+
+# scan chains traced on a database (DB, REPORT); always runs
+.PHONY: check_scan
+check_scan:
+	@test -n "$(DB)" -a -n "$(REPORT)" || { echo "check_scan needs DB and REPORT" >&2; exit 2; }
+	@cd $(ROOT) && env DB=$(DB) REPORT=$(REPORT) $(OPENROAD) -no_init -no_splash -exit flow/check_scan.tcl > $(REPORT).log 2>&1; \
+	  status=$$?; grep -E '^(MISS|chain|scan check)' $(REPORT).log; \
+	  if [ $$status -ne 0 ] && ! grep -q '^scan check' $(REPORT).log; then tail -5 $(REPORT).log; fi; exit $$status
+
+# the project's own checks on the final database; each writes its report under build/checks
+CHECKS := $(BUILD)/checks
+SIGNOFF_OUT ?= $(ROOT)/build/signoff/conch_demod
+.PHONY: checks signoff
+checks: gds
+	@mkdir -p $(CHECKS)
+	@cd $(ROOT); failed=0; \
+	  for step in scan_chains scan_shift fourstate clocks_ss clocks_tt clocks_ff area; do \
+	    case $$step in \
+	      scan_chains) $(MAKE) -s -f flow/Makefile check_scan DB=$(FINAL_DB) REPORT=$(CHECKS)/scan_chains.txt ;; \
+	      scan_shift) tests/scan/run.sh $(BUILD)/final/$(TOP).v $(BUILD)/place/scan_chains.txt $(CHECKS)/scan_shift ;; \
+	      fourstate) tests/fourstate/run.sh $(CHECKS)/fourstate ;; \
+	      clocks_*) corner=$${step#clocks_}; \
+	        env DB=$(FINAL_DB) CORNER=$$corner REPORT=$(CHECKS)/$$step.txt SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
+	          SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -1) \
+	          $(OPENROAD) -no_init -no_splash -exit flow/check_clocks.tcl > $(CHECKS)/$$step.log 2>&1; \
+	        status=$$?; cat $(CHECKS)/$$step.txt 2>/dev/null || tail -3 $(CHECKS)/$$step.log; test $$status -eq 0 ;; \
+	      area) env FLOORPLAN_DB=$(FLOORPLAN_DB) DB=$(FINAL_DB) REPORT=$(CHECKS)/area.txt \
+	          $(OPENROAD) -no_init -no_splash -exit flow/check_area.tcl > $(CHECKS)/area.log 2>&1; \
+	        status=$$?; cat $(CHECKS)/area.txt 2>/dev/null || tail -3 $(CHECKS)/area.log; test $$status -eq 0 ;; \
+	    esac; \
+	    if [ $$? -eq 0 ]; then echo "check $$step: pass"; else echo "check $$step: FAIL"; failed=$$((failed + 1)); fi; \
+	  done; echo "project checks: $$failed failed"; test $$failed -eq 0
+
+# everything from a clean checkout to GDS, then sign-off and the project's checks; outside CI
+signoff: gds
+	@cd $(ROOT) && signoff run signoff/conch_demod.toml --out $(SIGNOFF_OUT); echo "signoff exit $$?"
+	@$(MAKE) -s -f $(FLOW)/Makefile checks

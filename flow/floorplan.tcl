@@ -9,7 +9,7 @@ file mkdir $out
 # design
 read_lef $tech_lef
 read_lef $cell_lef
-foreach lef $sram_lefs {
+foreach lef $::env(SRAM_LEFS) {
   read_lef $lef
 }
 read_liberty $lib_slow

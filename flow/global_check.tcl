@@ -89,7 +89,13 @@ if {[llength $macros] != 6} {
 set_placement_padding -masters $tie_master -left 1 -right 1
 source [file dirname [info script]]/seed_regions.tcl
 global_placement -skip_initial_place -density $place_density
+
+# scan chains, as in the placement stage
+if {[catch {source [file dirname [info script]]/scan_stitch.tcl} message]} {
+  lappend misses "scan stitching: $message"
+}
 write_db $out/$top.odb
+write_verilog $out/$top.v
 
 foreach miss $misses {
   puts "MISS $miss"

@@ -38,6 +38,17 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 source [file dirname [info script]]/seed_regions.tcl
 global_placement -skip_initial_place -density $place_density
 
+# scan chains
+source [file dirname [info script]]/scan_stitch.tcl
+
+# constants
+source [file dirname [info script]]/constants.tcl
+repair_tie_fanout -separation 1 $tie_master/LO
+repair_tie_fanout -separation 1 $tie_master/HI
+
+# ports
+buffer_ports
+
 # repair
 estimate_parasitics -placement
 repair_design
@@ -47,6 +58,7 @@ repair_design
 detailed_placement
 check_placement -verbose
 write_db $out/$top.odb
+write_verilog $out/$top.v
 
 # reports
 estimate_parasitics -placement

@@ -111,3 +111,8 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 set place_density 0.66
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
+
+# scan: synchronizer first stages by name, which must be followed in their chain by the stage
+# they feed; database names escape the brackets
+set sync_first_stages {{(^|\.)u_\w+_sync\.meta\$} {(^|\.)u_\w+_reset\w*\.stage\\\[0\\\]}}
+

@@ -1,0 +1,404 @@
+# Conch-DEMOD clock trees: clk_core trunk and taps, local trees, then setup and hold repair
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/backend.tcl
+
+set out $::env(STAGE_DIR)
+set sram_libs $::env(SRAM_LIBS)
+file mkdir $out
+
+# design and corners
+read_db $::env(PLACE_DB)
+define_corners ss ff
+read_liberty -corner ss $lib_slow
+read_liberty -corner ff $lib_fast
+foreach lib $sram_libs {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff $lib
+}
+set_thread_count $threads
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# root sinks of clk_core
+# The pin reaches ungated flops, clock gates and SRAM clock pins. A gate weighs as much as the
+# flops behind it when the sinks are split among the taps.
+set root_net [[$block findBTerm clk_core] getNet]
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  if {[$master isBlock]} {
+    set box [$iterm getBBox]
+    lappend sinks [list [$box xCenter] [$box yCenter] 1 macro $iterm]
+  } elseif {[string match sky130_fd_sc_hd__sdlclkp* [$master getName]]} {
+    set loads [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+    lappend sinks [list $x $y [expr {$loads - 1}] gate $iterm]
+  } elseif {[string match sky130_fd_sc_hd__sdf* [$master getName]]} {
+    lappend sinks [list $x $y 1 flop $iterm]
+  } else {
+    error "clk_core reaches [$inst getName] ([$master getName]), which is no clock sink"
+  }
+}
+puts "clk_core root sinks: [llength $sinks]"
+
+# taps
+# Sinks are halved by weight, west from east first and then across the longer side, so the eight
+# clusters carry similar loads.
+proc weighted_split {items} {
+  set x_min 1e12
+  set x_max -1e12
+  set y_min 1e12
+  set y_max -1e12
+  set total 0
+  foreach item $items {
+    lassign $item x y weight
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+    incr total $weight
+  }
+  return [list [expr {$x_max - $x_min >= $y_max - $y_min ? 0 : 1}] $total]
+}
+
+proc bisect {items levels {axis ""}} {
+  if {$levels == 0} {
+    return [list $items]
+  }
+  lassign [weighted_split $items] longer total
+  if {$axis eq ""} {
+    set axis $longer
+  }
+  set sorted [lsort -real -index $axis $items]
+  set first {}
+  set second {}
+  set sum 0
+  foreach item $sorted {
+    if {$sum < $total / 2.0} {
+      lappend first $item
+    } else {
+      lappend second $item
+    }
+    incr sum [lindex $item 2]
+  }
+  return [concat [bisect $first [expr {$levels - 1}]] [bisect $second [expr {$levels - 1}]]]
+}
+set clusters [bisect $sinks $clock_tap_levels 0]
+
+proc nearest_site {items x y} {
+  set best ""
+  foreach item $items {
+    set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [lindex $item 0] [lindex $item 1]]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
+proc centroid {items} {
+  set sx 0.0
+  set sy 0.0
+  set sw 0.0
+  foreach item $items {
+    lassign $item x y weight
+    set sx [expr {$sx + $x * $weight}]
+    set sy [expr {$sy + $y * $weight}]
+    set sw [expr {$sw + $weight}]
+  }
+  return [list [expr {int($sx / $sw)}] [expr {int($sy / $sw)}]]
+}
+
+proc add_cell {master name x y} {
+  upvar block block db db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setOrient R0
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc add_net {name} {
+  upvar block block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set tap_nets {}
+set sram_pins {}
+set free_nets {}
+set gated_nets {}
+set tap_inputs {}
+set tap_sites {}
+set index 0
+set plan [open $out/taps.txt w]
+foreach cluster $clusters {
+  lassign [nearest_site $cluster {*}[centroid $cluster]] x y
+  set tap [add_cell $clock_tap_buffer clk_core_tap_$index $x $y]
+  set tap_net [add_net clk_core_tap_$index]
+  [$tap findITerm X] connect $tap_net
+  lappend tap_nets clk_core_tap_$index
+  lappend tap_inputs [$tap findITerm A]
+  lappend tap_sites [list $x $y]
+
+  set free {}
+  set counts {flop 0 gate 0 macro 0 weight 0}
+  foreach item $cluster {
+    lassign $item sx sy weight kind iterm
+    dict incr counts $kind
+    dict incr counts weight $weight
+    if {$kind eq "flop"} {
+      lappend free $item
+      continue
+    }
+    $iterm disconnect
+    if {$kind eq "macro"} {
+      lappend sram_pins [list $iterm $tap_net $sx $sy]
+      continue
+    }
+    $iterm connect $tap_net
+    if {$kind eq "gate"} {
+      lappend gated_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
+  }
+
+  # ungated flops pass through an always-open gate, so every flop sees one gate delay
+  if {[llength $free] > 0} {
+    lassign [nearest_site $free {*}[centroid $free]] fx fy
+    set gate [add_cell sky130_fd_sc_hd__sdlclkp_4 clk_core_free_$index $fx $fy]
+    set tie [add_cell $tie_master clk_core_free_tie_$index $fx $fy]
+    set high [odb::dbNet_create $block clk_core_free_high_$index]
+    set low [odb::dbNet_create $block clk_core_free_low_$index]
+    [$tie findITerm HI] connect $high
+    [$tie findITerm LO] connect $low
+    [$gate findITerm GATE] connect $high
+    [$gate findITerm SCE] connect $low
+    [$gate findITerm CLK] connect $tap_net
+    set free_net [add_net clk_core_free_$index]
+    [$gate findITerm GCLK] connect $free_net
+    foreach item $free {
+      set iterm [lindex $item 4]
+      $iterm disconnect
+      $iterm connect $free_net
+    }
+    lappend free_nets clk_core_free_$index
+  }
+  puts $plan [format "tap %d at %.1f %.1f: %d flops free, %d gates, %d SRAM pins, weight %d" $index \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $counts flop] [dict get $counts gate] \
+    [dict get $counts macro] [dict get $counts weight]]
+  incr index
+}
+
+# SRAM clock pins
+# Each SRAM clock pin hangs on its tap through a short chain of buffers beside the pin, which sets
+# its arrival ahead of the flops, one gate and one local tree below the tap.
+set sram_cells {}
+foreach item $sram_pins {
+  lassign $item iterm net x y
+  set name [string map {. _} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+  for {set stage 0} {$stage < $sram_clock_stages} {incr stage} {
+    set buffer [add_cell $sram_clock_buffer clk_core_${name}_$stage $x $y]
+    [$buffer findITerm A] connect $net
+    set net [add_net clk_core_${name}_$stage]
+    [$buffer findITerm X] connect $net
+    lappend sram_cells $buffer
+  }
+  $iterm connect $net
+}
+
+# trunk
+# The pin buffer drives the band to the die centre, where the trunk splits into a west and an east
+# half. Each half ends in a node at the centre of its taps, whose buffer drives them. Wires of
+# double width on met3 and met4 are fast enough that a repeater is needed only every trunk_step.
+set die [$block getDieArea]
+set center_x [$die xCenter]
+set center_y [$die yCenter]
+set step [expr {int($trunk_step * $dbu)}]
+set trunk_cells {}
+set trunk_nets [list [$root_net getName]]
+
+proc trunk_run {from_net x0 y0 x1 y1 prefix} {
+  upvar block block db db step step clock_trunk_buffer buffer trunk_cells cells trunk_nets nets
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil(double($length) / $step)))}]
+  set net $from_net
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$x0 + ($x1 - $x0) * $i / $count}]
+    set y [expr {$y0 + ($y1 - $y0) * $i / $count}]
+    set inst [add_cell $buffer ${prefix}_$i $x $y]
+    [$inst findITerm A] connect $net
+    set net [add_net ${prefix}_$i]
+    [$inst findITerm X] connect $net
+    lappend cells $inst
+    lappend nets [$net getName]
+  }
+  return $net
+}
+
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set start_x [$core xMin]
+set start_y [$pin_box yCenter]
+set first [add_cell $clock_trunk_buffer clk_core_trunk_0 $start_x $start_y]
+[$first findITerm A] connect $root_net
+set net [add_net clk_core_trunk_0]
+[$first findITerm X] connect $net
+lappend trunk_cells $first
+lappend trunk_nets clk_core_trunk_0
+set center_net $net
+
+set half 0
+foreach side {west east} {
+  set count [expr {[llength $tap_sites] / 2}]
+  set first [expr {$count * $half}]
+  set last [expr {$first + $count - 1}]
+  set node [centroid [lmap site [lrange $tap_sites $first $last] {list {*}$site 1}]]
+  set node_net [trunk_run $center_net $center_x $center_y {*}$node clk_core_$side]
+  foreach input [lrange $tap_inputs $first $last] {
+    $input connect $node_net
+  }
+  incr half
+}
+close $plan
+puts [exec cat $out/taps.txt]
+
+# the trunk keeps double width and spacing and is left alone by repair
+create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+detailed_placement
+set trunk_cells [concat $trunk_cells $sram_cells]
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
+set_dont_touch [get_nets $trunk_nets]
+
+# local trees, and a plain tree for clk_reg
+# A tap drives its few gates and SRAM pins directly, so the SRAMs are clocked one gate and one
+# local tree ahead of the flops.
+set reg_net [[[$block findBTerm clk_reg] getNet] getName]
+set tree_nets [concat $gated_nets $free_nets [list $reg_net]]
+puts "clock tree roots: $tree_nets"
+clock_tree_synthesis -clk_nets [join $tree_nets " "] \
+  -root_buf $clock_tap_buffer -buf_list $clock_tree_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none -dont_use_dummy_load \
+  {*}$clock_tree_options
+set_propagated_clock [all_clocks]
+
+# tree balance
+# The builder balances each local tree alone, and a tree of a hundred flops is about half a
+# nanosecond faster than one of six hundred. Buffers between the gate and the root of each early
+# tree bring its middle arrival at ss to that of the latest tree, one buffer a round.
+proc tree_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sky130_fd_sc_hd__sdf* $master]} {
+        lappend sinks "[$inst getName]/CLK"
+      } elseif {[string match sky130_fd_sc_hd__clkbuf* $master] || [string match sky130_fd_sc_hd__clkinv* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set balance_file [open $out/balance.txt w]
+set delay_count 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set middles [dict create]
+  foreach name [concat $gated_nets $free_nets] {
+    set arrivals {}
+    foreach pin [tree_sinks [$block findNet $name]] {
+      lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+    }
+    if {[llength $arrivals] == 0} continue
+    dict set middles $name [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $middles]]
+  set added 0
+  dict for {name middle} $middles {
+    if {$target - $middle < $balance_threshold} continue
+    set gate_net [$block findNet $name]
+    set driver ""
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    lassign [$driver getLocation] x y
+    set net_name "[string map {\\ "" \[ _ \] _ . _} $name]_delay_$delay_count"
+    insert_buffer -net [get_nets $name] -buffer_cell $balance_buffer -buffer_name clk_core_delay_$delay_count \
+      -net_name $net_name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts $balance_file [format "round %d: %s middle %.3f ns, %.3f before the latest, one buffer" $round $name $middle [expr {$target - $middle}]]
+    incr delay_count
+    incr added
+  }
+  if {$added == 0} break
+}
+close $balance_file
+puts "tree balance: $delay_count buffers"
+detailed_placement
+write_db $out/${top}_tree.odb
+
+# constraints again, now that the port budgets can follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# repair
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $out/skew_before_repair.txt
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+write_db $out/$top.odb
+
+# reports
+estimate_parasitics -placement
+report_clock_skew -digits 3 > $out/skew.txt
+report_clock_latency -include_internal_latency -digits 3 >> $out/skew.txt
+report_worst_slack -max -digits 3 > $out/setup.txt
+report_tns -digits 3 >> $out/setup.txt
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/setup.txt
+report_worst_slack -min -digits 3 > $out/hold.txt
+report_tns -min -digits 3 >> $out/hold.txt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/hold.txt
+
+set file [open $out/cts.txt w]
+puts $file "setup_wns_ss [format %.3f [sta::worst_slack -max -corner ss]]"
+puts $file "setup_tns_ss [format %.3f [sta::total_negative_slack -max -corner ss]]"
+puts $file "hold_wns_ff [format %.3f [sta::worst_slack -min -corner ff]]"
+puts $file "hold_tns_ff [format %.3f [sta::total_negative_slack -min -corner ff]]"
+close $file
+puts [exec cat $out/cts.txt]
+save_image -resolution 2 [file normalize $out/$top.png]

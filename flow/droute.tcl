@@ -1,0 +1,51 @@
+# Conch-DEMOD detailed routing, filler cells and the final database
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/backend.tcl
+
+set out $::env(STAGE_DIR)
+file mkdir $out
+
+read_db $::env(GROUTE_DB)
+set_thread_count $threads
+set block [ord::get_db_block]
+if {![grt::have_routes]} {
+  error "no global routes in $::env(GROUTE_DB)"
+}
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# detailed route
+# The signal layers end at met4, so met5 carries only the supply straps.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers end] -droute_end_iter $droute_iterations -verbose 1
+write_db $out/${top}_routed.odb
+
+# antennas left by the router's detours, repaired and routed again
+set held {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held $net
+  }
+}
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+  repair_antennas $diode_master -ratio_margin 30
+  detailed_route -output_drc $out/route_drc_$round.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] -droute_end_iter $droute_iterations -verbose 1
+}
+foreach net $held {
+  $net setDoNotTouch 1
+}
+
+# filler cells
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# antenna check on the final wires
+check_antennas -report_file $out/antenna.txt
+
+write_db $out/$top.odb
+write_def $out/$top.def
+write_verilog $out/$top.v
+save_image -resolution 2 [file normalize $out/$top.png]

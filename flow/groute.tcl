@@ -1,0 +1,83 @@
+# Conch-DEMOD global routing, antenna repair and timing repair on routed estimates
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/backend.tcl
+
+set out $::env(STAGE_DIR)
+set sram_libs $::env(SRAM_LIBS)
+file mkdir $out
+
+# design and corners
+read_db $::env(CTS_DB)
+define_corners ss ff
+read_liberty -corner ss $lib_slow
+read_liberty -corner ff $lib_fast
+foreach lib $sram_libs {
+  read_liberty -corner ss $lib
+  read_liberty -corner ff $lib
+}
+set_thread_count $threads
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_wire_rc -signal -layer met2
+set_wire_rc -clock -layer met3
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# global route
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+tee -file $out/groute_first.log {global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -allow_congestion -verbose}
+write_db $out/${top}_first.odb
+
+# antennas
+# The trunk nets are dont_touch, which would stop a diode on them, so they are released here.
+set held {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held $net
+  }
+}
+repair_antennas $diode_master -iterations 5 -ratio_margin 30
+foreach net $held {
+  $net setDoNotTouch 1
+}
+
+# repair on routed estimates
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+write_db $out/$top.odb
+
+# reports
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > $out/setup.txt
+report_tns -digits 3 >> $out/setup.txt
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/setup.txt
+report_worst_slack -min -digits 3 > $out/hold.txt
+report_tns -min -digits 3 >> $out/hold.txt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+) /\s+(\d+) /\s+(\d+)} [exec cat $out/groute_first.log] -> max_h max_v overflow]} {
+  error "no congestion total in $out/groute_first.log"
+}
+set file [open $out/groute.txt w]
+puts $file "overflow $overflow"
+puts $file "setup_wns_ss [format %.3f [sta::worst_slack -max -corner ss]]"
+puts $file "setup_tns_ss [format %.3f [sta::total_negative_slack -max -corner ss]]"
+puts $file "hold_wns_ff [format %.3f [sta::worst_slack -min -corner ff]]"
+puts $file "hold_tns_ff [format %.3f [sta::total_negative_slack -min -corner ff]]"
+close $file
+puts [exec cat $out/groute.txt]
+save_image -resolution 2 [file normalize $out/$top.png]

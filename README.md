@@ -106,7 +106,7 @@ OpenROAD flow's sky130hd platform files under `$FLOW_HOME` (read in place).
 ## Test command
 
 ```
-signoff run signoff/conch_demod.toml --only lock,design,bench,mutants
+signoff run signoff/conch_demod.toml --only lock,design,bench,coverage,mutants
 ```
 
 `.ci/run` runs it, with the model's self-test, a check that the generated
