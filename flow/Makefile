@@ -3,6 +3,8 @@ FLOW := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 ROOT := $(abspath $(FLOW)/..)
 BUILD ?= $(ROOT)/build
 THREADS ?= 6
+# detailed routing alone may take more threads
+ROUTE_THREADS ?= $(THREADS)
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -12,6 +14,7 @@ TOP := conch_demod
 DESIGN ?= $(ROOT)/design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 SDC ?= $(ROOT)/constraints/func.sdc
+SHIFT_SDC ?= $(ROOT)/constraints/shift.sdc
 
 STAMP := $(ROOT)/flow/stamp.sh
 SETTINGS := $(ROOT)/flow/settings.tcl
@@ -71,10 +74,11 @@ CTS_DB := $(BUILD)/cts/$(TOP).odb
 cts: place
 	@mkdir -p $(BUILD)/cts
 	@cd $(ROOT) && $(STAMP) $(BUILD)/cts $(CTS_DB) $(BUILD)/cts/cts.log \
-	  $(PLACE_DB) $(SDC) flow/cts.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
-	  env STAGE_DIR=$(BUILD)/cts PLACE_DB=$(PLACE_DB) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
-	  THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cts.tcl
+	  $(PLACE_DB) $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/hold_shift.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  env STAGE_DIR=$(BUILD)/cts PLACE_DB=$(PLACE_DB) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) SRAM_LIBS="$(SRAM_LIBS)" \
+	  INPUT_DB=$(BUILD)/cts/$(TOP)_func.odb OUTPUT_DB=$(CTS_DB) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	  sh -c '$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cts.tcl && \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/hold_shift.tcl'
 
 GROUTE_DB := $(BUILD)/groute/$(TOP).odb
 
@@ -94,8 +98,8 @@ droute: groute
 	@mkdir -p $(BUILD)/final
 	@cd $(ROOT) && $(STAMP) $(BUILD)/final $(FINAL_DB) $(BUILD)/final/droute.log \
 	  $(GROUTE_DB) flow/droute.tcl $(SETTINGS) flow/backend.tcl -- \
-	  env STAGE_DIR=$(BUILD)/final GROUTE_DB=$(GROUTE_DB) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/droute.tcl
+	  env STAGE_DIR=$(BUILD)/final GROUTE_DB=$(GROUTE_DB) THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/droute.tcl
 
 gds: droute
 	@mkdir -p $(BUILD)/gds
@@ -134,6 +138,7 @@ check_scan:
 # the project's own checks on the final database; each writes its report under build/checks
 CHECKS := $(BUILD)/checks
 SIGNOFF_OUT ?= $(ROOT)/build/signoff/conch_demod
+SIGNOFF_CORES ?= 12
 .PHONY: checks signoff
 checks: gds
 	@mkdir -p $(CHECKS)
@@ -157,5 +162,6 @@ checks: gds
 
 # everything from a clean checkout to GDS, then sign-off and the project's checks; outside CI
 signoff: gds
-	@cd $(ROOT) && signoff run signoff/conch_demod.toml --out $(SIGNOFF_OUT); echo "signoff exit $$?"
-	@$(MAKE) -s -f $(FLOW)/Makefile checks
+	@cd $(ROOT) && signoff run signoff/conch_demod.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) -s -f $(FLOW)/Makefile checks; checks=$$?; \
+	  echo "signoff exit $$status, project checks exit $$checks"; test $$status -eq 0 -a $$checks -eq 0

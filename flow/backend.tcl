@@ -33,3 +33,8 @@ set diode_master sky130_fd_sc_hd__diode_2
 set droute_iterations 64
 set antenna_rounds 2
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# electrical repair on routed estimates keeps this share, in percent, under the slew and
+# capacitance limits, for the difference from extracted wires
+set slew_margin 20
+set cap_margin 20

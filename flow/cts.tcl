@@ -21,7 +21,7 @@ set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -129,9 +129,10 @@ proc add_cell {master name x y} {
   return $inst
 }
 
+# Nets take the name of their driver with _net, since a netlist cannot give a net and a cell one name.
 proc add_net {name} {
   upvar block block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -149,7 +150,7 @@ foreach cluster $clusters {
   set tap [add_cell $clock_tap_buffer clk_core_tap_$index $x $y]
   set tap_net [add_net clk_core_tap_$index]
   [$tap findITerm X] connect $tap_net
-  lappend tap_nets clk_core_tap_$index
+  lappend tap_nets [$tap_net getName]
   lappend tap_inputs [$tap findITerm A]
   lappend tap_sites [list $x $y]
 
@@ -193,7 +194,7 @@ foreach cluster $clusters {
       $iterm disconnect
       $iterm connect $free_net
     }
-    lappend free_nets clk_core_free_$index
+    lappend free_nets [$free_net getName]
   }
   puts $plan [format "tap %d at %.1f %.1f: %d flops free, %d gates, %d SRAM pins, weight %d" $index \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $counts flop] [dict get $counts gate] \
@@ -256,7 +257,7 @@ set first [add_cell $clock_trunk_buffer clk_core_trunk_0 $start_x $start_y]
 set net [add_net clk_core_trunk_0]
 [$first findITerm X] connect $net
 lappend trunk_cells $first
-lappend trunk_nets clk_core_trunk_0
+lappend trunk_nets [$net getName]
 set center_net $net
 
 set half 0
@@ -370,7 +371,7 @@ write_db $out/${top}_tree.odb
 # constraints again, now that the port budgets can follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 
 # repair
 estimate_parasitics -placement
@@ -381,7 +382,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
-write_db $out/$top.odb
+write_db $out/${top}_func.odb
 
 # reports
 estimate_parasitics -placement

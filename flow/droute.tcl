@@ -16,8 +16,7 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # detailed route
 # The signal layers end at met4, so met5 carries only the supply straps.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] -droute_end_iter $droute_iterations -verbose 1
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 write_db $out/${top}_routed.odb
 
 # antennas left by the router's detours, repaired and routed again
@@ -30,8 +29,7 @@ foreach net [$block getNets] {
 }
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas $diode_master -ratio_margin 30
-  detailed_route -output_drc $out/route_drc_$round.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] -droute_end_iter $droute_iterations -verbose 1
+  detailed_route -output_drc $out/route_drc_$round.rpt -droute_end_iter $droute_iterations -verbose 1
 }
 foreach net $held {
   $net setDoNotTouch 1

@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -31,10 +31,21 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-tee -file $out/groute_first.log {global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -allow_congestion -verbose}
+tee -file $out/groute_first.log [list global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -allow_congestion -verbose]
 write_db $out/${top}_first.odb
 
+# repair on routed estimates
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
 # antennas
+# Diodes go in last, on the repaired nets, so that repair does not buffer around them.
 # The trunk nets are dont_touch, which would stop a diode on them, so they are released here.
 set held {}
 foreach net [$block getNets] {
@@ -48,15 +59,6 @@ foreach net $held {
   $net setDoNotTouch 1
 }
 
-# repair on routed estimates
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
 write_db $out/$top.odb
 
 # reports

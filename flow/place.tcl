@@ -22,10 +22,11 @@ source [file dirname [info script]]/scan_swap.tcl
 global_connect
 
 # constraints and parasitics
-# The flow leaves scan_en and test_mode free, which the functional mode holds, so that their nets
-# are buffered like any other. Sign-off holds them by mode.
+# The flow leaves scan_en, test_mode and scan_in free, which the functional mode holds, so that
+# their nets are buffered like any other and shift paths get hold repair. Sign-off holds them by
+# mode.
 read_sdc $::env(SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -48,6 +49,24 @@ repair_tie_fanout -separation 1 $tie_master/HI
 
 # ports
 buffer_ports
+
+# SRAM read data
+set dbu [$block getDbUnitsPerMicron]
+# The macros' outputs allow a fanout of 4 and 30 fF, so each read data net gets a buffer at its pin.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    set box [$iterm getBBox]
+    set name [string map {. _ \\ "" \[ _ \] _} "[$inst getName]_[[$iterm getMTerm] getName]"]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $sram_output_buffer -buffer_name ${name}_buffer \
+      -net_name ${name}_buffered -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    incr sram_buffers
+  }
+}
+puts "SRAM output buffers: $sram_buffers"
 
 # repair
 estimate_parasitics -placement

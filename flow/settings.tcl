@@ -109,6 +109,7 @@ set trunk_width 20.0
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 # About 65% of the free rows hold cells once the flops have their scan twins.
 set place_density 0.66
+set sram_output_buffer sky130_fd_sc_hd__buf_4
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 

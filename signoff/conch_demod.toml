@@ -81,3 +81,12 @@ reason = "a 40 ps pin limit that no standard cell meets at ss; the macro's timin
 module = "timing_loop"
 text = ["{integral_sum[24], {23{~integral_sum[24]}}}"]
 reason = "the timing integrator cannot overflow 24 bits: the anti-windup hold lets it rise only while the last period sum was below 2^20 and fall only while that sum was not negative, and TR_PERIOD (unsigned), the proportional term and each increment are 16 bits, so the integrator and its sum stay between -2^18 and 2^21"
+
+# die outline at RTL freeze, from the floorplan at 46% utilization, held from here on
+[[goal]]
+figure = "die_width_um"
+max = 2208.90
+
+[[goal]]
+figure = "die_height_um"
+max = 1104.45
