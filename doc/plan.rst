@@ -566,25 +566,41 @@ clk_reg are asynchronous. Their crossings are bounded with
 ports.
 
 clk_core is built as a multi-tap tree: a scripted trunk from the west pin
-along the centre band to the middle of the die, split into balanced west
-and east halves with about eight tap drivers at the centres of sink
-clusters of similar size, and a standard tree under each tap. The trunk
-runs on met3 and met4 at double width and double spacing, and every path
-from the pin to a tap has the same length, so tap arrivals match at every
-corner without padding. Every clock gate sits at the root of a local tree,
-directly under its tap, and every ungated group under a tap passes through
-a matching always-enabled gate, so every sink sees exactly one gate delay.
-The budget at ss is 1.5 ns to the taps and 1.5 ns below them, which leaves
-0.5 ns under the 3.5 ns insertion limit. Skew among unscheduled sinks is
-planned at 0.3 ns against the 0.6 ns limit. clk_reg drives only the
-register port logic and gets a plain tree.
+along the centre band to the middle of the die, split into west and east
+halves with tap drivers at the centres of sink clusters of equal weight,
+and a standard tree under each gate. The trunk runs on met3 and met4 at
+double width and double spacing. Every clock gate sits at the root of a
+local tree, directly under its tap, and every ungated group under a tap
+passes through a matching always-enabled gate, so every sink sees exactly
+one gate delay. The budget at ss is 1.5 ns to the taps and 1.5 ns below
+them, which leaves 0.5 ns under the 3.5 ns insertion limit. Skew among
+unscheduled sinks is planned at 0.3 ns against the 0.6 ns limit. clk_reg
+drives only the register port logic and gets a plain tree.
+
+We planned about eight taps. With eight, trees of 600 flops next to trees
+of 100 put the skew at 0.7 ns at ss, so the tree has 16 taps, and buffers
+ahead of the early local trees bring every tree's middle arrival close to
+the latest. ``doc/clock_schedule.rst`` describes the tree as built.
 
 The six SRAM clock pins are the only scheduled sinks. They arrive about
 0.5 ns before the mean flop arrival, which gives the half-cycle read path
 margin against the typical-only macro model. The address and write-data
 paths pay for it out of a full cycle. ``doc/clock_schedule.rst`` gives the
-planned arrivals per corner and their reasons once the first tree is
-built.
+planned arrivals per corner and their reasons.
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit 0713b10, the last change under ``rtl/``.
+The first full pass to GDS called for no RTL change: its misses are in
+the tree, the constraints and the layout, and the review's cases and the
+testbench pass. From here an RTL change needs a reason from a report, a
+review or a failing test.
+
+At 46% utilization of the synthesized cell area the floorplan gives a die
+of 2208.90 x 1104.45 um (2,439,620 um2) with the core at (10.12, 10.88) to
+(2198.34, 1096.16). That outline is now held as a goal, and the sign-off
+configuration bounds the die's width and height by it.
 
 Budgets
 =======

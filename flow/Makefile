@@ -35,7 +35,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 PLACE_DB := $(BUILD)/place/$(TOP).odb
 
-.PHONY: lib synth floorplan place cts groute droute gds check clean
+.PHONY: lib synth floorplan place cts groute droute eco gds check clean
 
 # SRAM Liberty without the 40 ps pin limit, which no cell meets at ss; the SDC sets a limit instead.
 # SRAM LEF with a gate area on every input, which the kit's leaves out, so that antenna repair
@@ -101,11 +101,23 @@ droute: groute
 	  env STAGE_DIR=$(BUILD)/final GROUTE_DB=$(GROUTE_DB) THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/droute.tcl
 
-gds: droute
+# repair on the routed database with its own extraction, then incremental routing
+ECO_DB := $(BUILD)/eco/$(TOP).odb
+
+eco: droute
+	@mkdir -p $(BUILD)/eco
+	@cd $(ROOT) && $(STAMP) $(BUILD)/eco $(ECO_DB) $(BUILD)/eco/eco.log \
+	  $(FINAL_DB) $(SDC) flow/extract.tcl flow/eco.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  env STAGE_DIR=$(BUILD)/eco ROUTED_DB=$(FINAL_DB) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
+	  SPEF_SS=$(BUILD)/eco/ss.spef SPEF_FF=$(BUILD)/eco/ff.spef THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
+	  sh -c '$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/extract.tcl && \
+	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl'
+
+gds: eco
 	@mkdir -p $(BUILD)/gds
 	@cd $(ROOT) && $(STAMP) $(BUILD)/gds $(FINAL_GDS) $(BUILD)/gds/gds.log \
-	  $(FINAL_DB) flow/gds.py $(SRAM_LEFS) $(SRAM_GDS) -- \
-	  klayout -zz -rd def_file=$(BUILD)/final/$(TOP).def -rd gds_file=$(FINAL_GDS) -rd top_name=$(TOP) \
+	  $(ECO_DB) flow/gds.py $(SRAM_LEFS) $(SRAM_GDS) -- \
+	  klayout -zz -rd def_file=$(BUILD)/eco/$(TOP).def -rd gds_file=$(FINAL_GDS) -rd top_name=$(TOP) \
 	  -rd sram_lefs="$(SRAM_LEFS)" -rd sram_gds="$(SRAM_GDS)" -r flow/gds.py
 
 # floorplan targets held against the placed database; always runs
@@ -145,15 +157,15 @@ checks: gds
 	@cd $(ROOT); failed=0; \
 	  for step in scan_chains scan_shift fourstate clocks_ss clocks_tt clocks_ff area; do \
 	    case $$step in \
-	      scan_chains) $(MAKE) -s -f flow/Makefile check_scan DB=$(FINAL_DB) REPORT=$(CHECKS)/scan_chains.txt ;; \
-	      scan_shift) tests/scan/run.sh $(BUILD)/final/$(TOP).v $(BUILD)/place/scan_chains.txt $(CHECKS)/scan_shift ;; \
+	      scan_chains) $(MAKE) -s -f flow/Makefile check_scan DB=$(ECO_DB) REPORT=$(CHECKS)/scan_chains.txt ;; \
+	      scan_shift) tests/scan/run.sh $(BUILD)/eco/$(TOP).v $(BUILD)/place/scan_chains.txt $(CHECKS)/scan_shift ;; \
 	      fourstate) tests/fourstate/run.sh $(CHECKS)/fourstate ;; \
 	      clocks_*) corner=$${step#clocks_}; \
-	        env DB=$(FINAL_DB) CORNER=$$corner REPORT=$(CHECKS)/$$step.txt SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
+	        env DB=$(ECO_DB) CORNER=$$corner REPORT=$(CHECKS)/$$step.txt SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
 	          SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -1) \
 	          $(OPENROAD) -no_init -no_splash -exit flow/check_clocks.tcl > $(CHECKS)/$$step.log 2>&1; \
 	        status=$$?; cat $(CHECKS)/$$step.txt 2>/dev/null || tail -3 $(CHECKS)/$$step.log; test $$status -eq 0 ;; \
-	      area) env FLOORPLAN_DB=$(FLOORPLAN_DB) DB=$(FINAL_DB) REPORT=$(CHECKS)/area.txt \
+	      area) env FLOORPLAN_DB=$(FLOORPLAN_DB) DB=$(ECO_DB) REPORT=$(CHECKS)/area.txt \
 	          $(OPENROAD) -no_init -no_splash -exit flow/check_area.tcl > $(CHECKS)/area.log 2>&1; \
 	        status=$$?; cat $(CHECKS)/area.txt 2>/dev/null || tail -3 $(CHECKS)/area.log; test $$status -eq 0 ;; \
 	    esac; \

@@ -38,3 +38,10 @@ set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 # capacitance limits, for the difference from extracted wires
 set slew_margin 20
 set cap_margin 20
+
+# repair on the routed database: extraction rules for the slow and fast corners
+set rcx_max $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rcx_min $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+# delay cell at the clk_reg root, and the most that may go in
+set reg_clock_delay sky130_fd_sc_hd__clkdlybuf4s50_2
+set reg_clock_cells 16

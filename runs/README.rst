@@ -69,3 +69,43 @@ reached. Each run's record is beside this table.
      - --
      - 548,068 placed, 80,864 cells
      - ``place-first.rst``
+   * - place-4
+     - d08cd0a
+     - detailed placement, scan stitched
+     - +2.236
+     - 0.000
+     - +0.050
+     - --
+     - --
+     - 549,857 placed, 80,981 cells
+     - ``route.rst``
+   * - cts A to I
+     - e704324 + work
+     - clock tree, placement estimates
+     - +1.987
+     - 0.000
+     - +0.081
+     - --
+     - --
+     - --
+     - ``clock-tree.rst``
+   * - route-1
+     - d08cd0a
+     - GDS
+     - +0.042 (global route estimates)
+     - 0.000
+     - +0.087
+     - 0
+     - 0
+     - 575,852 final
+     - ``route.rst``
+   * - signoff-1
+     - d08cd0a
+     - full sign-off of route-1
+     - -0.983
+     - --
+     - -0.412 (shift, ss)
+     - 0
+     - 0 (routing, DRC, LVS pass)
+     - 575,852
+     - ``signoff-first.rst``
