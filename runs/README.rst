@@ -109,3 +109,23 @@ reached. Each run's record is beside this table.
      - 0 (routing, DRC, LVS pass)
      - 575,852
      - ``signoff-first.rst``
+   * - eco-1
+     - f71dedb
+     - repair on extracted wires, block routed again, GDS
+     - -0.974 before repair (extracted)
+     - --
+     - +0.023
+     - 0
+     - 0 markers, 1 antenna net
+     - 601,722 final
+     - ``signoff-second.rst``
+   * - signoff-2
+     - f71dedb
+     - full sign-off of eco-1, recorded in ``signoff.csv``
+     - -1.782
+     - --
+     - met
+     - 0
+     - 0 (routing)
+     - 601,722
+     - ``signoff-second.rst``

@@ -50,8 +50,8 @@ A repair stage on the routed database (``flow/extract.tcl``, ``flow/eco.tcl``) e
 with the kit's OpenRCX rules at max and min RC, connects the supplies of every dont_touch
 cell, puts delay cells at the root of the ``clk_reg`` tree until its mean arrival at ss comes
 within half a cell of ``clk_core``'s (three cells, 0.87 ns to 3.60 ns against 3.98 ns), then runs
-``repair_design`` and setup and hold repair on the extracted parasitics, and routes every net
-whose pins changed or moved again. Run signoff-2 judges its result.
+``repair_design`` and setup and hold repair on the extracted parasitics, and routes the block
+again. Run signoff-2 judges its result (``signoff-second.rst``).
 
 Figures of this run: 575,852 um2 of cells, 2,287,700 um of wire, 164.9 mW in the workload,
 setup -0.983 ns at ss, hold -0.412 ns (shift, ss).
