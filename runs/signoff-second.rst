@@ -9,6 +9,11 @@ minutes at 13 threads), and signoff-2 the full sign-off run on its result and GD
 Eco-1
 =====
 
+The stages ran one by one, not as one ``make signoff`` from a clean checkout. After
+``flow/backend.tcl`` gained the eco stage's settings, the cts, groute and droute stages of
+route-1 were marked current without running again, because their scripts read none of the new
+settings; a clean build reruns them.
+
 The stage extracted route-1 with the kit's OpenRCX rules. Before repair, setup was -0.974 ns at
 ss and hold +0.023 ns, as in signoff-1. It then:
 

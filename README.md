@@ -162,4 +162,6 @@ make -C flow signoff     # all of the above, then the full sign-off run and the 
 The figures in this file come from `THREADS=8 ROUTE_THREADS=13`; the
 thread counts are part of each stage's inputs. `build/` may be a link to a
 folder elsewhere. A stage reruns when the content of its inputs changes.
-`make signoff` takes a few hours and runs outside CI.
+`make signoff` takes a few hours and runs outside CI. It has not yet been run as one
+command from a clean checkout: the figures above come from its stages run one by one
+(`runs/signoff-second.rst`).
