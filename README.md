@@ -70,8 +70,9 @@ at 46% utilization, 2208.90 x 1104.45 um, is held from here on
 
 Closed: the function specification and its review table, the bit-exact
 reference model, the full RTL at size, the self-checking testbench with
-coverage and mutants, the constraints for both modes, scan stitching, the
-multi-tap clock tree, routing to GDS, and the project's own checks.
+coverage and mutants, the constraints for both modes, and scan stitching
+with its checks. Built but missing some of their targets (listed below):
+the multi-tap clock tree and the routed GDS.
 
 Open (each stands in `signoff/pending` with its figure):
 
