@@ -41,10 +41,10 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.36]
 
-# west edge sample bus, channelizer abuts
+# west edge sample bus, channelizer abuts; the budgets hold in both modes
 [[timing.port]]
 name = "smp_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 4.8]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
@@ -52,7 +52,7 @@ load_ff = 10
 # east edge symbol bus, decoder across a channel
 [[timing.port]]
 name = "sym_*"
-modes = ["func"]
+modes = ["func", "shift"]
 output_ns = [0.0, 5.5]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 40
@@ -60,7 +60,7 @@ load_ff = 40
 # north edge register port
 [[timing.port]]
 name = "reg_*"
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 driver = "sky130_fd_sc_hd__buf_4"
@@ -99,3 +99,9 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.99
 max = 2.01
+
+# outline fixed at RTL freeze: 2208.90 x 1104.45 um from 46% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2439000
+max = 2440300
