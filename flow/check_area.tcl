@@ -45,8 +45,8 @@ set core_free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $macro_area
 set measured [expr {$synth_area / $core_free}]
 lappend lines [format "utilization: %d synthesized cells, %.0f um2 over %.0f um2 of core less macros, %.1f%% (plan %.0f%%)" \
   $synth_cells $synth_area $core_free [expr {100 * $measured}] [expr {100 * $utilization}]]
-if {abs($measured - $utilization) > $utilization_tolerance} {
-  lappend misses [format "utilization %.1f%% is not within 2 points of %.0f%%" [expr {100 * $measured}] [expr {100 * $utilization}]]
+if {$measured - $utilization > $utilization_tolerance} {
+  lappend misses [format "utilization %.1f%% is over the starting %.0f%% by more than 2 points" [expr {100 * $measured}] [expr {100 * $utilization}]]
 }
 
 # regions of the floorplan, as boxes less the macro halos

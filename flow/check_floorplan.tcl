@@ -38,8 +38,9 @@ foreach inst [$block getInsts] {
 # outline
 if {[catch {
   set aspect [expr {double([$die dx]) / [$die dy]}]
-  result outline [expr {abs($aspect - $die_aspect) <= 0.01}] \
-    [format "die %.2f x %.2f um, aspect %.4f (target %.2f +-0.01)" [um [$die dx]] [um [$die dy]] $aspect $die_aspect]
+  lassign $die_outline frozen_w frozen_h
+  result outline [expr {abs($aspect - $die_aspect) <= 0.01 && abs([um [$die dx]] - $frozen_w) < 0.005 && abs([um [$die dy]] - $frozen_h) < 0.005}] \
+    [format "die %.2f x %.2f um (frozen %.2f x %.2f), aspect %.4f (target %.2f +-0.01)" [um [$die dx]] [um [$die dy]] $frozen_w $frozen_h $aspect $die_aspect]
 } message]} { result outline 0 "could not run: $message" }
 
 # utilization at the floorplan, synthesized cells over the core less the macros
@@ -58,8 +59,8 @@ if {[catch {
   set floorplan_core [$floorplan getCoreArea]
   set free [expr {[um [$floorplan_core dx]] * [um [$floorplan_core dy]] - $macro_area}]
   set value [expr {$cell_area / $free}]
-  result utilization [expr {abs($value - $utilization) <= 0.02}] \
-    [format "%.1f%% at the floorplan (target %.0f%% +-2), %.0f um2 of cells" [expr {100 * $value}] [expr {100 * $utilization}] $cell_area]
+  result utilization [expr {$value - $utilization <= 0.02}] \
+    [format "%.1f%% at the floorplan (starting %.0f%%, at most 2 points over), %.0f um2 of cells" [expr {100 * $value}] [expr {100 * $utilization}] $cell_area]
 
   set placed_area 0.0
   foreach inst [$block getInsts] {

@@ -36,24 +36,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {$cell_area / $utilization + $macro_area}]
-
 # outline
-# The die is exactly 2:1 and the core ends on a row, with a top margin near the bottom one.
+# The outline is held at the one of RTL freeze. The core ends on a row, with a top margin near the
+# bottom one.
+lassign $die_outline die_w die_h
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
-set nominal_rows [expr {int(sqrt($core_target / $die_aspect) / $row_height)}]
-set best {}
-for {set rows [expr {$nominal_rows - 20}]} {$rows <= $nominal_rows + 20} {incr rows} {
-  set die_h [expr {ceil(($core_target / ($rows * $row_height) + 2.0 * $core_margin_x) / $die_aspect * 100.0) / 100.0}]
-  set margin [expr {$die_h - $core_y0 - $rows * $row_height}]
-  if {$margin < $core_margin_y / 2.0} continue
-  if {$best eq "" || abs($margin - $core_margin_y) < abs([lindex $best 2] - $core_margin_y)} {
-    set best [list $rows $die_h $margin]
-  }
-}
-lassign $best rows die_h
-set die_w [expr {$die_aspect * $die_h}]
+set rows [expr {int(floor(($die_h - 2.0 * $core_margin_y) / $row_height + 1e-6))}]
 set core_y1 [expr {$core_y0 + $rows * $row_height}]
 set core_x1 [expr {$core_x0 + floor(($die_w - 2.0 * $core_margin_x) / $site_width + 1e-6) * $site_width}]
 

@@ -36,14 +36,19 @@ set synth_dont_use {
 set synth_driver sky130_fd_sc_hd__buf_2
 set synth_load_ff 5
 
-# ABC maps for delay with buffering and sizing, and recovers area against this required time. Area
-# mapping left the Gardner detector about 0.9 ns short at ss before any wire. This target leaves
-# every path over 3 ns, for about 1.6 times the cells.
-set abc_required_ps 8000
+# Area mapping leaves the Gardner detector about 0.9 ns short at ss before any wire, so it alone
+# is mapped for delay. The other units are mapped for area and then buffered and sized, which
+# leaves them inside the 9.7 ns budget of a stage at placement.
+set abc_delay_modules {gardner_detector$*}
+set abc_delay_required_ps 8000
+set abc_area_script "+strash;dch;map,-a;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
 
 # floorplan outline
+# The outline is held since RTL freeze, where it gave the synthesized cells the starting 46%
+# utilization. Synthesis has since shrunk the cells, so utilization may only fall below that.
 set utilization 0.46
 set die_aspect 2.0
+set die_outline {2208.90 1104.45}
 set core_margin_x 10.12
 set core_margin_y 10.88
 
@@ -110,6 +115,7 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 # About 65% of the free rows hold cells once the flops have their scan twins.
 set place_density 0.66
 set sram_output_buffer sky130_fd_sc_hd__buf_4
+set sram_input_buffer sky130_fd_sc_hd__buf_2
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 

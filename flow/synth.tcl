@@ -47,8 +47,10 @@ set file [open $constraints w]
 puts $file "set_driving_cell $synth_driver"
 puts $file "set_load [expr {$synth_load_ff / 1000.0}]"
 close $file
-abc -liberty $lib_slow {*}$dont_use_args -constr $constraints \
-  -script "+strash;dch;map,-D,$abc_required_ps,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
+# delay mapping for the units in abc_delay_modules, area mapping for the rest
+set delay_script "+strash;dch;map,-D,$abc_delay_required_ps,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
+abc -liberty $lib_slow {*}$dont_use_args -constr $constraints -script $delay_script {*}$abc_delay_modules
+abc -liberty $lib_slow {*}$dont_use_args -constr $constraints -script $abc_area_script * {*}$abc_delay_modules %d
 opt_clean -purge
 
 # report by unit
