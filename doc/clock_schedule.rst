@@ -2,58 +2,86 @@ Clock schedule
 ==============
 
 The core clock reaches every flop through one clock gate and a local tree, and its six SRAMs
-one level higher, straight from their taps. That makes the SRAM clock pins the only scheduled
-sinks in the block. They are clocked ahead of the flops so that the read path, which has half a
-cycle because the macros give read data after the falling edge, gets margin against the
-typical-only macro model. The address, write-data and mask paths into the macros have a full
-cycle and pay for it. Hold at the macro inputs only improves.
-
-Every other sink is unscheduled and is balanced to the same arrival. No loop register is
-scheduled.
+through an always-open gate and a short branch of the same cells. The SRAM clock pins are the
+only scheduled sinks in the block. They are clocked one tree level ahead of the flops, which
+keeps hold at the macro inputs clear of the typical-only macro model. Every other sink is
+unscheduled and is balanced to the same arrival. No loop register is scheduled.
 
 Tree
 ----
 
-The trunk starts at a buffer beside the ``clk_core`` pin on the west edge, runs along the band to
-the die centre and splits into a west and an east half. Each half ends in a node buffer at the
-centre of its eight taps. Trunk wires are on met3 and met4 at twice the width and spacing.
+The trunk is a chain of ``clkinv_16`` from the ``clk_core`` pin on the west edge. One inverter
+stands beside the pin and drives the band to a repeater at the die centre, about 1,100 um
+away. The centre drives a node at the centre of each half's eight taps, and each node drives a
+sub-node at the centre of a quarter's four taps. An inverter is used because the trunk's wires
+are short in delay and heavy in capacitance: at ss a ``clkinv_16`` puts out 0.3 ns into 0.3 pF,
+where a ``clkbuf_16`` takes 0.54 ns. Repeaters stand at most 1,150 um apart, which holds each
+trunk net near 0.3 pF, and every path to a tap passes an even number of them. Trunk wires are on
+met3 and met4 at twice the spacing and normal width. They are dont_touch through repair and
+antenna repair, and the inverters' large gates keep them within the antenna ratio without
+diodes.
 
 The clock sinks are split into 16 clusters of equal weight, where a clock gate weighs as much as
-the flops behind it. A tap buffer sits at the centre of each cluster. It drives the cluster's
-clock gates, one always-open gate (``clk_core_free_N``) for the cluster's ungated flops, and the
-SRAM clock pins in the cluster. Each gate output gets its own tree from the tree builder. Small
-trees are faster than large ones, so buffers ahead of the early trees bring every tree's middle
-arrival at ss to within about 0.15 ns of the latest. Each SRAM clock pin hangs on its tap through
-four ``clkbuf_4`` beside the pin.
+the flops behind it. A ``clkbuf_16`` tap sits at the centre of each cluster. It drives the
+cluster's clock gates, one always-open gate (``clk_core_free_N``) for the cluster's ungated
+flops, and one always-open gate per SRAM whose clock pins lie in the cluster. Each gate output
+gets its own tree from the tree builder. Small trees are faster than large ones, so buffers
+ahead of the early trees bring every tree's middle arrival at ss to within about 0.15 ns of the
+latest. The balance is judged once on placement estimates in the clock tree stage and again on
+global-route parasitics before repair. Each SRAM clock pin hangs on its gate through one
+``clkbuf_16`` beside the pin, and ``clkbuf_4`` trim buffers ahead of it where the pin would
+otherwise run early of its planned offset.
 
-We first built eight taps, as planned, and moved to 16 because the skew among unscheduled sinks
-was 0.70 ns at ss with eight (runs/clock-tree.rst). ``clk_reg`` has a plain tree.
+``clk_reg`` has a plain tree. In shift mode one scan clock drives both pins, so the clock tree
+stage puts delay cells (``clkdlybuf4s50_2``) at the root of the ``clk_reg`` tree until its mean
+arrival at ss lies just below that of ``clk_core``, and the route stage checks it again.
 
 Schedule
 --------
 
-The table gives the planned arrival, in ns from the clock pin, of each SRAM clock pin at each
-corner. The values come from the first tree of this structure, with placement estimates of the
-wires, and each measured arrival must stay within 0.2 ns of them (``flow/check_clocks.tcl``).
-At the same point the mean flop arrival was 3.08 ns at ss, 1.73 ns at tt and
-1.18 ns at ff, so the SRAMs are clocked 0.5 to 0.8 ns early at ss.
+The SRAM clock pins are the only scheduled sinks. Their place in time follows from two paths.
+
+The read path has half a cycle, since the macros give read data after the falling edge. At ss
+it spends at most 0.48 ns in the macro (the largest value of the typical view), about 0.3 ns in
+the read data buffer, 0.46 ns of setup at the capturing flop and 0.36 ns of uncertainty, which
+leaves about 4.4 ns of the 6.06 ns half period with the SRAM clocked at the mean flop arrival. The
+read path needs no early clock.
+
+The inputs of the macros (address, data, mask, selects) have a full cycle for setup, so they
+can pay for an early clock. Their hold at ff is the binding side. A launching flop's clock to
+output at ff is about 0.2 ns, the macro's hold is -0.056 ns in the typical view, and the flops
+themselves spread by up to the skew budget around their mean. An SRAM clocked later than its
+launching flops would need hold buffers on 50 inputs a port, and the only view of the macro is a
+typical one. We therefore clock each SRAM pin one tree level ahead of the mean flop arrival,
+about 0.40 ns at ss, 0.22 ns at tt and 0.15 ns at ff. That costs the input paths 0.4 ns of a
+12.1 ns cycle and the read path nothing it needs.
+
+The table gives the planned arrival of each SRAM clock pin, in ns from the ``clk_core`` pin. It
+rests on the planned mean flop arrival in the first row, which is the insertion that the plan
+aims for (3.3 ns at most at ss, see Budgets). The tree builds the SRAM branch from the same
+cells as the flop branches (an always-open gate and clkbuf_16), so that the offset tracks across
+corners, and trims it with clkbuf_4 at ss where it runs more than half a buffer early. The check
+(``flow/check_clocks.tcl``) holds each pin's arrival less the measured mean flop arrival to
+within 0.2 ns of its planned offset, at every corner, and reports the absolute difference as
+well. A block's insertion is balanced at chip level, so the offset is what the schedule fixes.
 
 Sink                       ss     tt     ff
-u_deskew.ram0.macro/clk0   2.37   1.34   0.91
-u_deskew.ram0.macro/clk1   2.50   1.43   0.98
-u_deskew.ram1.macro/clk0   2.27   1.28   0.87
-u_deskew.ram1.macro/clk1   2.37   1.34   0.91
-u_deskew.ram2.macro/clk0   2.35   1.32   0.90
-u_deskew.ram2.macro/clk1   2.44   1.39   0.95
-u_deskew.ram3.macro/clk0   2.32   1.31   0.90
-u_deskew.ram3.macro/clk1   2.35   1.33   0.91
-u_symbuf.ram0.macro/clk0   2.47   1.40   0.96
-u_symbuf.ram0.macro/clk1   2.60   1.48   1.02
-u_symbuf.ram1.macro/clk0   2.47   1.41   0.96
-u_symbuf.ram1.macro/clk1   2.60   1.48   1.02
+Mean flop arrival          3.00   1.65   1.10
+u_deskew.ram0.macro/clk0   2.60   1.43   0.95
+u_deskew.ram0.macro/clk1   2.60   1.43   0.95
+u_deskew.ram1.macro/clk0   2.60   1.43   0.95
+u_deskew.ram1.macro/clk1   2.60   1.43   0.95
+u_deskew.ram2.macro/clk0   2.60   1.43   0.95
+u_deskew.ram2.macro/clk1   2.60   1.43   0.95
+u_deskew.ram3.macro/clk0   2.60   1.43   0.95
+u_deskew.ram3.macro/clk1   2.60   1.43   0.95
+u_symbuf.ram0.macro/clk0   2.60   1.43   0.95
+u_symbuf.ram0.macro/clk1   2.60   1.43   0.95
+u_symbuf.ram1.macro/clk0   2.60   1.43   0.95
+u_symbuf.ram1.macro/clk1   2.60   1.43   0.95
 
-The reason is the same for every row: read-path margin against the typical-only macro model,
-paid for by the full-cycle address and data paths.
+The reason is the same for every row: hold at the macro inputs at ff against a typical-only
+model, paid for by the full-cycle input paths, with the half-cycle read path left 4 ns to spare.
 
 Budgets
 -------

@@ -1,9 +1,10 @@
 # Clock insertion, skew and schedule at one corner, on a database with a built tree
-# Every register clock pin and SRAM clock pin is a sink. The SRAM pins are the scheduled sinks and
-# must arrive within 0.2 ns of their planned arrival in doc/clock_schedule.rst; the rest must lie
-# within 0.6 ns of each other in each clock, and no sink may arrive later than 3.5 ns. At ss the
-# taps must be reached within 1.5 ns.
-# env: DB, CORNER (ss, tt or ff), REPORT, and SPEF (optional; else placement estimates)
+# Every register clock pin and SRAM clock pin is a sink. The SRAM pins are the scheduled sinks: each
+# one's arrival less the mean flop arrival must lie within 0.2 ns of its planned offset, the planned
+# arrival less the planned mean in doc/clock_schedule.rst. The rest must lie within 0.6 ns of each
+# other in each clock, and no sink may arrive later than 3.5 ns. At ss the taps must be reached
+# within 1.5 ns.
+# env: DB, CORNER (ss, tt or ff), REPORT, and SPEF (optional; else global-route or placement estimates)
 source [file dirname [info script]]/settings.tcl
 
 set corner $::env(CORNER)
@@ -22,11 +23,17 @@ set tap_budget 1.5
 
 # planned arrivals: rows of the schedule table, instance and one column a corner
 set schedule [dict create]
+set planned_mean [dict create]
 set doc [open [file dirname [info script]]/../doc/clock_schedule.rst]
 set columns {}
 foreach line [split [read $doc] "\n"] {
   if {[regexp {^Sink\s+} $line]} {
     set columns [lrange $line 1 end]
+  }
+  if {[regexp {^Mean flop arrival\s+(.*)$} $line -> rest]} {
+    foreach column $columns value [lrange $rest 0 [expr {[llength $columns] - 1}]] {
+      dict set planned_mean $column $value
+    }
   }
   if {[regexp {^(u_\S+\.macro/clk[01])\s+(.*)$} $line -> name rest]} {
     foreach column $columns value [lrange $rest 0 [expr {[llength $columns] - 1}]] {
@@ -35,6 +42,9 @@ foreach line [split [read $doc] "\n"] {
   }
 }
 close $doc
+if {[dict size $planned_mean] != 3} {
+  error "doc/clock_schedule.rst gives no planned mean flop arrival for ss, tt and ff"
+}
 if {[dict size $schedule] != 12} {
   error "doc/clock_schedule.rst plans [dict size $schedule] SRAM clock pins, expected 12"
 }
@@ -49,6 +59,11 @@ read_sdc $::env(SDC)
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
+} elseif {[grt::have_routes]} {
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock -layer met3
+  estimate_parasitics -global_routing
+  set parasitics "global-route estimates"
 } else {
   set_wire_rc -signal -layer met2
   set_wire_rc -clock -layer met3
@@ -145,11 +160,14 @@ foreach item $scheduled {
     lappend misses "no planned $corner arrival for $name"
     continue
   }
+  if {![dict exists $means clk_core]} continue
   set planned [dict get $schedule $name $corner]
-  set early [expr {[dict get $means clk_core] - $arrival}]
-  lappend lines [format "%s: arrival %.3f ns, planned %.3f, %.3f before the mean flop arrival" $name $arrival $planned $early]
-  if {abs($arrival - $planned) > $schedule_tolerance} {
-    lappend misses [format "%s arrives %.3f ns, planned %.3f" $name $arrival $planned]
+  set offset [expr {$arrival - [dict get $means clk_core]}]
+  set planned_offset [expr {$planned - [dict get $planned_mean $corner]}]
+  lappend lines [format "%s: arrival %.3f ns (planned %.3f), offset from the mean flop arrival %.3f (planned %.3f)" \
+    $name $arrival $planned $offset $planned_offset]
+  if {abs($offset - $planned_offset) > $schedule_tolerance} {
+    lappend misses [format "%s offset %.3f ns, planned %.3f" $name $offset $planned_offset]
   }
 }
 

@@ -203,12 +203,33 @@ foreach cluster $clusters {
 }
 
 # SRAM clock pins
-# Each SRAM clock pin hangs on its tap through a short chain of buffers beside the pin, which sets
-# its arrival ahead of the flops, one gate and one local tree below the tap.
+# The SRAM branch is built like a flop branch, so that it tracks the flops across corners: an
+# always-open gate per macro on its tap, then a buffer of the tree's own kind ahead of each clock
+# pin. That is shallower than any flop's tree, and the balance step trims each pin to the
+# schedule's offset.
 set sram_cells {}
+set sram_gates [dict create]
 foreach item $sram_pins {
   lassign $item iterm net x y
-  set name [string map {. _} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"]
+  set macro [$iterm getInst]
+  set macro_name [string map {. _} [$macro getName]]
+  if {![dict exists $sram_gates $macro_name]} {
+    set gate [add_cell sky130_fd_sc_hd__sdlclkp_4 clk_core_${macro_name}_gate $x $y]
+    set tie [add_cell $tie_master clk_core_${macro_name}_tie $x $y]
+    set high [odb::dbNet_create $block clk_core_${macro_name}_high]
+    set low [odb::dbNet_create $block clk_core_${macro_name}_low]
+    [$tie findITerm HI] connect $high
+    [$tie findITerm LO] connect $low
+    [$gate findITerm GATE] connect $high
+    [$gate findITerm SCE] connect $low
+    [$gate findITerm CLK] connect $net
+    set gate_net [add_net clk_core_${macro_name}_gate]
+    [$gate findITerm GCLK] connect $gate_net
+    dict set sram_gates $macro_name $gate_net
+    lappend sram_cells $gate $tie
+  }
+  set net [dict get $sram_gates $macro_name]
+  set name [string map {. _} "[$macro getName]_[[$iterm getMTerm] getName]"]
   for {set stage 0} {$stage < $sram_clock_stages} {incr stage} {
     set buffer [add_cell $sram_clock_buffer clk_core_${name}_$stage $x $y]
     [$buffer findITerm A] connect $net
@@ -220,9 +241,10 @@ foreach item $sram_pins {
 }
 
 # trunk
-# The pin buffer drives the band to the die centre, where the trunk splits into a west and an east
-# half. Each half ends in a node at the centre of its taps, whose buffer drives them. Wires of
-# double width on met3 and met4 are fast enough that a repeater is needed only every trunk_step.
+# Inverters from the pin: one beside the pin, repeaters at most trunk_step apart to the die
+# centre, then to a node at the centre of each half's taps and on to a sub-node for each quarter.
+# An inverter drives the trunk's long wires in about half the delay of a buffer of the same
+# size. Every run to a tap holds an even number of them.
 set die [$block getDieArea]
 set center_x [$die xCenter]
 set center_y [$die yCenter]
@@ -231,52 +253,65 @@ set trunk_cells {}
 set trunk_nets [list [$root_net getName]]
 
 proc trunk_run {from_net x0 y0 x1 y1 prefix} {
-  upvar block block db db step step clock_trunk_buffer buffer trunk_cells cells trunk_nets nets
+  upvar block block db db step step clock_trunk_cell cell trunk_cells cells trunk_nets nets
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {max(1, int(ceil(double($length) / $step)))}]
   set net $from_net
   for {set i 1} {$i <= $count} {incr i} {
     set x [expr {$x0 + ($x1 - $x0) * $i / $count}]
     set y [expr {$y0 + ($y1 - $y0) * $i / $count}]
-    set inst [add_cell $buffer ${prefix}_$i $x $y]
+    set inst [add_cell $cell ${prefix}_$i $x $y]
     [$inst findITerm A] connect $net
     set net [add_net ${prefix}_$i]
-    [$inst findITerm X] connect $net
+    [$inst findITerm Y] connect $net
     lappend cells $inst
     lappend nets [$net getName]
   }
-  return $net
+  return [list $net $count]
 }
 
 set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
 set core [$block getCoreArea]
 set start_x [$core xMin]
 set start_y [$pin_box yCenter]
-set first [add_cell $clock_trunk_buffer clk_core_trunk_0 $start_x $start_y]
+set first [add_cell $clock_trunk_cell clk_core_trunk_0 $start_x $start_y]
 [$first findITerm A] connect $root_net
 set net [add_net clk_core_trunk_0]
-[$first findITerm X] connect $net
+[$first findITerm Y] connect $net
 lappend trunk_cells $first
 lappend trunk_nets [$net getName]
-set center_net $net
+lassign [trunk_run $net $start_x $start_y $center_x $center_y clk_core_trunk] center_net stages
+set stages [expr {$stages + 1}]
 
+set quarter [expr {[llength $tap_sites] / 4}]
 set half 0
 foreach side {west east} {
-  set count [expr {[llength $tap_sites] / 2}]
-  set first [expr {$count * $half}]
-  set last [expr {$first + $count - 1}]
-  set node [centroid [lmap site [lrange $tap_sites $first $last] {list {*}$site 1}]]
-  set node_net [trunk_run $center_net $center_x $center_y {*}$node clk_core_$side]
-  foreach input [lrange $tap_inputs $first $last] {
-    $input connect $node_net
+  set first_tap [expr {2 * $quarter * $half}]
+  set last_tap [expr {$first_tap + 2 * $quarter - 1}]
+  set node [centroid [lmap site [lrange $tap_sites $first_tap $last_tap] {list {*}$site 1}]]
+  lassign [trunk_run $center_net $center_x $center_y {*}$node clk_core_$side] node_net node_stages
+  foreach part {0 1} {
+    set first_sub [expr {$first_tap + $quarter * $part}]
+    set last_sub [expr {$first_sub + $quarter - 1}]
+    set sub [centroid [lmap site [lrange $tap_sites $first_sub $last_sub] {list {*}$site 1}]]
+    lassign [trunk_run $node_net {*}$node {*}$sub clk_core_${side}_$part] sub_net sub_stages
+    set inversions [expr {$stages + $node_stages + $sub_stages}]
+    if {$inversions % 2} {
+      error "the trunk to the $side taps has $inversions inverters: trunk_step must give an even count"
+    }
+    foreach input [lrange $tap_inputs $first_sub $last_sub] {
+      $input connect $sub_net
+    }
   }
   incr half
 }
 close $plan
 puts [exec cat $out/taps.txt]
+puts "trunk: [llength $trunk_cells] inverters"
 
-# the trunk keeps double width and spacing and is left alone by repair
-create_ndr -name clock_trunk -width {met3 *2 met4 *2} -spacing {met3 *2 met4 *2}
+# The trunk keeps double spacing and is left alone by repair. Its wires are short enough in delay at
+# single width, and double width would add capacitance where the drivers are bound by it.
+create_ndr -name clock_trunk -spacing {met3 *2 met4 *2}
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
@@ -288,9 +323,7 @@ foreach inst $trunk_cells {
 set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
 set_dont_touch [get_nets $trunk_nets]
 
-# local trees, and a plain tree for clk_reg
-# A tap drives its few gates and SRAM pins directly, so the SRAMs are clocked one gate and one
-# local tree ahead of the flops.
+# local trees below the gates, and a plain tree for clk_reg
 set reg_net [[[$block findBTerm clk_reg] getNet] getName]
 set tree_nets [concat $gated_nets $free_nets [list $reg_net]]
 puts "clock tree roots: $tree_nets"
@@ -301,70 +334,10 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
-# tree balance
-# The builder balances each local tree alone, and a tree of a hundred flops is about half a
-# nanosecond faster than one of six hundred. Buffers between the gate and the root of each early
-# tree bring its middle arrival at ss to that of the latest tree, one buffer a round.
-proc tree_sinks {net} {
-  set sinks {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sky130_fd_sc_hd__sdf* $master]} {
-        lappend sinks "[$inst getName]/CLK"
-      } elseif {[string match sky130_fd_sc_hd__clkbuf* $master] || [string match sky130_fd_sc_hd__clkinv* $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
-set balance_file [open $out/balance.txt w]
-set delay_count 0
-for {set round 0} {$round < $balance_rounds} {incr round} {
-  estimate_parasitics -placement
-  set middles [dict create]
-  foreach name [concat $gated_nets $free_nets] {
-    set arrivals {}
-    foreach pin [tree_sinks [$block findNet $name]] {
-      lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
-    }
-    if {[llength $arrivals] == 0} continue
-    dict set middles $name [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
-  }
-  set target [tcl::mathfunc::max {*}[dict values $middles]]
-  set added 0
-  dict for {name middle} $middles {
-    if {$target - $middle < $balance_threshold} continue
-    set gate_net [$block findNet $name]
-    set driver ""
-    foreach iterm [$gate_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    lassign [$driver getLocation] x y
-    set net_name "[string map {\\ "" \[ _ \] _ . _} $name]_delay_$delay_count"
-    insert_buffer -net [get_nets $name] -buffer_cell $balance_buffer -buffer_name clk_core_delay_$delay_count \
-      -net_name $net_name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    puts $balance_file [format "round %d: %s middle %.3f ns, %.3f before the latest, one buffer" $round $name $middle [expr {$target - $middle}]]
-    incr delay_count
-    incr added
-  }
-  if {$added == 0} break
-}
-close $balance_file
-puts "tree balance: $delay_count buffers"
+# tree balance and the clk_reg match, on placement estimates; the route stage judges them again
+set parasitics placement
+set balance_report $out/balance.txt
+source [file dirname [info script]]/clock_balance.tcl
 detailed_placement
 write_db $out/${top}_tree.odb
 
@@ -382,6 +355,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
+connect_supplies
 write_db $out/${top}_func.odb
 
 # reports

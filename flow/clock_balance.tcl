@@ -1,0 +1,166 @@
+# Conch-DEMOD tree balance and clk_reg match, sourced after the trees are built
+# needs: block, dbu, parasitics (placement, or global_routing inside an incremental route),
+# balance_report
+
+# tree balance
+# The builder balances each local tree alone, and a tree of a hundred flops is about half a
+# nanosecond faster than one of six hundred. Buffers between the gate and the root of each early
+# tree bring its middle arrival at ss to that of the latest tree, one buffer a round.
+proc tree_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sky130_fd_sc_hd__sdf* $master]} {
+        lappend sinks "[$inst getName]/CLK"
+      } elseif {[string match sky130_fd_sc_hd__clkbuf* $master] || [string match sky130_fd_sc_hd__clkinv* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Placement estimates are made again after each change; an incremental global route updates the
+# changed nets itself.
+proc update_parasitics {parasitics} {
+  if {$parasitics eq "placement"} {
+    estimate_parasitics -placement
+  }
+}
+
+proc mean_arrival {clock} {
+  set values {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match sky130_fd_sc_hd__sdf* [get_property $cell ref_name]]} continue
+    if {[get_name [get_property $pin clocks]] ne $clock} continue
+    lappend values [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
+  if {$net ne "NULL" && [llength $clocks] == 1 && [get_name $clocks] eq "clk_core"} {
+    lappend gate_nets [$net getName]
+  }
+}
+
+set balance_file [open $balance_report w]
+set delay_count [llength [get_cells -quiet clk_core_delay_*]]
+set added_total 0
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  update_parasitics $parasitics
+  set middles [dict create]
+  foreach name $gate_nets {
+    set arrivals {}
+    foreach pin [tree_sinks [$block findNet $name]] {
+      lappend arrivals [get_property [get_pins $pin] arrival_max_rise]
+    }
+    if {[llength $arrivals] == 0} continue
+    dict set middles $name [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+  }
+  # The target stays that of the first round, so that a tree pushed past it does not raise it.
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $middles]]
+  }
+  set added 0
+  dict for {name middle} $middles {
+    if {$target - $middle < $balance_threshold} continue
+    set gate_net [$block findNet $name]
+    set driver ""
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    lassign [$driver getLocation] x y
+    set net_name "[string map {\\ "" \[ _ \] _ . _} $name]_delay_$delay_count"
+    insert_buffer -net [get_nets $name] -buffer_cell $balance_buffer -buffer_name clk_core_delay_$delay_count \
+      -net_name $net_name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts $balance_file [format "round %d (%s): %s middle %.3f ns, %.3f before the latest, one buffer" \
+      $round $parasitics $name $middle [expr {$target - $middle}]]
+    incr delay_count
+    incr added
+  }
+  incr added_total $added
+  if {$added == 0} break
+}
+puts $balance_file "tree balance ($parasitics): $added_total buffers added"
+
+# SRAM schedule
+# A buffer goes ahead of each SRAM clock pin that runs more than half a buffer earlier than its
+# planned offset from the mean flop arrival at ss.
+set trim_count [llength [get_cells -quiet clk_core_trim_*]]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set core_mean [mean_arrival clk_core]
+  set added 0
+  foreach pin [concat [get_pins -hierarchical */clk0] [get_pins -hierarchical */clk1]] {
+    set name [get_full_name $pin]
+    set offset [expr {[get_property $pin arrival_max_rise] - $core_mean}]
+    puts $balance_file [format "round %d (%s): %s offset %.3f ns, planned %.3f" $round $parasitics $name $offset $sram_clock_offset]
+    if {$offset > $sram_clock_offset - $sram_trim_threshold} continue
+    set box [[[$block findInst [get_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]] getBBox]
+    insert_buffer -load_pins $pin -buffer_cell $balance_buffer -buffer_name clk_core_trim_$trim_count \
+      -net_name clk_core_trim_${trim_count}_net \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    incr trim_count
+    incr added
+  }
+  if {$added == 0} break
+  update_parasitics $parasitics
+}
+
+# clk_reg match
+# In shift mode one scan clock drives both trees, and clk_reg's registers would arrive about 3 ns
+# ahead of clk_core's: crossings miss hold and the port registers spread past the limit. Delay
+# cells at the root of the clk_reg tree bring its mean arrival at ss to the nearest that whole
+# cells allow below clk_core's.
+set reg_port_net [[$block findBTerm clk_reg] getNet]
+foreach inst [$block getInsts] {
+  if {[string match clk_reg_delay_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+set core_mean [mean_arrival clk_core]
+set step $reg_clock_step
+set last_mean 0.0
+set reg_count [llength [get_cells -quiet clk_reg_delay_*]]
+for {set count 0} {$count < $reg_clock_cells} {incr count} {
+  set reg_mean [mean_arrival clk_reg]
+  if {$count > 0} {
+    set step [expr {$reg_mean - $last_mean}]
+  }
+  set last_mean $reg_mean
+  puts $balance_file [format "clk_reg mean %.3f ns, clk_core mean %.3f ns at ss, %d delay cells" \
+    $reg_mean $core_mean $reg_count]
+  if {$core_mean - $reg_mean < $step / 2.0} break
+  set pin_box [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]
+  insert_buffer -net [get_nets [$reg_port_net getName]] -buffer_cell $reg_clock_delay \
+    -buffer_name clk_reg_delay_$reg_count -net_name clk_reg_delay_${reg_count}_net \
+    -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {([$pin_box yMin] - 20000) / double($dbu)}]]
+  incr reg_count
+  update_parasitics $parasitics
+}
+close $balance_file
+puts [exec cat $balance_report]
+
+# The delay cells stay as they are through repair.
+foreach inst [$block getInsts] {
+  if {[string match clk_reg_delay_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
