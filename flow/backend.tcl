@@ -1,17 +1,18 @@
 # Conch-DEMOD settings for the clock tree, routing and finishing stages
 
 # clock trees
-set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+# Trunk repeaters: clkinv_16 puts out 0.3 ns at ss into 0.3 pF, about 1,100 um of trunk wire and
+# the next inverter, so a repeater stands at most trunk_step apart.
+set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 # taps: 2^levels clusters of equal weight, half of them west of the centre
 set clock_tap_levels 4
 set clock_tree_options {}
-# buffers between a tap and each SRAM clock pin
-set sram_clock_stages 4
-set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
-# repeaters on the trunk, in um
-set trunk_step 1200.0
+# buffers between an SRAM's always-open gate and each of its clock pins
+set sram_clock_stages 1
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_16
+set trunk_step 1150.0
 set clock_cluster_size 30
 set clock_cluster_diameter 100
 
@@ -20,6 +21,15 @@ set clock_cluster_diameter 100
 set balance_buffer sky130_fd_sc_hd__clkbuf_4
 set balance_threshold 0.15
 set balance_rounds 4
+# SRAM clock pins: planned offset from the mean flop arrival at ss (doc/clock_schedule.rst), and
+# how much earlier a pin may run before a buffer goes ahead of it
+set sram_clock_offset -0.40
+set sram_trim_threshold 0.12
+# delay cell at the clk_reg root, and the most that may go in
+set reg_clock_delay sky130_fd_sc_hd__clkdlybuf4s50_2
+# its delay at ss in a chain of its own kind, until the first cell measures it
+set reg_clock_step 0.9
+set reg_clock_cells 16
 
 # repair after the tree, in ns
 set setup_margin 0.05
@@ -28,6 +38,8 @@ set hold_margin 0.08
 # global routing: share of each layer's tracks kept free for the detailed router
 set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set diode_master sky130_fd_sc_hd__diode_2
+# antenna repair keeps this share, in percent, under the rule's ratios
+set antenna_margin 10
 
 # detailed routing
 set droute_iterations 64
@@ -42,6 +54,18 @@ set cap_margin 20
 # repair on the routed database: extraction rules for the slow and fast corners
 set rcx_max $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set rcx_min $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
-# delay cell at the clk_reg root, and the most that may go in
-set reg_clock_delay sky130_fd_sc_hd__clkdlybuf4s50_2
-set reg_clock_cells 16
+
+# Supplies of added cells. global_connect skips dont_touch cells, so their mark is lifted around it.
+proc connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}

@@ -20,24 +20,15 @@ detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $droute_iteration
 write_db $out/${top}_routed.odb
 
 # antennas left by the router's detours, repaired and routed again
-set held {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    lappend held $net
-  }
-}
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas $diode_master -ratio_margin 30
+  repair_antennas $diode_master -ratio_margin $antenna_margin
+  connect_supplies
   detailed_route -output_drc $out/route_drc_$round.rpt -droute_end_iter $droute_iterations -verbose 1
-}
-foreach net $held {
-  $net setDoNotTouch 1
 }
 
 # filler cells
 filler_placement $fill_masters
-global_connect
+connect_supplies
 check_placement -verbose
 
 # antenna check on the final wires

@@ -1,4 +1,4 @@
-# Conch-DEMOD repair on the routed database with extracted parasitics, then routing again
+# Conch-DEMOD timing ECO on the routed database: repair on extracted parasitics, then route the changed nets
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/backend.tcl
 
@@ -35,107 +35,73 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/bef
 
 remove_fillers
 
-# supplies of the clock tree's dont_touch cells, which global_connect skipped in the tree stage
-set held {}
+# cells before repair, to find what repair moves, resizes or adds
+set before [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend held $inst
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# clk_reg balance
-# In shift mode one scan clock drives both trees, and clk_reg's registers arrived about 3 ns
-# ahead of clk_core's: crossings missed hold and the port registers spread past the limit.
-# Delay cells at the root of the clk_reg tree bring its mean arrival at ss to the nearest that
-# whole cells allow below clk_core's.
-proc mean_arrival {clock} {
-  set values {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set cell [get_cells -of_objects $pin]
-    if {![string match sky130_fd_sc_hd__sdf* [get_property $cell ref_name]]} continue
-    if {[get_name [get_property $pin clocks]] ne $clock} continue
-    lappend values [get_property $pin arrival_max_rise]
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-set reg_port_net [[$block findBTerm clk_reg] getNet]
-set core_mean [mean_arrival clk_core]
-set balance_file [open $out/reg_clock.txt w]
-set step 0.0
-set last_mean 0.0
-for {set count 0} {$count < $reg_clock_cells} {incr count} {
-  set reg_mean [mean_arrival clk_reg]
-  if {$count > 0} {
-    set step [expr {$reg_mean - $last_mean}]
-  }
-  set last_mean $reg_mean
-  puts $balance_file [format "%d cells: clk_reg mean %.3f ns, clk_core mean %.3f ns at ss" $count $reg_mean $core_mean]
-  if {$core_mean - $reg_mean < $step / 2.0} break
-  set pin_box [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]
-  insert_buffer -net [get_nets [$reg_port_net getName]] -buffer_cell $reg_clock_delay \
-    -buffer_name clk_reg_delay_$count -net_name clk_reg_delay_${count}_net \
-    -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {([$pin_box yMin] - 20000) / double($dbu)}]]
-  set_dont_touch [get_cells clk_reg_delay_$count]
-}
-close $balance_file
-puts [exec cat $out/reg_clock.txt]
-
+# repair on the extracted wires
+global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-detailed_placement
-check_placement -verbose
 
-# routing again
-# A third of the nets change, and an incremental global route of that many did not settle in
-# 30 minutes, so every signal wire goes and the block is routed again from a new global route.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
-puts "ECO: $rerouted nets to route again"
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations 100 -verbose
-set held {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    lappend held $net
+# Only new and resized cells move in legalization; every other cell is locked where it was routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-repair_antennas $diode_master -iterations 5 -ratio_margin 30
-foreach net $held {
-  $net setDoNotTouch 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+connect_supplies
+
+# The wires of every net on a new, resized or moved cell go, and those nets are routed again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set changed [$net getName] $net
+  }
+}
+set rerouted 0
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $rerouted nets to route again"
+global_route -end_incremental
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
 # antennas on the rerouted nets
-set held {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    lappend held $net
-  }
-}
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
-  repair_antennas $diode_master -ratio_margin 30
+  repair_antennas $diode_master -ratio_margin $antenna_margin
+  connect_supplies
   detailed_route -output_drc $out/route_drc_$round.rpt -droute_end_iter $droute_iterations -verbose 1
-}
-foreach net $held {
-  $net setDoNotTouch 1
 }
 
 filler_placement $fill_masters
-global_connect
+connect_supplies
 check_placement -verbose
 check_antennas -report_file $out/antenna.txt
 

@@ -27,6 +27,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+# The balance step below inserts buffers at given locations, which needs the legalizer set up.
+# The placement is already legal, so nothing moves.
+detailed_placement
+
 # global route
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -34,30 +38,40 @@ foreach {layer adjustment} $route_adjustments {
 tee -file $out/groute_first.log [list global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -allow_congestion -verbose]
 write_db $out/${top}_first.odb
 
+set dbu [$block getDbUnitsPerMicron]
+
+# Repair runs inside an incremental route, which reroutes only the nets that each change touches.
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+# tree balance and the clk_reg match again, now on routed estimates
+set parasitics global_routing
+set balance_report $out/balance.txt
+source [file dirname [info script]]/clock_balance.tcl
+
 # repair on routed estimates
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+detailed_placement
+global_route -end_incremental
+
+# antennas
+# The trunk nets stay dont_touch and get no diodes: their inverters' large gates hold the ratio.
+# The margin covers the detailed router's detours over the global route.
+repair_antennas $diode_master -iterations 5 -ratio_margin $antenna_margin
+write_db $out/${top}_antennas.odb
+
+# repair again with the diodes on the nets
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
-check_placement -verbose
 global_route -end_incremental
-
-# antennas
-# Diodes go in last, on the repaired nets, so that repair does not buffer around them.
-# The trunk nets are dont_touch, which would stop a diode on them, so they are released here.
-set held {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    $net setDoNotTouch 0
-    lappend held $net
-  }
-}
-repair_antennas $diode_master -iterations 5 -ratio_margin 30
-foreach net $held {
-  $net setDoNotTouch 1
-}
+check_placement -verbose
+connect_supplies
 
 write_db $out/$top.odb
 
@@ -70,6 +84,8 @@ report_worst_slack -min -digits 3 > $out/hold.txt
 report_tns -min -digits 3 >> $out/hold.txt
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded -digits 3 >> $out/hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.txt
+report_clock_skew -digits 3 > $out/skew.txt
+report_clock_latency -include_internal_latency -digits 3 >> $out/skew.txt
 
 if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+) /\s+(\d+) /\s+(\d+)} [exec cat $out/groute_first.log] -> max_h max_v overflow]} {
   error "no congestion total in $out/groute_first.log"

@@ -29,6 +29,7 @@ report_worst_slack -min -digits 3 > $out/hold_shift.txt
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 detailed_placement
 check_placement -verbose
+connect_supplies
 write_db $::env(OUTPUT_DB)
 
 estimate_parasitics -placement

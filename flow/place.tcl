@@ -68,6 +68,25 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM output buffers: $sram_buffers"
 
+# SRAM selects
+# The macros' input gates are small, so a long net into a select or write enable breaks the
+# antenna ratio even with a diode. A buffer at each of these pins keeps the gate's own wire short.
+set select_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^(csb|web)[01]$} $pin] || [$iterm getNet] eq "NULL"} continue
+    set box [$iterm getBBox]
+    set name [string map {. _ \\ ""} "[$inst getName]_$pin"]
+    insert_buffer -load_pins [get_pins "[$inst getName]/$pin"] -buffer_cell $sram_input_buffer \
+      -buffer_name ${name}_buffer -net_name ${name}_buffered \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    incr select_buffers
+  }
+}
+puts "SRAM select buffers: $select_buffers"
+
 # repair
 estimate_parasitics -placement
 repair_design
@@ -76,6 +95,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+global_connect
 write_db $out/$top.odb
 write_verilog $out/$top.v
 
