@@ -74,7 +74,7 @@ CTS_DB := $(BUILD)/cts/$(TOP).odb
 cts: place
 	@mkdir -p $(BUILD)/cts
 	@cd $(ROOT) && $(STAMP) $(BUILD)/cts $(CTS_DB) $(BUILD)/cts/cts.log \
-	  $(PLACE_DB) $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/hold_shift.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  $(PLACE_DB) $(SDC) $(SHIFT_SDC) flow/cts.tcl flow/clock_balance.tcl flow/hold_shift.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
 	  env STAGE_DIR=$(BUILD)/cts PLACE_DB=$(PLACE_DB) SDC=$(SDC) SHIFT_SDC=$(SHIFT_SDC) SRAM_LIBS="$(SRAM_LIBS)" \
 	  INPUT_DB=$(BUILD)/cts/$(TOP)_func.odb OUTPUT_DB=$(CTS_DB) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
 	  sh -c '$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/cts.tcl && \
@@ -85,7 +85,7 @@ GROUTE_DB := $(BUILD)/groute/$(TOP).odb
 groute: cts
 	@mkdir -p $(BUILD)/groute
 	@cd $(ROOT) && $(STAMP) $(BUILD)/groute $(GROUTE_DB) $(BUILD)/groute/groute.log \
-	  $(CTS_DB) $(SDC) flow/groute.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  $(CTS_DB) $(SDC) flow/groute.tcl flow/clock_balance.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
 	  env STAGE_DIR=$(BUILD)/groute CTS_DB=$(CTS_DB) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
 	  THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/groute.tcl
@@ -155,7 +155,7 @@ SIGNOFF_CORES ?= 12
 checks: gds
 	@mkdir -p $(CHECKS)
 	@cd $(ROOT); failed=0; \
-	  for step in scan_chains scan_shift fourstate clocks_ss clocks_tt clocks_ff area; do \
+	  for step in scan_chains scan_shift fourstate clocks_ss clocks_tt clocks_ff area views; do \
 	    case $$step in \
 	      scan_chains) $(MAKE) -s -f flow/Makefile check_scan DB=$(ECO_DB) REPORT=$(CHECKS)/scan_chains.txt ;; \
 	      scan_shift) tests/scan/run.sh $(BUILD)/eco/$(TOP).v $(BUILD)/place/scan_chains.txt $(CHECKS)/scan_shift ;; \
@@ -168,12 +168,15 @@ checks: gds
 	      area) env FLOORPLAN_DB=$(FLOORPLAN_DB) DB=$(ECO_DB) REPORT=$(CHECKS)/area.txt \
 	          $(OPENROAD) -no_init -no_splash -exit flow/check_area.tcl > $(CHECKS)/area.log 2>&1; \
 	        status=$$?; cat $(CHECKS)/area.txt 2>/dev/null || tail -3 $(CHECKS)/area.log; test $$status -eq 0 ;; \
+	      views) $(MAKE) -s -f flow/Makefile check_views BUILD=$(BUILD) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) ;; \
 	    esac; \
 	    if [ $$? -eq 0 ]; then echo "check $$step: pass"; else echo "check $$step: FAIL"; failed=$$((failed + 1)); fi; \
 	  done; echo "project checks: $$failed failed"; test $$failed -eq 0
 
 # everything from a clean checkout to GDS, then sign-off and the project's checks; outside CI
 signoff: gds
-	@cd $(ROOT) && signoff run signoff/conch_demod.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT); status=$$?; \
+	@cd $(ROOT) && signoff run signoff/conch_demod.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) --record; status=$$?; \
 	  $(MAKE) -s -f $(FLOW)/Makefile checks; checks=$$?; \
 	  echo "signoff exit $$status, project checks exit $$checks"; test $$status -eq 0 -a $$checks -eq 0
+
+include $(FLOW)/views.mk
