@@ -60,13 +60,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted ($::env(SPEF))"
 } elseif {[grt::have_routes]} {
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met3
+  set_wire_estimates
   estimate_parasitics -global_routing
   set parasitics "global-route estimates"
 } else {
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met3
+  set_wire_estimates
   estimate_parasitics -placement
   set parasitics "placement estimates"
 }

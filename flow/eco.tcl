@@ -26,8 +26,7 @@ unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 read_spef -corner ss $::env(SPEF_SS)
 read_spef -corner ff $::env(SPEF_FF)
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+set_wire_estimates
 
 report_worst_slack -max -digits 3 > $out/before.txt
 report_worst_slack -min -digits 3 >> $out/before.txt

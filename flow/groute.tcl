@@ -21,8 +21,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+set_wire_estimates
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 set_placement_padding -masters $tie_master -left 1 -right 1

@@ -22,8 +22,7 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+set_wire_estimates
 estimate_parasitics -placement
 report_worst_slack -min -digits 3 > $out/hold_shift.txt
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10

@@ -119,6 +119,25 @@ set sram_input_buffer sky130_fd_sc_hd__buf_2
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 
+# Wire estimates before extraction. The technology LEF gives about 0.08 fF/um on every layer,
+# where extraction with the sign-off rules at ss gives 0.17 to 0.22 fF/um, so estimates took
+# slews and delays at well under half their routed value. The capacitance, in pF/um, is fitted
+# to run route-2's extraction by flow/fit_layer_rc.py (12,398 nets, r2 0.983); the resistance,
+# in kohm/um, is the LEF's sheet resistance over the minimum width.
+set layer_rc {
+  met1 1.8586e-04 8.929e-04
+  met2 1.7350e-04 8.929e-04
+  met3 2.1803e-04 1.567e-04
+  met4 2.0457e-04 1.567e-04
+}
+proc set_wire_estimates {} {
+  foreach {layer capacitance resistance} $::layer_rc {
+    set_layer_rc -layer $layer -capacitance $capacitance -resistance $resistance
+  }
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock -layer met3
+}
+
 # scan: synchronizer first stages by name, which must be followed in their chain by the stage
 # they feed; database names escape the brackets
 set sync_first_stages {{(^|\.)u_\w+_sync\.meta\$} {(^|\.)u_\w+_reset\w*\.stage\\\[0\\\]}}
