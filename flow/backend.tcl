@@ -51,7 +51,9 @@ set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 set slew_margin 20
 set cap_margin 20
 
-# repair on the routed database: extraction rules for the slow and fast corners
+# repair on the routed database: the most changed nets routed incrementally, and the extraction
+# rules for the slow and fast corners
+set eco_net_limit 3000
 set rcx_max $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set rcx_min $pdk_root/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 

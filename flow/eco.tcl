@@ -81,14 +81,29 @@ foreach net [$block getNets] {
     dict set changed [$net getName] $net
   }
 }
-set rerouted 0
-dict for {name net} $changed {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# An incremental route of 16,645 changed nets had not settled after 20 minutes (route-2), so past
+# eco_net_limit every signal wire goes and the block gets a new global route, as a whole.
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets changed"
+if {[dict size $changed] <= $eco_net_limit} {
+  dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  incr rerouted
+  puts "ECO: incremental route of [dict size $changed] nets"
+} else {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "ECO: over $eco_net_limit changed nets, $rerouted nets routed again from a new global route"
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations 100 -verbose
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, $rerouted nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
