@@ -71,3 +71,12 @@ proc connect_supplies {} {
     $inst setDoNotTouch 1
   }
 }
+
+# Repair can put a buffer where the legalizer's default reach finds no free site (DPL-0036 on one
+# wire buffer in closing-2's route stage). A second pass then reaches across the whole die.
+proc legalize {} {
+  if {[catch {detailed_placement} message]} {
+    puts "legalization again with a wider reach after: $message"
+    detailed_placement -max_displacement {2200 1100}
+  }
+}

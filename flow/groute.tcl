@@ -28,7 +28,7 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 
 # The balance step below inserts buffers at given locations, which needs the legalizer set up.
 # The placement is already legal, so nothing moves.
-detailed_placement
+legalize
 
 # global route
 foreach {layer adjustment} $route_adjustments {
@@ -52,7 +52,7 @@ source [file dirname [info script]]/clock_balance.tcl
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-detailed_placement
+legalize
 global_route -end_incremental
 
 # antennas
@@ -67,7 +67,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-detailed_placement
+legalize
 global_route -end_incremental
 check_placement -verbose
 connect_supplies
