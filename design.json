@@ -46,7 +46,7 @@
       "+test=min_latency",
       "+test=late_start",
       "+test=ceiling",
-      "+test=rate_step",
+      "+test=rate_step +also=pause",
       "+test=resets",
       "+test=config",
       "+test=startup"

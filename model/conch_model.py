@@ -93,10 +93,28 @@ class DeskewResult:
     samples_q: np.ndarray
     bad_tags: list = field(default_factory=list)
     gaps: list = field(default_factory=list)
+    valid: np.ndarray | None = None
 
 
-def deskew(words, offsets, frames):
-    """Output frames 0 .. frames-1, with input past the last word taken as smp_valid low."""
+def frame_offsets(offsets, changes, frames):
+    """Working offsets of each output frame, with each change in force from its frame on."""
+    working = []
+    current = tuple(offsets)
+    pending = sorted(changes)
+    for f in range(frames):
+        while pending and pending[0][0] <= f:
+            current = tuple(min(d & 0xFF, OFFSET_LIMIT) for d in pending.pop(0)[1])
+        working.append(current)
+    return working
+
+
+def deskew(words, offsets, frames, changes=()):
+    """Output frames 0 .. frames-1, with input past the last word taken as smp_valid low.
+
+    A frame is valid once the frames completed since alignment (saturating at
+    255) reach 1 + its largest working offset, so an offset raised in mid-run
+    stops the frame stream until that many frames have been written.
+    """
     aligned = None
     for index, word in enumerate(words):
         tag = (word >> 32) & 0x3F
@@ -106,17 +124,19 @@ def deskew(words, offsets, frames):
     if aligned is None:
         raise ModelError("no frame alignment in the input")
 
+    working = frame_offsets(offsets, changes, frames)
+    valid = np.array([min(f, 255) >= 1 + max(working[f]) for f in range(frames)], dtype=bool)
+    first_valid = int(np.argmax(valid)) if valid.any() else frames
     memory = [[None] * DESKEW_WORDS for _ in range(FRAME_CYCLES)]
-    first_valid = 1 + max(offsets)
     samples_i = np.zeros((frames, SUBCHANNELS), dtype=np.int64)
     samples_q = np.zeros((frames, SUBCHANNELS), dtype=np.int64)
     bad_tags = []
     gaps = []
     for f in range(frames):
         # reads of output frame f see every write of frames before f
-        if f >= first_valid:
+        if valid[f]:
             for s in range(SUBCHANNELS):
-                word = memory[s // 2][(f - 1 - offsets[s]) % DESKEW_WORDS]
+                word = memory[s // 2][(f - 1 - working[f][s]) % DESKEW_WORDS]
                 if word is None:
                     raise ModelError(f"frame {f} reads a deskew word never written")
                 lane = (word >> (16 * (s % 2))) & 0xFFFF
@@ -135,7 +155,7 @@ def deskew(words, offsets, frames):
                 memory[phase][f % DESKEW_WORDS] = word & 0xFFFFFFFF
             else:
                 bad_tags.append(index)
-    return DeskewResult(aligned, first_valid, samples_i, samples_q, bad_tags, gaps)
+    return DeskewResult(aligned, first_valid, samples_i, samples_q, bad_tags, gaps, valid)
 
 
 def inverse_dft(x_i, x_q):
@@ -168,8 +188,12 @@ def matched_filter(v):
     return saturate_array((total + 512) >> 10, 12)
 
 
+# basis terms of sample k are entry k + BASIS_LEAD, so the midpoint of the first pair can reach back
+BASIS_LEAD = 4
+
+
 def farrow_basis(u):
-    padded = np.concatenate(([0], u, [0, 0]))
+    padded = np.concatenate((np.zeros(BASIS_LEAD + 1, dtype=np.int64), u, [0, 0]))
     before, now, after, later = padded[:-3], padded[1:-2], padded[2:-1], padded[3:]
     b3 = -before + 3 * now - 3 * after + later
     b2 = 3 * before - 6 * now + 3 * after
@@ -180,6 +204,7 @@ def farrow_basis(u):
 
 def interpolate(basis, k, mu):
     b3, b2, b1, b0 = basis
+    k += BASIS_LEAD
     h2 = ((b3[k] * mu) >> 10) + b2[k]
     h1 = ((h2 * mu) >> 10) + b1[k]
     h0 = ((h1 * mu) >> 10) + b0[k]
@@ -198,7 +223,8 @@ def soft(value):
 
 @dataclass
 class Trace:
-    strobe_pairs: list = field(default_factory=list)
+    strobe_pairs: list = field(default_factory=list)   # pair that the on-time point starts from
+    strobe_cycles: list = field(default_factory=list)  # cycle whose slot holds the symbol
     strobe_phase: list = field(default_factory=list)
     detector: list = field(default_factory=list)
     excess: list = field(default_factory=list)
@@ -211,8 +237,15 @@ class Trace:
         return sum(self.low)
 
 
-def recover(basis_i, basis_q, first_pair, end_pair, regs):
-    """Timing and carrier recovery, one pair per cycle, giving the slot words from first_pair on."""
+def recover(basis_i, basis_q, pair_cycles, end_cycle, regs):
+    """Timing and carrier recovery, one cycle a step, giving the slot words from the first valid pair on.
+
+    pair_cycles holds the cycle of each valid pair, and the basis terms are
+    indexed by valid samples. The NCO takes pair j in the cycle before pair
+    j + 1 arrives, because its basis terms need two samples of the next pair.
+    After a pause it therefore takes the last pair before the pause only once
+    the stream resumes, while the loop filters run on in every cycle.
+    """
     tr_kp = regs.tr_gain & 0xF
     tr_ki = (regs.tr_gain >> 4) & 0xF
     cr_kp = regs.cr_gain & 0xF
@@ -246,16 +279,18 @@ def recover(basis_i, basis_q, first_pair, end_pair, regs):
 
     slots = []
     trace = Trace()
-    for m in range(first_pair, end_pair):
-        strobe = p < TWO
+    step_at = {pair_cycles[j + 1] - 1: j for j in range(len(pair_cycles) - 1)}
+    for m in range(pair_cycles[0], end_cycle):
+        pair = step_at.get(m)
+        strobe = pair is not None and p < TWO
         slot = EMPTY_SLOT
         if strobe:
-            base = 2 * m + (p >> 20)
+            base = 2 * pair + (p >> 20)
             mu = (p >> 10) & 1023
             y_i = interpolate(basis_i, base, mu)
             y_q = interpolate(basis_q, base, mu)
             q = p - ONE - (excess >> 1)
-            base = 2 * m + (q >> 20)
+            base = 2 * pair + (q >> 20)
             mu = (q >> 10) & 1023
             mid_i = interpolate(basis_i, base, mu)
             mid_q = interpolate(basis_q, base, mu)
@@ -267,7 +302,8 @@ def recover(basis_i, basis_q, first_pair, end_pair, regs):
             z_i, z_q = derotate(y_i, y_q, cos_reg, sin_reg)
             derotated[m + 2] = (z_i, z_q)
             slot = (1 << 16) | ((soft(z_q) & 0xFF) << 8) | (soft(z_i) & 0xFF)
-            trace.strobe_pairs.append(m)
+            trace.strobe_pairs.append(pair_cycles[pair])
+            trace.strobe_cycles.append(m)
             trace.strobe_phase.append(p)
         slots.append(slot)
 
@@ -289,8 +325,9 @@ def recover(basis_i, basis_q, first_pair, end_pair, regs):
         next_high = total > EXCESS_MAX
         trace.low.append(low)
 
-        # timing NCO
-        p = p - TWO + (TWO + excess if strobe else 0)
+        # timing NCO, held in cycles without a step
+        if pair is not None:
+            p = p - TWO + (TWO + excess if strobe else 0)
         proportional, integ, excess, low, high = next_prop, next_integ, next_excess, next_low, next_high
 
         # carrier phase detector, loop filter and NCO
@@ -323,31 +360,42 @@ def recover(basis_i, basis_q, first_pair, end_pair, regs):
 class Result:
     aligned_word: int
     first_pair: int
-    slots: list            # slot word of pair m, {valid, Q, I}, for m = 0 .. len-1
+    slots: list            # slot word of cycle m from frame 0, {valid, Q, I}, for m = 0 .. len-1
     trace: Trace
     deskew: DeskewResult
-    carrier_i: np.ndarray  # rebuilt carrier v, sample n = 2m, 2m+1
+    carrier_i: np.ndarray  # rebuilt carrier v over the valid frames, two samples a valid pair
     carrier_q: np.ndarray
-    filtered_i: np.ndarray  # matched filter output u
+    filtered_i: np.ndarray  # matched filter output u over the valid pairs
     filtered_q: np.ndarray
+    pair_cycles: list = field(default_factory=list)
 
 
-def run(words, regs, taps, frames):
-    """Run the chain over output frames 0 .. frames-1."""
+def run(words, regs, taps, frames, changes=()):
+    """Run the chain over output frames 0 .. frames-1.
+
+    changes lists (frame, offsets) for offsets written in mid-run, each in
+    force from the first output frame that is read with it. Filters, loops
+    and NCOs see only the valid frames, and the loop registers run on in the
+    cycles between them.
+    """
     offsets = regs.working_offsets()
-    desk = deskew(words, offsets, frames)
-    y_i, y_q = inverse_dft(desk.samples_i, desk.samples_q)
+    desk = deskew(words, offsets, frames, changes)
+    valid_frames = np.nonzero(desk.valid)[0]
+    if not len(valid_frames):
+        raise ModelError("no valid output frame")
+    y_i, y_q = inverse_dft(desk.samples_i[valid_frames], desk.samples_q[valid_frames])
     v_i = branch_filters(y_i, taps)
     v_q = branch_filters(y_q, taps)
     u_i = matched_filter(v_i)
     u_q = matched_filter(v_q)
-    first_pair = FRAME_CYCLES * desk.first_valid
+    pair_cycles = [FRAME_CYCLES * int(f) + j for f in valid_frames for j in range(FRAME_CYCLES)]
+    first_pair = pair_cycles[0]
     end_pair = FRAME_CYCLES * frames - 2
     if first_pair >= end_pair:
         raise ModelError("no valid output frame")
-    slots, trace = recover(farrow_basis(u_i), farrow_basis(u_q), first_pair, end_pair, regs)
+    slots, trace = recover(farrow_basis(u_i), farrow_basis(u_q), pair_cycles, end_pair, regs)
     slots = [EMPTY_SLOT] * first_pair + slots
-    return Result(desk.aligned_word, first_pair, slots, trace, desk, v_i, v_q, u_i, u_q)
+    return Result(desk.aligned_word, first_pair, slots, trace, desk, v_i, v_q, u_i, u_q, pair_cycles)
 
 
 def output_stream(result, regs, taps, first_edge):

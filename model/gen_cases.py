@@ -13,7 +13,7 @@
 import os
 import sys
 import time
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 import numpy as np
@@ -62,6 +62,8 @@ class Case:
     cr_gain: int = CR_GAIN
     full_scale: bool = False
     carrier_limits: bool = False
+    write_frame: int | None = None
+    write_offsets: tuple | None = None
 
 
 # words ahead of alignment: phases before 0, a bad pair and an idle cycle
@@ -118,6 +120,9 @@ def cases():
         Case("full_scale", "random samples at full scale saturate the bank, the filters, the derotator and,"
              " with the largest carrier gains, the carrier integrator at both limits",
              seed=47, frames=500, full_scale=True, cr_gain=0x0000, carrier_limits=True),
+        Case("pause", "OFFSET[4] raised from 2 to 200 in mid-run stops the frame stream from frame 120 to 200",
+             seed=48, frames=1100, offsets=(2, 1, 3, 0, 2, 1, 0, 2), timing=0.3, lead_in=("idle",),
+             write_frame=120, write_offsets=(2, 1, 3, 0, 200, 1, 0, 2)),
     ]
 
 
@@ -150,25 +155,88 @@ def build(case):
     pad = regs.latency - PIPELINE_FIXED - spread
     if not PAD_RANGE[0] <= pad <= PAD_RANGE[1]:
         raise conch_model.ModelError(f"{case.name}: pad {pad} out of range")
+    if case.write_frame is not None:
+        written_registers(case, regs)
     return stim, words, regs
+
+
+# The bench makes one register write, so a mid-run change may move one offset only
+def written_registers(case, regs):
+    changed = [s for s in range(8) if case.write_offsets[s] != regs.offsets[s]]
+    if len(changed) != 1:
+        raise conch_model.ModelError(f"{case.name}: a mid-run write changes exactly one offset")
+    after = replace(regs, offsets=tuple(case.write_offsets))
+    pad = after.latency - PIPELINE_FIXED - after.arrival_spread()
+    if not PAD_RANGE[0] <= pad <= PAD_RANGE[1]:
+        raise conch_model.ModelError(f"{case.name}: pad {pad} out of range after the write")
+    return 0x08 + changed[0], case.write_offsets[changed[0]], after
+
+
+def written_stream(case, regs, slots, aligned):
+    """Output words around an offset write that the bench lands in frame write_frame - 1.
+
+    Edges are counted from c0. The write reaches the core on an edge t between
+    phase 1 and phase 3 of that frame, so frame write_frame is the first one
+    read with the new offset. Blanking starts with the output of edge t + 1 or
+    t + 2 and ends pad + P + F cycles later. Near both ends the bench accepts
+    an empty word as well, and the model requires the slots read near the end
+    to be empty, so that the exact edge t does not matter.
+    """
+    address, value, after = written_registers(case, regs)
+    earliest = conch_model.FRAME_CYCLES * (case.write_frame - 1) + 1
+    latest = conch_model.FRAME_CYCLES * case.write_frame - 1
+    base = regs.slot_edge(0, BRANCH_TAPS)
+    shift = regs.arrival_spread() - after.arrival_spread()
+    window = after.latency - after.arrival_spread()
+    settled = latest + window + 2
+    if earliest + 1 - base < 0:
+        raise conch_model.ModelError(f"{case.name}: the write lands before the first output word")
+
+    stream = []
+    for index in range(len(slots) + max(shift, 0)):
+        edge = index + base
+        if edge <= latest + 2:
+            stream.append(slots[index])
+            continue
+        slot = index - shift
+        if edge <= settled:
+            if edge >= earliest + window - 2 and slots[slot] != conch_model.EMPTY_SLOT:
+                raise conch_model.ModelError(f"{case.name}: slot {slot} holds a symbol where blanking ends")
+            stream.append(conch_model.EMPTY_SLOT)
+        elif slot < len(slots):
+            stream.append(slots[slot])
+    header = [f"write_edge_first {aligned + earliest}",
+              f"write_edge_last {aligned + latest}",
+              f"write_address {address:02X}",
+              f"write_value {value:04X}",
+              f"either_first {earliest + 1 - base}",
+              f"either_last {latest + 2 - base}"]
+    return stream, shift, after, header
 
 
 def write_case(case, stim, words, regs, result):
     aligned = result.aligned_word
     out_first = aligned + regs.slot_edge(0, BRANCH_TAPS)
     slots = result.slots
+    stream = slots
+    shift = 0
+    final = regs
+    write_lines = []
     if case.rewrite_at is not None:
         slots = slots[:case.rewrite_at - out_first]
+        stream = slots
+    if case.write_frame is not None:
+        stream, shift, final, write_lines = written_stream(case, regs, slots, aligned)
 
     # latency frame, late in the run and with a symbol in its slot
     group = conch_model.group_delay(BRANCH_TAPS)
-    spread = regs.arrival_spread()
+    spread = final.arrival_spread()
     frame = (3 * len(slots) // 4) // 4
     while not slots[4 * frame + group] >> 16:
         frame += 1
     latency_in = aligned + 4 * (frame - 1) - spread
-    latency_out = 4 * frame + group
-    if latency_out >= len(slots) or latency_in >= len(words):
+    latency_out = 4 * frame + group + shift
+    if latency_out >= len(stream) or latency_in >= len(words):
         raise conch_model.ModelError(f"{case.name}: latency frame outside the run")
     if out_first + latency_out - latency_in != regs.latency:
         raise conch_model.ModelError(f"{case.name}: latency frame inconsistent")
@@ -179,7 +247,7 @@ def write_case(case, stim, words, regs, result):
     else:
         source_text = f"carrier {case.rate} symbol per cycle, Es/N0 {case.es_n0_db:g} dB"
     lines.append(f"# {source_text}, "
-                 f"offsets {tuple(regs.working_offsets())}, pad {regs.latency - PIPELINE_FIXED - spread} "
+                 f"offsets {tuple(regs.working_offsets())}, pad {regs.latency - PIPELINE_FIXED - regs.arrival_spread()} "
                  f"for P + F = {PIPELINE_FIXED}")
     desk = result.deskew
     if desk.bad_tags:
@@ -207,8 +275,14 @@ def write_case(case, stim, words, regs, result):
     if case.rewrite_at is not None:
         lines.append("# TR_PERIOD is written with rewrite_value once input word rewrite_at has been driven,"
                      " and only output words launched before that edge are listed")
+    if case.write_frame is not None:
+        lines.append("# write_value goes to write_address on a clk_core edge from E0+write_edge_first to"
+                     f" E0+write_edge_last, so output frame {case.write_frame} is the first read with it,"
+                     " and output words either_first to either_last may also be empty")
+        lines.append(f"# offsets {tuple(final.working_offsets())} after the write, pad"
+                     f" {final.latency - PIPELINE_FIXED - final.arrival_spread()}")
     lines.append(f"cycles_in {len(words)}")
-    lines.append(f"cycles_out {len(slots)}")
+    lines.append(f"cycles_out {len(stream)}")
     lines.append(f"out_first {out_first}")
     for address, value in regs.writes():
         lines.append(f"reg {address:02X} {value & 0xFFFF:04X}")
@@ -219,6 +293,7 @@ def write_case(case, stim, words, regs, result):
     if case.rewrite_at is not None:
         lines.append(f"rewrite_at {case.rewrite_at}")
         lines.append(f"rewrite_value {case.rewrite_value:04X}")
+    lines += write_lines
     lines.append("end")
 
     CASE_DIR.mkdir(parents=True, exist_ok=True)
@@ -226,8 +301,8 @@ def write_case(case, stim, words, regs, result):
     (CASE_DIR / f"{case.name}_in.mem").write_text(
         f"// {GENERATED}\n" + "".join(f"{word:010x}\n" for word in words))
     (CASE_DIR / f"{case.name}_out.mem").write_text(
-        f"// {GENERATED}\n" + "".join(f"{slot:05x}\n" for slot in slots))
-    return len(slots)
+        f"// {GENERATED}\n" + "".join(f"{slot:05x}\n" for slot in stream))
+    return len(stream)
 
 
 def main(names):
@@ -239,14 +314,17 @@ def main(names):
         start = time.time()
         stim, words, regs = build(case)
         frames = (len(words) - len(case.lead_in)) // 4 + min(regs.working_offsets())
-        result = conch_model.run(words, regs, BRANCH_TAPS, frames)
+        changes = [] if case.write_frame is None else [(case.write_frame, case.write_offsets)]
+        result = conch_model.run(words, regs, BRANCH_TAPS, frames, changes)
         count = write_case(case, stim, words, regs, result)
         elapsed = time.time() - start
         symbols = sum(slot >> 16 for slot in result.slots[:count])
         clamp = sum(result.trace.low[:max(0, count - result.first_pair)])
-        if stim is None:
+        # the source no longer describes the symbols once an offset has moved
+        if stim is None or changes:
+            peak = 128 if stim is None else stim.peak
             print(f"{case.name:12} {len(words):6} {count:6} {symbols:7} {clamp:5} "
-                  f"{128:4} {'-':>8} {'-':>7} {'-':>6} {'-':>5} {'-':>5} {elapsed:7.2f}")
+                  f"{peak:4} {'-':>8} {'-':>7} {'-':>6} {'-':>5} {'-':>5} {elapsed:7.2f}")
             continue
         lock = measure.lock(measure.track(result, stim, regs.working_offsets()))
         print(f"{case.name:12} {len(words):6} {count:6} {symbols:7} {clamp:5} "

@@ -24,7 +24,7 @@ def track(result, stim, offsets):
     position = 2 * pairs + np.array(result.trace.strobe_phase) / conch_model.ONE
     k = np.clip(np.searchsorted(centres, position), 1, len(centres) - 1)
     k = np.where(np.abs(centres[k - 1] - position) < np.abs(centres[k] - position), k - 1, k)
-    words = [result.slots[m] for m in pairs]
+    words = [result.slots[m] for m in result.trace.strobe_cycles]
     soft_i = np.array([conch_model.signed(w, 8) for w in words])
     soft_q = np.array([conch_model.signed(w >> 8, 8) for w in words])
     decision = np.where(soft_i < 0, -1, 1) + 1j * np.where(soft_q < 0, -1, 1)

@@ -152,8 +152,72 @@ def check_clamp():
     expect(min(trace.integrator) > -regs.tr_period - (1 << 16), "integrator wound up past the clamp")
 
 
+def check_pause_frames():
+    rng = np.random.default_rng(6)
+    frames = 400
+    offsets = (0, 1, 0, 2, 1, 0, 0, 1)
+    raised = (0, 1, 0, 2, 1, 0, 150, 1)
+    stim = source.stimulus(rng, frames, TAPS, 0.999, gen_cases.CARRIER_LEVEL, lead=max(offsets))
+    words = stim.words(offsets, frames)
+    steady = conch_model.deskew(words, offsets, frames)
+    paused = conch_model.deskew(words, offsets, frames, [(60, raised)])
+    expected = [3 <= f < 60 or f >= 151 for f in range(frames)]
+    expect(list(paused.valid) == expected, "valid frames around a raised offset")
+
+    # after the pause subchannel 6 comes from 150 frames further back
+    late = conch_model.deskew(words, raised, frames)
+    for f in (3, 59, 151, 399):
+        source_desk = steady if f < 60 else late
+        expect(np.array_equal(paused.samples_i[f], source_desk.samples_i[f])
+               and np.array_equal(paused.samples_q[f], source_desk.samples_q[f]),
+               f"frame {f} not read with its working offsets")
+
+    # a write of the same values changes nothing
+    regs = registers(offsets)
+    plain = conch_model.run(words, regs, TAPS, frames)
+    same = conch_model.run(words, regs, TAPS, frames, [(60, offsets)])
+    expect(plain.slots == same.slots, "a write of unchanged offsets moved the output")
+
+
+def check_pause_open_loops():
+    rng = np.random.default_rng(8)
+    frames = 300
+    offsets = (0,) * 8
+    stim = source.stimulus(rng, frames, TAPS, 0.999, gen_cases.CARRIER_LEVEL, timing=0.2)
+    regs = registers(offsets)
+    regs.ctrl = 3
+    result = conch_model.run(stim.words(offsets, frames), regs, TAPS, frames)
+    basis_i = conch_model.farrow_basis(result.filtered_i)
+    basis_q = conch_model.farrow_basis(result.filtered_q)
+
+    # With both loops open the loops move only on strobes, so a pause after pair 400 only
+    # delays every symbol from that pair on. Its step waits for the first pair after the pause.
+    pairs = result.pair_cycles
+    gap = 37
+    cut = 400
+    moved = pairs[:cut + 1] + [cycle + gap for cycle in pairs[cut + 1:]]
+    end = 4 * frames - 2
+    steady, steady_trace = conch_model.recover(basis_i, basis_q, pairs, end, regs)
+    paused, paused_trace = conch_model.recover(basis_i, basis_q, moved, end + gap, regs)
+    expect(steady_trace.strobe_pairs[:200] == paused_trace.strobe_pairs[:200], "strobes before the pause")
+    symbols = [slot for slot in steady if slot >> 16]
+    expect([slot for slot in paused if slot >> 16] == symbols, "a pause changed the symbols")
+    expect(len(symbols) > 1000, "too few symbols compared")
+    start = pairs[0]
+    for before, after in zip(steady_trace.strobe_cycles, paused_trace.strobe_cycles):
+        delay = 0 if before < start + cut else gap
+        expect(after == before + delay, f"symbol of cycle {before} left in cycle {after}")
+
+    # with the loops closed the same pause must change the symbols that follow it
+    regs.ctrl = 0
+    steady, _ = conch_model.recover(basis_i, basis_q, pairs, end, regs)
+    paused, _ = conch_model.recover(basis_i, basis_q, moved, end + gap, regs)
+    expect([slot for slot in paused if slot >> 16] != [slot for slot in steady if slot >> 16],
+           "closed loops ignored a pause")
+
+
 CHECKS = [check_inverse_dft, check_branch_impulse, check_symbols, check_constant_latency,
-          check_stale_words, check_clamp]
+          check_stale_words, check_clamp, check_pause_frames, check_pause_open_loops]
 
 
 def main():

@@ -69,6 +69,27 @@ module conch_demod_tb;
   always @(posedge clk_core)
     cycle <= cycle + 1;
 
+  // edge times, to place a register access in a chosen clk_core cycle
+  real first_edge_time = 0.0;
+  real last_edge_time = 0.0;
+  int last_edge = 0;
+  real last_reg_rise = 0.0;
+
+  always @(posedge clk_core) begin
+    last_edge = cycle + 1;
+    last_edge_time = $realtime;
+    if (last_edge == 1)
+      first_edge_time = $realtime;
+  end
+
+  always @(posedge clk_reg)
+    last_reg_rise = $realtime;
+
+  // measured, because each half period is rounded to the time precision
+  function automatic real edge_time(input int edge_number);
+    return last_edge_time + real'(edge_number - last_edge) * (last_edge_time - first_edge_time) / real'(last_edge - 1);
+  endfunction
+
   // design under test
   logic rst_core_n = 1'b0;
   logic rst_reg_n = 1'b0;
@@ -207,7 +228,7 @@ module conch_demod_tb;
         end
         continue;
       end
-      if (key == "rewrite_value")
+      if (key == "rewrite_value" || key == "write_address" || key == "write_value")
         count = $sscanf(line, "%s %h", key, value);
       else
         count = $sscanf(line, "%s %d", key, value);
@@ -342,6 +363,9 @@ module conch_demod_tb;
   int valid_count = 0;
   real core_reset_time = 0.0;
   bit valid_history [4096];
+  int either_first = 0;
+  int either_last = -1;
+  int either_empty = 0;
 
   function automatic void check_output();
     logic [16:0] actual;
@@ -363,7 +387,9 @@ module conch_demod_tb;
       if (index >= -64 && index < compare_limit + 64)
         output_word[index + 64] = actual;
       if (index >= 0 && index < compare_limit) begin
-        if (actual !== case_out[index]) begin
+        if (actual !== case_out[index] && index >= either_first && index <= either_last && actual === 17'h00080)
+          either_empty++;
+        else if (actual !== case_out[index]) begin
           mismatches++;
           fail($sformatf("%s output word %0d: expected valid %b data %04h, got valid %b data %04h",
                          case_name, index, case_out[index][16], case_out[index][15:0], sym_valid, sym_data));
@@ -746,6 +772,42 @@ module conch_demod_tb;
     repeat (3) @(negedge clk_reg);
   endtask
 
+  // A case with an offset write in mid-run needs the access on a clk_core edge from E0+write_edge_first
+  // to E0+write_edge_last. The interface makes it 24 to 49 ns after edge R2 of clk_reg, so E0 is delayed
+  // by up to three cycles until one clk_reg edge, taken as R0, puts that window inside the range.
+  localparam real ACCESS_EARLY = 24.0;
+  localparam real ACCESS_LATE = 49.0;
+  localparam real ACCESS_MARGIN = 1.0;
+  real write_request_time = 0.0;
+
+  task automatic plan_write();
+    int first;
+    int last;
+    real reg_period;
+    real earliest;
+    real latest;
+    real candidate;
+
+    first = header_extra["write_edge_first"];
+    last = header_extra["write_edge_last"];
+    either_first = header_extra.exists("either_first") ? header_extra["either_first"] : 0;
+    either_last = header_extra.exists("either_last") ? header_extra["either_last"] : -1;
+    reg_period = 2.0 * REG_HALF_PERIOD;
+    for (int delay = 0; delay < 4; delay++) begin
+      earliest = edge_time(e0 + delay + first - 1) - 2.0 * reg_period - ACCESS_EARLY + ACCESS_MARGIN;
+      latest = edge_time(e0 + delay + last + 1) - 2.0 * reg_period - ACCESS_LATE - ACCESS_MARGIN;
+      candidate = last_reg_rise + reg_period * $ceil((earliest - last_reg_rise) / reg_period);
+      if (candidate < latest && candidate > $realtime + reg_period) begin
+        e0 = e0 + delay;
+        write_request_time = candidate;
+        note($sformatf("E0 at edge %0d, write request seen at %.3f ns, access due between edges E0+%0d and E0+%0d",
+                       e0, candidate, first, last));
+        return;
+      end
+    end
+    fail("no clk_reg edge places the mid-run write inside its cycles");
+  endtask
+
   task automatic start_case(input string name, input int limit, input bit in_traffic = 1'b0);
     load_case(name);
     if (in_traffic)
@@ -758,6 +820,11 @@ module conch_demod_tb;
     wait_cycles(100);
 
     e0 = cycle + 3;
+    either_first = 0;
+    either_last = -1;
+    either_empty = 0;
+    if (header_extra.exists("write_edge_first"))
+      plan_write();
     compare_limit = (limit >= 0 && limit < case_cycles_out) ? limit : case_cycles_out;
     compared = 0;
     mismatches = 0;
@@ -1013,6 +1080,43 @@ module conch_demod_tb;
     if (symbols < expected - 3 || symbols > expected + 3)
       fail($sformatf("%0d valid symbols where the carrier sent %0d: symbols repeated or lost", symbols, expected));
     low_run_limit = 0;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // an offset raised in mid-run stops the frame stream until enough frames are written
+  task automatic test_pause();
+    logic [7:0] address;
+    logic [15:0] value;
+    logic [15:0] rdata;
+    bit acknowledged;
+
+    start_case("pause", -1);
+    if (!header_extra.exists("write_address") || !header_extra.exists("write_value")) begin
+      fail("pause.hdr needs write_address and write_value");
+      return;
+    end
+    address = 8'(header_extra["write_address"]);
+    value = 16'(header_extra["write_value"]);
+
+    // request raised on the falling clk_reg edge before the planned R0
+    do
+      @(negedge clk_reg);
+    while ($realtime < write_request_time - REG_HALF_PERIOD - ACCESS_MARGIN);
+    if ($realtime > write_request_time - REG_HALF_PERIOD + ACCESS_MARGIN)
+      fail($sformatf("missed the planned write request at %.3f ns", write_request_time));
+    reg_transfer(1'b1, address, value, 1'b0, rdata, acknowledged);
+    if (!acknowledged)
+      fail($sformatf("mid-run write to %02h was not acknowledged", address));
+    else if (rdata !== shadow[address])
+      fail($sformatf("write of %04h to %02h answered %04h, the register held %04h", value, address, rdata,
+                     shadow[address]));
+    shadow[address] = stored_value(address, value);
+    note($sformatf("%04h written to %02h, request at edge E0+%0d, reg_ack at E0+%0d", value, address,
+                   req_cycle - e0, ack_cycle - e0));
+
+    finish_case();
+    note($sformatf("%0d of output words %0d to %0d already blanked", either_empty, either_first, either_last));
+    check_latency();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1726,8 +1830,18 @@ module conch_demod_tb;
       test_config();
     else if (test_name == "startup")
       test_startup();
+    else if (test_name == "pause")
+      test_pause();
     else
       fail($sformatf("unknown test %s", test_name));
+
+    // a second case in the same run, because sign-off takes at most twelve runs
+    if ($value$plusargs("also=%s", test_name)) begin
+      if (test_name == "pause")
+        test_pause();
+      else
+        fail($sformatf("unknown test %s after +also", test_name));
+    end
     finish_bench();
   end
 
