@@ -42,7 +42,7 @@
       "+test=deskew_a",
       "+test=deskew_b",
       "+test=deskew_c",
-      "+test=deskew_r",
+      "+test=deskew_r +also=reset_stale",
       "+test=min_latency",
       "+test=late_start",
       "+test=ceiling",

@@ -132,6 +132,13 @@ it is invalid the synthesis bank, the loops and the NCOs hold their state,
 and the symbol buffer writes empty slots, so no symbol made from an
 unwritten word ever reaches the bus.
 
+This holds for continuous input only. The count is of frames, not of
+written words, so a gap or a dropped pair within the first 256 frames
+after a core reset leaves a word that is then read in a valid frame: a
+word from before the reset, or an unknown one after power-up. That is an
+error condition, flagged by the sticky status bits, and the bench case
+``reset_stale`` records what the frozen RTL then does.
+
 Synthesis bank
 ==============
 

@@ -94,6 +94,7 @@ class DeskewResult:
     bad_tags: list = field(default_factory=list)
     gaps: list = field(default_factory=list)
     valid: np.ndarray | None = None
+    memory: list | None = None
 
 
 def frame_offsets(offsets, changes, frames):
@@ -108,12 +109,14 @@ def frame_offsets(offsets, changes, frames):
     return working
 
 
-def deskew(words, offsets, frames, changes=()):
+def deskew(words, offsets, frames, changes=(), memory=None):
     """Output frames 0 .. frames-1, with input past the last word taken as smp_valid low.
 
     A frame is valid once the frames completed since alignment (saturating at
     255) reach 1 + its largest working offset, so an offset raised in mid-run
-    stops the frame stream until that many frames have been written.
+    stops the frame stream until that many frames have been written. memory
+    holds the macro words from before a core reset (see reset_memory), and
+    None starts from macros that hold nothing readable.
     """
     aligned = None
     for index, word in enumerate(words):
@@ -127,7 +130,10 @@ def deskew(words, offsets, frames, changes=()):
     working = frame_offsets(offsets, changes, frames)
     valid = np.array([min(f, 255) >= 1 + max(working[f]) for f in range(frames)], dtype=bool)
     first_valid = int(np.argmax(valid)) if valid.any() else frames
-    memory = [[None] * DESKEW_WORDS for _ in range(FRAME_CYCLES)]
+    if memory is None:
+        memory = [[None] * DESKEW_WORDS for _ in range(FRAME_CYCLES)]
+    else:
+        memory = [list(words_of_macro) for words_of_macro in memory]
     samples_i = np.zeros((frames, SUBCHANNELS), dtype=np.int64)
     samples_q = np.zeros((frames, SUBCHANNELS), dtype=np.int64)
     bad_tags = []
@@ -138,7 +144,7 @@ def deskew(words, offsets, frames, changes=()):
             for s in range(SUBCHANNELS):
                 word = memory[s // 2][(f - 1 - working[f][s]) % DESKEW_WORDS]
                 if word is None:
-                    raise ModelError(f"frame {f} reads a deskew word never written")
+                    raise ModelError(f"frame {f} reads a deskew word never written or not known")
                 lane = (word >> (16 * (s % 2))) & 0xFFFF
                 samples_i[f, s] = signed(lane, 8)
                 samples_q[f, s] = signed(lane >> 8, 8)
@@ -155,7 +161,24 @@ def deskew(words, offsets, frames, changes=()):
                 memory[phase][f % DESKEW_WORDS] = word & 0xFFFFFFFF
             else:
                 bad_tags.append(index)
-    return DeskewResult(aligned, first_valid, samples_i, samples_q, bad_tags, gaps, valid)
+    return DeskewResult(aligned, first_valid, samples_i, samples_q, bad_tags, gaps, valid, memory)
+
+
+def reset_memory(desk, cut, margin=2):
+    """Macro words left by a core reset after input word cut - 1 was written.
+
+    The core reset clears the frame counter but not the macros, so the next
+    alignment writes frame 0 at address 0 again and a pair missing from the
+    first frames leaves a word from before the reset to be read. desk must
+    come from the words before the cut. The words within margin of the cut
+    may or may not have been written, so their entries become unknown, and a
+    valid frame that reads one raises ModelError.
+    """
+    memory = [list(words_of_macro) for words_of_macro in desk.memory]
+    for index in range(max(desk.aligned_word, cut - margin), cut + margin):
+        frame, phase = divmod(index - desk.aligned_word, FRAME_CYCLES)
+        memory[phase][frame % DESKEW_WORDS] = None
+    return memory
 
 
 def inverse_dft(x_i, x_q):
@@ -370,16 +393,17 @@ class Result:
     pair_cycles: list = field(default_factory=list)
 
 
-def run(words, regs, taps, frames, changes=()):
+def run(words, regs, taps, frames, changes=(), memory=None):
     """Run the chain over output frames 0 .. frames-1.
 
     changes lists (frame, offsets) for offsets written in mid-run, each in
     force from the first output frame that is read with it. Filters, loops
     and NCOs see only the valid frames, and the loop registers run on in the
-    cycles between them.
+    cycles between them. memory gives the deskew words kept through a core
+    reset, when words starts after one.
     """
     offsets = regs.working_offsets()
-    desk = deskew(words, offsets, frames, changes)
+    desk = deskew(words, offsets, frames, changes, memory)
     valid_frames = np.nonzero(desk.valid)[0]
     if not len(valid_frames):
         raise ModelError("no valid output frame")

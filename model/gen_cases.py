@@ -30,6 +30,7 @@ ES_N0_DB = 15.0
 LATENCY = 0x0100
 TR_GAIN = 0x0084
 CR_GAIN = 0x00A4
+RESET_TR_GAIN = 0x00A2
 
 PAD_RANGE = (4, 2040)
 CASE_DIR = Path(os.environ.get("CASE_DIR") or Path(__file__).resolve().parent.parent / "tests" / "cases")
@@ -64,6 +65,10 @@ class Case:
     carrier_limits: bool = False
     write_frame: int | None = None
     write_offsets: tuple | None = None
+    reset_frame: int | None = None
+    restart_frames: int = 0
+    restart_lead_in: tuple = ()
+    restart_faults: tuple = ()
 
 
 # words ahead of alignment: phases before 0, a bad pair and an idle cycle
@@ -123,6 +128,10 @@ def cases():
         Case("pause", "OFFSET[4] raised from 2 to 200 in mid-run stops the frame stream from frame 120 to 200",
              seed=48, frames=1100, offsets=(2, 1, 3, 0, 2, 1, 0, 2), timing=0.3, lead_in=("idle",),
              write_frame=120, write_offsets=(2, 1, 3, 0, 200, 1, 0, 2)),
+        Case("reset_stale", "core reset in mid-traffic, then a gap and a dropped pair in the first two frames"
+             " leave words from before the reset to be read", seed=49, frames=600, timing=0.12,
+             tr_gain=RESET_TR_GAIN, lead_in=("idle",), reset_frame=597, restart_frames=500,
+             restart_lead_in=("phase2", "phase3", "phase1"), restart_faults=((0, 2, "gap"), (1, 1, "swap"))),
     ]
 
 
@@ -295,14 +304,129 @@ def write_case(case, stim, words, regs, result):
         lines.append(f"rewrite_value {case.rewrite_value:04X}")
     lines += write_lines
     lines.append("end")
-
-    CASE_DIR.mkdir(parents=True, exist_ok=True)
-    (CASE_DIR / f"{case.name}.hdr").write_text("\n".join(lines) + "\n")
-    (CASE_DIR / f"{case.name}_in.mem").write_text(
-        f"// {GENERATED}\n" + "".join(f"{word:010x}\n" for word in words))
-    (CASE_DIR / f"{case.name}_out.mem").write_text(
-        f"// {GENERATED}\n" + "".join(f"{slot:05x}\n" for slot in stream))
+    write_files(case.name, lines, words, stream)
     return len(stream)
+
+
+def write_files(name, lines, words, stream):
+    CASE_DIR.mkdir(parents=True, exist_ok=True)
+    (CASE_DIR / f"{name}.hdr").write_text("\n".join(lines) + "\n")
+    (CASE_DIR / f"{name}_in.mem").write_text(
+        f"// {GENERATED}\n" + "".join(f"{word:010x}\n" for word in words))
+    (CASE_DIR / f"{name}_out.mem").write_text(
+        f"// {GENERATED}\n" + "".join(f"{slot:05x}\n" for slot in stream))
+
+
+# Core reset timing in clk_core edges. The reset is held long enough for the rest of the first
+# carrier to arrive while it is asserted, and the input stays idle from then until a few edges
+# after the reset synchronizer lets go, so the second alignment falls on a known pair.
+RESET_HOLD = 20
+RESTART_IDLE = 8
+
+
+def reset_case(case):
+    """Carrier, core reset in mid-traffic, then a second carrier whose first frames miss pairs.
+
+    The macros keep their words through the reset. The first carrier's words
+    are written up to input word cut - 1, and the second one is aligned
+    afresh, so its frame 0 lands on address 0 again. A pair missing from
+    frame 0 or 1 leaves the word that the first carrier wrote there, and the
+    next frame reads it while valid. Output words launched from the edge that
+    the reset follows up to the second carrier's first slot are empty.
+    """
+    regs = conch_model.Registers(tr_period=period_word(case.period_rate), tr_gain=case.tr_gain,
+                                 cr_freq=case.cr_freq, cr_gain=case.cr_gain)
+    reset_regs = conch_model.Registers(tr_gain=RESET_TR_GAIN)
+    if regs.writes() != reset_regs.writes():
+        raise conch_model.ModelError(f"{case.name}: a core reset restores the registers, so the case must"
+                                     " run at their reset values")
+
+    rng = np.random.default_rng(case.seed)
+    first = source.stimulus(rng, case.frames, BRANCH_TAPS, case.rate, CARRIER_LEVEL, timing=case.timing,
+                            frequency=case.frequency, phase=float(rng.uniform(0, 2 * np.pi)),
+                            es_n0_db=case.es_n0_db)
+    second = source.stimulus(rng, case.restart_frames, BRANCH_TAPS, case.rate, CARRIER_LEVEL,
+                             timing=-case.timing, frequency=case.frequency,
+                             phase=float(rng.uniform(0, 2 * np.pi)), es_n0_db=case.es_n0_db)
+    if first.clipped or second.clipped:
+        raise conch_model.ModelError(f"{case.name}: subchannel values clipped")
+    offsets = regs.working_offsets()
+    lead = [lead_in_word(rng, kind) for kind in case.lead_in]
+    words = lead + first.words(offsets, case.frames)
+    aligned = len(lead)
+    cut = aligned + 4 * case.reset_frame + 1
+    release = cut + RESET_HOLD
+    if len(words) >= release + 3:
+        raise conch_model.ModelError(f"{case.name}: the first carrier runs past the reset")
+    words += [conch_model.input_word(False, 0, 1, 0)] * (release + RESTART_IDLE - len(words))
+    restart = len(words)
+    restart_lead = [lead_in_word(rng, kind) for kind in case.restart_lead_in]
+    words += restart_lead + second.words(offsets, case.restart_frames)
+    for frame, phase, kind in case.restart_faults:
+        apply_fault(words, restart + len(restart_lead) + 4 * frame + phase, kind)
+
+    # before the reset, with a check that the cut moves no listed word
+    before_frames = -(-(cut - aligned) // 4)
+    before = conch_model.run(words[:cut], regs, BRANCH_TAPS, before_frames)
+    out_first = aligned + regs.slot_edge(0, BRANCH_TAPS)
+    listed = cut - out_first
+    uncut = conch_model.run(words[:restart], regs, BRANCH_TAPS, case.frames)
+    if len(before.slots) < listed or before.slots[:listed] != uncut.slots[:listed]:
+        raise conch_model.ModelError(f"{case.name}: the reset cuts input that a listed word needs")
+
+    # after the reset, which must read a word from before it
+    memory = conch_model.reset_memory(before.deskew, cut)
+    after_words = words[restart:]
+    after_frames = (len(after_words) - len(restart_lead)) // 4
+    try:
+        conch_model.deskew(after_words, offsets, after_frames)
+    except conch_model.ModelError:
+        pass
+    else:
+        raise conch_model.ModelError(f"{case.name}: no valid frame reads a word from before the reset")
+    after = conch_model.run(after_words, regs, BRANCH_TAPS, after_frames, memory=memory)
+    restart_first = restart + after.aligned_word + regs.slot_edge(0, BRANCH_TAPS)
+    stream = (before.slots[:listed] + [conch_model.EMPTY_SLOT] * (restart_first - cut)
+              + after.slots)
+
+    # latency frame, late in the second carrier
+    group = conch_model.group_delay(BRANCH_TAPS)
+    frame = (3 * len(after.slots) // 4) // 4
+    while not after.slots[4 * frame + group] >> 16:
+        frame += 1
+    latency_in = restart + after.aligned_word + 4 * (frame - 1) - regs.arrival_spread()
+    latency_out = restart_first - out_first + 4 * frame + group
+    if out_first + latency_out - latency_in != regs.latency:
+        raise conch_model.ModelError(f"{case.name}: latency frame inconsistent")
+
+    lines = [f"# {GENERATED}", f"# {case.name}: {case.note}",
+             f"# carrier {case.rate} symbol per cycle, Es/N0 {case.es_n0_db:g} dB, offsets {tuple(offsets)},"
+             f" pad {regs.latency - PIPELINE_FIXED - regs.arrival_spread()} for P + F = {PIPELINE_FIXED}",
+             "# rst_core_n falls after edge E0+core_reset_edge, the last to write an input word, and rises"
+             " after edge E0+core_release_edge",
+             f"# second alignment at input word {restart + after.aligned_word}, output words"
+             f" {listed} to {restart_first - out_first - 1} are empty"]
+    desk = after.deskew
+    if desk.bad_tags:
+        lines.append("# dropped pairs (BAD_TAG) after the reset at input words "
+                     + " ".join(str(restart + index) for index in desk.bad_tags))
+    if desk.gaps:
+        lines.append("# idle cycles (GAP) after the reset at input words "
+                     + " ".join(str(restart + index) for index in desk.gaps))
+    lines.append(f"cycles_in {len(words)}")
+    lines.append(f"cycles_out {len(stream)}")
+    lines.append(f"out_first {out_first}")
+    for address, value in regs.writes():
+        lines.append(f"reg {address:02X} {value & 0xFFFF:04X}")
+    lines.append(f"latency_in {latency_in}")
+    lines.append(f"latency_out {latency_out}")
+    lines.append(f"latency_expect {regs.latency}")
+    lines.append(f"branch_taps {BRANCH_TAPS}")
+    lines.append(f"core_reset_edge {cut}")
+    lines.append(f"core_release_edge {release}")
+    lines.append("end")
+    write_files(case.name, lines, words, stream)
+    return words, stream, before, after
 
 
 def main(names):
@@ -312,6 +436,12 @@ def main(names):
         if names and case.name not in names:
             continue
         start = time.time()
+        if case.reset_frame is not None:
+            words, stream, before, after = reset_case(case)
+            symbols = sum(slot >> 16 for slot in stream)
+            print(f"{case.name:12} {len(words):6} {len(stream):6} {symbols:7} {'-':>5} {'-':>4} {'-':>8}"
+                  f" {'-':>7} {'-':>6} {'-':>5} {'-':>5} {time.time() - start:7.2f}")
+            continue
         stim, words, regs = build(case)
         frames = (len(words) - len(case.lead_in)) // 4 + min(regs.working_offsets())
         changes = [] if case.write_frame is None else [(case.write_frame, case.write_offsets)]

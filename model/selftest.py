@@ -139,6 +139,53 @@ def check_stale_words():
     raise CheckFailed("a word never written was read")
 
 
+def check_reset_memory():
+    rng = np.random.default_rng(9)
+    offsets = (0,) * 8
+    first = source.stimulus(rng, 300, TAPS, 0.999, gen_cases.CARRIER_LEVEL)
+    second = source.stimulus(rng, 40, TAPS, 0.999, gen_cases.CARRIER_LEVEL)
+    before_words = first.words(offsets, 300)
+    before = conch_model.deskew(before_words, offsets, 300)
+
+    # a reset in phase 1 of frame 290 leaves the words around the cut unknown
+    cut = 4 * 290 + 1
+    memory = conch_model.reset_memory(conch_model.deskew(before_words[:cut], offsets, 291), cut)
+    unknown = [(phase, frame) for phase in range(4) for frame in range(256) if memory[phase][frame] is None]
+    expect(unknown == [(0, 34), (1, 34), (2, 34), (3, 33)], f"unknown words {unknown}")
+
+    # frame 0 after the reset misses its phase 2 pair, so frame 1 reads subchannels 4 and 5 from before it
+    clean_words = second.words(offsets, 40)
+    words = list(clean_words)
+    gen_cases.apply_fault(words, 2, "gap")
+    clean = conch_model.deskew(clean_words, offsets, 40)
+    after = conch_model.deskew(words, offsets, 40, memory=memory)
+    expect(after.gaps == [2] and after.valid[1], "gap after the reset not seen")
+    for s in range(8):
+        source_desk, frame = (before, 257) if s in (4, 5) else (clean, 1)
+        expect(after.samples_i[1, s] == source_desk.samples_i[frame, s]
+               and after.samples_q[1, s] == source_desk.samples_q[frame, s],
+               f"frame 1 subchannel {s} not the word kept through the reset")
+    expect(np.array_equal(after.samples_i[2:], clean.samples_i[2:]), "frames after the stale one differ")
+    expect(memory[2][0] is not None and after.memory[2][0] == memory[2][0], "word at address 0 overwritten")
+
+    # without the kept words the same read is refused
+    try:
+        conch_model.deskew(words, offsets, 40)
+    except conch_model.ModelError:
+        pass
+    else:
+        raise CheckFailed("a word not written since the reset was read without the kept memory")
+
+    # a valid frame that reads a word near the cut is refused as well
+    late = list(clean_words)
+    gen_cases.apply_fault(late, 4 * 33 + 3, "gap")
+    try:
+        conch_model.deskew(late, offsets, 40, memory=memory)
+    except conch_model.ModelError:
+        return
+    raise CheckFailed("a word written at the cut of the reset was read as known")
+
+
 def check_clamp():
     rng = np.random.default_rng(5)
     frames = 1500
@@ -217,7 +264,7 @@ def check_pause_open_loops():
 
 
 CHECKS = [check_inverse_dft, check_branch_impulse, check_symbols, check_constant_latency,
-          check_stale_words, check_clamp, check_pause_frames, check_pause_open_loops]
+          check_stale_words, check_reset_memory, check_clamp, check_pause_frames, check_pause_open_loops]
 
 
 def main():

@@ -1120,6 +1120,38 @@ module conch_demod_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // A core reset in mid-case keeps the macro words, so a pair missing from the first frames after it
+  // leaves a word from before the reset to be read. The output is not the specified one, and the case
+  // holds the block to what it does.
+  task automatic test_reset_stale();
+    int reset_edge;
+    int release_edge;
+
+    start_case("reset_stale", -1);
+    if (!header_extra.exists("core_reset_edge") || !header_extra.exists("core_release_edge")) begin
+      fail("reset_stale.hdr needs core_reset_edge and core_release_edge");
+      return;
+    end
+    reset_edge = header_extra["core_reset_edge"];
+    release_edge = header_extra["core_release_edge"];
+
+    // between clk_core edges, so the edge before the reset is the last to write a word
+    wait (cycle >= e0 + reset_edge);
+    if (cycle != e0 + reset_edge)
+      fail($sformatf("missed edge E0+%0d for the core reset", reset_edge));
+    #(0.2 * core_period);
+    assert_core_reset();
+    wait (cycle >= e0 + release_edge);
+    #(0.3 * core_period);
+    release_core_reset();
+    note($sformatf("core reset from edge E0+%0d to E0+%0d", reset_edge, release_edge));
+
+    finish_case();
+    check_latency();
+    check_status_bit(BAD_TAG, 1'b1, "dropped pair after the core reset");
+  endtask
+
+  //--------------------------------------------------------------------------
   // resets of each domain alone
   task automatic configure_busy();
     write_reg(ADDR_LATENCY, 16'h0140);
@@ -1832,6 +1864,8 @@ module conch_demod_tb;
       test_startup();
     else if (test_name == "pause")
       test_pause();
+    else if (test_name == "reset_stale")
+      test_reset_stale();
     else
       fail($sformatf("unknown test %s", test_name));
 
@@ -1839,6 +1873,8 @@ module conch_demod_tb;
     if ($value$plusargs("also=%s", test_name)) begin
       if (test_name == "pause")
         test_pause();
+      else if (test_name == "reset_stale")
+        test_reset_stale();
       else
         fail($sformatf("unknown test %s after +also", test_name));
     end
