@@ -17,9 +17,9 @@ sub-node at the centre of a quarter's four taps. An inverter is used because the
 are short in delay and heavy in capacitance: at ss a ``clkinv_16`` puts out 0.3 ns into 0.3 pF,
 where a ``clkbuf_16`` takes 0.54 ns. Repeaters stand at most 1,150 um apart, which holds each
 trunk net near 0.3 pF, and every path to a tap passes an even number of them. Trunk wires are on
-met3 and met4 at twice the spacing and normal width. They are dont_touch through repair and
-antenna repair, and the inverters' large gates keep them within the antenna ratio without
-diodes.
+met3 and met4 at twice the spacing and normal width. They are dont_touch through repair. The
+inverters' large gates keep most trunk nets within the antenna ratio, and antenna repair may add
+a diode to one that is not.
 
 The clock sinks are split into 16 clusters of equal weight, where a clock gate weighs as much as
 the flops behind it. A ``clkbuf_16`` tap sits at the centre of each cluster. It drives the

@@ -85,7 +85,7 @@ GROUTE_DB := $(BUILD)/groute/$(TOP).odb
 groute: cts
 	@mkdir -p $(BUILD)/groute
 	@cd $(ROOT) && $(STAMP) $(BUILD)/groute $(GROUTE_DB) $(BUILD)/groute/groute.log \
-	  $(CTS_DB) $(SDC) flow/groute.tcl flow/clock_balance.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  $(CTS_DB) $(SDC) flow/groute.tcl flow/antenna_nets.tcl flow/clock_balance.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
 	  env STAGE_DIR=$(BUILD)/groute CTS_DB=$(CTS_DB) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
 	  THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/groute.tcl
@@ -97,7 +97,7 @@ SRAM_GDS := $(foreach sram,$(SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_mac
 droute: groute
 	@mkdir -p $(BUILD)/final
 	@cd $(ROOT) && $(STAMP) $(BUILD)/final $(FINAL_DB) $(BUILD)/final/droute.log \
-	  $(GROUTE_DB) flow/droute.tcl $(SETTINGS) flow/backend.tcl -- \
+	  $(GROUTE_DB) flow/droute.tcl flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl -- \
 	  env STAGE_DIR=$(BUILD)/final GROUTE_DB=$(GROUTE_DB) THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/droute.tcl
 
@@ -107,7 +107,7 @@ ECO_DB := $(BUILD)/eco/$(TOP).odb
 eco: droute
 	@mkdir -p $(BUILD)/eco
 	@cd $(ROOT) && $(STAMP) $(BUILD)/eco $(ECO_DB) $(BUILD)/eco/eco.log \
-	  $(FINAL_DB) $(SDC) flow/extract.tcl flow/eco.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  $(FINAL_DB) $(SDC) flow/extract.tcl flow/eco.tcl flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
 	  env STAGE_DIR=$(BUILD)/eco ROUTED_DB=$(FINAL_DB) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
 	  SPEF_SS=$(BUILD)/eco/ss.spef SPEF_FF=$(BUILD)/eco/ff.spef THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
 	  sh -c '$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/extract.tcl && \

@@ -1,6 +1,7 @@
 # Conch-DEMOD detailed routing, filler cells and the final database
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/backend.tcl
+source [file dirname [info script]]/antenna_nets.tcl
 
 set out $::env(STAGE_DIR)
 file mkdir $out
@@ -21,7 +22,9 @@ write_db $out/${top}_routed.odb
 
 # antennas left by the router's detours, repaired and routed again
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+  set held [release_nets]
   repair_antennas $diode_master -ratio_margin $antenna_margin
+  hold_nets $held
   connect_supplies
   detailed_route -output_drc $out/route_drc_$round.rpt -droute_end_iter $droute_iterations -verbose 1
 }

@@ -1,6 +1,7 @@
 # Conch-DEMOD timing ECO on the routed database: repair on extracted parasitics, then route the changed nets
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/backend.tcl
+source [file dirname [info script]]/antenna_nets.tcl
 
 set out $::env(STAGE_DIR)
 set sram_libs $::env(SRAM_LIBS)
@@ -109,7 +110,9 @@ detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $droute_iteration
 
 # antennas on the rerouted nets
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+  set held [release_nets]
   repair_antennas $diode_master -ratio_margin $antenna_margin
+  hold_nets $held
   connect_supplies
   detailed_route -output_drc $out/route_drc_$round.rpt -droute_end_iter $droute_iterations -verbose 1
 }

@@ -1,6 +1,7 @@
 # Conch-DEMOD global routing, antenna repair and timing repair on routed estimates
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/backend.tcl
+source [file dirname [info script]]/antenna_nets.tcl
 
 set out $::env(STAGE_DIR)
 set sram_libs $::env(SRAM_LIBS)
@@ -56,9 +57,12 @@ legalize
 global_route -end_incremental
 
 # antennas
-# The trunk nets stay dont_touch and get no diodes: their inverters' large gates hold the ratio.
-# The margin covers the detailed router's detours over the global route.
+# The margin covers the detailed router's detours over the global route. A trunk net is dont_touch,
+# and a diode cannot join it, so the mark is lifted for the repair; closing-2 met one trunk net
+# over the ratio (ODB-0373).
+set held [release_nets]
 repair_antennas $diode_master -iterations 5 -ratio_margin $antenna_margin
+hold_nets $held
 write_db $out/${top}_antennas.odb
 
 # repair again with the diodes on the nets
