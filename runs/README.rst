@@ -129,3 +129,33 @@ reached. Each run's record is beside this table.
      - 0 (routing)
      - 601,722
      - ``signoff-second.rst``
+   * - place-5
+     - b11f4ac
+     - synthesis with only the detector mapped for delay, detailed placement
+     - +0.477
+     - 0.000
+     - +0.058
+     - --
+     - --
+     - 417,800 synthesized, 487,346 placed
+     - ``synth-area.rst``
+   * - route-2
+     - d4b78f5
+     - new clock tree, repair at global route, detailed route; ECO stopped in its incremental route
+     - +0.001 at global route, -1.153 extracted
+     - 0.000 at global route
+     - +0.083 at global route
+     - 0
+     - 0 markers, 0 antenna nets
+     - --
+     - ``clock-tree-2.rst``, ``repair-order.rst``
+   * - closing-1
+     - d4b78f5
+     - ``make signoff`` from a clean checkout; the same stages as route-2, stopped in the ECO stage
+     - as route-2
+     - as route-2
+     - as route-2
+     - 0
+     - --
+     - --
+     - ``repair-order.rst``

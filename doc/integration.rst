@@ -1,0 +1,335 @@
+=======================
+Conch-DEMOD integration
+=======================
+
+Conch-DEMOD is one flat hard block, ``conch_demod``, in sky130hd. The payload processor places
+four copies, one per wideband carrier, each with the channelizer abutting its west edge and the
+decoder across a routing channel from its east edge. Samples come in on the west edge, symbols
+leave on the east edge, and the register port, its clock and the scan ports sit on the north
+edge. The block runs clk_core at 82.5 MHz and clk_reg at 25 MHz, and it is timed at ss_100C_1v60
+with tt_025C_1v80 and ff_n40C_1v95 as the other corners.
+
+The ports and registers are specified in ``doc/interface.rst``, and the function, floorplan and
+budgets in ``doc/plan.rst``. This note is for the team that places the block in the chip.
+
+The block is not signed off yet. A closing run is under way, and the clock tree, the routed
+database and every sign-off figure below will change with it. Each such figure names the run it
+comes from. Eco-1 is the repaired and rerouted database of commit f71dedb, and signoff-2 is the
+full sign-off run on it (``runs/signoff-second.rst``).
+
+Outline and pins
+================
+
+The die is 2208.90 x 1104.45 um, and the core runs from (10.12, 10.88) to (2198.34, 1096.16).
+The outline has been held since RTL freeze. The four deskew SRAMs fill the west end, two on the
+south edge and two on the north edge, and the two symbol SRAMs fill the east end in the same
+way:
+
+======================= ===================== ==================
+Instance                Lower left (um)       Orientation
+======================= ===================== ==================
+``u_deskew.ram0``       (10.12, 10.88)        R180
+``u_deskew.ram1``       (550.16, 10.88)       R180
+``u_deskew.ram2``       (10.12, 693.85)       MY
+``u_deskew.ram3``       (550.16, 693.85)      MY
+``u_symbuf.ram0``       (1515.24, 12.41)      MX
+``u_symbuf.ram1``       (1515.24, 674.81)     R0
+======================= ===================== ==================
+
+Signals are routed on met1 to met4 inside the block. met5 carries only the block's horizontal
+power straps, which cross the whole die, and met4 carries signals and the vertical straps, so
+the block offers no routing over it.
+
+The signal pins lie in three groups. The positions below are the pin centres in the eco-1 DEF.
+They come from the pin constraints in ``flow/floorplan.tcl``, which keep the west and east pins
+in the band between the macros and the north pins over the middle section, the only stretch of
+the north edge that no macro covers. The closing run keeps those constraints, but the placer may
+still move a pin within its range.
+
+============== ======= ======= ================================= ===========================
+Edge           Layer   Pins    Port, bit 0 first                 Position (um)
+============== ======= ======= ================================= ===========================
+west, x = 0    met3    1       ``clk_core``                      y = 551.14
+west           met3    32      ``smp_data[0]`` to ``[31]``       y = 507.62 to 549.78
+west           met3    1       ``smp_valid``                     y = 552.50
+west           met3    1       ``rst_core_n``                    y = 553.86
+west           met3    6       ``smp_tag[0]`` to ``[5]``         y = 589.22 to 596.02
+east           met3    1       ``sym_valid``                     y = 547.06
+east           met3    16      ``sym_data[0]`` to ``[15]``       y = 548.42 to 568.82
+north          met2    8       ``reg_addr[0]`` to ``[7]``        x = 1071.11 to 1077.55
+north          met2    16      ``reg_wdata[0]`` to ``[15]``      x = 1078.47 to 1092.27
+north          met2    16      ``reg_rdata[0]`` to ``[15]``      x = 1093.19 to 1106.99
+north          met2    6       ``reg_req``, ``reg_write``,       x = 1107.91 to 1112.51,
+                               ``rst_reg_n``, ``scan_en``,       0.92 apart in this order
+                               ``test_mode``, ``reg_ack``
+north          met2    8       ``scan_out[0]`` to ``[7]``        x = 1115.27 to 1121.71
+north          met2    1       ``clk_reg``                       x = 1272.59
+north          met2    8       ``scan_in[0]`` to ``[7]``         x = 1497.99 to 1504.43
+============== ======= ======= ================================= ===========================
+
+Bus bits sit 1.36 um apart on the west and east edges and 0.92 um apart on the north edge. The
+two clock pins are 0.3 um squares, placed by script ahead of the others.
+
+The constraints model each input as driven by a ``sky130_fd_sc_hd__buf_4``. The load on each
+output is 40 fF on the symbol bus and 20 fF elsewhere. The channelizer's and the decoder's drivers
+and wires must stay within these values, or the port budgets below no longer hold.
+
+Port budgets
+============
+
+The budgets count from the mean clock arrival at the block's registers, not from the clock pin.
+For example, new data on the sample bus may arrive as late as 4.8 ns after the clock edge as the
+block's registers see it on average, and the old data must hold until that edge. On eco-1 that
+mean edge comes 3.89 ns after the ``clk_core`` pin at ss.
+
+================= ================ ================== =================================================
+Interface         Clock            Budget             Worst slack, eco-1 with signoff-2's extraction
+================= ================ ================== =================================================
+sample bus in     clk_core         at most 4.8 ns,    setup 3.87 ns at ss, hold 0.33 ns at ff
+                                   at least 0 ns
+symbol bus out    clk_core         at most 5.5 ns,    setup 4.26 ns at ss, hold 0.39 ns at ff
+                                   at least 0 ns
+register port in  clk_reg          at most 18 ns,     setup 18.9 ns at ss, hold 0.095 ns at ff
+                                   at least 0 ns
+register port out clk_reg          at most 18 ns,     setup 18.2 ns at ss, hold 0.79 ns at ff
+                                   at least 0 ns
+scan in and out   clk_scan         at most 18 ns,     shift only, hold 0.13 ns at ff
+                                   at least 0 ns
+resets            none             12 ns from the pin no hold relation
+================= ================ ================== =================================================
+
+The slacks come from a timing query on the eco-1 database with signoff-2's extracted parasitics
+and the committed SDC, with its 5% derate and uncertainty. They show how much room the chip has
+around each budget. Note the register port's hold margin of 95 ps at ff (``reg_addr[1]`` into
+its held register). The master's address and data must not change before the edge that the
+block's ``clk_reg`` registers see.
+
+Clocks
+======
+
+clk_core
+--------
+
+clk_core enters on met3 at the middle of the west band, where the block's trunk starts. Inside
+the block the trunk runs east along the band to taps at the sink clusters. Every flop sees one
+clock gate and one local tree, and the six SRAM clock pins are scheduled as described in
+``doc/clock_schedule.rst``. The chip sees none of this. For the chip the ``clk_core`` pin is one
+sink with a long internal insertion, which must be balanced against the channelizer's sample
+registers and the decoder's symbol registers. Because the port budgets count from the mean
+arrival at the registers, the chip must deliver clk_core to the block pin that much earlier than
+to the neighbours' registers.
+
+The arrivals below, in ns from the ``clk_core`` pin, come from a timing query on the eco-1
+database with signoff-2's extracted parasitics, without derate. The mean over all registers is
+the figure that signoff-2 records as ``clock_arrival_clk_core``.
+
+============ ========================== ========================== ==========================
+Corner       All 4,811 clk_core flops   39 sample bus registers    17 symbol bus registers
+             (least, mean, most)        (least, mean, most)        (least, mean, most)
+============ ========================== ========================== ==========================
+ss           3.52, 3.89, 4.35           3.70, 3.74, 3.88           3.99, 4.30, 4.33
+tt           1.93, 2.13, 2.38           2.02, 2.05, 2.12           2.19, 2.35, 2.37
+ff           1.27, 1.40, 1.54           1.32, 1.34, 1.39           1.44, 1.52, 1.53
+============ ========================== ========================== ==========================
+
+For example, if the chip's tree reaches the channelizer's sample registers 5.0 ns after its root
+at ss, the block pin should be reached at 5.0 - 3.89 = 1.11 ns. The block's insertion falls by a
+factor of 2.8 from ss to ff, which the chip's own tree will not match exactly, so the balance
+must be checked at every corner. The spread of the port registers around the mean is already in
+the block's own timing, and signoff-2 holds it to 0.44 ns at ss (limit 0.5 ns).
+
+The specification limits insertion to 3.5 ns. With the 5% derate of the project's clock check
+the worst sink arrives at 4.57 ns at ss on eco-1 (``make checks``), so this is open, and the
+closing run rebuilds the trunk.
+
+clk_reg
+-------
+
+clk_reg enters on met2 at the middle of the north edge and drives only the 52 flops of the
+register port. It is asynchronous to clk_core in functional mode, and the chip needs to balance
+it only against the register master. On eco-1 with signoff-2's extraction the mean arrival is
+3.75 ns at ss, 2.09 ns at tt and 1.38 ns at ff, and every register lies within 10 ps of it. The
+tree starts with delay cells that bring its mean arrival close to clk_core's, because in shift
+mode one clock drives both pins.
+
+Scan clock
+----------
+
+In shift mode the tester's 20 MHz scan clock must drive both clock pins from one source. No chain
+crosses between the domains, but functional paths do, and with one clock on both pins they are
+timed for hold. On eco-1 with signoff-2's extraction, the hold margins at ff of those paths are
+0.10 ns from clk_core to clk_reg (``u_cfg.cfg_ack`` into the acknowledge synchronizer) and
+0.68 ns from clk_reg to clk_core. So the scan clock may reach ``clk_reg`` at most about 0.1 ns
+after ``clk_core`` and at most about 0.68 ns before it. The two pins are about 1.4 mm apart
+in a straight line, one on the west edge and one on the north edge, and this balance is a task
+for the chip's test clock tree.
+
+Resets
+======
+
+Each domain has an active-low reset pin, ``rst_core_n`` on the west edge and ``rst_reg_n`` on
+the north edge. Both assert asynchronously, with or without a running clock, and release through
+a two-flop synchronizer in the domain that they clear. A glitch on either pin resets its domain,
+so both must be driven glitch-free. The constraints bound each pin to 12 ns inside the block and
+place no hold requirement on it.
+
+At power-up, hold both resets low until the supply and both clocks are stable, then release
+them in either order. The order is free because a register transfer that reaches the block while
+the core is still in reset is held until the core leaves it. The core leaves reset on the
+second clk_core edge after ``rst_core_n`` rises, and the first sample pair is taken on the
+third. The register port takes its first request on the third clk_reg edge after ``rst_reg_n``
+rises.
+
+Each reset can also be used alone:
+
+* A core reset clears the whole datapath and every configuration register, holds ``sym_valid``
+  low and ignores the sample bus. The register port keeps running, and a transfer in flight is
+  held and completed after the reset. After the release the deskew buffer waits for frame 0 and
+  the symbol bus stays blank until the start-up window ends, so the decoder sees no symbol from
+  before the reset.
+* A register port reset clears only the port logic in clk_reg. The configuration and the
+  datapath run on and the symbol stream is not disturbed. A write cut by it may or may not have
+  landed, and the master must repeat or read back.
+
+The SRAMs are never cleared. The start-up rule in the deskew buffer and the symbol buffer's
+blank window keep their old contents out of the datapath. ``doc/interface.rst`` gives every
+case in which a reset meets a transfer.
+
+Test mode and scan
+==================
+
+``test_mode`` must be held low and ``scan_en`` low in the chip's functional mode, and the
+functional constraints assume ``scan_in`` low too. While ``test_mode`` is low each ``scan_out``
+is held low by an AND gate.
+
+For a test the tester holds ``test_mode`` high for the whole session. That bypasses the three
+reset synchronizers, so the reset pins drive every flop's reset directly. Both resets must stay
+high during shift and capture, and be changed only between patterns. ``scan_en`` is timed like
+the scan data, 0 to 18 ns after the scan clock edge at the mean register arrival. It is high for
+shift cycles and low for capture cycles. It also opens every clock gate during shift. In capture
+cycles the tester drives and strobes the functional ports on the scan clock with their functional
+budgets.
+
+The block has full scan with eight chains and no lockup latches. Chain 0 holds every clk_reg
+flop and chains 1 to 7 split the clk_core flops into strips of equal count from west to east.
+Each chain starts and ends near the north edge. Every synchronizer's first stage is followed in
+its chain by the stage that it feeds.
+
+====== ========== ======= =============================================
+Chain  Clock      Flops   Strip
+====== ========== ======= =============================================
+0      clk_reg    52      register port (``u_bridge`` and its resets)
+1      clk_core   688     westmost
+2      clk_core   687
+3      clk_core   687
+4      clk_core   688
+5      clk_core   687
+6      clk_core   687
+7      clk_core   687     eastmost
+====== ========== ======= =============================================
+
+The lengths are those of eco-1 (4,863 flops in all), from its placement stage and the chain
+check on its final database. The chains are stitched by location, so the closing run may change
+their lengths by a few flops and will change their order. The flow writes the order of every
+chain, scan input first, to ``build/place/scan_chains.txt``, and that file is the one to load
+into the pattern generator. A full load takes 688 shift cycles, or 34.4 us at 20 MHz. The scan
+shift simulation passed through all eight chains of the eco-1 netlist.
+
+The SRAMs are not in any chain and have no built-in self-test. The capture registers at their
+outputs are in the chains, but the arrays themselves are not tested by scan. During shift the
+macros' chip selects and write enables come from flops that are shifting, so their contents are
+undefined after a scan test. A core reset then restores normal operation without clearing them.
+
+Power
+=====
+
+The supply pins are the ends of the met5 straps on the west and east edges. There are 39 VDD
+straps and 40 VSS straps, 1.6 um wide, each VDD strap 13.6 um above a VSS strap, with a pitch of
+27.2 um. VDD runs from y = 38.08 to 1071.68 um and VSS from y = 24.48 to 1085.28 um. Each strap
+end has a pin 4 um long and a 1.6 um square at the die edge. The block's own analysis feeds the
+grid at exactly these points (``signoff/conch_demod.sources.toml``), so the chip must connect the
+straps at both edges. A block fed from one edge only would see a larger drop than the one below.
+
+Signoff-2 gives 170.1 mW at tt in the testbench's workload run, of which 81.9 mW is booked to
+the six macros. The static drop with ideal supplies at the pins is 0.48% on VDD (8.67 mV) and
+0.47% on VSS (8.48 mV), worst at a clock leaf buffer near (1036, 503) in the middle of the die.
+The macros' power rests on their typical-only Liberty and on the specification's assumption of
+10 mW per macro, so the power and the drop are estimates.
+
+In the chip the drops add. The specification's 2.5% per rail must cover the chip grid up to
+these pins and the block together. On signoff-2 the block takes 0.48% of it, which leaves about
+2.0% per rail for the chip grid. The block's own sign-off still checks the block alone against
+the full 2.5%, so the share that the chip can count on is the block's figure from the closing
+run, plus margin for the SRAM estimate.
+
+SRAM timing
+===========
+
+The kit gives the SRAMs only a typical timing view (tt, 1.8 V, 25 C). The flow uses it at every
+corner with a 10% derate each way, so every path into or out of a macro is an estimate, and so is
+each figure below. The view also limits the address and mask pins to a 40 ps transition, which no
+standard cell meets at ss. These pins are held to the SDC's 0.5 ns instead, because the macro's
+setup and hold tables do not depend on input slew.
+
+Read data leaves the macro after the falling edge and goes straight into a capture register at
+the pins, so the read path has half a cycle. On eco-1 with signoff-2's extraction the worst
+slacks are:
+
+===================================== ============ ============ ============
+Path                                  ss           tt           ff
+===================================== ============ ============ ============
+read data to capture register, setup  4.92 ns      5.10 ns      5.19 ns
+macro inputs, setup                   4.32 ns      7.77 ns      9.24 ns
+macro inputs, hold                    0.98 ns      0.52 ns      0.36 ns
+===================================== ============ ============ ============
+
+Nothing of the SRAM timing crosses the block boundary, but a chip-level timing run that reads
+the block's Liberty inherits the same estimate.
+
+Physical verification
+=====================
+
+The figures are those of signoff-2 on the eco-1 database and GDS (commit f71dedb).
+
+=========================== ========== ==========================================================
+Check                       Result     Note
+=========================== ========== ==========================================================
+routing                     pass       0 violations, 0 opens and 0 shorts in 82,547 signal nets,
+                                       no signal above met4
+DRC                         pass       236 KLayout rules, SRAMs as the kit's black boxes, density
+                                       not checked
+LVS                         pass       176,133 instances, 82,751 nets and 123 ports compared,
+                                       SRAMs as black boxes
+antenna                     fail       one net, ``net874`` into ``u_deskew.ram1.macro/csb0``, at
+                                       a met3 side-area ratio of 9,695 against 6,773
+power grid                  pass       both supplies fed and connected, nothing cut off
+=========================== ========== ==========================================================
+
+The kit's SRAM LEF gives no gate area on the macro inputs. The flow adds 0.06 um2 to each input
+in a run-time copy of the LEF, so that antenna repair protects the nets into the macros. Metal
+density was not checked at block level and is left to the chip's fill and density check.
+
+Open items
+==========
+
+These stand in ``signoff/pending`` with their figures from eco-1 and signoff-2, and the closing
+run is meant to clear them.
+
+* Setup misses by 1.78 ns at ss on 9 of 9,978 endpoints in the deskew address logic.
+* 2,728 pins exceed the 0.5 ns slew limit at ss, and 17 exceed their capacitance limit.
+* One antenna violation at an SRAM chip select, as above.
+* Clock insertion (4.57 ns against 3.5 ns) and skew among unscheduled sinks (0.87 ns against
+  0.6 ns) miss at ss, the taps are reached at 2.68 ns against a 1.5 ns budget, and every SRAM
+  clock pin misses its planned arrival. Four flops see 243 ps of clock slew at tt (150 ps
+  allowed).
+* The final densities of the west and middle placement regions exceed 66%.
+
+No run has given SIGNOFF PASS yet, and the full ``make signoff`` has not yet been run as one
+command from a clean checkout.
+
+These points concern the chip and stay open until the chip team settles them:
+
+* The IR-drop share between the chip grid and the block, as above.
+* The scan clock balance between ``clk_core`` and ``clk_reg``, about 0.1 ns at ff on eco-1.
+* The register port's hold margin of 95 ps at ff on eco-1, which leaves the master no room to
+  change its inputs early.
