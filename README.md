@@ -25,16 +25,16 @@ involves them is an estimate.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | throughput, symbols per 1,000 cycles | at least 995 | 999 | signoff-2, f71dedb |
-| testbench, 12 runs against the model | all pass | 16 of 16 items | signoff-2, f71dedb |
+| testbench, 12 runs against the model | all pass | 16 of 16 items; 12 runs with the pause and reset_stale cases added pass in CI | signoff-2, f71dedb; CI, 928079e |
 | line and branch coverage | at least 90% each | 100%, 100% | signoff-2, f71dedb |
-| mutants caught, all and control | 26 of 30, 14 of 20 | pass (3 survivors listed below) | signoff-2, f71dedb |
+| mutants caught, all and control | 26 of 30, 14 of 20 | pass; of the 3 survivors, 6 and 12 are proved equivalent and 99 is caught by the new reset_stale case | signoff-2, f71dedb; `tests/mutants/`, 928079e |
 | gate-level runs, synthesized and final netlists | all pass | 24 of 24 | signoff-2, f71dedb |
 | equivalence, synthesized against final netlist | proved | pass | signoff-2, f71dedb |
 | RTL against the final netlist | proved | pass; 462 of 15,050 points rest on 20,000 random cycles, not a proof | signoff-2, f71dedb |
 | latency between the buffers (P) | at most 40 cycles | 29 | RTL count, `doc/plan.rst`, 0713b10 |
-| die outline at RTL freeze | 2:1, 46% utilization | 2208.90 x 1104.45 um, 46.0% | floorplan, f71dedb |
+| die outline, held since RTL freeze | 2208.90 x 1104.45 um, 2,439,000 to 2,440,300 um2 | 2208.90 x 1104.45 um (2,439,620 um2), 40.3% utilization of the synthesized cells | floorplan, b11f4ac |
 | macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 | signoff-2, f71dedb |
-| cells | about 37,000 (ceiling 74,000 logic) | 79,624 synthesized | synthesis, f71dedb |
+| cells | about 37,000 (ceiling 74,000 logic); measured 64,600 planned from here | 64,579 synthesized, 417,800 um2 | synthesis, b11f4ac (`runs/synth-area.rst`) |
 | setup WNS at ss, extracted | met | -1.782 ns, 9 endpoints (open) | signoff-2, f71dedb |
 | hold at ss, tt, ff, both modes | met | met | signoff-2, f71dedb |
 | port register skew | 300 or 500 ps (func), 1.5 ns (shift) | met | signoff-2, f71dedb |
@@ -55,59 +55,67 @@ involves them is an estimate.
 
 Runs route-1 and signoff-1 (`runs/route.rst`, `runs/signoff-first.rst`) were the
 first pass. Eco-1 repaired on its extracted wires and routed the block again,
-and signoff-2 (`runs/signoff-second.rst`) is the run that `runs/signoff.csv`
-records. The design is flat, so flat timing across a hierarchy does not apply;
-the whole block is timed at once in every check.
+and signoff-2 (`runs/signoff-second.rst`) is the last full sign-off, the run that
+`runs/signoff.csv` records. The design is flat, so flat timing across a hierarchy
+does not apply; the whole block is timed at once in every check.
 
 ## Status
 
-The block is not signed off: signoff-2 gave SIGNOFF FAIL, with 24 checks
-passed and antenna, slack, clocks and electrical failed (sdc open); each miss
-now stands in `signoff/pending`. RTL freeze is declared at commit 0713b10
-(the last change under `rtl/`); the die outline that the floorplan gives
-at 46% utilization, 2208.90 x 1104.45 um, is held from here on
-(`doc/plan.rst`, section RTL freeze).
+The block is not signed off. Signoff-2 gave SIGNOFF FAIL, with 24 checks
+passed and antenna, slack, clocks and electrical failed; each miss stands in
+`signoff/pending`. RTL freeze is declared at commit 0713b10 (the last change
+under `rtl/`), and the die outline is held at 2208.90 x 1104.45 um.
 
-Closed: the function specification and its review table, the bit-exact
-reference model, the full RTL at size, the self-checking testbench with
-coverage and mutants, the constraints for both modes, and scan stitching
-with its checks. Built but missing some of their targets (listed below):
-the multi-tap clock tree and the routed GDS.
+Since signoff-2 the flow has changed at each cause that signoff-2 showed,
+and a run of `make signoff` from a clean checkout (closing-2) is building the
+block with all of it:
+
+- Only the Gardner detector is mapped for delay: 64,579 cells in place of
+  79,624, 13% less cell area (`runs/synth-area.rst`).
+- The clock trunk is a chain of `clkinv_16` from the pin with an H to 16
+  taps, the SRAM branches are built from the tree's own cells and trimmed to
+  a schedule derived from the read path and the macro-input hold, and the
+  clk_reg match for shift mode is made in the tree stage
+  (`runs/clock-tree-2.rst`, `doc/clock_schedule.rst`).
+- Repair runs on global-route parasitics before and after antenna repair,
+  and the ECO stage repairs on extracted wires and routes only the nets that
+  changed (`runs/repair-order.rst`).
+- Every stage before extraction now estimates wires with per-layer
+  capacitance fitted to the extraction: the LEF values it used before were
+  under half the extracted ones, which is why every earlier repair was
+  optimistic (`flow/fit_layer_rc.py`).
+- Buffers at the SRAM selects keep their nets short for the antenna rule.
+
+Run route-2, the first with the new tree and repair order but the old wire
+estimates, routed clean (0 DRC, 0 antenna nets, 2,042 diodes against 4,869)
+and met setup at global route, but its extraction showed -1.153 ns and
+10,034 pins over the slew limit, and a clock insertion of 3.71 ns at ss
+with 0.585 ns of skew. That gap between estimate and extraction is what the
+calibration closes.
+
+Closed since signoff-2: the sdc and constrained checks in `shift` under
+the changed limits (`runs/excerpts/limits-shift-sdc.txt`), the survivors of
+the mutant check (two proved equivalent, one caught by a new case), the
+bench's pause and reset cases, the hand-off views with their read-back
+check (`make views`, `make check_views`), the interface and integration
+notes, and the root `Makefile`.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup misses by 1.78 ns at ss on 9 endpoints in the deskew address logic,
-  2,728 pins exceed the 0.5 ns slew limit at ss and 17 their capacitance
-  limit. The repair stage sized for the first route's wires and then routed
-  the block again, and 1,353 antenna diodes went in after it. The next round
-  must repair on the final wires and route only what changed.
-- The clock tree is slower on extracted wires than on the estimates it was
-  built with: 4.57 ns of insertion and 0.87 ns of skew at ss (limits 3.5 and
-  0.6; tt and ff pass), the taps at 2.7 ns against a 1.5 ns budget, and the
-  SRAM clock pins later than the schedule at every corner. Four flops of one
-  detector leaf see 243 ps of clock slew at tt.
-- One net into an SRAM chip select breaks the met3 antenna ratio.
-- The final densities of the west and middle regions exceed 66%.
-- The locked limits give the sample, symbol and register port budgets in
-  `func` only, so in `shift` the sdc check rejects their delays while the
-  constrained check requires them. This misstates the specification;
-  `shift.sdc` keeps the functional budgets on `clk_scan`.
-- The cell count is twice the planned 37,000: the timing recovery takes
-  about 55,000 cells in the delay-driven mapping at ss against a planned
-  12,500 (`runs/synth-branch-taps.rst`). It is under the sign-off ceiling.
-- Three mutants survive without failing the bar, each found by reading the
-  RTL to change nothing at the ports (not proved by the tool): a stuck bit in
-  a branch filter's carry-save row that no carry reaches at four taps, a
-  Booth digit term that only turns a zero digit into a negative zero, and the
-  deskew frame counter's reset, whose start value shifts every write and read
-  address alike.
-- A gap or a dropped pair within the first 256 frames after a core reset
-  leaves a word that was never written since the reset, and it is read later
-  in a valid frame (X in four-state simulation). This is an error condition
-  that sets a status bit, and latency is only guaranteed for continuous
-  input; the four-state simulation drives continuous input.
+- Setup, slew and capacitance at ss, and the clock targets (insertion,
+  skew, taps, SRAM schedule, clock-pin slew), with signoff-2's figures until
+  closing-2 measures them.
+- One net into an SRAM chip select broke the met3 antenna ratio in
+  signoff-2; select buffers now sit at those pins.
+- The final densities of the west and middle regions exceeded 66% in
+  signoff-2.
 - The timing integrator's 24-bit saturation can never act and is excluded
   from coverage with that reason; the RTL is frozen with it.
+- A gap or a dropped pair within the first 256 frames after a core reset
+  leaves a word from before the reset, or an unknown one, to be read in a
+  valid frame. That is an error condition, flagged by the sticky bits; the
+  four-state simulation drives continuous input, and the bench case
+  `reset_stale` records what the RTL then does.
 
 ## Layout of the repository
 
@@ -119,20 +127,21 @@ Open (each stands in `signoff/pending` with its figure):
 | `tests/cases/` | the bench's stimulus and expected symbols, generated by `python3 model/gen_cases.py` |
 | `tests/fourstate/` | the four-state start-up simulation in Icarus |
 | `tests/scan/` | the scan shift simulation through every chain |
+| `tests/mutants/` | equivalence proofs of surviving mutants against the original modules |
 | `constraints/` | one SDC per mode, `func.sdc` and `shift.sdc` |
-| `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, and the project's checks, driven by `make -C flow` |
+| `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, the hand-off views and the project's checks, driven by `flow/Makefile` |
 | `signoff/` | the sign-off configuration, the locked limits, the supply feed points (generated by `flow/power_sources.tcl`) and the open items (`signoff/pending`) |
-| `doc/` | the implementation plan, the interface, the clock schedule and the design review table |
-| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
+| `doc/` | the implementation plan, the interface, the integration notes, the clock schedule and the design review table |
+| `runs/` | the table of runs, a record of each run that decided something, pictures, report excerpts and `signoff.csv` |
 
 ## Tools
 
 The project needs, on the machine's PATH: the `signoff` command (the
-project's sign-off), Yosys 0.69 with `read_slang`, OpenROAD, Verilator 5,
-Icarus Verilog 13, KLayout, Python 3.11 with numpy, GNU make, and the
-sky130A PDK (sky130_fd_sc_hd and sky130_sram_macros) under `$PDK_ROOT`
-with the OpenROAD flow's sky130hd platform files under `$FLOW_HOME` (read
-in place).
+project's sign-off), Yosys 0.69 with `read_slang` and its ABC, OpenROAD,
+Verilator 5, Icarus Verilog 13, KLayout, Python 3.11 with numpy, GNU make,
+and the sky130A PDK (sky130_fd_sc_hd and sky130_sram_macros) under
+`$PDK_ROOT` with the OpenROAD flow's sky130hd platform files under
+`$FLOW_HOME` (read in place).
 
 ## Test command
 
@@ -140,29 +149,32 @@ in place).
 signoff run signoff/conch_demod.toml --only lock,design,bench,coverage,mutants
 ```
 
-`.ci/run` runs it, with the model's self-test, a check that the generated
-files match their generators, the flow through global placement with its
-own checks, the scan chain check on that database, a check that the supply
-feed points match the floorplan, and `signoff run --early` on the placed
-database.
+`.ci/run` runs it, with the model's self-test, the equivalence proofs of
+mutants 6 and 12, a check that the generated files match their
+generators, the flow through global placement with its own checks, the
+scan chain check on that database, a check that the supply feed points
+match the floorplan, and `signoff run --early` on the placed database.
 
 ## Building
 
 ```
-make -C flow synth       # build/synth/conch_demod.v
-make -C flow floorplan   # build/floorplan/conch_demod.odb
-make -C flow place       # scan stitched, ports buffered, repaired
-make -C flow cts         # clock trees, setup and hold repair in both modes
-make -C flow groute      # global route, repair, antennas
-make -C flow droute      # detailed route, fill: build/final/conch_demod.odb
-make -C flow gds         # build/gds/conch_demod.gds
-make -C flow checks      # the project's own checks on the final database
-make -C flow signoff     # all of the above, then the full sign-off run and the checks
+make signoff             # every stage from this checkout to GDS, sign-off, views and every project check
+make synth               # build/synth/conch_demod.v
+make floorplan           # build/floorplan/conch_demod.odb
+make place               # scan stitched, ports buffered, repaired
+make cts                 # clock trees, balance, setup and hold repair in both modes
+make groute              # global route, repair, antennas, repair again
+make droute              # detailed route, fill: build/final/conch_demod.odb
+make eco                 # repair on extracted wires, changed nets routed again: build/eco/conch_demod.odb
+make gds                 # build/gds/conch_demod.gds
+make views               # build/views: GDS, netlists, LEF, Liberty and SPEF per corner, SDC per mode
+make check_views         # every view read back against the netlist, the DEF and the kit's SRAMs
+make checks              # the project's own checks on the final database
 ```
 
-The figures in this file come from `THREADS=8 ROUTE_THREADS=13`; the
-thread counts are part of each stage's inputs. `build/` may be a link to a
-folder elsewhere. A stage reruns when the content of its inputs changes.
-`make signoff` takes a few hours and runs outside CI. It has not yet been run as one
-command from a clean checkout: the figures above come from its stages run one by one
-(`runs/signoff-second.rst`).
+The root `Makefile` pins the thread counts (`THREADS=8`,
+`ROUTE_THREADS=13`, sign-off on 12 cores), since they are part of each
+stage's inputs, and runs `flow/Makefile` with `build/` in this checkout.
+`build/` may be a link to a folder elsewhere. A stage reruns when the
+content of its inputs changes. `make signoff` takes about three hours and
+runs outside CI; it records its run in `runs/signoff.csv`.
