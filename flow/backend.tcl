@@ -46,10 +46,11 @@ set droute_iterations 64
 set antenna_rounds 2
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
-# electrical repair on routed estimates keeps this share, in percent, under the slew and
-# capacitance limits, for the difference from extracted wires
-set slew_margin 20
-set cap_margin 20
+# Electrical repair keeps this share, in percent, under the slew and capacitance limits. The
+# estimates are calibrated to extraction, and closing-2's 20% upsized 14,497 cells at global route
+# (4.8% of the area) and left the route too congested to finish.
+set slew_margin 5
+set cap_margin 5
 
 # repair on the routed database: the most changed nets routed incrementally, and the extraction
 # rules for the slow and fast corners

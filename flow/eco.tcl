@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
 }
 
 # repair on the extracted wires
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
@@ -105,7 +105,7 @@ if {[dict size $changed] <= $eco_net_limit} {
   }
   global_route -congestion_iterations 100 -verbose
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 
 # antennas on the rerouted nets

@@ -41,8 +41,10 @@ write_db $out/${top}_first.odb
 set dbu [$block getDbUnitsPerMicron]
 
 # Repair runs inside an incremental route, which reroutes only the nets that each change touches.
+# Congestion is allowed there and left to the detailed router, since closing-2's second repair
+# stopped on it (GRT-0232).
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # tree balance and the clk_reg match again, now on routed estimates
 set parasitics global_routing
@@ -54,7 +56,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 legalize
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # antennas
 # The margin covers the detailed router's detours over the global route. A trunk net is dont_touch,
@@ -67,12 +69,12 @@ write_db $out/${top}_antennas.odb
 
 # repair again with the diodes on the nets
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 legalize
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 connect_supplies
 
