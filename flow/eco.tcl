@@ -42,7 +42,7 @@ foreach inst [$block getInsts] {
 }
 
 # repair on the extracted wires
-global_route -start_incremental -allow_congestion
+global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10

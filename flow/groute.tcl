@@ -41,10 +41,10 @@ write_db $out/${top}_first.odb
 set dbu [$block getDbUnitsPerMicron]
 
 # Repair runs inside an incremental route, which reroutes only the nets that each change touches.
-# Congestion is allowed there and left to the detailed router, since closing-2's second repair
-# stopped on it (GRT-0232).
+# Allowing congestion there made every update run congestion iterations, so it is allowed only when
+# each incremental route ends, and the detailed router takes what is left.
 estimate_parasitics -global_routing
-global_route -start_incremental -allow_congestion
+global_route -start_incremental
 
 # tree balance and the clk_reg match again, now on routed estimates
 set parasitics global_routing
@@ -68,11 +68,17 @@ hold_nets $held
 write_db $out/${top}_antennas.odb
 
 # repair again with the diodes on the nets
+# Closing-2's second repair stopped on congestion in its incremental route (GRT-0232); such a stop
+# now leaves this repair where it got to.
 estimate_parasitics -global_routing
-global_route -start_incremental -allow_congestion
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+global_route -start_incremental
+if {[catch {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+} message]} {
+  puts "repair with the diodes in stopped: $message"
+}
 legalize
 global_route -end_incremental -allow_congestion
 check_placement -verbose
