@@ -1,0 +1,96 @@
+==========
+Closing-2
+==========
+
+Closing-2 is ``make signoff`` in a clean clone of the repository, with
+``build/`` linked to an empty folder, at the pinned thread counts of the
+root ``Makefile``. It was started at 5248098, the first commit with
+calibrated wire estimates, and it stopped three times in the route stage.
+Each time the cause was fixed in a new commit, the clone was brought to it
+with ``git pull``, and ``make signoff`` was run again in the same clone.
+Stages whose inputs had not changed were kept by their stamps; synthesis,
+the floorplan and placement ran once.
+
+============ =========== ===================================================
+Commit       Stage       Stop and fix
+============ =========== ===================================================
+5248098      place       none; the ECO stage's limit on incremental routes
+                         (00a9dde) was pulled in before the tree stage
+00a9dde      groute      ``DPL-0036`` on one repair buffer, ``wire4920``;
+                         legalization now retries across the whole die
+                         (f72e64e)
+f72e64e      groute      ``ODB-0373``: antenna repair could not add a diode
+                         to the dont_touch trunk net
+                         ``clk_core_east_0_1_net``; dont_touch is lifted
+                         around antenna repair (bccec91)
+bccec91      groute      ``GRT-0232``, congestion in the incremental route
+                         of the second repair, after the first had upsized
+                         14,497 cells at a 20% margin (+4.8% area); margins
+                         of 5% on the calibrated estimates, and incremental
+                         routes that allow congestion (a5b833b)
+a5b833b      groute      every incremental reroute in repair ran congestion
+                         iterations once congestion was allowed at the start
+                         of the incremental route; stopped after 26 minutes
+                         in the first repair. Congestion is allowed only
+                         where an incremental route ends, and a congestion
+                         stop in the second repair ends that repair
+                         (f115267)
+f115267      --          the run below
+============ =========== ===================================================
+
+Placement on calibrated estimates took 15 minutes and gave -0.176 ns of
+setup slack at ss (TNS -0.774 ns), 517,485 um2 of cells and 49.9%
+placed utilization, against +0.477 ns on the LEF's wire values: the same
+netlist, judged on wires that are now close to the routed ones. The tree
+stage on calibrated estimates put the insertion at 3.97 ns, the taps at
+1.84 to 2.11 ns and the skew at 0.71 ns at ss, where the same tree on the
+LEF's values had read 3.11, 1.30 to 1.42 and 0.47.
+
+Route stage
+===========
+
+At a 5% margin on the calibrated estimates the first repair resized 5,362
+cells and added 385 buffers for 5,562 slew misses (+1.4% area), where the
+20% margin had taken 14,497 cells and 1,500 buffers. Antenna repair added
+diodes in five rounds, and the repair with the diodes in took 510 more slew
+misses. The route stage ended with no overflow, hold met at ff, and setup
+at -1.405 ns at ss (TNS -15.3 ns) on the calibrated global-route estimates
+(``groute.txt``).
+
+The worst path is the core reset's release, which the repair has built as
+a string of about 25 slew buffers from the test-mode reset mux to the
+registers, behind a 1.2 ns hold buffer that the shift-mode hold repair put
+on the synchronizer's output:
+
+.. code-block:: none
+
+   0.743    4.541 ^ u_core_reset.stage[1]$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrtp_1)
+   1.198    5.739 ^ hold3374/X (sky130_fd_sc_hd__dlygate4sd3_1)
+   0.565    6.304 ^ u_core_reset._0_/X (sky130_fd_sc_hd__mux2_8)
+   0.447    6.751 ^ wire2490/X (sky130_fd_sc_hd__buf_12)
+   0.420    7.172 ^ load_slew2485/X (sky130_fd_sc_hd__buf_12)
+   ...
+   0.328   14.931 ^ load_slew2436/X (sky130_fd_sc_hd__buf_16)
+
+The next group, 10 endpoints at -0.92 ns, is in the matched filter's
+``group_stage`` registers, which repair could not close.
+
+The clock check on the route stage's estimates (``flow/check_clocks.tcl``
+reads global-route parasitics when no SPEF is given):
+
+========================== ========== ========== ==========
+Figure                     ss         tt         ff
+========================== ========== ========== ==========
+insertion, worst sink      4.289      2.455      1.707
+taps                       1.87-2.18  1.11-1.32  0.80-0.95
+skew, unscheduled clk_core 0.658      0.361      0.248
+clk_reg mean               3.914      2.190      1.471
+clk_core mean              4.025      2.312      1.610
+========================== ========== ========== ==========
+
+With wire loads close to the routed ones, the trunk takes 1.9 to 2.2 ns to
+the tap outputs at ss (four inverters and the tap), the always-open or
+clock gate 0.33 ns, balance buffers up to 0.5 ns and the local trees three
+levels of about 0.35 ns. The tree builder also built deeper trees on the
+heavier wires. This tree cannot reach 3.5 ns at ss; the structure needs
+fewer levels between the pin and the flops.
