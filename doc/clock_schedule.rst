@@ -88,3 +88,48 @@ Budgets
 
 At ss the plan allows 1.5 ns from the pin to the taps, 1.5 ns below them including the gate,
 at most 3.5 ns of insertion, and at most 0.6 ns of skew among unscheduled sinks (0.3 ns planned).
+
+Measured
+--------
+
+The latest measurement is from run closing-2, on its detailed route before antenna rounds and
+the ECO stage, with the flow's own extraction at the sign-off rules (``flow/extract.tcl``) and
+``flow/check_clocks.tcl``. The tt corner was not extracted for that database, so it has no
+column. Every SRAM pin is given as its offset from the mean flop arrival, the figure that the
+schedule fixes, and the difference is the measured offset less the planned one.
+
+   =========================== ======== ======== ====== ======== ======== ======
+   Pin                         ss       planned  diff.  ff       planned  diff.
+   =========================== ======== ======== ====== ======== ======== ======
+   u_deskew.ram0.macro/clk0    -0.413   -0.400   -0.01  -0.180   -0.150   -0.03
+   u_deskew.ram0.macro/clk1    -0.424   -0.400   -0.02  -0.172   -0.150   -0.02
+   u_deskew.ram1.macro/clk0    -0.050   -0.400   +0.35  -0.086   -0.150   +0.06
+   u_deskew.ram1.macro/clk1    -0.084   -0.400   +0.32  -0.104   -0.150   +0.05
+   u_deskew.ram2.macro/clk0    -0.570   -0.400   -0.17  -0.234   -0.150   -0.08
+   u_deskew.ram2.macro/clk1    -0.547   -0.400   -0.15  -0.213   -0.150   -0.06
+   u_deskew.ram3.macro/clk0    -0.276   -0.400   +0.12  -0.154   -0.150   -0.00
+   u_deskew.ram3.macro/clk1    -0.304   -0.400   +0.10  -0.168   -0.150   -0.02
+   u_symbuf.ram0.macro/clk0    -0.593   -0.400   -0.19  -0.264   -0.150   -0.11
+   u_symbuf.ram0.macro/clk1    -0.378   -0.400   +0.02  -0.163   -0.150   -0.01
+   u_symbuf.ram1.macro/clk0    -0.683   -0.400   -0.28  -0.295   -0.150   -0.15
+   u_symbuf.ram1.macro/clk1    -0.437   -0.400   -0.04  -0.181   -0.150   -0.03
+   =========================== ======== ======== ====== ======== ======== ======
+
+Three pins miss the 0.2 ns tolerance at ss and none at ff. ``u_deskew.ram1`` runs late at both
+ports: its tap drives the SRAM gate across the macro's channel, and the trim step can only delay
+a pin, never advance it. ``u_symbuf.ram1.macro/clk0`` runs early, because the trim was set on the
+route stage's estimates, where it read within its threshold.
+
+Insertion of the unscheduled sinks, in ns from the clock pins, on the same database:
+
+   ============ ======= ======= ======= ======= ======= =======
+   Clock        ss min  ss mean ss max  ff min  ff mean ff max
+   ============ ======= ======= ======= ======= ======= =======
+   clk_core     3.314   3.760   4.043   1.254   1.407   1.513
+   clk_reg      3.722   3.739   3.745   1.380   1.388   1.390
+   ============ ======= ======= ======= ======= ======= =======
+
+clk_reg's mean lies 0.02 ns below clk_core's at ss, as the shift-mode match wants. The clk_core
+tree misses the 3.5 ns insertion limit and the 0.6 ns skew limit at ss (0.729 ns); at ff both
+hold. These figures are open items; chip-level balancing must use them as they stand and be
+redone on the signed-off database.
