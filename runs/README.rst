@@ -159,3 +159,13 @@ reached. Each run's record is beside this table.
      - --
      - --
      - ``repair-order.rst``
+   * - closing-2
+     - 5248098 to 70ea702
+     - ``make signoff`` from a clean checkout with calibrated estimates; detailed route, stopped on the final placement check and started again
+     - -1.405 at global route, -0.860 extracted before the ECO
+     - -15.308 at global route, -7.06 extracted
+     - +0.086 at global route, +0.094 extracted at ff
+     - 0
+     - 0 markers
+     - 548,721
+     - ``closing-2.rst``

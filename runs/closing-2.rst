@@ -94,3 +94,60 @@ clock gate 0.33 ns, balance buffers up to 0.5 ns and the local trees three
 levels of about 0.35 ns. The tree builder also built deeper trees on the
 heavier wires. This tree cannot reach 3.5 ns at ss; the structure needs
 fewer levels between the pin and the flops.
+
+Detailed route and extraction
+=============================
+
+The detailed route of f115267 converged to 0 violations, and its first
+antenna round found one net and added 11 diodes. The stage then stopped on
+the final placement check (``DPL-0011 Padding check failed (2)``): two
+diodes that antenna repair had put beside an SRAM pin broke the tie cells'
+padding. The padding stands in for the npc.2 rule, which sign-off's DRC
+judges on the layout, so the final check now holds legality only (70ea702),
+and the stage was started again in the same clone. That rerun, the ECO
+stage, the GDS and the sign-off run had not finished when these figures
+were taken, so closing-2 has no sign-off result.
+
+The detailed route before the antenna rounds (``conch_demod_routed.odb``)
+was extracted with ``flow/extract.tcl`` (the sign-off rules and the kit's
+via resistances) and measured with the project's scripts:
+
+============================== ============ ============ ============
+Figure at ss                   route-2      closing-2    limit
+============================== ============ ============ ============
+setup WNS (ns)                 -1.153       -0.860       0
+setup TNS (ns)                 --           -7.06        0
+pins over the slew limit       10,034       307          0
+pins over capacitance limits   2            0            0
+clock insertion, worst (ns)    3.712        4.043        3.5
+skew, unscheduled (ns)         0.585        0.729        0.6
+taps (ns)                      1.71-1.89    1.70-1.92    1.5 (plan)
+SRAM pins off their offset     6 of 12      3 of 12      0
+clk_reg mean less clk_core     -0.58        -0.02        just below
+============================== ============ ============ ============
+
+At ff the same database holds every clock target (insertion 1.513 ns, skew
+0.258 ns, no SRAM pin off its offset), and hold is met by 0.094 ns
+(``runs/excerpts/closing-2-worst-hold-ff.txt``). The area check passes:
+58 hold buffers (0.11% of the cell area), and region densities of 64.4%
+west, 61.5% middle and 56.4% east against 66%, with 548,721 um2 of cells.
+
+The calibration did what it was for: slew misses fell from 10,034 to 307
+and the route stage's setup estimate (-1.405 ns) now errs on the
+pessimistic side of the extraction (-0.860 ns). What remains is in the
+design of two nets and a tree:
+
+- ``u_timing.u_filter.group_stage``: the matched filter's group adder
+  misses by 0.86 ns on routed wires
+  (``runs/excerpts/closing-2-worst-setup-ss.txt``). It met timing on the
+  LEF's wire values and was mapped for area; on real wires it needs the
+  delay mapping that the detector has, or a register inside the adder.
+- The core reset's release is a string of slew buffers, not a tree, behind
+  a 1.2 ns hold buffer that the shift-mode hold repair put on the
+  synchronizer's output; it is the worst recovery path.
+- The clock tree has too many levels for 3.5 ns at ss on real wires (see
+  the route stage above).
+
+Not run on closing-2: the ECO stage, the GDS, ``signoff run``, the scan
+and four-state simulations and the views. The figures above are the
+flow's own extraction, not sign-off's.
