@@ -141,7 +141,7 @@ reached. Each run's record is beside this table.
      - ``synth-area.rst``
    * - route-2
      - d4b78f5
-     - new clock tree, repair at global route, detailed route; ECO stopped in its incremental route
+     - new clock tree, repair at global route, detailed route; its ECO stage stopped by hand after 10 minutes in an incremental route of 16,645 nets
      - +0.001 at global route, -1.153 extracted
      - 0.000 at global route
      - +0.083 at global route
@@ -151,7 +151,7 @@ reached. Each run's record is beside this table.
      - ``clock-tree-2.rst``, ``repair-order.rst``
    * - closing-1
      - d4b78f5
-     - ``make signoff`` from a clean checkout; the same stages as route-2, stopped in the ECO stage
+     - ``make signoff`` from a clean checkout; the same stages and figures as route-2, stopped by hand in its ECO stage's incremental route to free the cores for closing-2
      - as route-2
      - as route-2
      - as route-2

@@ -82,5 +82,10 @@ estimate puts the same net at 140.9 fF and 1.53 ns, against 152.7 fF and
 
 The ECO stage on route-2's extraction found 7,676 slew violations at its
 20% margin, resized 7,121 cells, inserted 310 buffers and brought setup to
-+0.050 ns before routing, and then had 16,645 nets to route again. The
++0.050 ns before routing, and then had 16,645 nets to route again. Its
+incremental global route was still at work after 10 minutes and was stopped
+by hand; the same happened to closing-1, ``make signoff`` at d4b78f5 in a
+clean checkout, which reproduced route-2's figures stage for stage up to
+that point and was stopped to free the cores for closing-2. The ECO stage
+now routes the whole block again past 3,000 changed nets (00a9dde). The
 run closing-2 is the first with calibrated estimates.

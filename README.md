@@ -95,7 +95,8 @@ Since signoff-2 the flow has changed at each cause that signoff-2 showed:
 
 Closing-2, `make signoff` from a clean checkout with all of this, reached a
 clean detailed route after four stops in its route stage, each fixed in the
-flow (`runs/closing-2.rst`). Its ECO stage, GDS and sign-off had not run
+flow, and then stopped on the final placement check (two antenna diodes
+against the tie cells' padding), also fixed (`runs/closing-2.rst`). Its ECO stage, GDS and sign-off had not run
 when this file was written, so its figures above come from the project's own
 extraction of the detailed route, not from sign-off.
 
