@@ -129,6 +129,16 @@ reached. Each run's record is beside this table.
      - 0 (routing)
      - 601,722
      - ``signoff-second.rst``
+   * - synth-area
+     - b11f4ac
+     - synthesis, detector for delay and the rest for area (64,579 cells) against the rest for delay at 9.7 ns (70,415 cells)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 417,800 synthesized (area mapping, taken)
+     - ``synth-area.rst``
    * - place-5
      - b11f4ac
      - synthesis with only the detector mapped for delay, detailed placement
