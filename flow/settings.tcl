@@ -36,10 +36,13 @@ set synth_dont_use {
 set synth_driver sky130_fd_sc_hd__buf_2
 set synth_load_ff 5
 
-# Area mapping leaves the Gardner detector about 0.9 ns short at ss before any wire, so it alone
-# is mapped for delay. The other units are mapped for area and then buffered and sized, which
-# leaves them inside the 9.7 ns budget of a stage at placement.
-set abc_delay_modules {gardner_detector$*}
+# Area mapping leaves the Gardner detector about 0.9 ns short at ss before any wire, so it is
+# mapped for delay. The matched filter's group adder met the stage budget on the LEF's wire values
+# but missed by 0.86 ns on closing-2's routed wires (11.1 ns of logic in 45 cells), so it is mapped
+# for delay too; that mapping cost it about 500 cells in the first synthesis. The other units are
+# mapped for area and then buffered and sized, which leaves them inside the 9.7 ns budget of a
+# stage on routed wires (the Farrow midpoint, next, at +0.24 ns on closing-2).
+set abc_delay_modules {gardner_detector$* matched_filter$*}
 set abc_delay_required_ps 8000
 set abc_area_script "+strash;dch;map,-a;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
 
