@@ -14,6 +14,10 @@ set sram_clock_stages 1
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_step 1150.0
 set clock_cluster_size 30
+# local trees below the gates: a root and a leaf level of this buffer, a leaf for at most this
+# many flops
+set local_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set local_leaf_size 40
 set clock_cluster_diameter 100
 
 # tree balance: a buffer goes in front of a tree whose middle arrival at ss is this far before

@@ -119,7 +119,7 @@ lappend lines [format "insertion: worst %.3f ns at %s (limit %.1f)" $worst_inser
 if {$worst_insertion > $insertion_limit} {
   lappend misses [format "insertion %.3f ns at %s over %.1f" $worst_insertion $worst_sink $insertion_limit]
 }
-set taps [get_pins clk_core_tap_*/X]
+set taps [concat [get_pins -quiet clk_core_tap_*/X] [get_pins -quiet clk_core_tap_*/Y]]
 if {[llength $taps] == 0} {
   lappend misses "no tap buffers clk_core_tap_*"
 } else {

@@ -140,17 +140,14 @@ set tap_nets {}
 set sram_pins {}
 set free_nets {}
 set gated_nets {}
-set tap_inputs {}
 set tap_sites {}
 set index 0
 set plan [open $out/taps.txt w]
 foreach cluster $clusters {
   lassign [nearest_site $cluster {*}[centroid $cluster]] x y
-  set tap [add_cell $clock_tap_buffer clk_core_tap_$index $x $y]
-  set tap_net [add_net clk_core_tap_$index]
-  [$tap findITerm X] connect $tap_net
-  lappend tap_nets [$tap_net getName]
-  lappend tap_inputs [$tap findITerm A]
+  # The cluster's gates share a net until the quarter's tap takes them over.
+  set tap_net [add_net clk_core_cluster_$index]
+  lappend tap_nets $tap_net
   lappend tap_sites [list $x $y]
 
   set free {}
@@ -203,32 +200,44 @@ foreach cluster $clusters {
 
 # SRAM clock pins
 # The SRAM branch is built like a flop branch, so that it tracks the flops across corners: an
-# always-open gate per macro on its tap, then a buffer of the tree's own kind ahead of each clock
-# pin. That is shallower than any flop's tree, and the balance step trims each pin to the
-# schedule's offset.
+# always-open gate per clock pin on its tap, then a buffer of the tree's own kind ahead of the pin.
+# That is shallower than any flop's tree, and the balance step trims each pin to the schedule's
+# offset. Gate and buffer stand together outside the macro's halo, straight out from the pin. With
+# one gate a macro, placed on the first pin, deskew ram1's gate stood 870 um from its port 0 clock
+# (closing-2: the pin 0.5 ns after the mean flop arrival, planned 0.4 ns before it). Port 1's
+# clock pins lie on the core's edge, so their cells go to the nearest free site instead.
+proc beside_pin {macro x y} {
+  upvar dbu dbu macro_halo halo block block
+  set box [$macro getBBox]
+  set core [$block getCoreArea]
+  set reach [expr {int(($halo + 5.0) * $dbu)}]
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  set targets [list [list [expr {[$box xMin] - $reach}] $y] [list [expr {[$box xMax] + $reach}] $y] \
+    [list $x [expr {[$box yMin] - $reach}]] [list $x [expr {[$box yMax] + $reach}]]]
+  lassign [lindex $targets [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]] tx ty
+  if {$tx > [$core xMin] && $tx < [$core xMax] && $ty > [$core yMin] && $ty < [$core yMax]} {
+    return [list $tx $ty]
+  }
+  return [list $x $y]
+}
 set sram_cells {}
-set sram_gates [dict create]
 foreach item $sram_pins {
   lassign $item iterm net x y
   set macro [$iterm getInst]
-  set macro_name [string map {. _} [$macro getName]]
-  if {![dict exists $sram_gates $macro_name]} {
-    set gate [add_cell sky130_fd_sc_hd__sdlclkp_4 clk_core_${macro_name}_gate $x $y]
-    set tie [add_cell $tie_master clk_core_${macro_name}_tie $x $y]
-    set high [odb::dbNet_create $block clk_core_${macro_name}_high]
-    set low [odb::dbNet_create $block clk_core_${macro_name}_low]
-    [$tie findITerm HI] connect $high
-    [$tie findITerm LO] connect $low
-    [$gate findITerm GATE] connect $high
-    [$gate findITerm SCE] connect $low
-    [$gate findITerm CLK] connect $net
-    set gate_net [add_net clk_core_${macro_name}_gate]
-    [$gate findITerm GCLK] connect $gate_net
-    dict set sram_gates $macro_name $gate_net
-    lappend sram_cells $gate $tie
-  }
-  set net [dict get $sram_gates $macro_name]
+  lassign [beside_pin $macro $x $y] x y
   set name [string map {. _} "[$macro getName]_[[$iterm getMTerm] getName]"]
+  set gate [add_cell sky130_fd_sc_hd__sdlclkp_4 clk_core_${name}_gate $x $y]
+  set tie [add_cell $tie_master clk_core_${name}_tie $x $y]
+  set high [odb::dbNet_create $block clk_core_${name}_high]
+  set low [odb::dbNet_create $block clk_core_${name}_low]
+  [$tie findITerm HI] connect $high
+  [$tie findITerm LO] connect $low
+  [$gate findITerm GATE] connect $high
+  [$gate findITerm SCE] connect $low
+  [$gate findITerm CLK] connect $net
+  set net [add_net clk_core_${name}_gate]
+  [$gate findITerm GCLK] connect $net
+  lappend sram_cells $gate $tie
   for {set stage 0} {$stage < $sram_clock_stages} {incr stage} {
     set buffer [add_cell $sram_clock_buffer clk_core_${name}_$stage $x $y]
     [$buffer findITerm A] connect $net
@@ -293,13 +302,17 @@ foreach side {west east} {
     set first_sub [expr {$first_tap + $quarter * $part}]
     set last_sub [expr {$first_sub + $quarter - 1}]
     set sub [centroid [lmap site [lrange $tap_sites $first_sub $last_sub] {list {*}$site 1}]]
-    lassign [trunk_run $node_net {*}$node {*}$sub clk_core_${side}_$part] sub_net sub_stages
+    lassign [trunk_run $node_net {*}$node {*}$sub clk_core_tap_${side}_$part] sub_net sub_stages
     set inversions [expr {$stages + $node_stages + $sub_stages}]
     if {$inversions % 2} {
       error "the trunk to the $side taps has $inversions inverters: trunk_step must give an even count"
     }
-    foreach input [lrange $tap_inputs $first_sub $last_sub] {
-      $input connect $sub_net
+    foreach cluster_net [lrange $tap_nets $first_sub $last_sub] {
+      foreach iterm [$cluster_net getITerms] {
+        $iterm disconnect
+        $iterm connect $sub_net
+      }
+      odb::dbNet_destroy $cluster_net
     }
   }
   incr half
@@ -322,11 +335,63 @@ foreach inst $trunk_cells {
 set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
 set_dont_touch [get_nets $trunk_nets]
 
-# local trees below the gates, and a plain tree for clk_reg
+# local trees below the gates
+# Every gate drives the same two levels: a root buffer at the middle of its flops, and a leaf
+# buffer for each cluster of at most local_leaf_size flops, the clusters halved by count along the
+# longer side. Trees of 26 and of 300 flops then differ only in the root's load, not in depth, so
+# they track across corners and need little balance. The tree builder, given the gates' nets,
+# made one to four levels by size under a root buffer of its own, and the balance then put up to
+# four buffers ahead of the shallow trees (closing-2: 0.86 ns, and 4.04 ns of insertion at ss).
+proc local_tree {net_name} {
+  upvar block block db db local_leaf_size leaf_size local_tree_buffer buffer
+  set net [$block findNet $net_name]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+      error "$net_name reaches [$inst getName] ([[$inst getMaster] getName]), which is no flop"
+    }
+    set box [$iterm getBBox]
+    lappend items [list [$box xCenter] [$box yCenter] 1 flop $iterm]
+  }
+  set levels 0
+  while {[llength $items] > $leaf_size * (1 << $levels)} {
+    incr levels
+  }
+  set base [string map {\\ "" \[ _ \] _ . _} $net_name]
+  lassign [centroid $items] x y
+  set root [add_cell $buffer ${base}_root $x $y]
+  [$root findITerm A] connect $net
+  set root_net [add_net ${base}_root]
+  [$root findITerm X] connect $root_net
+  set index 0
+  foreach cluster [bisect $items $levels] {
+    lassign [centroid $cluster] x y
+    set leaf [add_cell $buffer ${base}_leaf_$index $x $y]
+    [$leaf findITerm A] connect $root_net
+    set leaf_net [add_net ${base}_leaf_$index]
+    [$leaf findITerm X] connect $leaf_net
+    foreach item $cluster {
+      set iterm [lindex $item 4]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    incr index
+  }
+  return [list [llength $items] $index]
+}
+set local_file [open $out/local_trees.txt w]
+foreach name [concat $gated_nets $free_nets] {
+  lassign [local_tree $name] flops leaves
+  puts $local_file [format "%s: %d flops, %d leaves" $name $flops $leaves]
+}
+close $local_file
+detailed_placement
+
+# a plain tree for clk_reg, which drives about 150 flops in one corner
 set reg_net [[[$block findBTerm clk_reg] getNet] getName]
-set tree_nets [concat $gated_nets $free_nets [list $reg_net]]
-puts "clock tree roots: $tree_nets"
-clock_tree_synthesis -clk_nets [join $tree_nets " "] \
+clock_tree_synthesis -clk_nets $reg_net \
   -root_buf $clock_tap_buffer -buf_list $clock_tree_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none -dont_use_dummy_load \
