@@ -1,8 +1,9 @@
 Clock schedule
 ==============
 
-The core clock reaches every flop through one clock gate and a local tree, and its six SRAMs
-through an always-open gate and a short branch of the same cells. The SRAM clock pins are the
+The core clock reaches every flop through one clock gate and a two-level local tree, and the
+twelve clock pins of its six SRAMs each through an always-open gate and one buffer of the same
+kind. The SRAM clock pins are the
 only scheduled sinks in the block. They are clocked one tree level ahead of the flops, which
 keeps hold at the macro inputs clear of the typical-only macro model. Every other sink is
 unscheduled and is balanced to the same arrival. No loop register is scheduled.
@@ -12,25 +13,33 @@ Tree
 
 The trunk is a chain of ``clkinv_16`` from the ``clk_core`` pin on the west edge. One inverter
 stands beside the pin and drives the band to a repeater at the die centre, about 1,100 um
-away. The centre drives a node at the centre of each half's eight taps, and each node drives a
-sub-node at the centre of a quarter's four taps. An inverter is used because the trunk's wires
-are short in delay and heavy in capacitance: at ss a ``clkinv_16`` puts out 0.3 ns into 0.3 pF,
-where a ``clkbuf_16`` takes 0.54 ns. Repeaters stand at most 1,150 um apart, which holds each
-trunk net near 0.3 pF, and every path to a tap passes an even number of them. Trunk wires are on
-met3 and met4 at twice the spacing and normal width. They are dont_touch through repair. The
+away. The centre drives a node at the centre of each half's sink clusters, and each node drives
+a tap inverter at the centre of a quarter's clusters. An inverter is used because the trunk's
+wires are short in delay and heavy in capacitance: at ss a ``clkinv_16`` puts out 0.3 ns into
+0.3 pF, where a ``clkbuf_16`` takes 0.54 ns. Repeaters stand at most 1,150 um apart, which holds
+each trunk net near 0.3 pF, and every path to a tap passes four of them. Trunk wires are on met3
+and met4 at twice the spacing and normal width. They are dont_touch through repair. The
 inverters' large gates keep most trunk nets within the antenna ratio, and antenna repair may add
 a diode to one that is not.
 
 The clock sinks are split into 16 clusters of equal weight, where a clock gate weighs as much as
-the flops behind it. A ``clkbuf_16`` tap sits at the centre of each cluster. It drives the
-cluster's clock gates, one always-open gate (``clk_core_free_N``) for the cluster's ungated
-flops, and one always-open gate per SRAM whose clock pins lie in the cluster. Each gate output
-gets its own tree from the tree builder. Small trees are faster than large ones, so buffers
-ahead of the early trees bring every tree's middle arrival at ss to within about 0.15 ns of the
-latest. The balance is judged once on placement estimates in the clock tree stage and again on
-global-route parasitics before repair. Each SRAM clock pin hangs on its gate through one
-``clkbuf_16`` beside the pin, and ``clkbuf_4`` trim buffers ahead of it where the pin would
-otherwise run early of its planned offset.
+the flops behind it, four to a quarter. Each quarter's tap (``clk_core_tap_west_0_1`` and so
+on) drives the clock gates of its four clusters, one always-open gate (``clk_core_free_N``) for
+each cluster's ungated flops, and one always-open gate per SRAM clock pin in its quarter. Up to
+closing-2 a ``clkbuf_16`` stood at the centre of each cluster between the tap and the gates; at
+ss it took 0.3 ns into a load of a few femtofarads, and it is gone.
+
+Below each gate stand two levels of ``clkbuf_16``, whatever the gate's size: a root at the
+middle of its flops and a leaf for each cluster of at most 40 flops, the clusters halved by
+count along the longer side (``local_tree`` in ``flow/cts.tcl``). Trees of 26 and of 300 flops
+then differ in the root's load, not in depth, and track across corners. The tree builder made
+one to four levels by size, and the balance then put up to four buffers ahead of the shallow
+trees. Buffers ahead of the early trees still bring every tree's middle arrival at ss to within
+about 0.15 ns of the latest. The balance is judged once on placement estimates in the clock tree
+stage and again on global-route parasitics before repair. Each SRAM clock pin hangs on its own
+gate through one ``clkbuf_16``; both stand together just outside the macro's halo, straight out
+from the pin (port 1's pins, on the core's edge, get the nearest free sites), and ``clkbuf_4``
+trim buffers go ahead of the pin where it would otherwise run early of its planned offset.
 
 ``clk_reg`` has a plain tree. In shift mode one scan clock drives both pins, so the clock tree
 stage puts delay cells (``clkdlybuf4s50_2``) at the root of the ``clk_reg`` tree until its mean

@@ -573,22 +573,27 @@ clk_reg are asynchronous. Their crossings are bounded with
 20 MHz scan clock into both clock pins, so one clock is defined on both
 ports.
 
-clk_core is built as a multi-tap tree: a scripted trunk from the west pin
-along the centre band to the middle of the die, split into west and east
-halves with tap drivers at the centres of sink clusters of equal weight,
-and a standard tree under each gate. The trunk runs on met3 and met4 at
-double width and double spacing. Every clock gate sits at the root of a
-local tree, directly under its tap, and every ungated group under a tap
-passes through a matching always-enabled gate, so every sink sees exactly
-one gate delay. The budget at ss is 1.5 ns to the taps and 1.5 ns below
-them, which leaves 0.5 ns under the 3.5 ns insertion limit. Skew among
-unscheduled sinks is planned at 0.3 ns against the 0.6 ns limit. clk_reg
-drives only the register port logic and gets a plain tree.
+clk_core is built as a multi-tap tree: a scripted trunk of inverters from
+the west pin along the centre band to the middle of the die, split into
+west and east halves and then into quarters, with a tap at the centre of
+each quarter's sink clusters, and a two-level tree under each gate. The
+trunk runs on met3 and met4 at double spacing. Every clock gate sits at
+the root of a local tree, directly under its tap, and every ungated group
+under a tap passes through a matching always-enabled gate, so every sink
+sees exactly one gate delay. The budget at ss is 1.5 ns to the taps and
+1.5 ns below them, which leaves 0.5 ns under the 3.5 ns insertion limit.
+Skew among unscheduled sinks is planned at 0.3 ns against the 0.6 ns
+limit. clk_reg drives only the register port logic and gets a plain tree.
 
 We planned about eight taps. With eight, trees of 600 flops next to trees
-of 100 put the skew at 0.7 ns at ss, so the tree has 16 taps, and buffers
-ahead of the early local trees bring every tree's middle arrival close to
-the latest. ``doc/clock_schedule.rst`` describes the tree as built.
+of 100 put the skew at 0.7 ns at ss, so the sinks are split into 16
+clusters of equal weight. Up to closing-2 each cluster had a tap buffer
+and each gate a tree from the tree builder, one to four levels deep by
+size, with buffers ahead of the shallow trees to balance them; that tree
+reached 4.04 ns of insertion and 0.73 ns of skew at ss. The tree now has
+a tap per quarter, no buffer per cluster, and the same two levels under
+every gate, so that trees differ in load and not in depth.
+``doc/clock_schedule.rst`` describes the tree as built.
 
 The six SRAM clock pins are the only scheduled sinks. They arrive about
 0.5 ns before the mean flop arrival, which gives the half-cycle read path
