@@ -23,6 +23,8 @@ set clock_cluster_diameter 100
 # tree balance: a buffer goes in front of a tree whose middle arrival at ss is this far before
 # the latest tree's, for at most this many rounds
 set balance_buffer sky130_fd_sc_hd__clkbuf_4
+# its delay at ss, until the first one measures it
+set balance_step 0.2
 set balance_threshold 0.15
 set balance_rounds 4
 # SRAM clock pins: planned offset from the mean flop arrival at ss (doc/clock_schedule.rst), and
@@ -77,11 +79,42 @@ proc connect_supplies {} {
   }
 }
 
-# Repair can put a buffer where the legalizer's default reach finds no free site (DPL-0036 on one
-# wire buffer in closing-2's route stage). A second pass then reaches across the whole die.
+# Repair can put a buffer where the legalizer finds no free site within its reach, which is at
+# most 500 sites and 100 rows (DPL-0036: wire4920 in closing-2's route stage, wire3484 in
+# closing-3's). Each cell that failed then moves onto the nearest standard cell that shares a net
+# with it, and legalization runs again.
 proc legalize {} {
-  if {[catch {detailed_placement} message]} {
-    puts "legalization again with a wider reach after: $message"
-    detailed_placement -max_displacement {2200 1100}
+  set log [file join $::env(STAGE_DIR) legalize.log]
+  if {![catch {tee -file $log {detailed_placement}} message]} {
+    return
   }
+  set block [ord::get_db_block]
+  set failed [regexp -all -inline -line {DPL-0035\]\s+(\S+)} [exec cat $log]]
+  if {[llength $failed] == 0} {
+    error "legalization failed and named no cell: $message"
+  }
+  foreach {match name} $failed {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
+        lassign [$cell getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $cx $cy]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "legalization failed on $name, which shares no net with a standard cell"
+    }
+    puts "legalization: $name moves from [expr {$x / 1000.0}] [expr {$y / 1000.0}] to [expr {[lindex $best 1] / 1000.0}] [expr {[lindex $best 2] / 1000.0}]"
+    $inst setLocation [lindex $best 1] [lindex $best 2]
+  }
+  detailed_placement
 }

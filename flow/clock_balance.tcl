@@ -127,8 +127,10 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 # clk_reg match
 # In shift mode one scan clock drives both trees, and clk_reg's registers would arrive about 3 ns
 # ahead of clk_core's: crossings miss hold and the port registers spread past the limit. Delay
-# cells at the root of the clk_reg tree bring its mean arrival at ss to the nearest that whole
-# cells allow below clk_core's.
+# cells at the root of the clk_reg tree bring its mean arrival at ss to just below clk_core's:
+# whole delay cells while a whole cell more still leaves it below, then balance buffers of about
+# 0.2 ns. Closing-3's route stage, rounding to the nearest whole cell, put clk_reg 0.44 ns after
+# clk_core.
 set reg_port_net [[$block findBTerm clk_reg] getNet]
 foreach inst [$block getInsts] {
   if {[string match clk_reg_delay_* [$inst getName]]} {
@@ -136,24 +138,25 @@ foreach inst [$block getInsts] {
   }
 }
 set core_mean [mean_arrival clk_core]
-set step $reg_clock_step
-set last_mean 0.0
 set reg_count [llength [get_cells -quiet clk_reg_delay_*]]
-for {set count 0} {$count < $reg_clock_cells} {incr count} {
-  set reg_mean [mean_arrival clk_reg]
-  if {$count > 0} {
-    set step [expr {$reg_mean - $last_mean}]
+set pin_box [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]
+set reg_location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {([$pin_box yMin] - 20000) / double($dbu)}]]
+foreach {cell step} [list $reg_clock_delay $reg_clock_step $balance_buffer $balance_step] {
+  set last_mean ""
+  for {set count 0} {$count < $reg_clock_cells} {incr count} {
+    set reg_mean [mean_arrival clk_reg]
+    if {$last_mean ne ""} {
+      set step [expr {$reg_mean - $last_mean}]
+    }
+    set last_mean $reg_mean
+    puts $balance_file [format "clk_reg mean %.3f ns, clk_core mean %.3f ns at ss, %d delay cells" \
+      $reg_mean $core_mean $reg_count]
+    if {$core_mean - $reg_mean < $step} break
+    insert_buffer -net [get_nets [$reg_port_net getName]] -buffer_cell $cell \
+      -buffer_name clk_reg_delay_$reg_count -net_name clk_reg_delay_${reg_count}_net -location $reg_location
+    incr reg_count
+    update_parasitics $parasitics
   }
-  set last_mean $reg_mean
-  puts $balance_file [format "clk_reg mean %.3f ns, clk_core mean %.3f ns at ss, %d delay cells" \
-    $reg_mean $core_mean $reg_count]
-  if {$core_mean - $reg_mean < $step / 2.0} break
-  set pin_box [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]
-  insert_buffer -net [get_nets [$reg_port_net getName]] -buffer_cell $reg_clock_delay \
-    -buffer_name clk_reg_delay_$reg_count -net_name clk_reg_delay_${reg_count}_net \
-    -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {([$pin_box yMin] - 20000) / double($dbu)}]]
-  incr reg_count
-  update_parasitics $parasitics
 }
 close $balance_file
 puts [exec cat $balance_report]
