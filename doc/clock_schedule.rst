@@ -95,7 +95,7 @@ model, paid for by the full-cycle input paths, with the half-cycle read path lef
 Budgets
 -------
 
-At ss the plan allows 1.5 ns from the pin to the taps, 1.5 ns below them including the gate,
+At ss the plan allows 1.9 ns from the pin to the tap outputs, 1.4 ns below them including the gate,
 at most 3.5 ns of insertion, and at most 0.6 ns of skew among unscheduled sinks (0.3 ns planned).
 
 Measured

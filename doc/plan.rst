@@ -580,8 +580,15 @@ each quarter's sink clusters, and a two-level tree under each gate. The
 trunk runs on met3 and met4 at double spacing. Every clock gate sits at
 the root of a local tree, directly under its tap, and every ungated group
 under a tap passes through a matching always-enabled gate, so every sink
-sees exactly one gate delay. The budget at ss is 1.5 ns to the taps and
-1.5 ns below them, which leaves 0.5 ns under the 3.5 ns insertion limit.
+sees exactly one gate delay. The budget at ss is 1.9 ns to the outputs of
+the four taps and 1.4 ns below them (the gate about 0.35 ns, each local
+level about 0.5 ns), 3.3 ns in all, which leaves 0.2 ns under the 3.5 ns
+insertion limit for the ECO. The first plan gave 1.5 ns to the taps and
+1.5 ns below, with a buffer tap at each of 16 cluster centres; no tree
+met that split (1.7 to 2.7 ns to those taps over four runs). A tap per
+quarter is reached from the west pin through four inverters and about
+2,000 um of trunk, which takes 1.6 to 1.9 ns at ss, and the levels below
+it are fewer.
 Skew among unscheduled sinks is planned at 0.3 ns against the 0.6 ns
 limit. clk_reg drives only the register port logic and gets a plain tree.
 

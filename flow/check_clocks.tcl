@@ -19,7 +19,8 @@ if {![dict exists $corner_libs $corner]} {
 set insertion_limit 3.5
 set skew_limit 0.6
 set schedule_tolerance 0.2
-set tap_budget 1.5
+# the plan's share of the insertion to the outputs of the four quarter taps at ss (doc/plan.rst)
+set tap_budget 1.9
 
 # planned arrivals: rows of the schedule table, instance and one column a corner
 set schedule [dict create]

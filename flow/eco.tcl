@@ -111,7 +111,40 @@ if {[dict size $changed] <= $eco_net_limit} {
   global_route -congestion_iterations 100 -verbose
 }
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+
+# Detailed routing of the changed nets can stop on a pin of an unchanged cell that has lost its
+# access (closing-2: DRT-1231 on a flop's RESET_B). The wires of that cell's nets then go too, they
+# get new guides, and routing runs again.
+proc route_changed {report} {
+  upvar out out droute_iterations iterations block block
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    set log $out/droute_attempt_$attempt.log
+    if {![catch {tee -file $log [list detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1]} message]} {
+      return
+    }
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [exec cat $log]]
+    if {[llength $pins] == 0} {
+      error "detailed routing stopped: $message"
+    }
+    global_route -start_incremental
+    foreach {match pin} $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "detailed routing named $pin, whose cell is not in the block"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "ECO: $pin has no access point; the nets of [$inst getName] are routed again"
+    }
+    global_route -end_incremental -allow_congestion
+  }
+  error "detailed routing still found pins without access after $attempt attempts"
+}
+route_changed $out/route_drc.rpt
 
 # antennas on the rerouted nets
 for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
@@ -119,7 +152,7 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   repair_antennas $diode_master -ratio_margin $antenna_margin
   hold_nets $held
   connect_supplies
-  detailed_route -output_drc $out/route_drc_$round.rpt -droute_end_iter $droute_iterations -verbose 1
+  route_changed $out/route_drc_$round.rpt
 }
 
 filler_placement $fill_masters
