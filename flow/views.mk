@@ -33,3 +33,22 @@ views: gds
 check_views: views
 	@cd $(ROOT) && $(PYTHON_EXE) flow/check_views.py --top $(TOP) --views $(VIEWS) --def $(BUILD)/eco/$(TOP).def \
 	  --corners $(VIEW_CORNERS) --sdc func=$(SDC) shift=$(SHIFT_SDC) --sram-gds $(SRAM_GDS)
+
+# timing figures and pin positions quoted in doc/integration.rst, from the ECO database with the
+# parasitics that sign-off extracted; one session a mode and corner
+INTEGRATION_RUNS := func_ss func_tt func_ff shift_ff
+.PHONY: integration_report
+
+integration_report:
+	@mkdir -p $(BUILD)/reports
+	@cd $(ROOT); for run in $(INTEGRATION_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; \
+	    spef=$$(ls $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -1); \
+	    if [ -z "$$spef" ]; then echo "integration $$run: no $$corner SPEF in $(SIGNOFF_OUT)/parasitics" >&2; exit 1; fi; \
+	    if [ $$mode = shift ]; then sdc=$(SHIFT_SDC); else sdc=$(SDC); fi; \
+	    report=$(BUILD)/reports/integration_$$run.txt; \
+	    env DB=$(ECO_DB) CORNER=$$corner MODE=$$mode SDC=$$sdc SPEF=$$spef SRAM_LIBS="$(SRAM_LIBS)" REPORT=$$report \
+	      $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/report_integration.tcl > $${report%.txt}.log 2>&1 \
+	      || { tail -3 $${report%.txt}.log; echo "integration $$run: FAIL" >&2; exit 1; }; \
+	    echo "integration $$run: $$report"; \
+	  done
