@@ -6,8 +6,11 @@
 set clock_trunk_cell sky130_fd_sc_hd__clkinv_16
 set clock_tap_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-# taps: 2^levels clusters of equal weight, half of them west of the centre
-set clock_tap_levels 4
+# taps: 2^levels clusters of equal weight, half of them west of the centre, each with its own
+# always-open gate, and a tap for every four clusters. Closing-3 had a tap for every four of 16
+# clusters, and the gates' clock slew across a quarter reached 0.55 ns at ss on route-stage
+# estimates, against the SDC's 0.5 ns.
+set clock_tap_levels 5
 set clock_tree_options {}
 # buffers between an SRAM's always-open gate and each of its clock pins
 set sram_clock_stages 1
@@ -15,9 +18,11 @@ set sram_clock_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_step 1150.0
 set clock_cluster_size 30
 # local trees below the gates: a root and a leaf level of this buffer, a leaf for at most this
-# many flops
+# many flops. Leaves of 37 flops gave 0.16 to 0.23 ns of clock-pin slew at tt on closing-3's
+# route-stage estimates, against the 150 ps limit, and a root took 0.9 ns at ss into sixteen
+# leaves, so the clusters are halved instead (clock_tap_levels).
 set local_tree_buffer sky130_fd_sc_hd__clkbuf_16
-set local_leaf_size 40
+set local_leaf_size 20
 set clock_cluster_diameter 100
 
 # tree balance: a buffer goes in front of a tree whose middle arrival at ss is this far before

@@ -102,8 +102,9 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 puts $balance_file "tree balance ($parasitics): $added_total buffers added"
 
 # SRAM schedule
-# A buffer goes ahead of each SRAM clock pin that runs more than half a buffer earlier than its
-# planned offset from the mean flop arrival at ss.
+# A buffer goes ahead of each SRAM clock pin's own buffer where the pin runs more than half a
+# buffer earlier than its planned offset from the mean flop arrival at ss. In front of the pin,
+# closing-3's trims had to drive the 400 um to port 1's pins themselves, at 0.6 ns of slew.
 set trim_count [llength [get_cells -quiet clk_core_trim_*]]
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set core_mean [mean_arrival clk_core]
@@ -113,10 +114,19 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set offset [expr {[get_property $pin arrival_max_rise] - $core_mean}]
     puts $balance_file [format "round %d (%s): %s offset %.3f ns, planned %.3f" $round $parasitics $name $offset $sram_clock_offset]
     if {$offset > $sram_clock_offset - $sram_trim_threshold} continue
-    set box [[[$block findInst [get_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]] getBBox]
-    insert_buffer -load_pins $pin -buffer_cell $balance_buffer -buffer_name clk_core_trim_$trim_count \
-      -net_name clk_core_trim_${trim_count}_net \
-      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    set macro [$block findInst [get_name [get_cells -of_objects $pin]]]
+    set driver ""
+    foreach iterm [[[$macro findITerm [get_property $pin lib_pin_name]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    lassign [$driver getLocation] x y
+    unset_dont_touch [get_cells [$driver getName]]
+    insert_buffer -load_pins [get_pins [$driver getName]/A] -buffer_cell $balance_buffer \
+      -buffer_name clk_core_trim_$trim_count -net_name clk_core_trim_${trim_count}_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set_dont_touch [get_cells [$driver getName]]
     incr trim_count
     incr added
   }

@@ -291,16 +291,16 @@ lappend trunk_nets [$net getName]
 lassign [trunk_run $net $start_x $start_y $center_x $center_y clk_core_trunk] center_net stages
 set stages [expr {$stages + 1}]
 
-set quarter [expr {[llength $tap_sites] / 4}]
+set eighth [expr {[llength $tap_sites] / 8}]
 set half 0
 foreach side {west east} {
-  set first_tap [expr {2 * $quarter * $half}]
-  set last_tap [expr {$first_tap + 2 * $quarter - 1}]
+  set first_tap [expr {4 * $eighth * $half}]
+  set last_tap [expr {$first_tap + 4 * $eighth - 1}]
   set node [centroid [lmap site [lrange $tap_sites $first_tap $last_tap] {list {*}$site 1}]]
   lassign [trunk_run $center_net $center_x $center_y {*}$node clk_core_$side] node_net node_stages
-  foreach part {0 1} {
-    set first_sub [expr {$first_tap + $quarter * $part}]
-    set last_sub [expr {$first_sub + $quarter - 1}]
+  foreach part {0 1 2 3} {
+    set first_sub [expr {$first_tap + $eighth * $part}]
+    set last_sub [expr {$first_sub + $eighth - 1}]
     set sub [centroid [lmap site [lrange $tap_sites $first_sub $last_sub] {list {*}$site 1}]]
     lassign [trunk_run $node_net {*}$node {*}$sub clk_core_tap_${side}_$part] sub_net sub_stages
     set inversions [expr {$stages + $node_stages + $sub_stages}]
