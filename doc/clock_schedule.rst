@@ -3,43 +3,45 @@ Clock schedule
 
 The core clock reaches every flop through one clock gate and a two-level local tree, and the
 twelve clock pins of its six SRAMs each through an always-open gate and one buffer of the same
-kind. The SRAM clock pins are the
-only scheduled sinks in the block. They are clocked one tree level ahead of the flops, which
-keeps hold at the macro inputs clear of the typical-only macro model. Every other sink is
-unscheduled and is balanced to the same arrival. No loop register is scheduled.
+kind. The SRAM clock pins are the only scheduled sinks in the block. They are clocked one tree
+level ahead of the flops, which keeps hold at the macro inputs clear of the typical-only macro
+model. Every other sink is unscheduled and is balanced to the same arrival. No loop register is
+scheduled.
 
 Tree
 ----
 
 The trunk is a chain of ``clkinv_16`` from the ``clk_core`` pin on the west edge. One inverter
 stands beside the pin and drives the band to a repeater at the die centre, about 1,100 um
-away. The centre drives a node at the centre of each half's sink clusters, and each node drives
-a tap inverter at the centre of a quarter's clusters. An inverter is used because the trunk's
-wires are short in delay and heavy in capacitance: at ss a ``clkinv_16`` puts out 0.3 ns into
-0.3 pF, where a ``clkbuf_16`` takes 0.54 ns. Repeaters stand at most 1,150 um apart, which holds
-each trunk net near 0.3 pF, and every path to a tap passes four of them. Trunk wires are on met3
-and met4 at twice the spacing and normal width. They are dont_touch through repair. The
-inverters' large gates keep most trunk nets within the antenna ratio, and antenna repair may add
-a diode to one that is not.
+away. The centre drives a node at the centre of each half's taps, and each node drives four tap
+inverters. An inverter is used because the trunk's wires are short in delay and heavy in
+capacitance: at ss a ``clkinv_16`` puts out 0.3 ns into 0.3 pF, where a ``clkbuf_16`` takes
+0.54 ns. Repeaters stand at most 1,150 um apart, and every path from the pin to a tap output
+passes four inverters. Trunk wires are on met3 and met4 at twice the spacing and normal width.
+They are dont_touch through repair. The inverters' large gates keep most trunk nets within the
+antenna ratio, and antenna repair may add a diode to one that is not.
 
-The clock sinks are split into 16 clusters of equal weight, where a clock gate weighs as much as
-the flops behind it, four to a quarter. Each quarter's tap (``clk_core_tap_west_0_1`` and so
-on) drives the clock gates of its four clusters, one always-open gate (``clk_core_free_N``) for
-each cluster's ungated flops, and one always-open gate per SRAM clock pin in its quarter. Up to
-closing-2 a ``clkbuf_16`` stood at the centre of each cluster between the tap and the gates; at
-ss it took 0.3 ns into a load of a few femtofarads, and it is gone.
+The clock sinks are split into 32 clusters of equal weight, where a clock gate weighs as much as
+the flops behind it, and every four neighbouring clusters share a tap at their centre
+(``clk_core_tap_west_0_1`` and so on). A tap drives its clusters' clock gates, one always-open
+gate (``clk_core_free_N``) for each cluster's ungated flops, and one always-open gate for each
+SRAM clock pin among its clusters. The two earlier trees had a ``clkbuf_16`` tap at the centre of
+each of 16 clusters, which took 0.3 ns at ss into a load of a few femtofarads (closing-2), and
+then one tap for each four of 16 clusters, whose gates spread over a quarter of the die and saw
+0.55 ns of clock slew at ss (closing-3, over the SDC's 0.5 ns).
 
 Below each gate stand two levels of ``clkbuf_16``, whatever the gate's size: a root at the
-middle of its flops and a leaf for each cluster of at most 40 flops, the clusters halved by
-count along the longer side (``local_tree`` in ``flow/cts.tcl``). Trees of 26 and of 300 flops
-then differ in the root's load, not in depth, and track across corners. The tree builder made
-one to four levels by size, and the balance then put up to four buffers ahead of the shallow
-trees. Buffers ahead of the early trees still bring every tree's middle arrival at ss to within
-about 0.15 ns of the latest. The balance is judged once on placement estimates in the clock tree
-stage and again on global-route parasitics before repair. Each SRAM clock pin hangs on its own
-gate through one ``clkbuf_16``; both stand together just outside the macro's halo, straight out
-from the pin (port 1's pins, on the core's edge, get the nearest free sites), and ``clkbuf_4``
-trim buffers go ahead of the pin where it would otherwise run early of its planned offset.
+middle of its flops and a leaf for each cluster of at most 20 flops, the clusters halved by count
+along the longer side (``local_tree`` in ``flow/cts.tcl``). Trees of 26 and of 160 flops then
+differ in the root's load, not in depth, and track across corners. The tree builder made one to
+four levels by size. Leaves of 37 flops gave up to 0.23 ns of clock-pin slew at tt on route
+estimates, against the 150 ps limit. Buffers ahead of the early trees bring every tree's middle
+arrival at ss to within about 0.15 ns of the latest. The balance is judged once on placement
+estimates in the clock tree stage and again on global-route parasitics before repair. Each SRAM
+clock pin hangs on its own gate through one ``clkbuf_16``; both stand together just outside the
+macro's halo, straight out from the pin (port 1's pins, on the core's edge, get the nearest free
+sites), and ``clkbuf_4`` trim buffers go between the gate and the ``clkbuf_16`` where the pin
+would otherwise run early of its planned offset.
 
 ``clk_reg`` has a plain tree. In shift mode one scan clock drives both pins, so the clock tree
 stage puts delay cells (``clkdlybuf4s50_2``) at the root of the ``clk_reg`` tree until its mean

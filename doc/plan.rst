@@ -575,31 +575,30 @@ ports.
 
 clk_core is built as a multi-tap tree: a scripted trunk of inverters from
 the west pin along the centre band to the middle of the die, split into
-west and east halves and then into quarters, with a tap at the centre of
-each quarter's sink clusters, and a two-level tree under each gate. The
-trunk runs on met3 and met4 at double spacing. Every clock gate sits at
-the root of a local tree, directly under its tap, and every ungated group
-under a tap passes through a matching always-enabled gate, so every sink
-sees exactly one gate delay. The budget at ss is 1.9 ns to the outputs of
-the four taps and 1.4 ns below them (the gate about 0.35 ns, each local
-level about 0.5 ns), 3.3 ns in all, which leaves 0.2 ns under the 3.5 ns
+west and east halves, with an inverter tap at the centre of every four of
+32 sink clusters of equal weight, and a two-level tree under each gate.
+The trunk runs on met3 and met4 at double spacing. Every clock gate sits
+at the root of a local tree, directly under its tap, and every ungated
+group under a tap passes through a matching always-enabled gate, so every
+sink sees exactly one gate delay. The budget at ss is 1.9 ns to the tap
+outputs and 1.4 ns below them (the gate about 0.35 ns, each local level
+about 0.5 ns), 3.3 ns in all, which leaves 0.2 ns under the 3.5 ns
 insertion limit for the ECO. The first plan gave 1.5 ns to the taps and
-1.5 ns below, with a buffer tap at each of 16 cluster centres; no tree
-met that split (1.7 to 2.7 ns to those taps over four runs). A tap per
-quarter is reached from the west pin through four inverters and about
-2,000 um of trunk, which takes 1.6 to 1.9 ns at ss, and the levels below
-it are fewer.
-Skew among unscheduled sinks is planned at 0.3 ns against the 0.6 ns
-limit. clk_reg drives only the register port logic and gets a plain tree.
+1.5 ns below; no tree met that split (1.7 to 2.7 ns to the taps over four
+runs), because a tap at the east end is reached from the west pin
+through about 2,000 um of trunk and four inverters, which take 1.6 to
+1.9 ns at ss, while the levels below the taps can be fewer. Skew among
+unscheduled sinks is planned at 0.3 ns against the 0.6 ns limit. clk_reg
+drives only the register port logic and gets a plain tree.
 
-We planned about eight taps. With eight, trees of 600 flops next to trees
-of 100 put the skew at 0.7 ns at ss, so the sinks are split into 16
-clusters of equal weight. Up to closing-2 each cluster had a tap buffer
-and each gate a tree from the tree builder, one to four levels deep by
-size, with buffers ahead of the shallow trees to balance them; that tree
-reached 4.04 ns of insertion and 0.73 ns of skew at ss. The tree now has
-a tap per quarter, no buffer per cluster, and the same two levels under
-every gate, so that trees differ in load and not in depth.
+We planned about eight taps. With eight taps over 16 clusters, trees of
+600 flops next to trees of 100 put the skew at 0.7 ns at ss. Up to
+closing-2 each of 16 clusters had a buffer tap and each gate a tree from
+the tree builder, one to four levels deep by size, with buffers ahead of
+the shallow trees to balance them; that tree reached 4.04 ns of insertion
+and 0.73 ns of skew at ss. Every gate now has the same two levels, so that
+trees differ in load and not in depth, and the ungated flops are split
+into trees of about 150, so that no root drives more than eight leaves.
 ``doc/clock_schedule.rst`` describes the tree as built.
 
 The six SRAM clock pins are the only scheduled sinks. They arrive about
