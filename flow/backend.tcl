@@ -59,9 +59,10 @@ set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 
 # Electrical repair keeps this share, in percent, under the slew and capacitance limits. The
 # estimates are calibrated to extraction, and closing-2's 20% upsized 14,497 cells at global route
-# (4.8% of the area) and left the route too congested to finish.
-set slew_margin 5
-set cap_margin 5
+# (4.8% of the area) and left the route too congested to finish. At 5%, closing-3's detailed route
+# left about 50 pins of logic and select nets between 0.5 and 0.88 ns.
+set slew_margin 10
+set cap_margin 10
 
 # repair on the routed database: the most changed nets routed incrementally, and the extraction
 # rules for the slow and fast corners

@@ -118,7 +118,9 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 # About 65% of the free rows hold cells once the flops have their scan twins.
 set place_density 0.66
 set sram_output_buffer sky130_fd_sc_hd__buf_4
-set sram_input_buffer sky130_fd_sc_hd__buf_2
+# Port 1's select pins lie on the core's edge, and their buffers stand 400 um away around the
+# macro: a buf_2 left 0.66 to 0.88 ns of slew there on closing-3's routed wires.
+set sram_input_buffer sky130_fd_sc_hd__buf_8
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
 
