@@ -107,11 +107,18 @@ ECO_DB := $(BUILD)/eco/$(TOP).odb
 eco: droute
 	@mkdir -p $(BUILD)/eco
 	@cd $(ROOT) && $(STAMP) $(BUILD)/eco $(ECO_DB) $(BUILD)/eco/eco.log \
-	  $(FINAL_DB) $(SDC) flow/extract.tcl flow/eco.tcl flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  $(FINAL_DB) $(SDC) flow/extract.tcl flow/eco.tcl flow/eco_measure.tcl flow/eco_choose.sh flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
 	  env STAGE_DIR=$(BUILD)/eco ROUTED_DB=$(FINAL_DB) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
 	  SPEF_SS=$(BUILD)/eco/ss.spef SPEF_FF=$(BUILD)/eco/ff.spef THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
 	  sh -c '$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/extract.tcl && \
-	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl'
+	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl && \
+	    env STAGE_DIR=$(BUILD)/eco/repaired ROUTED_DB=$(BUILD)/eco/$(TOP)_repaired.odb \
+	      $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/extract.tcl && \
+	    env DB=$(FINAL_DB) REPORT=$(BUILD)/eco/routed.txt \
+	      $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_measure.tcl && \
+	    env DB=$(BUILD)/eco/$(TOP)_repaired.odb SPEF_SS=$(BUILD)/eco/repaired/ss.spef SPEF_FF=$(BUILD)/eco/repaired/ff.spef \
+	      REPORT=$(BUILD)/eco/repaired.txt $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_measure.tcl && \
+	    flow/eco_choose.sh $(BUILD)/eco $(BUILD)/final $(TOP)'
 
 gds: eco
 	@mkdir -p $(BUILD)/gds

@@ -18,7 +18,9 @@ foreach lib $sram_libs {
 set_thread_count $threads
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_dont_use $dont_use
+# Repair on extracted wires gives the nets that it makes no parasitics of their own, and in
+# closing-2 it put clkbuf_1 wire buffers on 500 um nets (3.3 ns of slew at sign-off).
+set_dont_use [concat $dont_use sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2]
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 set ::clock_tree_built 1
@@ -165,7 +167,9 @@ set_placement_padding -masters $tie_master -left 0 -right 0
 check_placement -verbose
 check_antennas -report_file $out/antenna.txt
 
-write_db $out/$top.odb
-write_def $out/$top.def
-write_verilog $out/$top.v
-save_image -resolution 2 [file normalize $out/$top.png]
+# The stage keeps this result only if its own extraction shows it better than the routed
+# database (flow/eco_measure.tcl and the eco target).
+write_db $out/${top}_repaired.odb
+write_def $out/${top}_repaired.def
+write_verilog $out/${top}_repaired.v
+save_image -resolution 2 [file normalize $out/${top}_repaired.png]
