@@ -151,3 +151,47 @@ design of two nets and a tree:
 Not run on closing-2: the ECO stage, the GDS, ``signoff run``, the scan
 and four-state simulations and the views. The figures above are the
 flow's own extraction, not sign-off's.
+
+ECO stage and sign-off
+======================
+
+The detailed route was run again to its end (34 minutes), and the ECO stage then stopped twice.
+Its placement check failed on the padding of two diodes that the route stage had put beside a
+tie cell (``DPL-0033``), and its detailed route of the 550 changed nets stopped on a flop's
+``RESET_B`` that had lost its access point (``DRT-1231``), on a cell the ECO had not touched. The
+check now holds legality only, as the route stage's last one does (b5606b5), and the ECO's route
+destroys the wires of such a cell's nets, gives them new guides and routes again (9464567). Both
+fixes were taken into the clone alone, without the synthesis change of 47656bd, so that the
+closing-2 database could go on. The ECO then added 13 cells and routed 550 nets again.
+
+``signoff run`` on the result gave SIGNOFF FAIL: 24 checks passed, among them DRC, LVS,
+routing, IR (with the SRAMs at 10 mW each, an estimate) and the bench, and the antenna check
+failed only because the pending row for antenna nets had nothing left to cover. Open were:
+
+========================== ============================== ===============================
+Check                      Sign-off on closing-2          Before the ECO, own extraction
+========================== ============================== ===============================
+setup at ss                -1.190 ns, 18 endpoints, all   -0.876 ns, 10 endpoints
+                           in the matched filter
+slew at ss                 302 pins                       289 pins
+capacitance at ss          1 pin (func), 2 (shift)        0
+clock-pin slew at tt       187 ps on 3 of 4,863 pins      --
+antenna nets               0                              --
+========================== ============================== ===============================
+
+The ECO made the block worse. The nets of the cells that it changed were routed again around
+finished wiring, and some came out four times longer: ``u_timing.u_middle._380_``'s output net
+had 61 fF in the ECO's extraction and 270 fF in sign-off's after the ECO. Repair on extracted
+wires also gave its new nets no parasitics of their own and put ``clkbuf_1`` wire buffers on
+500 um nets, such as ``wire4282`` at 3.3 ns of slew. The ECO stage now may not use buffers
+below a drive of four, and it keeps its result only where a second extraction shows no more
+electrical misses and no worse negative slack than the routed database had (f6812f7); on
+closing-2 it would have kept the routed database.
+
+The other slew misses at sign-off are the nets to the SRAMs' port 1 select pins, which lie on
+the core's edge 400 um from their ``buf_2`` buffers (1.05 to 1.40 ns, with the diodes that
+antenna repair put on them), the old tree's SRAM branches (0.9 to 1.05 ns), and logic nets of
+the timing recovery at 0.5 to 1.35 ns. The project's checks passed the scan chains, the shift
+and four-state simulations and the area check, and failed the clock checks at ss and tt (the
+tree above). The sign-off record of this run is in the clone only; ``runs/signoff.csv`` is
+written from the closing run.
