@@ -111,13 +111,14 @@ eco: droute
 	  env STAGE_DIR=$(BUILD)/eco ROUTED_DB=$(FINAL_DB) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
 	  SPEF_SS=$(BUILD)/eco/ss.spef SPEF_FF=$(BUILD)/eco/ff.spef THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
 	  sh -c '$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/extract.tcl && \
-	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl && \
-	    env STAGE_DIR=$(BUILD)/eco/repaired ROUTED_DB=$(BUILD)/eco/$(TOP)_repaired.odb \
-	      $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/extract.tcl && \
 	    env DB=$(FINAL_DB) REPORT=$(BUILD)/eco/routed.txt \
 	      $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_measure.tcl && \
-	    env DB=$(BUILD)/eco/$(TOP)_repaired.odb SPEF_SS=$(BUILD)/eco/repaired/ss.spef SPEF_FF=$(BUILD)/eco/repaired/ff.spef \
-	      REPORT=$(BUILD)/eco/repaired.txt $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_measure.tcl && \
+	    { { $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl && \
+	        env STAGE_DIR=$(BUILD)/eco/repaired ROUTED_DB=$(BUILD)/eco/$(TOP)_repaired.odb \
+	          $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/extract.tcl && \
+	        env DB=$(BUILD)/eco/$(TOP)_repaired.odb SPEF_SS=$(BUILD)/eco/repaired/ss.spef SPEF_FF=$(BUILD)/eco/repaired/ff.spef \
+	          REPORT=$(BUILD)/eco/repaired.txt $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_measure.tcl; } || \
+	      echo "stopped: the repair or its route failed, see eco.log" > $(BUILD)/eco/repaired.txt; } && \
 	    flow/eco_choose.sh $(BUILD)/eco $(BUILD)/final $(TOP)'
 
 gds: eco

@@ -16,8 +16,23 @@ figure() {
   echo "$value"
 }
 
+# A repair whose route could not finish leaves the routed database as the result.
 for key in setup_wns_ss setup_tns_ss hold_wns_ff electrical_misses; do
   figure "$eco/routed.txt" $key > /dev/null
+done
+if grep -q '^stopped:' "$eco/repaired.txt"; then
+  for ext in odb def v png; do
+    cp "$routed/$top.$ext" "$eco/$top.$ext"
+  done
+  {
+    echo "kept: routed"
+    echo "routed: $(tr '\n' ' ' < "$eco/routed.txt")"
+    echo "repaired: $(cat "$eco/repaired.txt")"
+  } > "$eco/choice.txt"
+  cat "$eco/choice.txt"
+  exit 0
+fi
+for key in setup_wns_ss setup_tns_ss hold_wns_ff electrical_misses; do
   figure "$eco/repaired.txt" $key > /dev/null
 done
 
