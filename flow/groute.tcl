@@ -52,7 +52,10 @@ set balance_report $out/balance.txt
 source [file dirname [info script]]/clock_balance.tcl
 
 # repair on routed estimates
+# repair_timing legalizes on its own and stops on a cell that it cannot place (closing-4:
+# DPL-0036 on wire3853, a buffer from repair_design), so the wire buffers are legalized first.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+legalize
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 legalize
@@ -74,6 +77,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 if {[catch {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  legalize
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 } message]} {
