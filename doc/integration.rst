@@ -12,10 +12,13 @@ with tt_025C_1v80 and ff_n40C_1v95 as the other corners.
 The ports and registers are specified in ``doc/interface.rst``, and the function, floorplan and
 budgets in ``doc/plan.rst``. This note is for the team that places the block in the chip.
 
-The block is not signed off yet. A closing run is under way, and the clock tree, the routed
-database and every sign-off figure below will change with it. Each such figure names the run it
-comes from. Eco-1 is the repaired and rerouted database of commit f71dedb, and signoff-2 is the
-full sign-off run on it (``runs/signoff-second.rst``).
+The block is not signed off yet. Every measured figure below comes from closing-3, the latest
+run that went through sign-off (``runs/closing-3.rst``). Closing-3 ran ``make signoff`` in a
+clean clone. Its ECO stage stopped in the repair's reroute and kept the routed database, so the
+block measured here is closing-3's detailed route. Sign-off gave SIGNOFF FAIL on the items listed
+under Open items, with setup, hold, DRC, LVS, routing, IR drop, power, crossings, the testbench
+and equivalence passing. The next closing run, closing-4, rebuilds the clock tree, and its
+figures will replace closing-3's throughout this note.
 
 Outline and pins
 ================
@@ -40,11 +43,12 @@ Signals are routed on met1 to met4 inside the block. met5 carries only the block
 power straps, which cross the whole die, and met4 carries signals and the vertical straps, so
 the block offers no routing over it.
 
-The signal pins lie in three groups. The positions below are the pin centres in the eco-1 DEF.
+The signal pins lie in three groups. The positions below are the pin centres in closing-3's
+routed database, as ``flow/report_integration.tcl`` reads them, and no pin has moved since eco-1.
 They come from the pin constraints in ``flow/floorplan.tcl``, which keep the west and east pins
 in the band between the macros and the north pins over the middle section, the only stretch of
-the north edge that no macro covers. The closing run keeps those constraints, but the placer may
-still move a pin within its range.
+the north edge that no macro covers. Closing-4 keeps those constraints, but the placer may still
+move a pin within its range.
 
 ============== ======= ======= ================================= ===========================
 Edge           Layer   Pins    Port, bit 0 first                 Position (um)
@@ -79,30 +83,32 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's registers, not from the clock pin.
 For example, new data on the sample bus may arrive as late as 4.8 ns after the clock edge as the
-block's registers see it on average, and the old data must hold until that edge. On eco-1 that
-mean edge comes 3.89 ns after the ``clk_core`` pin at ss.
+block's registers see it on average, and the old data must hold until that edge. On closing-3
+that mean edge comes 3.019 ns after the ``clk_core`` pin at ss.
 
 ================= ================ ================== =================================================
-Interface         Clock            Budget             Worst slack, eco-1 with signoff-2's extraction
+Interface         Clock            Budget             Worst slack, closing-3
 ================= ================ ================== =================================================
-sample bus in     clk_core         at most 4.8 ns,    setup 3.87 ns at ss, hold 0.33 ns at ff
+sample bus in     clk_core         at most 4.8 ns,    setup 4.231 ns at ss, hold 0.357 ns at ff
                                    at least 0 ns
-symbol bus out    clk_core         at most 5.5 ns,    setup 4.26 ns at ss, hold 0.39 ns at ff
+symbol bus out    clk_core         at most 5.5 ns,    setup 4.894 ns at ss, hold 0.283 ns at ff
                                    at least 0 ns
-register port in  clk_reg          at most 18 ns,     setup 18.9 ns at ss, hold 0.095 ns at ff
+register port in  clk_reg          at most 18 ns,     setup 18.994 ns at ss, hold 0.107 ns at ff
                                    at least 0 ns
-register port out clk_reg          at most 18 ns,     setup 18.2 ns at ss, hold 0.79 ns at ff
+register port out clk_reg          at most 18 ns,     setup 19.927 ns at ss, hold 0.379 ns at ff
                                    at least 0 ns
-scan in and out   clk_scan         at most 18 ns,     shift only, hold 0.13 ns at ff
+scan in and out   clk_scan         at most 18 ns,     shift only, hold 0.085 ns at ff
                                    at least 0 ns
 resets            none             12 ns from the pin no hold relation
 ================= ================ ================== =================================================
 
-The slacks come from a timing query on the eco-1 database with signoff-2's extracted parasitics
-and the committed SDC, with its 5% derate and uncertainty. They show how much room the chip has
-around each budget. Note the register port's hold margin of 95 ps at ff (``reg_addr[1]`` into
-its held register). The master's address and data must not change before the edge that the
-block's ``clk_reg`` registers see.
+The slacks come from ``flow/report_integration.tcl`` on closing-3's routed database with the
+parasitics that its sign-off extracted, and the committed SDC with its 5% derate and uncertainty.
+They show how much room the chip has around each budget. Note the register port's hold margin of
+107 ps at ff (``reg_addr[1]`` into its held register). The same path has 79 ps in shift mode at
+ff, where the tester drives the port on the scan clock, and that is the smallest hold margin that
+closing-3's sign-off found. The master's address and data must not change before the edge that
+the block's ``clk_reg`` registers see.
 
 Clocks
 ======
@@ -119,50 +125,66 @@ registers and the decoder's symbol registers. Because the port budgets count fro
 arrival at the registers, the chip must deliver clk_core to the block pin that much earlier than
 to the neighbours' registers.
 
-The arrivals below, in ns from the ``clk_core`` pin, come from a timing query on the eco-1
-database with signoff-2's extracted parasitics, without derate. The mean over all registers is
-the figure that signoff-2 records as ``clock_arrival_clk_core``.
+The arrivals below, in ns from the ``clk_core`` pin, come from ``flow/report_integration.tcl``
+on closing-3's routed database with its sign-off parasitics, without derate. The mean over all
+registers is the figure that closing-3's sign-off records as ``clock_arrival_clk_core``.
 
 ============ ========================== ========================== ==========================
 Corner       All 4,811 clk_core flops   39 sample bus registers    17 symbol bus registers
              (least, mean, most)        (least, mean, most)        (least, mean, most)
 ============ ========================== ========================== ==========================
-ss           3.52, 3.89, 4.35           3.70, 3.74, 3.88           3.99, 4.30, 4.33
-tt           1.93, 2.13, 2.38           2.02, 2.05, 2.12           2.19, 2.35, 2.37
-ff           1.27, 1.40, 1.54           1.32, 1.34, 1.39           1.44, 1.52, 1.53
+ss           2.888, 3.019, 3.154        2.968, 2.996, 3.084        2.960, 2.977, 3.090
+tt           1.625, 1.694, 1.767        1.662, 1.682, 1.736        1.673, 1.684, 1.750
+ff           1.089, 1.139, 1.195        1.117, 1.131, 1.169        1.121, 1.129, 1.180
 ============ ========================== ========================== ==========================
 
 For example, if the chip's tree reaches the channelizer's sample registers 5.0 ns after its root
-at ss, the block pin should be reached at 5.0 - 3.89 = 1.11 ns. The block's insertion falls by a
-factor of 2.8 from ss to ff, which the chip's own tree will not match exactly, so the balance
+at ss, the block pin should be reached at 5.0 - 3.019 = 1.981 ns. The block's insertion falls by
+a factor of 2.65 from ss to ff, which the chip's own tree will not match exactly, so the balance
 must be checked at every corner. The spread of the port registers around the mean is already in
-the block's own timing, and signoff-2 holds it to 0.44 ns at ss (limit 0.5 ns).
+the block's own timing, and closing-3's sign-off holds it to 0.071 ns at ss (limit 0.5 ns).
 
-The specification limits insertion to 3.5 ns. With the 5% derate of the project's clock check
-the worst sink arrives at 4.57 ns at ss on eco-1 (``make checks``), so this is open, and the
-closing run rebuilds the trunk.
+The specification limits insertion to 3.5 ns and the skew among unscheduled sinks to 0.6 ns. The
+project's clock check (``make checks``) measures both with the SDC's 5% derate, so its arrivals
+lie 5% above those in the table. On closing-3 with its sign-off parasitics it gives, in ns:
+
+============================ ============== ============== ==============
+Figure                       ss             tt             ff
+============================ ============== ============== ==============
+insertion, worst sink        3.326          1.855          1.254
+tap outputs                  1.49 to 1.62   0.86 to 0.94   0.60 to 0.65
+skew, unscheduled clk_core   0.279          0.148          0.111
+clk_core mean                3.170          1.779          1.196
+clk_reg mean                 3.317          1.838          1.227
+============================ ============== ============== ==============
+
+Both limits are met at every corner, and every SRAM clock pin lies within 0.2 ns of its planned
+offset (``doc/clock_schedule.rst``) at every corner. Closing-3 was built with the earlier tree of
+four taps and leaves of up to 40 flops (tree C of ``runs/clock-tree-3.rst``). Closing-4 builds
+the tree that ``doc/clock_schedule.rst`` describes.
 
 clk_reg
 -------
 
 clk_reg enters on met2 at the middle of the north edge and drives only the 52 flops of the
 register port. It is asynchronous to clk_core in functional mode, and the chip needs to balance
-it only against the register master. On eco-1 with signoff-2's extraction the mean arrival is
-3.75 ns at ss, 2.09 ns at tt and 1.38 ns at ff, and every register lies within 10 ps of it. The
+it only against the register master. On closing-3 with its sign-off parasitics the mean arrival
+is 3.159 ns at ss, 1.751 ns at tt and 1.169 ns at ff, and the 52 arrivals span 25 ps at ss. The
 tree starts with delay cells that bring its mean arrival close to clk_core's, because in shift
-mode one clock drives both pins.
+mode one clock drives both pins. The tree stage aims just below clk_core's mean, but on closing-3
+clk_reg's mean lies 0.14 ns after it at ss.
 
 Scan clock
 ----------
 
 In shift mode the tester's 20 MHz scan clock must drive both clock pins from one source. No chain
 crosses between the domains, but functional paths do, and with one clock on both pins they are
-timed for hold. On eco-1 with signoff-2's extraction, the hold margins at ff of those paths are
-0.10 ns from clk_core to clk_reg (``u_cfg.cfg_ack`` into the acknowledge synchronizer) and
-0.68 ns from clk_reg to clk_core. So the scan clock may reach ``clk_reg`` at most about 0.1 ns
-after ``clk_core`` and at most about 0.68 ns before it. The two pins are about 1.4 mm apart
-in a straight line, one on the west edge and one on the north edge, and this balance is a task
-for the chip's test clock tree.
+timed for hold. On closing-3 with its sign-off parasitics, the hold margins at ff of those paths
+are 0.124 ns from clk_core to clk_reg (``u_cfg.cfg_ack`` into the acknowledge synchronizer) and
+0.279 ns from clk_reg to clk_core (``u_bridge.cfg_wdata[5]`` into a deskew offset register). So
+the scan clock may reach ``clk_reg`` at most about 0.12 ns after ``clk_core`` and at most about
+0.28 ns before it. The two pins are about 1.4 mm apart in a straight line, one on the west edge
+and one on the north edge, and this balance is a task for the chip's test clock tree.
 
 Resets
 ======
@@ -228,12 +250,13 @@ Chain  Clock      Flops   Strip
 7      clk_core   687     eastmost
 ====== ========== ======= =============================================
 
-The lengths are those of eco-1 (4,863 flops in all), from its placement stage and the chain
-check on its final database. The chains are stitched by location, so the closing run may change
-their lengths by a few flops and will change their order. The flow writes the order of every
-chain, scan input first, to ``build/place/scan_chains.txt``, and that file is the one to load
-into the pattern generator. A full load takes 688 shift cycles, or 34.4 us at 20 MHz. The scan
-shift simulation passed through all eight chains of the eco-1 netlist.
+The lengths are those of closing-3 (4,863 flops in all), from its placement stage and the chain
+check on its final database, which found no miss. They are the same as eco-1's. The chains are
+stitched by location, so closing-4 may change their lengths by a few flops and will change their
+order. The flow writes the order of every chain, scan input first, to
+``build/place/scan_chains.txt``, and that file is the one to load into the pattern generator. A
+full load takes 688 shift cycles, or 34.4 us at 20 MHz. The scan shift simulation passed through
+all eight chains of closing-3's final netlist, with every flop's state checked.
 
 The SRAMs are not in any chain and have no built-in self-test. The capture registers at their
 outputs are in the chains, but the arrays themselves are not tested by scan. During shift the
@@ -250,16 +273,18 @@ end has a pin 4 um long and a 1.6 um square at the die edge. The block's own ana
 grid at exactly these points (``signoff/conch_demod.sources.toml``), so the chip must connect the
 straps at both edges. A block fed from one edge only would see a larger drop than the one below.
 
-Signoff-2 gives 170.1 mW at tt in the testbench's workload run, of which 81.9 mW is booked to
-the six macros. The static drop with ideal supplies at the pins is 0.48% on VDD (8.67 mV) and
-0.47% on VSS (8.48 mV), worst at a clock leaf buffer near (1036, 503) in the middle of the die.
-The macros' power rests on their typical-only Liberty and on the specification's assumption of
-10 mW per macro, so the power and the drop are estimates.
+Closing-3's sign-off gives 158.5 mW at tt in the testbench's workload run, of which 81.9 mW is
+booked to the six macros. The static drop with ideal supplies at the pins is 0.45% on VDD
+(8.16 mV), worst at the clock tap inverter ``clk_core_tap_west_1_1`` near (914, 607), and 0.44%
+on VSS (7.96 mV), worst at a clock tree root buffer near (942, 424). Both lie in the middle
+section, a little west of the die centre. The macros' power rests on their typical-only Liberty
+and on the specification's assumption of 10 mW per macro, so the power and the drop are
+estimates.
 
 In the chip the drops add. The specification's 2.5% per rail must cover the chip grid up to
-these pins and the block together. On signoff-2 the block takes 0.48% of it, which leaves about
-2.0% per rail for the chip grid. The block's own sign-off still checks the block alone against
-the full 2.5%, so the share that the chip can count on is the block's figure from the closing
+these pins and the block together. On closing-3 the block takes 0.45% of it, which leaves about
+2.05% per rail for the chip grid. The block's own sign-off still checks the block alone against
+the full 2.5%, so the share that the chip can count on is the block's figure from the signed-off
 run, plus margin for the SRAM estimate.
 
 SRAM timing
@@ -272,15 +297,15 @@ standard cell meets at ss. These pins are held to the SDC's 0.5 ns instead, beca
 setup and hold tables do not depend on input slew.
 
 Read data leaves the macro after the falling edge and goes straight into a capture register at
-the pins, so the read path has half a cycle. On eco-1 with signoff-2's extraction the worst
+the pins, so the read path has half a cycle. On closing-3 with its sign-off parasitics the worst
 slacks are:
 
 ===================================== ============ ============ ============
 Path                                  ss           tt           ff
 ===================================== ============ ============ ============
-read data to capture register, setup  4.92 ns      5.10 ns      5.19 ns
-macro inputs, setup                   4.32 ns      7.77 ns      9.24 ns
-macro inputs, hold                    0.98 ns      0.52 ns      0.36 ns
+read data to capture register, setup  4.740 ns     5.041 ns     5.112 ns
+macro inputs, setup                   3.998 ns     7.649 ns     9.088 ns
+macro inputs, hold                    0.937 ns     0.532 ns     0.346 ns
 ===================================== ============ ============ ============
 
 Nothing of the SRAM timing crosses the block boundary, but a chip-level timing run that reads
@@ -289,19 +314,21 @@ the block's Liberty inherits the same estimate.
 Physical verification
 =====================
 
-The figures are those of signoff-2 on the eco-1 database and GDS (commit f71dedb).
+The figures are those of closing-3's sign-off on its routed database and GDS. The run started
+from a clean clone, and its ECO stage was mended in that clone and run again, so it stands on no
+single commit (``runs/closing-3.rst``).
 
 =========================== ========== ==========================================================
 Check                       Result     Note
 =========================== ========== ==========================================================
-routing                     pass       0 violations, 0 opens and 0 shorts in 82,547 signal nets,
+routing                     pass       0 violations, 0 opens and 0 shorts in 69,392 signal nets,
                                        no signal above met4
 DRC                         pass       236 KLayout rules, SRAMs as the kit's black boxes, density
                                        not checked
-LVS                         pass       176,133 instances, 82,751 nets and 123 ports compared,
+LVS                         pass       164,431 instances, 69,580 nets and 123 ports compared,
                                        SRAMs as black boxes
-antenna                     fail       one net, ``net874`` into ``u_deskew.ram1.macro/csb0``, at
-                                       a met3 side-area ratio of 9,695 against 6,773
+antenna                     fail       one net, ``net2961`` into ``u_deskew.ram1.macro/addr0[0]``,
+                                       at a met4 side-area ratio of 7,375 against 6,095
 power grid                  pass       both supplies fed and connected, nothing cut off
 =========================== ========== ==========================================================
 
@@ -312,24 +339,27 @@ density was not checked at block level and is left to the chip's fill and densit
 Open items
 ==========
 
-These stand in ``signoff/pending`` with their figures from eco-1 and signoff-2, and the closing
-run is meant to clear them.
+Closing-3's sign-off left these open, and each stands in ``signoff/pending``:
 
-* Setup misses by 1.78 ns at ss on 9 of 9,978 endpoints in the deskew address logic.
-* 2,728 pins exceed the 0.5 ns slew limit at ss, and 17 exceed their capacitance limit.
-* One antenna violation at an SRAM chip select, as above.
-* Clock insertion (4.57 ns against 3.5 ns) and skew among unscheduled sinks (0.87 ns against
-  0.6 ns) miss at ss, the taps are reached at 2.68 ns against a 1.5 ns budget, and every SRAM
-  clock pin misses its planned arrival. Four flops see 243 ps of clock slew at tt (150 ps
+* 89 pins exceed the 0.5 ns slew limit at ss and one at tt. The worst is the port 1 select of
+  ``u_symbuf.ram0`` (``csb1``), at 0.88 ns at ss and 0.51 ns at tt.
+* The flops' clock pins see up to 211.7 ps of slew at tt, on 1,309 of 4,863 pins (150 ps
   allowed).
-* The final densities of the west and middle placement regions exceed 66%.
+* One antenna violation at an SRAM address pin, as above.
 
-No run has given SIGNOFF PASS yet, and the full ``make signoff`` has not yet been run as one
-command from a clean checkout.
+Setup (+0.335 ns at ss) and hold (+0.079 ns at ff in shift mode) are met, and so are
+capacitance, clock insertion, skew, the tap arrivals, the SRAM schedule and the region densities.
+Sign-off also failed the rows of ``signoff/pending`` for setup at ss and for capacitance, because
+nothing fails under them any more, and those rows must go.
+
+Closing-4 rebuilds the tree with 32 clusters and leaves of at most 20 flops for the clock-pin
+slew, drives the SRAMs' port 1 selects with ``buf_8``, and repairs slew with a 10% margin. Its
+figures will replace closing-3's throughout this note. No run has given SIGNOFF PASS yet.
 
 These points concern the chip and stay open until the chip team settles them:
 
 * The IR-drop share between the chip grid and the block, as above.
-* The scan clock balance between ``clk_core`` and ``clk_reg``, about 0.1 ns at ff on eco-1.
-* The register port's hold margin of 95 ps at ff on eco-1, which leaves the master no room to
-  change its inputs early.
+* The scan clock balance between ``clk_core`` and ``clk_reg``, about 0.12 ns at ff on
+  closing-3.
+* The register port's hold margin of 107 ps at ff on closing-3 (79 ps in shift mode), which
+  leaves the master and the tester no room to change the port's inputs early.

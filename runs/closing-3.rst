@@ -46,7 +46,7 @@ antenna nets                    1 (net2961 to       0
                                 ``u_deskew.ram1``
                                 ``addr0[0]``, met4)
 clock skew at ss                0.280 ns            0.6 ns
-port register skew              0.147 ns            0.3 or 0.5 ns
+port register skew, func at ss  0.071 ns            0.5 ns (with macros)
 power in the workload           158.5 mW            estimate, SRAMs at 10 mW each
 static IR drop                  0.45% (8.2 mV)      2.5%, an estimate
 DRC, LVS, routing               clean               clean
