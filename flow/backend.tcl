@@ -59,10 +59,11 @@ set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 
 # Electrical repair keeps this share, in percent, under the slew and capacitance limits. The
 # estimates are calibrated to extraction, and closing-2's 20% upsized 14,497 cells at global route
-# (4.8% of the area) and left the route too congested to finish. At 5%, closing-3's detailed route
-# left about 50 pins of logic and select nets between 0.5 and 0.88 ns.
-set slew_margin 10
-set cap_margin 10
+# (4.8% of the area) and left the route too congested to finish. At 10%, closing-4's route stage
+# resized 7,149 cells (+2.0% area) and read -2.8 ns of setup at its end, where closing-3's read
+# -0.25 ns at 5%.
+set slew_margin 5
+set cap_margin 5
 
 # repair on the routed database: the most changed nets routed incrementally, and the extraction
 # rules for the slow and fast corners
