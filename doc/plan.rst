@@ -7,7 +7,7 @@ It takes one carrier from the channelizer as eight subchannels, realigns
 them, rebuilds the carrier at 165 Msps, recovers symbol timing and carrier
 phase, and hands one soft QPSK symbol per cycle to the decoder at a
 programmed, constant latency. It is one flat block, ``conch_demod``, in
-sky130hd at 82.5 MHz (12.121 ns) at ss_100C_1v60, with about 64,600
+sky130hd at 82.5 MHz (12.121 ns) at ss_100C_1v60, with about 65,000
 synthesized standard cells and six SRAM macros. The payload carries four
 copies.
 
@@ -678,9 +678,12 @@ comes near the planned 37,000. ``BRANCH_TAPS`` is set to 4, the count
 nearest the plan. The prototype then has 32 taps.
 
 Those counts came from a mapping for delay of the whole block. Only the
-Gardner detector needs it, and with the other units mapped for area the
-synthesized block has 64,579 cells and 417,800 um2 at ``BRANCH_TAPS = 4``
-(``runs/synth-area.rst``). That is the planned size from here on. The
+Gardner detector needed it at first, and with the other units mapped for
+area the synthesized block had 64,579 cells and 417,800 um2 at
+``BRANCH_TAPS = 4`` (``runs/synth-area.rst``). On routed wires the matched
+filter's group adder missed by 0.86 ns, so it is mapped for delay too,
+and the block has 65,066 cells (closing-3). That is the planned size from
+here on. The
 37,000 of the first estimate cannot be reached by the tap count, and the
 design is neither padded nor cut to move toward it. The outline stays as
 frozen, so the utilization of the synthesized cells falls from 46% to

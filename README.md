@@ -8,122 +8,97 @@ cubic Farrow interpolator) and carrier phase (decision-directed loop), and
 hands one soft QPSK symbol per cycle to the decoder through two more SRAMs
 that pad every symbol to a programmed constant latency. It is one flat
 block, `conch_demod`, in sky130hd at 82.5 MHz (12.121 ns) at
-ss_100C_1v60, with about 64,600 standard cells and six SRAM macros.
+ss_100C_1v60, with about 65,000 standard cells and six SRAM macros.
 
-![Routed layout, run closing-2](runs/routed.png)
+![Routed layout, run closing-3](runs/routed.png)
 
-The routed design (run closing-2): the four deskew SRAMs at the west end, the
+The routed design (run closing-3): the four deskew SRAMs at the west end, the
 two symbol SRAMs at the east end, standard cells in the centre band and the
 middle section, supply pins on the west and east edges. `runs/density.png`
 shows its placement density.
 
 ## Targets and results
 
-Figures name the run and commit that made them (`runs/README.rst`). The
-SRAMs have only a typical timing view, so every timing figure that
-involves them is an estimate.
+Figures name the run that made them (`runs/README.rst`). Closing-3 is
+`make signoff` in a clean clone at b056d27 with the ECO-stage commits
+c71c3ea, f6812f7 and f736f25 taken in (`runs/closing-3.rst`); its figures
+are sign-off's unless marked as the project's own check. The SRAMs have only
+a typical timing view, so every timing figure that involves them is an
+estimate.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput, symbols per 1,000 cycles | at least 995 | 999 | signoff-2, f71dedb |
-| testbench, 12 runs against the model | all pass | 16 of 16 items, with the pause and reset_stale cases | CI, 928079e |
-| line and branch coverage | at least 90% each | 100%, 100% | CI, 928079e |
-| mutants caught, all and control | 26 of 30, 14 of 20 | pass; survivors 6 and 12 proved equivalent, 99 caught by reset_stale | CI and `tests/mutants/`, 928079e |
-| gate-level runs, synthesized and final netlists | all pass | 24 of 24 | signoff-2, f71dedb |
-| equivalence, synthesized against final netlist | proved | pass | signoff-2, f71dedb |
-| RTL against the final netlist | proved | pass; 462 of 15,050 points rest on 20,000 random cycles, not a proof | signoff-2, f71dedb |
-| latency between the buffers (P) | at most 40 cycles | 29 | RTL count, `doc/plan.rst`, 0713b10 |
-| die outline, held since RTL freeze | 2,439,000 to 2,440,300 um2 | 2208.90 x 1104.45 um (2,439,620 um2) | floorplan, b11f4ac |
-| macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 | signoff-2, f71dedb |
-| cells | about 37,000 estimated, 64,600 planned since (ceiling 74,000 logic) | 64,579 synthesized, 417,800 um2, 40.3% utilization | synthesis, b11f4ac (`runs/synth-area.rst`) |
-| setup WNS at ss | met | -0.860 ns (open) | closing-2 before its ECO, own extraction, f115267 |
-| hold at ss, tt, ff, both modes | met | +0.094 ns at ff (func); both modes met at signoff-2 | closing-2 as above; signoff-2, f71dedb |
-| port register skew | 300 or 500 ps | met | signoff-2, f71dedb |
-| slew and capacitance | Liberty, SDC 0.5 ns | 307 slew pins over at ss (open), no capacitance miss | closing-2 as above |
-| clock pin slew at tt | 150 ps | 243 ps on 4 pins (open, not measured on the new tree) | signoff-2, f71dedb |
-| clock insertion | at most 3.5 ns | 4.043 ns ss (open; best 3.712 on route-2), 1.513 ff | closing-2 as above |
-| skew among unscheduled sinks | at most 0.6 ns | 0.729 ns ss (open; best 0.585 on route-2), 0.258 ff | closing-2 as above |
-| SRAM clock offsets against the schedule | within 0.2 ns | 3 of 12 pins off at ss (open), none at ff | closing-2 as above |
-| hold buffers | under 8% of cell area | 0.11% | closing-2 as above |
-| final region densities | 66% | west 64.4%, middle 61.5%, east 56.4% (before the ECO stage) | closing-2 as above |
-| power in the workload | estimate | 170 mW (SRAMs at 10 mW each, an estimate) | signoff-2, f71dedb |
-| static IR drop, fed at the west and east met5 pins | at most 2.5% per rail | 0.48% (8.7 mV), an estimate with the SRAMs at 10 mW | signoff-2, f71dedb |
-| routing, DRC, LVS | clean | routing 0 markers on closing-2; DRC and LVS pass at signoff-2 (SRAMs as the kit's black boxes) | closing-2; signoff-2, f71dedb |
-| antennas | clean | 1 net at an SRAM input at signoff-2 (open); 0 nets on route-2 | signoff-2, f71dedb; route-2, d4b78f5 |
-| crossings, structure, grid | clean | pass | signoff-2, f71dedb |
-| sdc and constrained checks in shift | pass | pass | `runs/excerpts/limits-shift-sdc.txt`, 3f956f5 |
-| scan chains | 8 chains, domains apart | 8 chains, 4,863 flops, shift simulation passes | `make checks` on eco-1, f71dedb |
-| four-state start-up | no unknown control output | pass | `make checks`, f71dedb |
-| hand-off views read back | no mismatch | 0 misses over 121 ports and 3 corners | `make check_views` on eco-1's database, d4b78f5 |
+| throughput, symbols per 1,000 cycles | at least 995 | 999 | closing-3 |
+| testbench against the model | all pass | 16 of 16 items, with the pause and reset_stale cases | closing-3 |
+| line and branch coverage | at least 90% each | 100%, 100% | closing-3 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 93.3%, 100%; survivors 6 and 12 proved equivalent (`tests/mutants/`), 99 caught by reset_stale | closing-3 |
+| gate-level runs, synthesized and final netlists | all pass | 24 of 24 | closing-3 |
+| equivalence, synthesized against final netlist | proved | pass | closing-3 |
+| RTL against the final netlist | proved | pass; 472 of 15,062 points rest on 20,000 random cycles, not a proof | closing-3 |
+| latency between the buffers (P) | at most 40 cycles | 29 | RTL count, `doc/plan.rst` |
+| die outline, held since RTL freeze | 2,439,000 to 2,440,300 um2 | 2208.90 x 1104.45 um (2,439,620 um2) | closing-3 |
+| macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 | closing-3 |
+| cells | about 37,000 estimated, 64,600 planned since (ceiling 74,000 logic) | 65,066 synthesized; 543,605 um2 of cells after routing | closing-3 |
+| setup at ss, both modes | met | +0.335 ns | closing-3 |
+| hold at ss, tt and ff, both modes | met | +0.079 ns (shift at ff) | closing-3 |
+| port register skew | 0.3 or 0.5 ns | 0.071 ns (func, ss) | closing-3 |
+| slew and capacitance | Liberty, SDC 0.5 ns | 89 slew pins over at ss and 1 at tt (open); no capacitance miss | closing-3 |
+| clock-pin slew at tt | 150 ps | 211.7 ps, 1,309 of 4,863 flops over (open) | closing-3 |
+| clock insertion (project check) | at most 3.5 ns | 3.326 ns ss, 1.855 tt, 1.254 ff | closing-3, sign-off's SPEF |
+| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.279 ns ss, 0.148 tt, 0.111 ff | closing-3, sign-off's SPEF |
+| SRAM clock offsets against the schedule (project check) | within 0.2 ns | 12 of 12 pins within at every corner | closing-3, sign-off's SPEF |
+| hold buffers (project check) | under 8% of cell area | 0.08% | closing-3 |
+| final region densities (project check) | 66% | west 62.6%, middle 60.6%, east 56.5% | closing-3 |
+| power in the workload | estimate | 158.5 mW, of which 81.9 mW in the SRAMs at 10 mW each (an estimate) | closing-3 |
+| static IR drop, fed at the west and east met5 pins | at most 2.5% per rail | 0.45% (8.2 mV), an estimate with the SRAMs at 10 mW | closing-3 |
+| routing, DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | closing-3 |
+| antennas | clean | 1 net, to `u_deskew.ram1` `addr0[0]` on met4 (open) | closing-3 |
+| crossings, structure, grid, sdc, constrained | clean | pass in both modes | closing-3 |
+| scan chains (project check) | 8 chains, domains apart | 8 chains, 4,863 flops, shift simulation passes | closing-3 |
+| four-state start-up (project check) | no unknown control output | pass | closing-3 |
+| hand-off views read back (project check) | no mismatch | 0 misses over 121 ports and 3 corners | closing-3 |
 
-"Closing-2 as above" is the detailed route of closing-2 before its antenna
-rounds and ECO stage, extracted by `flow/extract.tcl` with the sign-off
-rules and measured by the project's scripts; it is not a sign-off result.
-
-Runs route-1 and signoff-1 (`runs/route.rst`, `runs/signoff-first.rst`) were the
-first pass. Eco-1 repaired on its extracted wires and routed the block again,
-and signoff-2 (`runs/signoff-second.rst`) is the last full sign-off, the run that
-`runs/signoff.csv` records. The design is flat, so flat timing across a hierarchy
-does not apply; the whole block is timed at once in every check.
+The design is flat, so flat timing across a hierarchy does not apply; the
+whole block is timed at once in every check.
 
 ## Status
 
-The block is not signed off, and no release is declared. The last full
-sign-off is signoff-2 (SIGNOFF FAIL, f71dedb); `runs/signoff.csv` still
-records it. RTL freeze is declared at commit 0713b10, and the die outline is
-held at 2208.90 x 1104.45 um.
+The block is not signed off, and release 1.0 is not declared. The last
+sign-off, closing-3, ends in SIGNOFF FAIL: DRC, LVS, routing, IR, setup and
+hold pass, and the clock tree meets insertion, skew and the SRAM schedule at
+every corner, but 89 pins miss the slew limit at ss, the flops' clock pins
+miss the 150 ps slew limit at tt, and one net breaks an antenna rule. Two
+rows of `signoff/pending` had nothing left under them (setup and
+capacitance), which sign-off counts as a failure too. RTL freeze is declared
+at commit 0713b10, and the die outline is held at 2208.90 x 1104.45 um.
 
-Since signoff-2 the flow has changed at each cause that signoff-2 showed:
+Closed since signoff-2 (the last full sign-off before this session's runs):
 
-- Only the Gardner detector is mapped for delay: 64,579 cells in place of
-  79,624, 13% less cell area, and every region now under the 66% density
-  limit (`runs/synth-area.rst`).
-- The clock trunk is a chain of `clkinv_16` from the pin with an H to 16
-  taps, the SRAM branches are built from the tree's own cells and trimmed to
-  a schedule derived from the read path and the macro-input hold, and the
-  clk_reg match for shift mode is made in the tree stage
-  (`runs/clock-tree-2.rst`, `doc/clock_schedule.rst`).
-- Repair runs on global-route parasitics before and after antenna repair,
-  and the ECO stage repairs on extracted wires and routes only the nets that
-  changed (`runs/repair-order.rst`).
-- Every stage before extraction estimates wires with per-layer capacitance
-  fitted to the extraction. The LEF values used before were under half the
-  extracted ones, which made every earlier repair optimistic; with the fit,
-  slew misses on the routed block fell from 10,034 to 307
-  (`flow/fit_layer_rc.py`).
-- Buffers at the SRAM selects keep their nets short for the antenna rule.
-
-Closing-2, `make signoff` from a clean checkout with all of this, reached a
-clean detailed route after four stops in its route stage, each fixed in the
-flow, and then stopped on the final placement check (two antenna diodes
-against the tie cells' padding), also fixed (`runs/closing-2.rst`). Its ECO stage, GDS and sign-off had not run
-when this file was written, so its figures above come from the project's own
-extraction of the detailed route, not from sign-off.
-
-Closed since signoff-2: the sdc and constrained checks in `shift` under
-the changed limits, the survivors of the mutant check (two proved
-equivalent, one caught by a new case), the bench's pause and reset cases,
-region densities, the hand-off views with their read-back check
-(`make views`, `make check_views`, run on eco-1's database), the interface
-and integration notes, and the root `Makefile`.
+- Setup: the matched filter is mapped for delay as well as the detector
+  (`flow/settings.tcl`); -1.782 ns at signoff-2, +0.335 ns at closing-3.
+- The clock tree: two levels of `clkbuf_16` under every gate, no cluster tap
+  buffers, a gate beside each SRAM clock pin (`runs/clock-tree-3.rst`).
+  Insertion 4.571 ns at signoff-2 and 4.043 ns on closing-2, 3.326 ns at
+  closing-3; skew 0.872 and 0.729 ns, then 0.279 ns; every SRAM pin on its
+  offset.
+- Capacitance, hold buffers, region densities, DRC, LVS and IR hold, and the
+  hand-off views build and read back on the closing database.
+- The ECO stage keeps its result only where a second extraction shows it
+  better than the routed database (`runs/closing-2.rst`): closing-2's ECO
+  had made setup and slew worse through long reroutes.
 
 Open (each stands in `signoff/pending` with its best figure and cause):
 
-- Setup at ss: -0.860 ns, in the matched filter's group adder, which is
-  mapped for area and needs the detector's delay mapping or a register,
-  and in the core reset's release, which repair builds as a string of slew
-  buffers behind a 1.2 ns shift-mode hold buffer. 307 pins over the slew
-  limit. The ECO stage that would repair them on extracted wires has not
-  run on closing-2.
-- The clock tree: 4.04 ns of insertion and 0.73 ns of skew at ss on
-  closing-2 (best 3.71 and 0.585 on route-2), taps at 1.7 to 1.9 ns, and
-  three SRAM pins off their offset. The tree has too many levels for
-  3.5 ns at ss on real wires. Three attempts have missed it (eco-1,
-  route-2, closing-2). At ff every clock target holds.
-- Clock-pin slew at tt and the SRAM select antenna are not yet measured on
-  the new flow.
-- Sign-off has not run on any database since signoff-2, so every sign-off
-  check stands at signoff-2's result until it does.
+- Slew at ss: 89 pins on closing-3, most of them the select nets of the
+  SRAMs' port 1, whose `buf_2` stands 400 um from the pin on the core's
+  edge, their antenna diodes, and about 50 logic pins between 0.5 and
+  0.8 ns. Closing-4 has `buf_8` at those selects.
+- Clock-pin slew at tt: leaves of 37 flops on closing-3. Closing-4's tree
+  has 32 clusters and leaves of at most 20 flops (0.13 ns at tt on
+  placement estimates).
+- One antenna net into an SRAM address pin.
+- Closing-4 (`make signoff` at a commit of this repository with those fixes)
+  has not finished at the time of writing; the figures above are closing-3's.
 - The timing integrator's 24-bit saturation can never act and is excluded
   from coverage with that reason; the RTL is frozen with it.
 - A gap or a dropped pair within the first 256 frames after a core reset
@@ -131,8 +106,6 @@ Open (each stands in `signoff/pending` with its best figure and cause):
   valid frame. That is an error condition, flagged by the sticky bits; the
   four-state simulation drives continuous input, and the bench case
   `reset_stale` records what the RTL then does.
-- `doc/integration.rst` gives eco-1's and signoff-2's figures, which the
-  next sign-off replaces.
 
 ## Layout of the repository
 
@@ -182,11 +155,12 @@ make place               # scan stitched, ports buffered, repaired
 make cts                 # clock trees, balance, setup and hold repair in both modes
 make groute              # global route, repair, antennas, repair again
 make droute              # detailed route, fill: build/final/conch_demod.odb
-make eco                 # repair on extracted wires, changed nets routed again: build/eco/conch_demod.odb
+make eco                 # repair on extracted wires, kept only if a second extraction shows it better: build/eco/conch_demod.odb
 make gds                 # build/gds/conch_demod.gds
 make views               # build/views: GDS, netlists, LEF, Liberty and SPEF per corner, SDC per mode
 make check_views         # every view read back against the netlist, the DEF and the kit's SRAMs
 make checks              # the project's own checks on the final database
+make integration_report  # the figures that doc/integration.rst quotes, after sign-off
 ```
 
 The root `Makefile` pins the thread counts (`THREADS=8`,
