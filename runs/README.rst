@@ -170,12 +170,32 @@ reached. Each run's record is beside this table.
      - --
      - ``repair-order.rst``
    * - closing-2
-     - 5248098 to 70ea702
-     - ``make signoff`` from a clean checkout with calibrated estimates; detailed route, stopped on the final placement check and started again
-     - -1.405 at global route, -0.860 extracted before the ECO
-     - -15.308 at global route, -7.06 extracted
-     - +0.086 at global route, +0.094 extracted at ff
+     - 5248098 to 70ea702, with b5606b5 and 9464567 in the clone
+     - ``make signoff`` from a clean checkout with calibrated estimates; detailed route, ECO and sign-off (SIGNOFF FAIL; DRC, LVS clean)
+     - -1.405 at global route, -0.860 extracted before the ECO, -1.190 at sign-off
+     - -7.06 extracted, -11.9 at sign-off
+     - +0.052 at sign-off
      - 0
-     - 0 markers
-     - 548,721
+     - 0 markers, DRC clean
+     - 553,441
      - ``closing-2.rst``
+   * - tree trials A to H
+     - 987515e to de37da9
+     - the tree stage alone on closing-2's and closing-3's placements
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``clock-tree-3.rst``
+   * - closing-3
+     - b056d27, with c71c3ea, f6812f7 and f736f25 in the clone
+     - ``make signoff`` from a clean checkout: tree C, the matched filter mapped for delay; the ECO's route stopped and the routed database was kept; sign-off (SIGNOFF FAIL; DRC, LVS clean)
+     - +0.335 at sign-off
+     - 0.000
+     - +0.079 at sign-off (shift, ff)
+     - 0
+     - 0 markers, DRC clean
+     - 543,605
+     - ``closing-3.rst``
