@@ -1,17 +1,17 @@
 name,figure,value
 conch_demod,bench_cycles,20958
 conch_demod,bench_symbols_per_kcycle,999
-conch_demod,cell_area_um2,613906
-conch_demod,core_area_um2,2.37483e+06
+conch_demod,cell_area_um2,543605
+conch_demod,core_area_um2,2.36888e+06
 conch_demod,die_area_um2,2.43962e+06
 conch_demod,die_aspect_ratio,2
-conch_demod,excepted_endpoints,5094
+conch_demod,excepted_endpoints,5084
 conch_demod,exceptions,12
-conch_demod,hold_slack_ns,0.036383
+conch_demod,hold_slack_ns,0.079153
 conch_demod,max_delays_ns,12
 conch_demod,period_ns,12.121
-conch_demod,power_mw,170.106
-conch_demod,setup_slack_ns,-1.78168
-conch_demod,synth_cells,79624
-conch_demod,timed_endpoints,29638
-conch_demod,wire_length_um,2.39386e+06
+conch_demod,power_mw,158.479
+conch_demod,setup_slack_ns,0.335167
+conch_demod,synth_cells,65066
+conch_demod,timed_endpoints,29633
+conch_demod,wire_length_um,1.94169e+06
