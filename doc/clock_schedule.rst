@@ -103,44 +103,47 @@ at most 3.5 ns of insertion, and at most 0.6 ns of skew among unscheduled sinks 
 Measured
 --------
 
-The latest measurement is from run closing-2, on its detailed route before antenna rounds and
-the ECO stage, with the flow's own extraction at the sign-off rules (``flow/extract.tcl``) and
-``flow/check_clocks.tcl``. The tt corner was not extracted for that database, so it has no
-column. Every SRAM pin is given as its offset from the mean flop arrival, the figure that the
-schedule fixes, and the difference is the measured offset less the planned one.
+The latest measurement is from run closing-3 (tree C of ``runs/clock-tree-3.rst``), on sign-off's
+extracted parasitics of its final database, by ``flow/check_clocks.tcl`` at each corner. Every
+SRAM pin is given as its offset from the mean flop arrival, the figure that the schedule fixes,
+and the difference is the measured offset less the planned one. Every pin lies within the
+0.2 ns tolerance at every corner. The reason for each planned offset is the one given above.
 
-   =========================== ======== ======== ====== ======== ======== ======
-   Pin                         ss       planned  diff.  ff       planned  diff.
-   =========================== ======== ======== ====== ======== ======== ======
-   u_deskew.ram0.macro/clk0    -0.413   -0.400   -0.01  -0.180   -0.150   -0.03
-   u_deskew.ram0.macro/clk1    -0.424   -0.400   -0.02  -0.172   -0.150   -0.02
-   u_deskew.ram1.macro/clk0    -0.050   -0.400   +0.35  -0.086   -0.150   +0.06
-   u_deskew.ram1.macro/clk1    -0.084   -0.400   +0.32  -0.104   -0.150   +0.05
-   u_deskew.ram2.macro/clk0    -0.570   -0.400   -0.17  -0.234   -0.150   -0.08
-   u_deskew.ram2.macro/clk1    -0.547   -0.400   -0.15  -0.213   -0.150   -0.06
-   u_deskew.ram3.macro/clk0    -0.276   -0.400   +0.12  -0.154   -0.150   -0.00
-   u_deskew.ram3.macro/clk1    -0.304   -0.400   +0.10  -0.168   -0.150   -0.02
-   u_symbuf.ram0.macro/clk0    -0.593   -0.400   -0.19  -0.264   -0.150   -0.11
-   u_symbuf.ram0.macro/clk1    -0.378   -0.400   +0.02  -0.163   -0.150   -0.01
-   u_symbuf.ram1.macro/clk0    -0.683   -0.400   -0.28  -0.295   -0.150   -0.15
-   u_symbuf.ram1.macro/clk1    -0.437   -0.400   -0.04  -0.181   -0.150   -0.03
-   =========================== ======== ======== ====== ======== ======== ======
+   =========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
+   Pin                         ss     plan   diff.  tt     plan   diff.  ff     plan   diff.
+   =========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
+   u_deskew.ram0.macro/clk0    -0.506 -0.400 -0.11  -0.296 -0.220 -0.08  -0.200 -0.150 -0.05
+   u_deskew.ram0.macro/clk1    -0.506 -0.400 -0.11  -0.283 -0.220 -0.06  -0.186 -0.150 -0.04
+   u_deskew.ram1.macro/clk0    -0.413 -0.400 -0.01  -0.254 -0.220 -0.03  -0.181 -0.150 -0.03
+   u_deskew.ram1.macro/clk1    -0.350 -0.400 +0.05  -0.209 -0.220 +0.01  -0.150 -0.150 +0.00
+   u_deskew.ram2.macro/clk0    -0.309 -0.400 +0.09  -0.191 -0.220 +0.03  -0.131 -0.150 +0.02
+   u_deskew.ram2.macro/clk1    -0.507 -0.400 -0.11  -0.283 -0.220 -0.06  -0.186 -0.150 -0.04
+   u_deskew.ram3.macro/clk0    -0.403 -0.400 -0.00  -0.249 -0.220 -0.03  -0.178 -0.150 -0.03
+   u_deskew.ram3.macro/clk1    -0.350 -0.400 +0.05  -0.210 -0.220 +0.01  -0.151 -0.150 -0.00
+   u_symbuf.ram0.macro/clk0    -0.362 -0.400 +0.04  -0.232 -0.220 -0.01  -0.161 -0.150 -0.01
+   u_symbuf.ram0.macro/clk1    -0.229 -0.400 +0.17  -0.128 -0.220 +0.09  -0.085 -0.150 +0.06
+   u_symbuf.ram1.macro/clk0    -0.485 -0.400 -0.08  -0.293 -0.220 -0.07  -0.202 -0.150 -0.05
+   u_symbuf.ram1.macro/clk1    -0.469 -0.400 -0.07  -0.264 -0.220 -0.04  -0.175 -0.150 -0.02
+   =========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
-Three pins miss the 0.2 ns tolerance at ss and none at ff. ``u_deskew.ram1`` runs late at both
-ports: its tap drives the SRAM gate across the macro's channel, and the trim step can only delay
-a pin, never advance it. ``u_symbuf.ram1.macro/clk0`` runs early, because the trim was set on the
-route stage's estimates, where it read within its threshold.
+The planned mean flop arrival was 3.00 ns at ss, and closing-3 measured 3.17 ns, so the absolute
+arrivals run about 0.15 to 0.25 ns later than the planned column of the schedule table, while
+the offsets hold. ``u_symbuf.ram0.macro/clk1`` runs latest against its plan (+0.17 ns at ss); it
+sits on the core's edge and is reached around the macro, and the trim can only delay a pin.
 
-Insertion of the unscheduled sinks, in ns from the clock pins, on the same database:
+Insertion of the unscheduled sinks, in ns from the clock pins, on the same database, with the
+SDC's 5% derate:
 
-   ============ ======= ======= ======= ======= ======= =======
-   Clock        ss min  ss mean ss max  ff min  ff mean ff max
-   ============ ======= ======= ======= ======= ======= =======
-   clk_core     3.314   3.760   4.043   1.254   1.407   1.513
-   clk_reg      3.722   3.739   3.745   1.380   1.388   1.390
-   ============ ======= ======= ======= ======= ======= =======
+   ============ ======= ======= ======= ======= ======= ======= ======= ======= =======
+   Clock        ss min  ss mean ss max  tt min  tt mean tt max  ff min  ff mean ff max
+   ============ ======= ======= ======= ======= ======= ======= ======= ======= =======
+   clk_core     3.032   3.170   3.311   1.707   1.779   1.855   1.144   1.196   1.254
+   clk_reg      3.300   3.317   3.326   1.827   1.838   1.844   1.219   1.227   1.232
+   ============ ======= ======= ======= ======= ======= ======= ======= ======= =======
 
-clk_reg's mean lies 0.02 ns below clk_core's at ss, as the shift-mode match wants. The clk_core
-tree misses the 3.5 ns insertion limit and the 0.6 ns skew limit at ss (0.729 ns); at ff both
-hold. These figures are open items; chip-level balancing must use them as they stand and be
-redone on the signed-off database.
+clk_core's insertion is within the 3.5 ns limit and its skew (0.279 ns at ss) within 0.6 ns at
+every corner. clk_reg's mean runs 0.15 ns after clk_core's at ss, where the shift-mode match aims
+just below it: the route stage's match was made on estimates that the extraction undercut. In
+shift mode that costs the crossing from clk_core to clk_reg hold margin, which sign-off still
+finds met (0.12 ns at ff, ``doc/integration.rst``). Chip-level balancing should use the means
+of this table; they will be replaced by the next closing run's.
