@@ -199,3 +199,13 @@ reached. Each run's record is beside this table.
      - 0 markers, DRC clean
      - 543,605
      - ``closing-3.rst``
+   * - closing-4
+     - 830d1cb (stages), 6b39f11 (sign-off)
+     - ``make signoff`` from a clean checkout: tree H, ``buf_8`` at the SRAM selects; the ECO's route stopped and the routed database was kept; sign-off SIGNOFF OPEN, slew the one open check
+     - +0.317 at sign-off
+     - 0.000
+     - +0.070 at sign-off (shift, ff)
+     - 0
+     - 0 markers, DRC clean
+     - 548,562
+     - ``closing-4.rst``
