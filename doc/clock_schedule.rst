@@ -103,33 +103,33 @@ at most 3.5 ns of insertion, and at most 0.6 ns of skew among unscheduled sinks 
 Measured
 --------
 
-The latest measurement is from run closing-3 (tree C of ``runs/clock-tree-3.rst``), on sign-off's
-extracted parasitics of its final database, by ``flow/check_clocks.tcl`` at each corner. Every
-SRAM pin is given as its offset from the mean flop arrival, the figure that the schedule fixes,
-and the difference is the measured offset less the planned one. Every pin lies within the
-0.2 ns tolerance at every corner. The reason for each planned offset is the one given above.
+The latest measurement is from run closing-4, the tree described above, on sign-off's extracted
+parasitics of its final database, by ``flow/check_clocks.tcl`` at each corner. Every SRAM pin is
+given as its offset from the mean flop arrival, the figure that the schedule fixes, and the
+difference is the measured offset less the planned one. Every pin lies within the 0.2 ns
+tolerance at every corner (the largest difference is -0.14 ns, ``u_deskew.ram0.macro/clk1`` at ss). The reason
+for each planned offset is the one given above.
 
    =========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
    Pin                         ss     plan   diff.  tt     plan   diff.  ff     plan   diff.
    =========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
-   u_deskew.ram0.macro/clk0    -0.506 -0.400 -0.11  -0.296 -0.220 -0.08  -0.200 -0.150 -0.05
-   u_deskew.ram0.macro/clk1    -0.506 -0.400 -0.11  -0.283 -0.220 -0.06  -0.186 -0.150 -0.04
-   u_deskew.ram1.macro/clk0    -0.413 -0.400 -0.01  -0.254 -0.220 -0.03  -0.181 -0.150 -0.03
-   u_deskew.ram1.macro/clk1    -0.350 -0.400 +0.05  -0.209 -0.220 +0.01  -0.150 -0.150 +0.00
-   u_deskew.ram2.macro/clk0    -0.309 -0.400 +0.09  -0.191 -0.220 +0.03  -0.131 -0.150 +0.02
-   u_deskew.ram2.macro/clk1    -0.507 -0.400 -0.11  -0.283 -0.220 -0.06  -0.186 -0.150 -0.04
-   u_deskew.ram3.macro/clk0    -0.403 -0.400 -0.00  -0.249 -0.220 -0.03  -0.178 -0.150 -0.03
-   u_deskew.ram3.macro/clk1    -0.350 -0.400 +0.05  -0.210 -0.220 +0.01  -0.151 -0.150 -0.00
-   u_symbuf.ram0.macro/clk0    -0.362 -0.400 +0.04  -0.232 -0.220 -0.01  -0.161 -0.150 -0.01
-   u_symbuf.ram0.macro/clk1    -0.229 -0.400 +0.17  -0.128 -0.220 +0.09  -0.085 -0.150 +0.06
-   u_symbuf.ram1.macro/clk0    -0.485 -0.400 -0.08  -0.293 -0.220 -0.07  -0.202 -0.150 -0.05
-   u_symbuf.ram1.macro/clk1    -0.469 -0.400 -0.07  -0.264 -0.220 -0.04  -0.175 -0.150 -0.02
+   u_deskew.ram0.macro/clk0    -0.422 -0.400 -0.02  -0.250 -0.220 -0.03  -0.171 -0.150 -0.02
+   u_deskew.ram0.macro/clk1    -0.535 -0.400 -0.14  -0.300 -0.220 -0.08  -0.199 -0.150 -0.05
+   u_deskew.ram1.macro/clk0    -0.347 -0.400 +0.05  -0.211 -0.220 +0.01  -0.146 -0.150 +0.00
+   u_deskew.ram1.macro/clk1    -0.326 -0.400 +0.07  -0.188 -0.220 +0.03  -0.128 -0.150 +0.02
+   u_deskew.ram2.macro/clk0    -0.418 -0.400 -0.02  -0.247 -0.220 -0.03  -0.167 -0.150 -0.02
+   u_deskew.ram2.macro/clk1    -0.535 -0.400 -0.14  -0.300 -0.220 -0.08  -0.198 -0.150 -0.05
+   u_deskew.ram3.macro/clk0    -0.379 -0.400 +0.02  -0.224 -0.220 -0.00  -0.152 -0.150 -0.00
+   u_deskew.ram3.macro/clk1    -0.372 -0.400 +0.03  -0.216 -0.220 +0.00  -0.145 -0.150 +0.01
+   u_symbuf.ram0.macro/clk0    -0.530 -0.400 -0.13  -0.310 -0.220 -0.09  -0.210 -0.150 -0.06
+   u_symbuf.ram0.macro/clk1    -0.440 -0.400 -0.04  -0.249 -0.220 -0.03  -0.165 -0.150 -0.02
+   u_symbuf.ram1.macro/clk0    -0.452 -0.400 -0.05  -0.270 -0.220 -0.05  -0.186 -0.150 -0.04
+   u_symbuf.ram1.macro/clk1    -0.409 -0.400 -0.01  -0.234 -0.220 -0.01  -0.157 -0.150 -0.01
    =========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
-The planned mean flop arrival was 3.00 ns at ss, and closing-3 measured 3.17 ns, so the absolute
-arrivals run about 0.15 to 0.25 ns later than the planned column of the schedule table, while
-the offsets hold. ``u_symbuf.ram0.macro/clk1`` runs latest against its plan (+0.17 ns at ss); it
-sits on the core's edge and is reached around the macro, and the trim can only delay a pin.
+The planned mean flop arrival was 3.00 ns at ss, and closing-4 measured 3.29 ns, so the absolute
+arrivals run about 0.3 ns later than the planned column of the schedule table, while the offsets
+hold.
 
 Insertion of the unscheduled sinks, in ns from the clock pins, on the same database, with the
 SDC's 5% derate:
@@ -137,13 +137,10 @@ SDC's 5% derate:
    ============ ======= ======= ======= ======= ======= ======= ======= ======= =======
    Clock        ss min  ss mean ss max  tt min  tt mean tt max  ff min  ff mean ff max
    ============ ======= ======= ======= ======= ======= ======= ======= ======= =======
-   clk_core     3.032   3.170   3.311   1.707   1.779   1.855   1.144   1.196   1.254
-   clk_reg      3.300   3.317   3.326   1.827   1.838   1.844   1.219   1.227   1.232
+   clk_core     3.165   3.294   3.465   1.772   1.841   1.934   1.195   1.239   1.299
+   clk_reg      3.307   3.325   3.336   1.831   1.843   1.850   1.222   1.231   1.237
    ============ ======= ======= ======= ======= ======= ======= ======= ======= =======
 
-clk_core's insertion is within the 3.5 ns limit and its skew (0.279 ns at ss) within 0.6 ns at
-every corner. clk_reg's mean runs 0.15 ns after clk_core's at ss, where the shift-mode match aims
-just below it: the route stage's match was made on estimates that the extraction undercut. In
-shift mode that costs the crossing from clk_core to clk_reg hold margin, which sign-off still
-finds met (0.12 ns at ff, ``doc/integration.rst``). Chip-level balancing should use the means
-of this table; they will be replaced by the next closing run's.
+clk_core's insertion (3.465 ns at ss) is within the 3.5 ns limit and its skew (0.300 ns at ss)
+within 0.6 ns at every corner. clk_reg's mean lies within 0.03 ns of clk_core's at every corner,
+as the shift-mode match wants. Chip-level balancing should use the means of this table.
