@@ -142,5 +142,5 @@ SDC's 5% derate:
    ============ ======= ======= ======= ======= ======= ======= ======= ======= =======
 
 clk_core's insertion (3.465 ns at ss) is within the 3.5 ns limit and its skew (0.300 ns at ss)
-within 0.6 ns at every corner. clk_reg's mean lies within 0.03 ns of clk_core's at every corner,
+within 0.6 ns at every corner. clk_reg's mean lies within 0.04 ns of clk_core's at every corner,
 as the shift-mode match wants. Chip-level balancing should use the means of this table.

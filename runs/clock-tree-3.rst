@@ -92,3 +92,21 @@ The plan's split of the insertion was 1.5 ns to the taps and 1.5 ns below them. 
 reached its taps in 1.5 ns at ss, since the east taps lie about 2,000 um of trunk and four
 inverters from the west pin, so the split is restated as 1.9 ns and 1.4 ns in ``doc/plan.rst``,
 with the same 3.3 ns planned and the 3.5 ns limit unchanged.
+
+Closing-4 built tree H on its own placement (``runs/closing-4.rst``). On sign-off's parasitics
+the project's clock check found:
+
+============================ ========= ========= =========
+Figure, closing-4            ss        tt        ff
+============================ ========= ========= =========
+insertion, worst sink        3.465     1.934     1.299
+taps                         1.60-1.71 0.93-0.99 0.64-0.68
+skew, unscheduled clk_core   0.300     0.161     0.105
+clk_core mean                3.294     1.841     1.239
+clk_reg mean                 3.325     1.843     1.231
+SRAM pins off their offset   0 of 12   0 of 12   0 of 12
+============================ ========= ========= =========
+
+Sign-off's clock check passed too, with 130.0 ps of clock-pin slew at tt on the flops (none
+over 150 ps). Insertion came within 35 ps of the limit at ss, 0.14 ns more than tree C's, and
+the plan's 3.3 ns is not met; that margin is what tree H paid for the slew.
