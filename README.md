@@ -10,95 +10,96 @@ that pad every symbol to a programmed constant latency. It is one flat
 block, `conch_demod`, in sky130hd at 82.5 MHz (12.121 ns) at
 ss_100C_1v60, with about 65,000 standard cells and six SRAM macros.
 
-![Routed layout, run closing-3](runs/routed.png)
+![Routed layout, run closing-4](runs/routed.png)
 
-The routed design (run closing-3): the four deskew SRAMs at the west end, the
+The routed design (run closing-4): the four deskew SRAMs at the west end, the
 two symbol SRAMs at the east end, standard cells in the centre band and the
 middle section, supply pins on the west and east edges. `runs/density.png`
 shows its placement density.
 
 ## Targets and results
 
-Figures name the run that made them (`runs/README.rst`). Closing-3 is
-`make signoff` in a clean clone at b056d27 with the ECO-stage commits
-c71c3ea, f6812f7 and f736f25 taken in (`runs/closing-3.rst`); its figures
-are sign-off's unless marked as the project's own check. The SRAMs have only
-a typical timing view, so every timing figure that involves them is an
-estimate.
+Every figure below is from closing-4, `make signoff` in a clean checkout:
+its stages came from commit 830d1cb and its sign-off ran at 6b39f11, whose
+later commits changed no stage input (`runs/closing-4.rst`). Figures are
+sign-off's unless marked as the project's own check, which reads sign-off's
+extracted parasitics. The SRAMs have only a typical timing view, so every
+timing figure that involves them is an estimate.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| throughput, symbols per 1,000 cycles | at least 995 | 999 | closing-3 |
-| testbench against the model | all pass | 16 of 16 items, with the pause and reset_stale cases | closing-3 |
-| line and branch coverage | at least 90% each | 100%, 100% | closing-3 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 93.3%, 100%; survivors 6 and 12 proved equivalent (`tests/mutants/`), 99 caught by reset_stale | closing-3 |
-| gate-level runs, synthesized and final netlists | all pass | 24 of 24 | closing-3 |
-| equivalence, synthesized against final netlist | proved | pass | closing-3 |
-| RTL against the final netlist | proved | pass; 472 of 15,062 points rest on 20,000 random cycles, not a proof | closing-3 |
-| latency between the buffers (P) | at most 40 cycles | 29 | RTL count, `doc/plan.rst` |
-| die outline, held since RTL freeze | 2,439,000 to 2,440,300 um2 | 2208.90 x 1104.45 um (2,439,620 um2) | closing-3 |
-| macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 | closing-3 |
-| cells | about 37,000 estimated, 64,600 planned since (ceiling 74,000 logic) | 65,066 synthesized; 543,605 um2 of cells after routing | closing-3 |
-| setup at ss, both modes | met | +0.335 ns | closing-3 |
-| hold at ss, tt and ff, both modes | met | +0.079 ns (shift at ff) | closing-3 |
-| port register skew | 0.3 or 0.5 ns | 0.071 ns (func, ss) | closing-3 |
-| slew and capacitance | Liberty, SDC 0.5 ns | 89 slew pins over at ss and 1 at tt (open); no capacitance miss | closing-3 |
-| clock-pin slew at tt | 150 ps | 211.7 ps, 1,309 of 4,863 flops over (open) | closing-3 |
-| clock insertion (project check) | at most 3.5 ns | 3.326 ns ss, 1.855 tt, 1.254 ff | closing-3, sign-off's SPEF |
-| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.279 ns ss, 0.148 tt, 0.111 ff | closing-3, sign-off's SPEF |
-| SRAM clock offsets against the schedule (project check) | within 0.2 ns | 12 of 12 pins within at every corner | closing-3, sign-off's SPEF |
-| hold buffers (project check) | under 8% of cell area | 0.08% | closing-3 |
-| final region densities (project check) | 66% | west 62.6%, middle 60.6%, east 56.5% | closing-3 |
-| power in the workload | estimate | 158.5 mW, of which 81.9 mW in the SRAMs at 10 mW each (an estimate) | closing-3 |
-| static IR drop, fed at the west and east met5 pins | at most 2.5% per rail | 0.45% (8.2 mV), an estimate with the SRAMs at 10 mW | closing-3 |
-| routing, DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | closing-3 |
-| antennas | clean | 1 net, to `u_deskew.ram1` `addr0[0]` on met4 (open) | closing-3 |
-| crossings, structure, grid, sdc, constrained | clean | pass in both modes | closing-3 |
-| scan chains (project check) | 8 chains, domains apart | 8 chains, 4,863 flops, shift simulation passes | closing-3 |
-| four-state start-up (project check) | no unknown control output | pass | closing-3 |
-| hand-off views read back (project check) | no mismatch | 0 misses over 121 ports and 3 corners | closing-3 |
+| Target | Limit | Measured on closing-4 |
+|---|---|---|
+| throughput, symbols per 1,000 cycles | at least 995 | 999 |
+| testbench against the model | all pass | 16 of 16 items, with the pause and reset_stale cases |
+| line and branch coverage | at least 90% each | 100%, 100% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 93.3%, 100%; survivors 6 and 12 proved equivalent (`tests/mutants/`), 99 caught by reset_stale |
+| gate-level runs, synthesized and final netlists | all pass | 24 of 24 |
+| equivalence, synthesized against final netlist | proved | pass |
+| RTL against the final netlist | proved | pass; 471 of 15,062 points rest on 20,000 random cycles, not a proof |
+| latency between the buffers (P) | at most 40 cycles | 29 (RTL count, `doc/plan.rst`) |
+| die outline, held since RTL freeze | 2,439,000 to 2,440,300 um2 | 2208.90 x 1104.45 um (2,439,620 um2) |
+| macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 |
+| cells | about 37,000 estimated, 65,000 planned since (ceiling 74,000 logic) | 65,066 synthesized; 548,562 um2 of cells after routing |
+| setup at ss, both modes | met | +0.317 ns |
+| hold at ss, tt and ff, both modes | met | +0.070 ns (shift at ff) |
+| port register skew | 0.5 ns with macros | 0.121 ns (clk_core, func at ss) |
+| slew and capacitance | Liberty, SDC 0.5 ns | 102 slew pins over at ss and 3 at tt (open); no capacitance miss |
+| clock-pin slew at tt | 150 ps | 130.0 ps |
+| clock insertion (project check) | at most 3.5 ns | 3.465 ns ss, 1.934 tt, 1.299 ff |
+| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.300 ns ss, 0.161 tt, 0.105 ff |
+| SRAM clock offsets against the schedule (project check) | within 0.2 ns | 12 of 12 pins within at every corner |
+| hold buffers (project check) | under 8% of cell area | 0.08% |
+| final region densities (project check) | 66% | west 63.4%, middle 61.0%, east 56.8% |
+| power in the workload | estimate | 161.3 mW, of which 81.9 mW in the SRAMs at 10 mW each (an estimate) |
+| static IR drop, fed at the west and east met5 pins | at most 2.5% per rail | 0.47% (8.4 mV), an estimate with the SRAMs at 10 mW |
+| routing, DRC, LVS | clean | clean (SRAMs as the kit's black boxes) |
+| antennas | clean | clean |
+| crossings, structure, grid, sdc, constrained | clean | pass in both modes |
+| scan chains (project check) | 8 chains, domains apart | 8 chains, 4,863 flops, shift simulation passes |
+| four-state start-up (project check) | no unknown control output | pass |
+| hand-off views read back (project check) | no mismatch | 0 misses over 121 ports and 3 corners |
 
 The design is flat, so flat timing across a hierarchy does not apply; the
 whole block is timed at once in every check.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not declared. The last
-sign-off, closing-3, ends in SIGNOFF FAIL: DRC, LVS, routing, IR, setup and
-hold pass, and the clock tree meets insertion, skew and the SRAM schedule at
-every corner, but 89 pins miss the slew limit at ss, the flops' clock pins
-miss the 150 ps slew limit at tt, and one net breaks an antenna rule. Two
-rows of `signoff/pending` had nothing left under them (setup and
-capacitance), which sign-off counts as a failure too. RTL freeze is declared
-at commit 0713b10, and the die outline is held at 2208.90 x 1104.45 um.
+The block is not signed off, and release 1.0 is not declared. Closing-4 ends
+in SIGNOFF OPEN: 27 of sign-off's checks pass, and the one open check is
+electrical slew, which stands in `signoff/pending`; every project check
+passes. `signoff run --release` was not run, since it needs every check
+closed. RTL freeze is declared at commit 0713b10, and the die outline is held
+at 2208.90 x 1104.45 um.
 
-Closed since signoff-2 (the last full sign-off before this session's runs):
+Closed since signoff-2, the last sign-off before closing-2 to closing-4:
 
-- Setup: the matched filter is mapped for delay as well as the detector
-  (`flow/settings.tcl`); -1.782 ns at signoff-2, +0.335 ns at closing-3.
-- The clock tree: two levels of `clkbuf_16` under every gate, no cluster tap
-  buffers, a gate beside each SRAM clock pin (`runs/clock-tree-3.rst`).
-  Insertion 4.571 ns at signoff-2 and 4.043 ns on closing-2, 3.326 ns at
-  closing-3; skew 0.872 and 0.729 ns, then 0.279 ns; every SRAM pin on its
-  offset.
-- Capacitance, hold buffers, region densities, DRC, LVS and IR hold, and the
-  hand-off views build and read back on the closing database.
-- The ECO stage keeps its result only where a second extraction shows it
-  better than the routed database (`runs/closing-2.rst`): closing-2's ECO
-  had made setup and slew worse through long reroutes.
+- Setup at ss: -1.782 ns at signoff-2, +0.317 ns. The matched filter is
+  mapped for delay as well as the detector (`flow/settings.tcl`).
+- The clock tree: insertion 4.571 ns at signoff-2 and 4.043 ns on
+  closing-2, 3.465 ns; skew 0.872 and 0.729 ns, then 0.300 ns; every SRAM
+  pin on its offset at every corner; clock-pin slew at tt 243 ps, then
+  130 ps. Two levels of `clkbuf_16` under every gate, 32 clusters with a
+  tap for every four, a gate beside each SRAM clock pin
+  (`runs/clock-tree-3.rst`, `doc/clock_schedule.rst`).
+- Antennas (one net at signoff-2), capacitance (17 pins), region densities
+  (70.6% west), and DRC, LVS and IR as before. The SRAM select pins of
+  port 1 have `buf_8` drivers.
+- The ECO stage keeps its repair only where a second extraction shows it
+  better than the routed database (`runs/closing-2.rst`).
+- The hand-off views build and read back on the closing database, and
+  `doc/integration.rst` and `doc/clock_schedule.rst` carry closing-4's
+  figures.
 
-Open (each stands in `signoff/pending` with its best figure and cause):
+Open:
 
-- Slew at ss: 89 pins on closing-3, most of them the select nets of the
-  SRAMs' port 1, whose `buf_2` stands 400 um from the pin on the core's
-  edge, their antenna diodes, and about 50 logic pins between 0.5 and
-  0.8 ns. Closing-4 has `buf_8` at those selects.
-- Clock-pin slew at tt: leaves of 37 flops on closing-3. Closing-4's tree
-  has 32 clusters and leaves of at most 20 flops (0.13 ns at tt on
-  placement estimates).
-- One antenna net into an SRAM address pin.
-- Closing-4 (`make signoff` at a commit of this repository with those fixes)
-  has not finished at the time of writing; the figures above are closing-3's.
+- Slew: 102 pins over 0.5 ns at ss and 3 at tt, on a few dozen logic nets
+  of the timing and carrier recovery and the synthesis bank, 0.5 to
+  0.92 ns (from 2,728 pins at signoff-2, 302 on closing-2 and 89 on
+  closing-3). Three attempts at different causes missed it, and the ECO
+  stage's repair on extracted wires could not route its changes (`DRT-0352`)
+  in closing-3 or closing-4 (`runs/closing-4.rst`). The row in
+  `signoff/pending` gives the cause.
+- Clock insertion is within 35 ps of the 3.5 ns limit at ss, and the plan's
+  3.3 ns is not met.
 - The timing integrator's 24-bit saturation can never act and is excluded
   from coverage with that reason; the RTL is frozen with it.
 - A gap or a dropped pair within the first 256 frames after a core reset
