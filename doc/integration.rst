@@ -12,13 +12,14 @@ with tt_025C_1v80 and ff_n40C_1v95 as the other corners.
 The ports and registers are specified in ``doc/interface.rst``, and the function, floorplan and
 budgets in ``doc/plan.rst``. This note is for the team that places the block in the chip.
 
-The block is not signed off yet. Every measured figure below comes from closing-3, the latest
-run that went through sign-off (``runs/closing-3.rst``). Closing-3 ran ``make signoff`` in a
-clean clone. Its ECO stage stopped in the repair's reroute and kept the routed database, so the
-block measured here is closing-3's detailed route. Sign-off gave SIGNOFF FAIL on the items listed
-under Open items, with setup, hold, DRC, LVS, routing, IR drop, power, crossings, the testbench
-and equivalence passing. The next closing run, closing-4, rebuilds the clock tree, and its
-figures will replace closing-3's throughout this note.
+The block is not signed off yet. Every measured figure below comes from closing-4, the latest
+run that went through sign-off (``runs/closing-4.rst``). Closing-4 ran ``make signoff`` in a
+clean clone at commit 6b39f11. Its stages came from 830d1cb, and the later commits changed no
+stage input. The ECO stage's repair could not route its changes (``DRT-0352``), so the stage
+kept the routed database, and the block measured here is closing-4's detailed route. Sign-off
+gave SIGNOFF OPEN. Its 27 passing checks include setup, hold, the clocks, DRC, LVS, routing,
+antennas, IR drop, power, crossings, the testbench and equivalence, and the one open check is
+electrical slew, as listed under Open items.
 
 Outline and pins
 ================
@@ -43,11 +44,11 @@ Signals are routed on met1 to met4 inside the block. met5 carries only the block
 power straps, which cross the whole die, and met4 carries signals and the vertical straps, so
 the block offers no routing over it.
 
-The signal pins lie in three groups. The positions below are the pin centres in closing-3's
+The signal pins lie in three groups. The positions below are the pin centres in closing-4's
 routed database, as ``flow/report_integration.tcl`` reads them, and no pin has moved since eco-1.
 They come from the pin constraints in ``flow/floorplan.tcl``, which keep the west and east pins
 in the band between the macros and the north pins over the middle section, the only stretch of
-the north edge that no macro covers. Closing-4 keeps those constraints, but the placer may still
+the north edge that no macro covers. Later runs keep those constraints, but the placer may still
 move a pin within its range.
 
 ============== ======= ======= ================================= ===========================
@@ -83,32 +84,33 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's registers, not from the clock pin.
 For example, new data on the sample bus may arrive as late as 4.8 ns after the clock edge as the
-block's registers see it on average, and the old data must hold until that edge. On closing-3
-that mean edge comes 3.019 ns after the ``clk_core`` pin at ss.
+block's registers see it on average, and the old data must hold until that edge. On closing-4
+that mean edge comes 3.137 ns after the ``clk_core`` pin at ss.
 
 ================= ================ ================== =================================================
-Interface         Clock            Budget             Worst slack, closing-3
+Interface         Clock            Budget             Worst slack, closing-4
 ================= ================ ================== =================================================
-sample bus in     clk_core         at most 4.8 ns,    setup 4.231 ns at ss, hold 0.357 ns at ff
+sample bus in     clk_core         at most 4.8 ns,    setup 4.268 ns at ss, hold 0.091 ns at ff
                                    at least 0 ns
-symbol bus out    clk_core         at most 5.5 ns,    setup 4.894 ns at ss, hold 0.283 ns at ff
+symbol bus out    clk_core         at most 5.5 ns,    setup 5.098 ns at ss, hold 0.253 ns at ff
                                    at least 0 ns
-register port in  clk_reg          at most 18 ns,     setup 18.994 ns at ss, hold 0.107 ns at ff
+register port in  clk_reg          at most 18 ns,     setup 18.982 ns at ss, hold 0.107 ns at ff
                                    at least 0 ns
-register port out clk_reg          at most 18 ns,     setup 19.927 ns at ss, hold 0.379 ns at ff
+register port out clk_reg          at most 18 ns,     setup 19.951 ns at ss, hold 0.375 ns at ff
                                    at least 0 ns
-scan in and out   clk_scan         at most 18 ns,     shift only, hold 0.085 ns at ff
+scan in and out   clk_scan         at most 18 ns,     shift only, hold 0.080 ns at ff
                                    at least 0 ns
 resets            none             12 ns from the pin no hold relation
 ================= ================ ================== =================================================
 
-The slacks come from ``flow/report_integration.tcl`` on closing-3's routed database with the
+The slacks come from ``flow/report_integration.tcl`` on closing-4's routed database with the
 parasitics that its sign-off extracted, and the committed SDC with its 5% derate and uncertainty.
-They show how much room the chip has around each budget. Note the register port's hold margin of
-107 ps at ff (``reg_addr[1]`` into its held register). The same path has 79 ps in shift mode at
-ff, where the tester drives the port on the scan clock, and that is the smallest hold margin that
-closing-3's sign-off found. The master's address and data must not change before the edge that
-the block's ``clk_reg`` registers see.
+They show how much room the chip has around each budget. Note the small hold margins at ff, 91 ps
+on the sample bus (``smp_data[30]`` into its input register) and 107 ps on the register port
+(``reg_addr[1]`` into its held register). In shift mode at ff, where the tester drives the ports
+on the scan clock, the smallest port margin is 80 ps (``scan_in[7]``). The channelizer's samples,
+the master's address and data and the tester's scan data must not change before the edge that
+the block's registers see.
 
 Clocks
 ======
@@ -126,64 +128,64 @@ arrival at the registers, the chip must deliver clk_core to the block pin that m
 to the neighbours' registers.
 
 The arrivals below, in ns from the ``clk_core`` pin, come from ``flow/report_integration.tcl``
-on closing-3's routed database with its sign-off parasitics, without derate. The mean over all
-registers is the figure that closing-3's sign-off records as ``clock_arrival_clk_core``.
+on closing-4's routed database with its sign-off parasitics, without derate. The mean over all
+registers is the figure that closing-4's sign-off records as ``clock_arrival_clk_core``.
 
 ============ ========================== ========================== ==========================
 Corner       All 4,811 clk_core flops   39 sample bus registers    17 symbol bus registers
              (least, mean, most)        (least, mean, most)        (least, mean, most)
 ============ ========================== ========================== ==========================
-ss           2.888, 3.019, 3.154        2.968, 2.996, 3.084        2.960, 2.977, 3.090
-tt           1.625, 1.694, 1.767        1.662, 1.682, 1.736        1.673, 1.684, 1.750
-ff           1.089, 1.139, 1.195        1.117, 1.131, 1.169        1.121, 1.129, 1.180
+ss           3.014, 3.137, 3.300        3.041, 3.079, 3.125        3.017, 3.024, 3.069
+tt           1.688, 1.753, 1.842        1.696, 1.718, 1.746        1.691, 1.695, 1.725
+ff           1.138, 1.180, 1.238        1.142, 1.158, 1.176        1.139, 1.142, 1.160
 ============ ========================== ========================== ==========================
 
 For example, if the chip's tree reaches the channelizer's sample registers 5.0 ns after its root
-at ss, the block pin should be reached at 5.0 - 3.019 = 1.981 ns. The block's insertion falls by
-a factor of 2.65 from ss to ff, which the chip's own tree will not match exactly, so the balance
+at ss, the block pin should be reached at 5.0 - 3.137 = 1.863 ns. The block's insertion falls by
+a factor of 2.66 from ss to ff, which the chip's own tree will not match exactly, so the balance
 must be checked at every corner. The spread of the port registers around the mean is already in
-the block's own timing, and closing-3's sign-off holds it to 0.071 ns at ss (limit 0.5 ns).
+the block's own timing, and closing-4's sign-off holds it to 0.121 ns at ss (limit 0.5 ns).
 
 The specification limits insertion to 3.5 ns and the skew among unscheduled sinks to 0.6 ns. The
 project's clock check (``make checks``) measures both with the SDC's 5% derate, so its arrivals
-lie 5% above those in the table. On closing-3 with its sign-off parasitics it gives, in ns:
+lie 5% above those in the table. On closing-4 with its sign-off parasitics it gives, in ns:
 
 ============================ ============== ============== ==============
 Figure                       ss             tt             ff
 ============================ ============== ============== ==============
-insertion, worst sink        3.326          1.855          1.254
-tap outputs                  1.49 to 1.62   0.86 to 0.94   0.60 to 0.65
-skew, unscheduled clk_core   0.279          0.148          0.111
-clk_core mean                3.170          1.779          1.196
-clk_reg mean                 3.317          1.838          1.227
+insertion, worst sink        3.465          1.934          1.299
+tap outputs                  1.603 to 1.714 0.927 to 0.988 0.635 to 0.679
+skew, unscheduled clk_core   0.300          0.161          0.105
+clk_core mean                3.294          1.841          1.239
+clk_reg mean                 3.325          1.843          1.231
 ============================ ============== ============== ==============
 
 Both limits are met at every corner, and every SRAM clock pin lies within 0.2 ns of its planned
-offset (``doc/clock_schedule.rst``) at every corner. Closing-3 was built with the earlier tree of
-four taps and leaves of up to 40 flops (tree C of ``runs/clock-tree-3.rst``). Closing-4 builds
-the tree that ``doc/clock_schedule.rst`` describes.
+offset (``doc/clock_schedule.rst``) at every corner. Closing-4 was built with the tree that
+``doc/clock_schedule.rst`` describes, with 32 clusters, eight taps and leaves of at most 20 flops
+(tree H of ``runs/clock-tree-3.rst``).
 
 clk_reg
 -------
 
 clk_reg enters on met2 at the middle of the north edge and drives only the 52 flops of the
 register port. It is asynchronous to clk_core in functional mode, and the chip needs to balance
-it only against the register master. On closing-3 with its sign-off parasitics the mean arrival
-is 3.159 ns at ss, 1.751 ns at tt and 1.169 ns at ff, and the 52 arrivals span 25 ps at ss. The
+it only against the register master. On closing-4 with its sign-off parasitics the mean arrival
+is 3.167 ns at ss, 1.755 ns at tt and 1.172 ns at ff, and the 52 arrivals span 27 ps at ss. The
 tree starts with delay cells that bring its mean arrival close to clk_core's, because in shift
-mode one clock drives both pins. The tree stage aims just below clk_core's mean, but on closing-3
-clk_reg's mean lies 0.14 ns after it at ss.
+mode one clock drives both pins. The tree stage aims just below clk_core's mean. On closing-4
+clk_reg's mean lies 0.03 ns after it at ss, level with it at tt and 0.01 ns before it at ff.
 
 Scan clock
 ----------
 
 In shift mode the tester's 20 MHz scan clock must drive both clock pins from one source. No chain
 crosses between the domains, but functional paths do, and with one clock on both pins they are
-timed for hold. On closing-3 with its sign-off parasitics, the hold margins at ff of those paths
-are 0.124 ns from clk_core to clk_reg (``u_cfg.cfg_ack`` into the acknowledge synchronizer) and
-0.279 ns from clk_reg to clk_core (``u_bridge.cfg_wdata[5]`` into a deskew offset register). So
-the scan clock may reach ``clk_reg`` at most about 0.12 ns after ``clk_core`` and at most about
-0.28 ns before it. The two pins are about 1.4 mm apart in a straight line, one on the west edge
+timed for hold. On closing-4 with its sign-off parasitics, the hold margins at ff of those paths
+are 0.134 ns from clk_core to clk_reg (``u_cfg.cfg_ack`` into the acknowledge synchronizer) and
+0.189 ns from clk_reg to clk_core (``u_bridge.cfg_wdata[5]`` into a deskew offset register). So
+the scan clock may reach ``clk_reg`` at most about 0.13 ns after ``clk_core`` and at most about
+0.19 ns before it. The two pins are about 1.4 mm apart in a straight line, one on the west edge
 and one on the north edge, and this balance is a task for the chip's test clock tree.
 
 Resets
@@ -250,13 +252,13 @@ Chain  Clock      Flops   Strip
 7      clk_core   687     eastmost
 ====== ========== ======= =============================================
 
-The lengths are those of closing-3 (4,863 flops in all), from its placement stage and the chain
+The lengths are those of closing-4 (4,863 flops in all), from its placement stage and the chain
 check on its final database, which found no miss. They are the same as eco-1's. The chains are
-stitched by location, so closing-4 may change their lengths by a few flops and will change their
-order. The flow writes the order of every chain, scan input first, to
+stitched by location, so a later run may change their lengths by a few flops and will change
+their order. The flow writes the order of every chain, scan input first, to
 ``build/place/scan_chains.txt``, and that file is the one to load into the pattern generator. A
 full load takes 688 shift cycles, or 34.4 us at 20 MHz. The scan shift simulation passed through
-all eight chains of closing-3's final netlist, with every flop's state checked.
+all eight chains of closing-4's final netlist, with every flop's state checked.
 
 The SRAMs are not in any chain and have no built-in self-test. The capture registers at their
 outputs are in the chains, but the arrays themselves are not tested by scan. During shift the
@@ -273,17 +275,17 @@ end has a pin 4 um long and a 1.6 um square at the die edge. The block's own ana
 grid at exactly these points (``signoff/conch_demod.sources.toml``), so the chip must connect the
 straps at both edges. A block fed from one edge only would see a larger drop than the one below.
 
-Closing-3's sign-off gives 158.5 mW at tt in the testbench's workload run, of which 81.9 mW is
-booked to the six macros. The static drop with ideal supplies at the pins is 0.45% on VDD
-(8.16 mV), worst at the clock tap inverter ``clk_core_tap_west_1_1`` near (914, 607), and 0.44%
-on VSS (7.96 mV), worst at a clock tree root buffer near (942, 424). Both lie in the middle
-section, a little west of the die centre. The macros' power rests on their typical-only Liberty
-and on the specification's assumption of 10 mW per macro, so the power and the drop are
-estimates.
+Closing-4's sign-off gives 161.3 mW at tt in the testbench's workload run, of which 81.9 mW is
+booked to the six macros. The static drop with ideal supplies at the pins is 0.47% on VDD
+(8.39 mV), worst at the clock tap inverter ``clk_core_tap_west_2_1`` near (920, 487), and 0.45%
+on VSS (8.18 mV), worst at a clock tree leaf buffer near (929, 484). Both lie at the east end
+of the west band, about 0.2 mm from the die centre. The macros' power rests on their
+typical-only Liberty and on the specification's assumption of 10 mW per macro, so the power and
+the drop are estimates.
 
 In the chip the drops add. The specification's 2.5% per rail must cover the chip grid up to
-these pins and the block together. On closing-3 the block takes 0.45% of it, which leaves about
-2.05% per rail for the chip grid. The block's own sign-off still checks the block alone against
+these pins and the block together. On closing-4 the block takes 0.47% of it, which leaves about
+2.03% per rail for the chip grid. The block's own sign-off still checks the block alone against
 the full 2.5%, so the share that the chip can count on is the block's figure from the signed-off
 run, plus margin for the SRAM estimate.
 
@@ -297,15 +299,15 @@ standard cell meets at ss. These pins are held to the SDC's 0.5 ns instead, beca
 setup and hold tables do not depend on input slew.
 
 Read data leaves the macro after the falling edge and goes straight into a capture register at
-the pins, so the read path has half a cycle. On closing-3 with its sign-off parasitics the worst
-slacks are:
+the pins, so the read path has half a cycle. On closing-4 with its sign-off parasitics the worst
+slacks, all estimates, are:
 
 ===================================== ============ ============ ============
 Path                                  ss           tt           ff
 ===================================== ============ ============ ============
-read data to capture register, setup  4.740 ns     5.041 ns     5.112 ns
-macro inputs, setup                   3.998 ns     7.649 ns     9.088 ns
-macro inputs, hold                    0.937 ns     0.532 ns     0.346 ns
+read data to capture register, setup  4.734 ns     5.019 ns     5.130 ns
+macro inputs, setup                   3.975 ns     7.615 ns     9.061 ns
+macro inputs, hold                    0.874 ns     0.467 ns     0.311 ns
 ===================================== ============ ============ ============
 
 Nothing of the SRAM timing crosses the block boundary, but a chip-level timing run that reads
@@ -314,21 +316,19 @@ the block's Liberty inherits the same estimate.
 Physical verification
 =====================
 
-The figures are those of closing-3's sign-off on its routed database and GDS. The run started
-from a clean clone, and its ECO stage was mended in that clone and run again, so it stands on no
-single commit (``runs/closing-3.rst``).
+The figures are those of closing-4's sign-off on its routed database and GDS. The run started
+from a clean clone at commit 6b39f11 (``runs/closing-4.rst``).
 
 =========================== ========== ==========================================================
 Check                       Result     Note
 =========================== ========== ==========================================================
-routing                     pass       0 violations, 0 opens and 0 shorts in 69,392 signal nets,
+routing                     pass       0 violations, 0 opens and 0 shorts in 69,642 signal nets,
                                        no signal above met4
 DRC                         pass       236 KLayout rules, SRAMs as the kit's black boxes, density
                                        not checked
-LVS                         pass       164,431 instances, 69,580 nets and 123 ports compared,
+LVS                         pass       163,965 instances, 69,830 nets and 123 ports compared,
                                        SRAMs as black boxes
-antenna                     fail       one net, ``net2961`` into ``u_deskew.ram1.macro/addr0[0]``,
-                                       at a met4 side-area ratio of 7,375 against 6,095
+antenna                     pass       0 nets break an antenna rule
 power grid                  pass       both supplies fed and connected, nothing cut off
 =========================== ========== ==========================================================
 
@@ -339,27 +339,26 @@ density was not checked at block level and is left to the chip's fill and densit
 Open items
 ==========
 
-Closing-3's sign-off left these open, and each stands in ``signoff/pending``:
+Closing-4's sign-off left one check open, and it stands in ``signoff/pending``:
 
-* 89 pins exceed the 0.5 ns slew limit at ss and one at tt. The worst is the port 1 select of
-  ``u_symbuf.ram0`` (``csb1``), at 0.88 ns at ss and 0.51 ns at tt.
-* The flops' clock pins see up to 211.7 ps of slew at tt, on 1,309 of 4,863 pins (150 ps
-  allowed).
-* One antenna violation at an SRAM address pin, as above.
+* 102 pins exceed the 0.5 ns slew limit at ss and 3 at tt. They lie on logic nets of the timing
+  and carrier recovery and the synthesis bank, at 0.5 to 0.92 ns at ss. The worst is
+  ``u_timing.u_time._4019_/B1``, at 0.92 ns at ss and 0.56 ns at tt.
 
-Setup (+0.335 ns at ss) and hold (+0.079 ns at ff in shift mode) are met, and so are
-capacitance, clock insertion, skew, the tap arrivals, the SRAM schedule and the region densities.
-Sign-off also failed the rows of ``signoff/pending`` for setup at ss and for capacitance, because
-nothing fails under them any more, and those rows must go.
+Setup (+0.317 ns at ss) and hold (+0.070 ns at ff) are met, and so are capacitance, antennas,
+clock insertion, skew, the tap arrivals, the SRAM schedule and the region densities. The flops'
+clock pins see at most 129.99 ps of slew at tt, with none of the 4,863 over the 150 ps limit.
 
-Closing-4 rebuilds the tree with 32 clusters and leaves of at most 20 flops for the clock-pin
-slew, drives the SRAMs' port 1 selects with ``buf_8``, and repairs slew with a 10% margin. Its
-figures will replace closing-3's throughout this note. No run has given SIGNOFF PASS yet.
+The tree of 32 clusters with leaves of at most 20 flops cleared the clock-pin slew, and
+``buf_8`` at the SRAMs' port 1 selects cleared the slew on those nets. The remaining slew pins
+met the limit on the route stage's estimates and came out longer once routed in detail, and the
+ECO stage's repair could not route its changes. No run has given SIGNOFF PASS yet.
 
 These points concern the chip and stay open until the chip team settles them:
 
 * The IR-drop share between the chip grid and the block, as above.
-* The scan clock balance between ``clk_core`` and ``clk_reg``, about 0.12 ns at ff on
-  closing-3.
-* The register port's hold margin of 107 ps at ff on closing-3 (79 ps in shift mode), which
-  leaves the master and the tester no room to change the port's inputs early.
+* The scan clock balance between ``clk_core`` and ``clk_reg``, about 0.13 ns at ff on
+  closing-4.
+* The hold margins at ff on closing-4 of 91 ps on the sample bus, 107 ps on the register port
+  and 80 ps on the scan inputs in shift mode, which leave the channelizer, the master and the
+  tester little room to change their inputs early.
