@@ -168,5 +168,5 @@ The root `Makefile` pins the thread counts (`THREADS=8`,
 `ROUTE_THREADS=13`, sign-off on 12 cores), since they are part of each
 stage's inputs, and runs `flow/Makefile` with `build/` in this checkout.
 `build/` may be a link to a folder elsewhere. A stage reruns when the
-content of its inputs changes. `make signoff` takes about three hours and
+content of its inputs changes. `make signoff` took about two and a half hours on closing-4 and
 runs outside CI; it records its run in `runs/signoff.csv`.
