@@ -199,6 +199,16 @@ reached. Each run's record is beside this table.
      - 0 markers, DRC clean
      - 543,605
      - ``closing-3.rst``
+   * - closing-4, first route stages
+     - 88be4fc and 0e1d16a
+     - route stage stopped inside ``repair_timing`` on a wire buffer it could not place (``DPL-0036``, mended in 88be4fc); started again at a 10% repair margin, it resized 7,149 cells (+2.0% area) and ended on its estimates far worse than closing-3, so the margin went back to 5% (830d1cb)
+     - -2.823 at global route (10% margin)
+     - -22.9 at global route
+     - +0.071 at global route
+     - 0
+     - --
+     - --
+     - ``closing-4.rst``
    * - closing-4
      - 830d1cb (stages), 6b39f11 (sign-off)
      - ``make signoff`` from a clean checkout: tree H, ``buf_8`` at the SRAM selects; the ECO's route stopped and the routed database was kept; sign-off SIGNOFF OPEN, slew the one open check
