@@ -22,6 +22,9 @@ set dbu [$block getDbUnitsPerMicron]
 # closing-2 it put clkbuf_1 wire buffers on 500 um nets (3.3 ns of slew at sign-off).
 set_dont_use [concat $dont_use sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2]
 set_placement_padding -masters $tie_master -left 1 -right 1
+# cells within 20 um across and two rows up or down of a new or resized cell may move in
+# legalization (below)
+set eco_window {20 5.44}
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -49,20 +52,73 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
-# Only new and resized cells move in legalization; every other cell is locked where it was routed.
-set locked {}
+# Only new and resized cells and the cells near them move in legalization; every other cell is
+# locked where it was routed. With every unchanged cell locked, a cell sized up found no gap wide
+# enough beside it: on closing-4's database o221ai_2 u_timing.u_middle._3729_, sized to o221ai_4,
+# moved 101 um, its a22oi_1 driver then saw 3.77 ns of slew and setup fell to -2.70 ns on
+# extracted wires. The neighbours within eco_window of a new or resized cell now move too, so
+# the legalizer can shift them aside by a few sites.
+set grown {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend grown $inst
+  }
+}
+lassign $eco_window window_x window_y
+set window_x [expr {int($window_x * $dbu)}]
+set window_y [expr {int($window_y * $dbu)}]
+set bins [dict create]
+foreach inst $grown {
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / $window_x}],[expr {[$box yMin] / $window_y}] \
+    [list [expr {[$box xMin] - $window_x}] [expr {[$box yMin] - $window_y}] [expr {[$box xMax] + $window_x}] [expr {[$box yMax] + $window_y}]]
+}
+set locked {}
+set free 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set box [$inst getBBox]
+  set near 0
+  set bx [expr {[$box xMin] / $window_x}]
+  set by [expr {[$box yMin] / $window_y}]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {![dict exists $bins [expr {$bx + $dx}],[expr {$by + $dy}]]} continue
+      foreach area [dict get $bins [expr {$bx + $dx}],[expr {$by + $dy}]] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+          set near 1
+        }
+      }
+    }
+  }
+  if {$near} {
+    incr free
+  } else {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+puts "ECO: [llength $grown] new or resized cells, $free unchanged cells near them free to move in legalization"
 legalize
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+set far {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  lassign [dict get $before $name] master x y
+  lassign [$inst getLocation] nx ny
+  set moved [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
+  if {$moved > 10} {
+    lappend far "$name [format %.1f $moved] um"
+  }
+}
+puts "ECO: [llength $far] cells moved more than 10 um in legalization: [join $far {, }]"
 # The route stage's antenna diodes may stand beside a tie cell without its padding (closing-2:
 # DPL-0033 on two diodes at u_deskew.ram1's pins), so this check holds legality only, as the
 # route stage's last one does; sign-off's DRC judges the npc.2 rule behind the padding.
@@ -114,6 +170,36 @@ if {[dict size $changed] <= $eco_net_limit} {
 }
 global_route -end_incremental -allow_congestion
 
+# The global router marks every guide of a net that it routes through an overflowing gcell, and
+# the detailed router refuses such guides (DRT-0352). After the ECO's incremental route, which
+# ends with congestion allowed, repair_antennas reroutes its nets in that state: closing-4's ECO
+# stopped so on the guides of 9 antenna nets (328 guides), whose first detailed route had been
+# clean. Those guides are made again, the same shapes without the mark, and the detailed router
+# routes the nets through them; a trial on closing-4's ECO database routed them to 0 violations.
+proc unmark_congested_guides {block} {
+  set count 0
+  set nets 0
+  foreach net [$block getNets] {
+    set marked 0
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} continue
+      set box [$guide getBox]
+      set spec [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isConnectedToTerm] [$guide isJumper]]
+      odb::dbGuide_destroy $guide
+      lassign $spec layer via_layer x0 y0 x1 y1 term jumper
+      set copy [odb::dbGuide_create $net $layer $via_layer [odb::Rect guide_box $x0 $y0 $x1 $y1] 0]
+      $copy setIsConnectedToTerm $term
+      $copy setIsJumper $jumper
+      incr count
+      set marked 1
+    }
+    incr nets $marked
+  }
+  puts "ECO: $count congested guides on $nets nets made again without the mark"
+  return $count
+}
+
 # Detailed routing of the changed nets can stop on a pin of an unchanged cell that has lost its
 # access (closing-2: DRT-1231 on a flop's RESET_B). The wires of that cell's nets then go too, they
 # get new guides, and routing runs again.
@@ -123,6 +209,12 @@ proc route_changed {report} {
     set log $out/droute_attempt_$attempt.log
     if {![catch {tee -file $log [list detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1]} message]} {
       return
+    }
+    if {[regexp {DRT-0352} [exec cat $log]]} {
+      if {[unmark_congested_guides $block] == 0} {
+        error "detailed routing stopped on congested guides, but no guide is marked: $message"
+      }
+      continue
     }
     set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [exec cat $log]]
     if {[llength $pins] == 0} {
@@ -149,7 +241,10 @@ proc route_changed {report} {
 route_changed $out/route_drc.rpt
 
 # antennas on the rerouted nets
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+# Closing-4's ECO trial left 9, then 2, then 1 antenna net over two rounds, so the ECO takes
+# rounds of its own; a database with any left is not kept (the end of this script).
+set eco_antenna_rounds 4
+for {set round 0} {$round < $eco_antenna_rounds && [check_antennas]} {incr round} {
   set held [release_nets]
   repair_antennas $diode_master -ratio_margin $antenna_margin
   hold_nets $held
@@ -165,7 +260,7 @@ connect_supplies
 # which sign-off's DRC judges on the layout itself, so the final check holds legality only.
 set_placement_padding -masters $tie_master -left 0 -right 0
 check_placement -verbose
-check_antennas -report_file $out/antenna.txt
+set antenna_left [check_antennas -report_file $out/antenna.txt]
 
 # The stage keeps this result only if its own extraction shows it better than the routed
 # database (flow/eco_measure.tcl and the eco target).
@@ -173,3 +268,6 @@ write_db $out/${top}_repaired.odb
 write_def $out/${top}_repaired.def
 write_verilog $out/${top}_repaired.v
 save_image -resolution 2 [file normalize $out/${top}_repaired.png]
+if {$antenna_left > 0} {
+  error "ECO: $antenna_left antenna nets left after $eco_antenna_rounds rounds (antenna.txt), so the routed database stays"
+}
