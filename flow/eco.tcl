@@ -22,9 +22,8 @@ set dbu [$block getDbUnitsPerMicron]
 # closing-2 it put clkbuf_1 wire buffers on 500 um nets (3.3 ns of slew at sign-off).
 set_dont_use [concat $dont_use sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2]
 set_placement_padding -masters $tie_master -left 1 -right 1
-# cells within 20 um across and two rows up or down of a new or resized cell may move in
-# legalization (below)
-set eco_window {20 5.44}
+# the farthest a resized cell may move in legalization, across and up or down (um; below)
+set eco_max_move {10 2.72}
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -52,58 +51,56 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
-# Only new and resized cells and the cells near them move in legalization; every other cell is
-# locked where it was routed. With every unchanged cell locked, a cell sized up found no gap wide
-# enough beside it: on closing-4's database o221ai_2 u_timing.u_middle._3729_, sized to o221ai_4,
+# Only new and resized cells move in legalization, and a resized cell at most eco_max_move from
+# where it was; every other cell is locked where it was routed. Closing-4's database showed why:
+# with no bound, o221ai_2 u_timing.u_middle._3729_, sized to o221ai_4, found no gap beside it and
 # moved 101 um, its a22oi_1 driver then saw 3.77 ns of slew and setup fell to -2.70 ns on
-# extracted wires. The neighbours within eco_window of a new or resized cell now move too, so
-# the legalizer can shift them aside by a few sites.
-set grown {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend grown $inst
-  }
-}
-lassign $eco_window window_x window_y
-set window_x [expr {int($window_x * $dbu)}]
-set window_y [expr {int($window_y * $dbu)}]
-set bins [dict create]
-foreach inst $grown {
-  set box [$inst getBBox]
-  dict lappend bins [expr {[$box xMin] / $window_x}],[expr {[$box yMin] / $window_y}] \
-    [list [expr {[$box xMin] - $window_x}] [expr {[$box yMin] - $window_y}] [expr {[$box xMax] + $window_x}] [expr {[$box yMax] + $window_y}]]
-}
+# extracted wires; freeing the neighbours within 20 um instead moved 68 cells 10 to 50 um,
+# antenna diodes among them, for 207 electrical misses and -1.78 ns. A resized cell that cannot
+# be placed within the bound goes back to its routed master and place, and its net keeps its
+# miss; a new buffer may move further, since all its wires are new.
 set locked {}
-set free 0
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  set box [$inst getBBox]
-  set near 0
-  set bx [expr {[$box xMin] / $window_x}]
-  set by [expr {[$box yMin] / $window_y}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      if {![dict exists $bins [expr {$bx + $dx}],[expr {$by + $dy}]]} continue
-      foreach area [dict get $bins [expr {$bx + $dx}],[expr {$by + $dy}]] {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-          set near 1
-        }
-      }
-    }
-  }
-  if {$near} {
-    incr free
-  } else {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "ECO: [llength $grown] new or resized cells, $free unchanged cells near them free to move in legalization"
-legalize
+set reverted {}
+for {set round 0} {1} {incr round} {
+  set log $out/legalize_bound_$round.log
+  if {![catch {tee -file $log [list detailed_placement -max_displacement $eco_max_move]} message]} {
+    break
+  }
+  set failed [regexp -all -inline -line {DPL-0035\]\s+(\S+)} [exec cat $log]]
+  if {[llength $failed] == 0 || $round >= 4} {
+    error "ECO legalization within $eco_max_move um failed: $message"
+  }
+  set resized 0
+  foreach {match name} $failed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "ECO legalization named $name, which is not in the block"
+    }
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master x y
+    puts "ECO: $name does not fit within $eco_max_move um as [[$inst getMaster] getName]; back to $master"
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+    lappend reverted $name
+    incr resized
+  }
+  if {$resized == 0} {
+    # only new buffers are left out: they are placed without the bound
+    legalize
+    break
+  }
+}
+puts "ECO: [llength $reverted] resized cells back to their routed masters"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -114,11 +111,11 @@ foreach inst [$block getInsts] {
   lassign [dict get $before $name] master x y
   lassign [$inst getLocation] nx ny
   set moved [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
-  if {$moved > 10} {
+  if {$moved > 0} {
     lappend far "$name [format %.1f $moved] um"
   }
 }
-puts "ECO: [llength $far] cells moved more than 10 um in legalization: [join $far {, }]"
+puts "ECO: [llength $far] cells moved in legalization: [join $far {, }]"
 # The route stage's antenna diodes may stand beside a tie cell without its padding (closing-2:
 # DPL-0033 on two diodes at u_deskew.ram1's pins), so this check holds legality only, as the
 # route stage's last one does; sign-off's DRC judges the npc.2 rule behind the padding.
