@@ -22,8 +22,9 @@ set dbu [$block getDbUnitsPerMicron]
 # closing-2 it put clkbuf_1 wire buffers on 500 um nets (3.3 ns of slew at sign-off).
 set_dont_use [concat $dont_use sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2]
 set_placement_padding -masters $tie_master -left 1 -right 1
-# the farthest a resized cell may move in legalization, across and up or down (um; below)
-set eco_max_move {10 2.72}
+# the farthest a resized cell may move in legalization, across and up or down (whole um, so one
+# row of 2.72 um up or down; below)
+set eco_max_move {10 3}
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
