@@ -25,6 +25,8 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 # the farthest a resized cell may move in legalization, across and up or down (whole um, so one
 # row of 2.72 um up or down; below)
 set eco_max_move {10 3}
+# repair passes, each after the last one's cells sent back (below)
+set eco_passes 3
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -46,64 +48,84 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# repair on the extracted wires
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-
 # Only new and resized cells move in legalization, and a resized cell at most eco_max_move from
 # where it was; every other cell is locked where it was routed. Closing-4's database showed why:
 # with no bound, o221ai_2 u_timing.u_middle._3729_, sized to o221ai_4, found no gap beside it and
 # moved 101 um, its a22oi_1 driver then saw 3.77 ns of slew and setup fell to -2.70 ns on
 # extracted wires; freeing the neighbours within 20 um instead moved 68 cells 10 to 50 um,
 # antenna diodes among them, for 207 electrical misses and -1.78 ns. A resized cell that cannot
-# be placed within the bound goes back to its routed master and place, and its net keeps its
-# miss; a new buffer may move further, since all its wires are new.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set reverted {}
-for {set round 0} {1} {incr round} {
-  set log $out/legalize_bound_$round.log
-  if {![catch {tee -file $log [list detailed_placement -max_displacement $eco_max_move]} message]} {
-    break
-  }
-  set failed [regexp -all -inline -line {DPL-0035\]\s+(\S+)} [exec cat $log]]
-  if {[llength $failed] == 0 || $round >= 4} {
-    error "ECO legalization within $eco_max_move um failed: $message"
-  }
-  set resized 0
-  foreach {match name} $failed {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "ECO legalization named $name, which is not in the block"
+# be placed within the bound goes back to its routed master and place; a new buffer may move
+# further, since all its wires are new. Returns the cells sent back.
+proc bounded_legalize {before} {
+  upvar out out block block eco_max_move eco_max_move pass pass
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
-    if {![dict exists $before $name]} continue
-    lassign [dict get $before $name] master x y
-    puts "ECO: $name does not fit within $eco_max_move um as [[$inst getMaster] getName]; back to $master"
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setLocation $x $y
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-    lappend reverted $name
-    incr resized
   }
-  if {$resized == 0} {
-    # only new buffers are left out: they are placed without the bound
-    legalize
-    break
+  set reverted {}
+  for {set round 0} {1} {incr round} {
+    set log $out/legalize_bound_${pass}_$round.log
+    if {![catch {tee -file $log [list detailed_placement -max_displacement $eco_max_move]} message]} {
+      break
+    }
+    set failed [regexp -all -inline -line {DPL-0035\]\s+(\S+)} [exec cat $log]]
+    if {[llength $failed] == 0 || $round >= 4} {
+      error "ECO legalization within $eco_max_move um failed: $message"
+    }
+    set resized 0
+    foreach {match name} $failed {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "ECO legalization named $name, which is not in the block"
+      }
+      if {![dict exists $before $name]} continue
+      lassign [dict get $before $name] master x y
+      puts "ECO: $name does not fit within $eco_max_move um as [[$inst getMaster] getName]; back to $master"
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation $x $y
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      lappend reverted $inst
+      incr resized
+    }
+    if {$resized == 0} {
+      # only new buffers are left out: they are placed without the bound
+      legalize
+      break
+    }
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $reverted
+}
+
+# Repair on the extracted wires. A cell sent back by the bound is held (dont_touch) in the next
+# pass, so that repair buffers its net instead: closing-5's first bounded trial sent back 54 of
+# the 78 resized cells, the drivers of the worst nets among them.
+global_route -start_incremental
+set held {}
+for {set pass 0} {$pass < $eco_passes} {incr pass} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  if {$pass == 0} {
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  }
+  set reverted [bounded_legalize $before]
+  puts "ECO: pass $pass sent [llength $reverted] resized cells back to their routed masters"
+  if {[llength $reverted] == 0} break
+  foreach inst $reverted {
+    $inst setDoNotTouch 1
+    lappend held $inst
   }
 }
-puts "ECO: [llength $reverted] resized cells back to their routed masters"
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach inst $held {
+  $inst setDoNotTouch 0
 }
 set far {}
 foreach inst [$block getInsts] {
