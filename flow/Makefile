@@ -104,22 +104,18 @@ droute: groute
 # repair on the routed database with its own extraction, then incremental routing
 ECO_DB := $(BUILD)/eco/$(TOP).odb
 
+# Two rounds: the second repairs what the first left, on its own extraction, since repair on
+# extracted wires sees no parasitics on the nets that it makes (closing-5's first round: 102
+# electrical misses to 55, most on new buffers' nets). Each round keeps its repair only where
+# its second extraction shows it better.
 eco: droute
 	@mkdir -p $(BUILD)/eco
 	@cd $(ROOT) && $(STAMP) $(BUILD)/eco $(ECO_DB) $(BUILD)/eco/eco.log \
-	  $(FINAL_DB) $(SDC) flow/extract.tcl flow/eco.tcl flow/eco_measure.tcl flow/eco_choose.sh flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
-	  env STAGE_DIR=$(BUILD)/eco ROUTED_DB=$(FINAL_DB) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
-	  SPEF_SS=$(BUILD)/eco/ss.spef SPEF_FF=$(BUILD)/eco/ff.spef THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
-	  sh -c '$(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/extract.tcl && \
-	    env DB=$(FINAL_DB) REPORT=$(BUILD)/eco/routed.txt \
-	      $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_measure.tcl && \
-	    { { $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl && \
-	        env STAGE_DIR=$(BUILD)/eco/repaired ROUTED_DB=$(BUILD)/eco/$(TOP)_repaired.odb \
-	          $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/extract.tcl && \
-	        env DB=$(BUILD)/eco/$(TOP)_repaired.odb SPEF_SS=$(BUILD)/eco/repaired/ss.spef SPEF_FF=$(BUILD)/eco/repaired/ff.spef \
-	          REPORT=$(BUILD)/eco/repaired.txt $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco_measure.tcl; } || \
-	      echo "stopped: the repair or its route failed, see eco.log" > $(BUILD)/eco/repaired.txt; } && \
-	    flow/eco_choose.sh $(BUILD)/eco $(BUILD)/final $(TOP)'
+	  $(FINAL_DB) $(SDC) flow/extract.tcl flow/eco.tcl flow/eco_measure.tcl flow/eco_choose.sh flow/eco_round.sh flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  env TOP=$(TOP) OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" QT_QPA_PLATFORM=offscreen \
+	  sh -c 'rm -rf $(BUILD)/eco/round2 && flow/eco_round.sh $(BUILD)/final $(BUILD)/eco && \
+	    flow/eco_round.sh $(BUILD)/eco $(BUILD)/eco/round2 && \
+	    for ext in odb def v png; do cp $(BUILD)/eco/round2/$(TOP).$$ext $(BUILD)/eco/$(TOP).$$ext; done'
 
 gds: eco
 	@mkdir -p $(BUILD)/gds

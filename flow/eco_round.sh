@@ -1,0 +1,30 @@
+#!/bin/sh
+# Conch-DEMOD: one round of the ECO stage. The database IN/TOP.odb is extracted and measured,
+# repaired by flow/eco.tcl, extracted and measured again, and flow/eco_choose.sh leaves in OUT
+# the better of the two (OUT/TOP.odb, .def, .v, .png, and OUT/choice.txt).
+# usage: eco_round.sh IN_DIR OUT_DIR
+# env: TOP OPENROAD THREADS SDC SRAM_LIBS
+set -e
+in=$1
+out=$2
+for name in TOP OPENROAD THREADS SDC SRAM_LIBS; do
+  eval "value=\${$name:-}"
+  [ -n "$value" ] || { echo "eco_round.sh: $name is not set" >&2; exit 2; }
+done
+[ -f "$in/$TOP.odb" ] || { echo "eco_round.sh: no $in/$TOP.odb" >&2; exit 1; }
+mkdir -p "$out"
+run() {
+  $OPENROAD -no_init -no_splash -threads "$THREADS" -exit "$@"
+}
+echo "eco round: $in to $out"
+env STAGE_DIR="$out" ROUTED_DB="$in/$TOP.odb" run flow/extract.tcl
+env DB="$in/$TOP.odb" SPEF_SS="$out/ss.spef" SPEF_FF="$out/ff.spef" REPORT="$out/routed.txt" run flow/eco_measure.tcl
+if env STAGE_DIR="$out" ROUTED_DB="$in/$TOP.odb" SPEF_SS="$out/ss.spef" SPEF_FF="$out/ff.spef" run flow/eco.tcl &&
+  env STAGE_DIR="$out/repaired" ROUTED_DB="$out/${TOP}_repaired.odb" run flow/extract.tcl &&
+  env DB="$out/${TOP}_repaired.odb" SPEF_SS="$out/repaired/ss.spef" SPEF_FF="$out/repaired/ff.spef" \
+    REPORT="$out/repaired.txt" run flow/eco_measure.tcl; then
+  :
+else
+  echo "stopped: the repair or its route failed, see eco.log" > "$out/repaired.txt"
+fi
+flow/eco_choose.sh "$out" "$in" "$TOP"
