@@ -13,16 +13,19 @@ for name in TOP OPENROAD THREADS SDC SRAM_LIBS; do
 done
 [ -f "$in/$TOP.odb" ] || { echo "eco_round.sh: no $in/$TOP.odb" >&2; exit 1; }
 mkdir -p "$out"
+# run SCRIPT NAME=VALUE...: one OpenROAD session with those variables in its environment
 run() {
-  $OPENROAD -no_init -no_splash -threads "$THREADS" -exit "$@"
+  script=$1
+  shift
+  env "$@" $OPENROAD -no_init -no_splash -threads "$THREADS" -exit "$script"
 }
 echo "eco round: $in to $out"
-env STAGE_DIR="$out" ROUTED_DB="$in/$TOP.odb" run flow/extract.tcl
-env DB="$in/$TOP.odb" SPEF_SS="$out/ss.spef" SPEF_FF="$out/ff.spef" REPORT="$out/routed.txt" run flow/eco_measure.tcl
-if env STAGE_DIR="$out" ROUTED_DB="$in/$TOP.odb" SPEF_SS="$out/ss.spef" SPEF_FF="$out/ff.spef" run flow/eco.tcl &&
-  env STAGE_DIR="$out/repaired" ROUTED_DB="$out/${TOP}_repaired.odb" run flow/extract.tcl &&
-  env DB="$out/${TOP}_repaired.odb" SPEF_SS="$out/repaired/ss.spef" SPEF_FF="$out/repaired/ff.spef" \
-    REPORT="$out/repaired.txt" run flow/eco_measure.tcl; then
+run flow/extract.tcl STAGE_DIR="$out" ROUTED_DB="$in/$TOP.odb"
+run flow/eco_measure.tcl DB="$in/$TOP.odb" SPEF_SS="$out/ss.spef" SPEF_FF="$out/ff.spef" REPORT="$out/routed.txt"
+if run flow/eco.tcl STAGE_DIR="$out" ROUTED_DB="$in/$TOP.odb" SPEF_SS="$out/ss.spef" SPEF_FF="$out/ff.spef" &&
+  run flow/extract.tcl STAGE_DIR="$out/repaired" ROUTED_DB="$out/${TOP}_repaired.odb" &&
+  run flow/eco_measure.tcl DB="$out/${TOP}_repaired.odb" SPEF_SS="$out/repaired/ss.spef" SPEF_FF="$out/repaired/ff.spef" \
+    REPORT="$out/repaired.txt"; then
   :
 else
   echo "stopped: the repair or its route failed, see eco.log" > "$out/repaired.txt"
