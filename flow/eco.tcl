@@ -45,7 +45,36 @@ remove_fillers
 # cells before repair, to find what repair moves, resizes or adds
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# Every standard cell's orientation must agree with its row's, or its supply rails land on the
+# wrong ones: closing-5's ECO sent five cells back to their routed place after the legalizer had
+# moved them a row and flipped them, without their routed orientation, and sign-off found a VDD
+# to VSS short on met1 at u_timing.u_middle._4294_.
+proc check_orientations {block} {
+  set rows [dict create]
+  foreach row [$block getRows] {
+    dict set rows [[$row getBBox] yMin] [$row getOrient]
+  }
+  set bad {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set y [lindex [$inst getLocation] 1]
+    if {![dict exists $rows $y]} {
+      lappend bad "[$inst getName] (on no row)"
+      continue
+    }
+    set row [dict get $rows $y]
+    set orient [$inst getOrient]
+    if {!(($row eq "R0" && $orient in {R0 MY}) || ($row eq "MX" && $orient in {MX R180}))} {
+      lappend bad "[$inst getName] ($orient on a $row row)"
+    }
+  }
+  if {[llength $bad] > 0} {
+    error "[llength $bad] cells disagree with their rows' orientation: [join [lrange $bad 0 19] {, }]"
+  }
+  puts "ECO: every cell agrees with its row's orientation"
 }
 
 # Only new and resized cells move in legalization, and a resized cell at most eco_max_move from
@@ -84,10 +113,11 @@ proc bounded_legalize {before} {
         error "ECO legalization named $name, which is not in the block"
       }
       if {![dict exists $before $name]} continue
-      lassign [dict get $before $name] master x y
+      lassign [dict get $before $name] master x y orient
       puts "ECO: $name does not fit within $eco_max_move um as [[$inst getMaster] getName]; back to $master"
       $inst swapMaster [[ord::get_db] findMaster $master]
       $inst setLocation $x $y
+      $inst setOrient $orient
       $inst setPlacementStatus LOCKED
       lappend locked $inst
       lappend reverted $inst
@@ -127,6 +157,7 @@ for {set pass 0} {$pass < $eco_passes} {incr pass} {
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+check_orientations $block
 set far {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -151,7 +182,7 @@ connect_supplies
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
   if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -219,3 +219,23 @@ reached. Each run's record is beside this table.
      - 0 markers, DRC clean
      - 548,562
      - ``closing-4.rst``
+   * - closing-5, ECO trial
+     - working tree between 90738b0 and 2ef1c79
+     - closing-4's ECO inputs, 6 threads: the route past guides that ``repair_antennas`` marks congested; the repair's route finished, but a resized cell moved 101 um and the second extraction was far worse, so the routed database was kept
+     - -2.704 on extraction
+     - -39.6 on extraction
+     - +0.087 on extraction
+     - 0
+     - --
+     - --
+     - ``closing-5.rst``
+   * - closing-5, ECO starts
+     - 2ef1c79, fadad0b, dedd5d3, eb20e42
+     - ECO stage of the closing-5 clone: neighbours of resized cells free (207 electrical misses, routed database kept); a legalization bound in microns that stopped at once (``STA-0574``); the bound of 10 um (65 misses, kept); three passes buffering what the bound sent back (55, kept)
+     - +0.167 on extraction (three passes)
+     - 0.000
+     - +0.091 on extraction
+     - 0
+     - --
+     - --
+     - ``closing-5.rst``
