@@ -239,3 +239,13 @@ reached. Each run's record is beside this table.
      - --
      - --
      - ``closing-5.rst``
+   * - closing-5
+     - 90738b0 (stages to detailed route), 9e0b332 (ECO), 71cd295 (sign-off)
+     - ``make signoff`` from a clean checkout: stages to detailed route bit for bit closing-4's; ECO in two rounds (102 to 45 electrical misses on its extraction); sign-off SIGNOFF FAIL on five cells that the ECO sent back in the wrong orientation (short, grid, LVS, DRC, IR), slew open at 45 pins at ss and none at tt
+     - +0.088 at sign-off
+     - 0.000
+     - +0.078 at sign-off (shift, ff)
+     - 0
+     - 73 markers, all at the five cells
+     - 549,288
+     - ``closing-5.rst``

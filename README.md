@@ -21,7 +21,10 @@ shows its placement density.
 
 Every figure below is from closing-4, `make signoff` in a clean checkout:
 its stages came from commit 830d1cb and its sign-off ran at 6b39f11, whose
-later commits changed no stage input (`runs/closing-4.rst`). Figures are
+later commits changed no stage input (`runs/closing-4.rst`). The ECO stage
+has changed since (closing-5, under Status), so `make signoff` at a later
+commit does not give these figures: closing-5 at 71cd295 repeated every
+stage up to detailed routing bit for bit and then differs. Figures are
 sign-off's unless marked as the project's own check, which reads sign-off's
 extracted parasitics. The SRAMs have only a typical timing view, so every
 timing figure that involves them is an estimate.
@@ -63,12 +66,26 @@ whole block is timed at once in every check.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not declared. Closing-4 ends
-in SIGNOFF OPEN: 27 of sign-off's checks pass, and the one open check is
-electrical slew, which stands in `signoff/pending`; every project check
-passes. `signoff run --release` was not run, since it needs every check
-closed. RTL freeze is declared at commit 0713b10, and the die outline is held
-at 2208.90 x 1104.45 um.
+The block is not signed off, and release 1.0 is not declared. Closing-4, the
+last run whose sign-off ended in SIGNOFF OPEN, gives the figures above: 27
+of sign-off's checks pass, and the one open check is electrical slew, which
+stands in `signoff/pending`; every project check passes. `signoff run
+--release` was not run, since it needs every check closed. RTL freeze is
+declared at commit 0713b10, and the die outline is held at 2208.90 x
+1104.45 um.
+
+Closing-5 (`runs/closing-5.rst`) repeated closing-4's stages bit for bit
+from a clean checkout and rebuilt the ECO stage, whose route had stopped in
+closing-3 and closing-4. The ECO now routes its changes (the detailed router
+had refused guides that antenna repair marks congested), bounds how far a
+resized cell may move, buffers the nets of cells that do not fit, and runs
+two rounds: on its own extraction it took the slew misses from 102 to 45,
+with setup at +0.088 ns and hold at +0.090 ns. Its sign-off, at commit
+71cd295, failed: five cells that the ECO sent back to their routed place kept
+the orientation of the row the legalizer had tried, which made a VDD to VSS
+short on met1 and stopped the IR check. Commit ce8d342 restores their
+orientation and checks every cell against its row; the ECO and sign-off on
+it had not finished when this was written, so no figure here rests on it.
 
 Closed since signoff-2, the last sign-off before closing-2 to closing-4:
 
@@ -91,13 +108,16 @@ Closed since signoff-2, the last sign-off before closing-2 to closing-4:
 
 Open:
 
-- Slew: 102 pins over 0.5 ns at ss and 3 at tt, on a few dozen logic nets
-  of the timing and carrier recovery and the synthesis bank, 0.5 to
-  0.92 ns (from 2,728 pins at signoff-2, 302 on closing-2 and 89 on
-  closing-3). Three attempts at different causes missed it, and the ECO
-  stage's repair on extracted wires could not route its changes (`DRT-0352`)
-  in closing-3 or closing-4 (`runs/closing-4.rst`). The row in
+- Slew: 102 pins over 0.5 ns at ss and 3 at tt on closing-4, on a few
+  dozen logic nets of the timing and carrier recovery and the synthesis
+  bank, 0.5 to 0.92 ns (from 2,728 pins at signoff-2, 302 on closing-2 and
+  89 on closing-3). Closing-5's ECO, whose route now finishes, took them to
+  45 pins at ss and none at tt (0.50 to 0.62 ns) on sign-off's extraction,
+  but that sign-off failed on the ECO's orientation fault (above); the misses
+  left are wire slews on nets whose drivers could not be sized up in place,
+  some driving the ECO's own buffers (`runs/closing-5.rst`). The row in
   `signoff/pending` gives the cause.
+- The ECO at ce8d342 has not been through sign-off (closing-6, started).
 - Clock insertion is within 35 ps of the 3.5 ns limit at ss, and the plan's
   3.3 ns is not met.
 - The timing integrator's 24-bit saturation can never act and is excluded
@@ -156,7 +176,7 @@ make place               # scan stitched, ports buffered, repaired
 make cts                 # clock trees, balance, setup and hold repair in both modes
 make groute              # global route, repair, antennas, repair again
 make droute              # detailed route, fill: build/final/conch_demod.odb
-make eco                 # repair on extracted wires, kept only if a second extraction shows it better: build/eco/conch_demod.odb
+make eco                 # two rounds of repair on extracted wires, each kept only if a second extraction shows it better: build/eco/conch_demod.odb
 make gds                 # build/gds/conch_demod.gds
 make views               # build/views: GDS, netlists, LEF, Liberty and SPEF per corner, SDC per mode
 make check_views         # every view read back against the netlist, the DEF and the kit's SRAMs
