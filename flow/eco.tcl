@@ -116,8 +116,10 @@ proc bounded_legalize {before} {
       lassign [dict get $before $name] master x y orient
       puts "ECO: $name does not fit within $eco_max_move um as [[$inst getMaster] getName]; back to $master"
       $inst swapMaster [[ord::get_db] findMaster $master]
-      $inst setLocation $x $y
+      # setOrient keeps the cell's origin, not its corner, so it comes first (set after the
+      # place, MX moved a cell down a row)
       $inst setOrient $orient
+      $inst setLocation $x $y
       $inst setPlacementStatus LOCKED
       lappend locked $inst
       lappend reverted $inst
