@@ -117,5 +117,8 @@ power in the workload           161.3 mW           161.4 mW
 The worst slew is ``u_timing.u_middle._226_``'s output at 0.625 ns, which drives the ECO's own
 buffer ``load_slew3774``. The project's checks did not run on this database.
 
-Closing-6 is the ECO and sign-off again on the same clone at ce8d342; it had not finished when
-this record was written.
+The first start at ce8d342 stopped in both ECO rounds on the new check: three cells sent back
+disagreed with their rows, because the orientation was set after the place, and ``setOrient``
+keeps the cell's origin, which moved an MX cell down a row. Both rounds then kept the routed
+database. Commit ad0c225 sets the orientation first. Closing-6 is the ECO and sign-off again on
+the same clone at ad0c225; it had not finished when this record was written.

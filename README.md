@@ -84,8 +84,11 @@ with setup at +0.088 ns and hold at +0.090 ns. Its sign-off, at commit
 71cd295, failed: five cells that the ECO sent back to their routed place kept
 the orientation of the row the legalizer had tried, which made a VDD to VSS
 short on met1 and stopped the IR check. Commit ce8d342 restores their
-orientation and checks every cell against its row; the ECO and sign-off on
-it had not finished when this was written, so no figure here rests on it.
+orientation and checks every cell against its row; the check stopped both
+ECO rounds of the next start on three cells, because the orientation was set
+after the place and moved them a row, and ad0c225 sets it first. The ECO and
+sign-off at ad0c225 (closing-6) had not finished when this was written, so
+no figure here rests on them.
 
 Closed since signoff-2, the last sign-off before closing-2 to closing-4:
 
@@ -117,7 +120,7 @@ Open:
   left are wire slews on nets whose drivers could not be sized up in place,
   some driving the ECO's own buffers (`runs/closing-5.rst`). The row in
   `signoff/pending` gives the cause.
-- The ECO at ce8d342 has not been through sign-off (closing-6, started).
+- The ECO at ad0c225 has not been through sign-off (closing-6, started).
 - Clock insertion is within 35 ps of the 3.5 ns limit at ss, and the plan's
   3.3 ns is not met.
 - The timing integrator's 24-bit saturation can never act and is excluded
