@@ -249,3 +249,13 @@ reached. Each run's record is beside this table.
      - 73 markers, all at the five cells
      - 549,288
      - ``closing-5.rst``
+   * - closing-6
+     - 90738b0 (stages to detailed route, as closing-5), ad0c225 (ECO to sign-off)
+     - ``make signoff`` in closing-5's clone at ad0c225: ECO in two rounds with the orientation fix (102 to 57 to 43 electrical misses on its extraction); sign-off SIGNOFF OPEN, slew at ss the one open check (43 pins, none at tt)
+     - +0.163 at sign-off
+     - 0.000
+     - +0.078 at sign-off (shift, ff)
+     - 0
+     - 0 markers, DRC clean
+     - 549,247
+     - ``closing-5.rst``

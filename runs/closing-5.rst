@@ -120,5 +120,42 @@ buffer ``load_slew3774``. The project's checks did not run on this database.
 The first start at ce8d342 stopped in both ECO rounds on the new check: three cells sent back
 disagreed with their rows, because the orientation was set after the place, and ``setOrient``
 keeps the cell's origin, which moved an MX cell down a row. Both rounds then kept the routed
-database. Commit ad0c225 sets the orientation first. Closing-6 is the ECO and sign-off again on
-the same clone at ad0c225; it had not finished when this record was written.
+database. Commit ad0c225 sets the orientation first.
+
+Closing-6: ECO and sign-off at ad0c225
+======================================
+
+Closing-6 is ``make signoff`` at ad0c225 in the same clone: the stages up to detailed routing
+were unchanged, the ECO stage and every later one ran again. The orientation check passed in
+both rounds. The first round added 30 cells and rerouted 198 nets (102 electrical misses to 57
+on its extraction, setup +0.192 ns, hold +0.080 ns); the second added 10 cells and rerouted 86
+nets (57 to 43, setup +0.163 ns, hold +0.092 ns). Each round's detailed route stopped once on
+``DRT-1231`` and went on after the named flop's nets were routed again.
+
+SIGNOFF OPEN: 27 checks pass, and the one open check is electrical slew at ss, 43 pins, held
+by its row in ``signoff/pending``. From ``report.json``:
+
+=============================== ================== ================== ===================
+Figure                          Closing-4          Closing-6          Limit
+=============================== ================== ================== ===================
+setup, worst at ss              +0.317 ns          +0.163 ns          met
+hold, worst (shift at ff)       +0.070 ns          +0.078 ns          met
+slew at ss                      102 pins           43 pins, at most   0 (open)
+                                                   0.559 ns
+slew at tt                      3 pins             0                  0
+capacitance                     0                  0                  0
+antenna nets                    0                  0                  0
+clock-pin slew at tt            130.0 ps           130.5 ps           150 ps
+port register skew, clk_core    0.121 ns           0.118 ns           0.5 ns
+mean clk_core arrival at ss     3.137 ns           3.131 ns           --
+cell area after routing         548,562 um2        549,247 um2        --
+power in the workload           161.3 mW           161.3 mW           estimate
+static IR drop                  0.47% (8.4 mV)     0.47% (8.4 mV)     2.5%, an estimate
+DRC, LVS, routing               clean              clean              clean
+=============================== ================== ================== ===================
+
+The worst setup path at ss runs in the timing recovery, from ``u_timing.u_time.digits_hold``
+to ``u_timing.u_time.increment`` (``runs/excerpts/closing-6-worst-setup-ss.txt``); the worst
+hold path is the scan input in shift mode at ff (``runs/excerpts/closing-6-worst-hold-ff.txt``).
+The project's checks are in the README's table.
+

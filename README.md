@@ -10,26 +10,25 @@ that pad every symbol to a programmed constant latency. It is one flat
 block, `conch_demod`, in sky130hd at 82.5 MHz (12.121 ns) at
 ss_100C_1v60, with about 65,000 standard cells and six SRAM macros.
 
-![Routed layout, run closing-4](runs/routed.png)
+![Routed layout, run closing-6](runs/routed.png)
 
-The routed design (run closing-4): the four deskew SRAMs at the west end, the
+The routed design (run closing-6): the four deskew SRAMs at the west end, the
 two symbol SRAMs at the east end, standard cells in the centre band and the
 middle section, supply pins on the west and east edges. `runs/density.png`
 shows its placement density.
 
 ## Targets and results
 
-Every figure below is from closing-4, `make signoff` in a clean checkout:
-its stages came from commit 830d1cb and its sign-off ran at 6b39f11, whose
-later commits changed no stage input (`runs/closing-4.rst`). The ECO stage
-has changed since (closing-5, under Status), so `make signoff` at a later
-commit does not give these figures: closing-5 at 71cd295 repeated every
-stage up to detailed routing bit for bit and then differs. Figures are
+Every figure below is from closing-6, `make signoff` at commit ad0c225 in
+the clone that closing-5 started from a clean checkout: its stages up to
+detailed routing ran at 90738b0 and equal closing-4's bit for bit, and its
+ECO stage and sign-off ran at ad0c225 (`runs/closing-5.rst`, which records
+both runs). Later commits changed no stage input. Figures are
 sign-off's unless marked as the project's own check, which reads sign-off's
 extracted parasitics. The SRAMs have only a typical timing view, so every
 timing figure that involves them is an estimate.
 
-| Target | Limit | Measured on closing-4 |
+| Target | Limit | Measured on closing-6 |
 |---|---|---|
 | throughput, symbols per 1,000 cycles | at least 995 | 999 |
 | testbench against the model | all pass | 16 of 16 items, with the pause and reset_stale cases |
@@ -41,17 +40,17 @@ timing figure that involves them is an estimate.
 | latency between the buffers (P) | at most 40 cycles | 29 (RTL count, `doc/plan.rst`) |
 | die outline, held since RTL freeze | 2,439,000 to 2,440,300 um2 | 2208.90 x 1104.45 um (2,439,620 um2) |
 | macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 |
-| cells | about 37,000 estimated, 65,000 planned since (ceiling 74,000 logic) | 65,066 synthesized; 548,562 um2 of cells after routing |
-| setup at ss, both modes | met | +0.317 ns |
-| hold at ss, tt and ff, both modes | met | +0.070 ns (shift at ff) |
-| port register skew | 0.5 ns with macros | 0.121 ns (clk_core, func at ss) |
-| slew and capacitance | Liberty, SDC 0.5 ns | 102 slew pins over at ss and 3 at tt (open); no capacitance miss |
-| clock-pin slew at tt | 150 ps | 130.0 ps |
-| clock insertion (project check) | at most 3.5 ns | 3.465 ns ss, 1.934 tt, 1.299 ff |
-| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.300 ns ss, 0.161 tt, 0.105 ff |
+| cells | about 37,000 estimated, 65,000 planned since (ceiling 74,000 logic) | 65,066 synthesized; 549,247 um2 of cells after routing |
+| setup at ss, both modes | met | +0.163 ns |
+| hold at ss, tt and ff, both modes | met | +0.078 ns (shift at ff) |
+| port register skew | 0.5 ns with macros | 0.118 ns (clk_core, func at ss) |
+| slew and capacitance | Liberty, SDC 0.5 ns | 43 slew pins over at ss (at most 0.559 ns) and none at tt (open); no capacitance miss |
+| clock-pin slew at tt | 150 ps | 130.5 ps |
+| clock insertion (project check) | at most 3.5 ns | 3.464 ns ss, 1.931 tt, 1.297 ff |
+| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.303 ns ss, 0.166 tt, 0.107 ff |
 | SRAM clock offsets against the schedule (project check) | within 0.2 ns | 12 of 12 pins within at every corner |
 | hold buffers (project check) | under 8% of cell area | 0.08% |
-| final region densities (project check) | 66% | west 63.4%, middle 61.0%, east 56.8% |
+| final region densities (project check) | 66% | west 63.5%, middle 61.0%, east 56.8% |
 | power in the workload | estimate | 161.3 mW, of which 81.9 mW in the SRAMs at 10 mW each (an estimate) |
 | static IR drop, fed at the west and east met5 pins | at most 2.5% per rail | 0.47% (8.4 mV), an estimate with the SRAMs at 10 mW |
 | routing, DRC, LVS | clean | clean (SRAMs as the kit's black boxes) |
@@ -66,62 +65,56 @@ whole block is timed at once in every check.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not declared. Closing-4, the
-last run whose sign-off ended in SIGNOFF OPEN, gives the figures above: 27
-of sign-off's checks pass, and the one open check is electrical slew, which
-stands in `signoff/pending`; every project check passes. `signoff run
---release` was not run, since it needs every check closed. RTL freeze is
-declared at commit 0713b10, and the die outline is held at 2208.90 x
-1104.45 um.
+The block is not signed off, and release 1.0 is not declared. Closing-6
+gives the figures above and ends in SIGNOFF OPEN: 27 of sign-off's checks
+pass, and the one open check is electrical slew at ss, which stands in
+`signoff/pending`; every project check passes. `signoff run --release` was not run,
+since it needs every check closed. RTL freeze is declared at commit 0713b10,
+and the die outline is held at 2208.90 x 1104.45 um.
 
-Closing-5 (`runs/closing-5.rst`) repeated closing-4's stages bit for bit
-from a clean checkout and rebuilt the ECO stage, whose route had stopped in
-closing-3 and closing-4. The ECO now routes its changes (the detailed router
-had refused guides that antenna repair marks congested), bounds how far a
-resized cell may move, buffers the nets of cells that do not fit, and runs
-two rounds: on its own extraction it took the slew misses from 102 to 45,
-with setup at +0.088 ns and hold at +0.090 ns. Its sign-off, at commit
-71cd295, failed: five cells that the ECO sent back to their routed place kept
-the orientation of the row the legalizer had tried, which made a VDD to VSS
-short on met1 and stopped the IR check. Commit ce8d342 restores their
-orientation and checks every cell against its row; the check stopped both
-ECO rounds of the next start on three cells, because the orientation was set
-after the place and moved them a row, and ad0c225 sets it first. The ECO and
-sign-off at ad0c225 (closing-6) had not finished when this was written, so
-no figure here rests on them.
+Closing-5 and closing-6 (`runs/closing-5.rst`) repeated closing-4's stages
+bit for bit from a clean checkout and rebuilt the ECO stage, whose route had
+stopped in closing-3 and closing-4. The ECO now routes its changes (the
+detailed router had refused guides that antenna repair marks congested),
+bounds how far a resized cell may move, buffers the nets of cells that do
+not fit, checks every cell's orientation against its row, and runs two
+rounds. Closing-5's sign-off (71cd295) failed on five cells that the ECO had
+sent back in the wrong orientation; closing-6 (ad0c225) has the fix.
 
-Closed since signoff-2, the last sign-off before closing-2 to closing-4:
+Closed since signoff-2, the last sign-off before closing-2 to closing-6:
 
-- Setup at ss: -1.782 ns at signoff-2, +0.317 ns. The matched filter is
-  mapped for delay as well as the detector (`flow/settings.tcl`).
+- Setup at ss: -1.782 ns at signoff-2, +0.317 ns on closing-4 and
+  +0.163 ns on closing-6, where the ECO's buffers took some of it. The
+  matched filter is mapped for delay as well as the detector
+  (`flow/settings.tcl`).
 - The clock tree: insertion 4.571 ns at signoff-2 and 4.043 ns on
-  closing-2, 3.465 ns; skew 0.872 and 0.729 ns, then 0.300 ns; every SRAM
-  pin on its offset at every corner; clock-pin slew at tt 243 ps, then
-  130 ps. Two levels of `clkbuf_16` under every gate, 32 clusters with a
-  tap for every four, a gate beside each SRAM clock pin
+  closing-2, 3.465 ns on closing-4; skew 0.872 and 0.729 ns, then 0.300 ns;
+  every SRAM pin on its offset at every corner; clock-pin slew at tt 243 ps,
+  then 130 ps. Two levels of `clkbuf_16` under every gate, 32 clusters with
+  a tap for every four, a gate beside each SRAM clock pin
   (`runs/clock-tree-3.rst`, `doc/clock_schedule.rst`).
 - Antennas (one net at signoff-2), capacitance (17 pins), region densities
   (70.6% west), and DRC, LVS and IR as before. The SRAM select pins of
   port 1 have `buf_8` drivers.
+- Slew at tt: 3 pins on closing-4, none on closing-6.
 - The ECO stage keeps its repair only where a second extraction shows it
-  better than the routed database (`runs/closing-2.rst`).
-- The hand-off views build and read back on the closing database, and
-  `doc/integration.rst` and `doc/clock_schedule.rst` carry closing-4's
-  figures.
+  better than the database it started from (`runs/closing-2.rst`,
+  `runs/closing-5.rst`).
+- The hand-off views build and read back on the closing database.
 
 Open:
 
-- Slew: 102 pins over 0.5 ns at ss and 3 at tt on closing-4, on a few
-  dozen logic nets of the timing and carrier recovery and the synthesis
-  bank, 0.5 to 0.92 ns (from 2,728 pins at signoff-2, 302 on closing-2 and
-  89 on closing-3). Closing-5's ECO, whose route now finishes, took them to
-  45 pins at ss and none at tt (0.50 to 0.62 ns) on sign-off's extraction,
-  but that sign-off failed on the ECO's orientation fault (above); the misses
-  left are wire slews on nets whose drivers could not be sized up in place,
-  some driving the ECO's own buffers (`runs/closing-5.rst`). The row in
-  `signoff/pending` gives the cause.
-- The ECO at ad0c225 has not been through sign-off (closing-6, started).
-- Clock insertion is within 35 ps of the 3.5 ns limit at ss, and the plan's
+- Slew at ss: 43 pins over 0.5 ns on closing-6, at most 0.559 ns, on about
+  twenty logic nets of the timing and carrier recovery and the synthesis
+  bank (2,728 pins at signoff-2, 302 on closing-2, 89 on closing-3, 102 on
+  closing-4). They are wire slews on nets whose drivers could not be sized
+  up in place, some driving the ECO's own buffers (`runs/closing-5.rst`).
+  The row in `signoff/pending` gives the cause.
+- `doc/integration.rst` and `doc/clock_schedule.rst` carry closing-4's
+  figures. Closing-6 differs from closing-4 only by the ECO's logic
+  changes, and its sign-off moved the mean clk_core arrival by 6 ps at ss;
+  their tables were not remade from closing-6.
+- Clock insertion is within 36 ps of the 3.5 ns limit at ss, and the plan's
   3.3 ns is not met.
 - The timing integrator's 24-bit saturation can never act and is excluded
   from coverage with that reason; the RTL is frozen with it.
@@ -191,5 +184,5 @@ The root `Makefile` pins the thread counts (`THREADS=8`,
 `ROUTE_THREADS=13`, sign-off on 12 cores), since they are part of each
 stage's inputs, and runs `flow/Makefile` with `build/` in this checkout.
 `build/` may be a link to a folder elsewhere. A stage reruns when the
-content of its inputs changes. `make signoff` took about two and a half hours on closing-4 and
+content of its inputs changes. `make signoff` took about two and a half hours on closing-4 (the ECO stage takes about an hour of it since closing-6) and
 runs outside CI; it records its run in `runs/signoff.csv`.
