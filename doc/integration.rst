@@ -13,10 +13,11 @@ The ports and registers are specified in ``doc/interface.rst``, and the function
 budgets in ``doc/plan.rst``. This note is for the team that places the block in the chip.
 
 The block is not signed off yet. Every measured figure below comes from closing-4, the latest
-run whose sign-off ended in SIGNOFF OPEN (``runs/closing-4.rst``). Closing-5 repeated its stages
-up to detailed routing bit for bit and then ran a rebuilt ECO stage, whose database failed
-sign-off on five cells placed in the wrong orientation (``runs/closing-5.rst``); none of its
-figures is used here. Closing-4 ran ``make signoff`` in a
+run whose figures were measured for this note (``runs/closing-4.rst``). Closing-5 and closing-6
+repeated its stages up to detailed routing bit for bit and then ran a rebuilt ECO stage
+(``runs/closing-5.rst``). Closing-6's sign-off also ended in SIGNOFF OPEN, with 43 slew pins at
+ss in place of 102, setup +0.163 ns and hold +0.078 ns; the tables below were not remade from
+it. Closing-4 ran ``make signoff`` in a
 clean clone at commit 6b39f11. Its stages came from 830d1cb, and the later commits changed no
 stage input. The ECO stage's repair could not route its changes (``DRT-0352``), so the stage
 kept the routed database, and the block measured here is closing-4's detailed route. Sign-off

@@ -111,9 +111,11 @@ Open:
   up in place, some driving the ECO's own buffers (`runs/closing-5.rst`).
   The row in `signoff/pending` gives the cause.
 - `doc/integration.rst` and `doc/clock_schedule.rst` carry closing-4's
-  figures. Closing-6 differs from closing-4 only by the ECO's logic
-  changes, and its sign-off moved the mean clk_core arrival by 6 ps at ss;
-  their tables were not remade from closing-6.
+  figures. Closing-6 differs from closing-4 by the ECO's changes (40
+  cells added, others resized, and the nets they touch rerouted, among
+  them the nets of two flops named by `DRT-1231`), and its sign-off moved
+  the mean clk_core arrival by 6 ps at ss; their tables were not remade
+  from closing-6.
 - Clock insertion is within 36 ps of the 3.5 ns limit at ss, and the plan's
   3.3 ns is not met.
 - The timing integrator's 24-bit saturation can never act and is excluded
