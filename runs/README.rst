@@ -249,6 +249,16 @@ reached. Each run's record is beside this table.
      - 73 markers, all at the five cells
      - 549,288
      - ``closing-5.rst``
+   * - closing-6, first start
+     - ce8d342
+     - ECO stage of the same clone: the new orientation check stopped both ECO rounds on three cells sent back a row off (orientation set after the place), so both kept the routed database; stopped before sign-off and started again at ad0c225
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``closing-5.rst``
    * - closing-6
      - 90738b0 (stages to detailed route, as closing-5), ad0c225 (ECO to sign-off)
      - ``make signoff`` in closing-5's clone at ad0c225: ECO in two rounds with the orientation fix (102 to 57 to 43 electrical misses on its extraction); sign-off SIGNOFF OPEN, slew at ss the one open check (43 pins, none at tt)

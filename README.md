@@ -36,7 +36,7 @@ timing figure that involves them is an estimate.
 | mutants caught, all and control | 26 of 30, 14 of 20 | 93.3%, 100%; survivors 6 and 12 proved equivalent (`tests/mutants/`), 99 caught by reset_stale |
 | gate-level runs, synthesized and final netlists | all pass | 24 of 24 |
 | equivalence, synthesized against final netlist | proved | pass |
-| RTL against the final netlist | proved | pass; 471 of 15,062 points rest on 20,000 random cycles, not a proof |
+| RTL against the final netlist | proved | pass; 467 of 15,062 points rest on 20,000 random cycles, not a proof |
 | latency between the buffers (P) | at most 40 cycles | 29 (RTL count, `doc/plan.rst`) |
 | die outline, held since RTL freeze | 2,439,000 to 2,440,300 um2 | 2208.90 x 1104.45 um (2,439,620 um2) |
 | macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 |
