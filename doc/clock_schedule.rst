@@ -30,18 +30,18 @@ each of 16 clusters, which took 0.3 ns at ss into a load of a few femtofarads (c
 then one tap for each four of 16 clusters, whose gates spread over a quarter of the die and saw
 0.55 ns of clock slew at ss (closing-3, over the SDC's 0.5 ns).
 
-Below each gate stand two levels of ``clkbuf_16``, whatever the gate's size: a root at the
-middle of its flops and a leaf for each cluster of at most 20 flops, the clusters halved by count
-along the longer side (``local_tree`` in ``flow/cts.tcl``). Trees of 26 and of 160 flops then
-differ in the root's load, not in depth, and track across corners. The tree builder made one to
-four levels by size. Leaves of 37 flops gave up to 0.23 ns of clock-pin slew at tt on route
-estimates, against the 150 ps limit. Buffers ahead of the early trees bring every tree's middle
-arrival at ss to within about 0.15 ns of the latest. The balance is judged once on placement
-estimates in the clock tree stage and again on global-route parasitics before repair. Each SRAM
-clock pin hangs on its own gate through one ``clkbuf_16``; both stand together just outside the
-macro's halo, straight out from the pin (port 1's pins, on the core's edge, get the nearest free
-sites), and ``clkbuf_4`` trim buffers go between the gate and the ``clkbuf_16`` where the pin
-would otherwise run early of its planned offset.
+Below each gate stand two levels of ``clkbuf_16``, whatever the gate's size: a root at the middle
+of its flops and a leaf for each cluster of at most 20 flops, the clusters halved by count along
+the longer side (``local_tree`` in ``flow/cts.tcl``). Trees of 26 and of 160 flops then differ in
+the root's load, not in depth, and track across corners. The tree builder made one to four levels
+by size. Leaves of 37 flops gave up to 0.23 ns of clock-pin slew at tt on the route stage's
+estimates in closing-3, against the 150 ps limit. Buffers ahead of the early trees bring every
+tree's middle arrival at ss to within about 0.15 ns of the latest. The balance is judged once on
+placement estimates in the clock tree stage and again on global-route parasitics before repair.
+Each SRAM clock pin hangs on its own gate through one ``clkbuf_16``; both stand together just
+outside the macro's halo, straight out from the pin (port 1's pins, on the core's edge, get the
+nearest free sites), and ``clkbuf_4`` trim buffers go between the gate and the ``clkbuf_16`` where
+the pin would otherwise run early of its planned offset.
 
 ``clk_reg`` has a plain tree. In shift mode one scan clock drives both pins, so the clock tree
 stage puts delay cells (``clkdlybuf4s50_2``) at the root of the ``clk_reg`` tree until its mean
@@ -76,7 +76,9 @@ corners, and trims it with clkbuf_4 at ss where it runs more than half a buffer 
 within 0.2 ns of its planned offset, at every corner, and reports the absolute difference as
 well. A block's insertion is balanced at chip level, so the offset is what the schedule fixes.
 
+========================== ====== ====== ======
 Sink                       ss     tt     ff
+========================== ====== ====== ======
 Mean flop arrival          3.00   1.65   1.10
 u_deskew.ram0.macro/clk0   2.60   1.43   0.95
 u_deskew.ram0.macro/clk1   2.60   1.43   0.95
@@ -90,6 +92,7 @@ u_symbuf.ram0.macro/clk0   2.60   1.43   0.95
 u_symbuf.ram0.macro/clk1   2.60   1.43   0.95
 u_symbuf.ram1.macro/clk0   2.60   1.43   0.95
 u_symbuf.ram1.macro/clk1   2.60   1.43   0.95
+========================== ====== ====== ======
 
 The reason is the same for every row: hold at the macro inputs at ff against a typical-only
 model, paid for by the full-cycle input paths, with the half-cycle read path left 4 ns to spare.
@@ -103,44 +106,49 @@ at most 3.5 ns of insertion, and at most 0.6 ns of skew among unscheduled sinks 
 Measured
 --------
 
-The latest measurement is from run closing-4, the tree described above, on sign-off's extracted
-parasitics of its final database, by ``flow/check_clocks.tcl`` at each corner. Every SRAM pin is
-given as its offset from the mean flop arrival, the figure that the schedule fixes, and the
-difference is the measured offset less the planned one. Every pin lies within the 0.2 ns
-tolerance at every corner (the largest difference is -0.14 ns, ``u_deskew.ram0.macro/clk1`` at ss). The reason
-for each planned offset is the one given above.
+The latest measurement is from run closing-6, on sign-off's extracted parasitics of its final
+database after the ECO, by ``flow/check_clocks.tcl`` (``make checks``) at each corner. Closing-6
+keeps the tree that closing-4 built, the one described above, since its stages up to detailed
+routing are closing-4's bit for bit. Every SRAM pin is given as its offset from the mean flop
+arrival, the figure that the schedule fixes, and the difference is the measured offset less the
+planned one. Every pin lies within the 0.2 ns tolerance at every corner. The largest difference
+is -0.134 ns (``u_deskew.ram0.macro/clk1`` at ss). The reason for each planned offset is the one
+given above.
 
-   =========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
-   Pin                         ss     plan   diff.  tt     plan   diff.  ff     plan   diff.
-   =========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
-   u_deskew.ram0.macro/clk0    -0.422 -0.400 -0.02  -0.250 -0.220 -0.03  -0.171 -0.150 -0.02
-   u_deskew.ram0.macro/clk1    -0.535 -0.400 -0.14  -0.300 -0.220 -0.08  -0.199 -0.150 -0.05
-   u_deskew.ram1.macro/clk0    -0.347 -0.400 +0.05  -0.211 -0.220 +0.01  -0.146 -0.150 +0.00
-   u_deskew.ram1.macro/clk1    -0.326 -0.400 +0.07  -0.188 -0.220 +0.03  -0.128 -0.150 +0.02
-   u_deskew.ram2.macro/clk0    -0.418 -0.400 -0.02  -0.247 -0.220 -0.03  -0.167 -0.150 -0.02
-   u_deskew.ram2.macro/clk1    -0.535 -0.400 -0.14  -0.300 -0.220 -0.08  -0.198 -0.150 -0.05
-   u_deskew.ram3.macro/clk0    -0.379 -0.400 +0.02  -0.224 -0.220 -0.00  -0.152 -0.150 -0.00
-   u_deskew.ram3.macro/clk1    -0.372 -0.400 +0.03  -0.216 -0.220 +0.00  -0.145 -0.150 +0.01
-   u_symbuf.ram0.macro/clk0    -0.530 -0.400 -0.13  -0.310 -0.220 -0.09  -0.210 -0.150 -0.06
-   u_symbuf.ram0.macro/clk1    -0.440 -0.400 -0.04  -0.249 -0.220 -0.03  -0.165 -0.150 -0.02
-   u_symbuf.ram1.macro/clk0    -0.452 -0.400 -0.05  -0.270 -0.220 -0.05  -0.186 -0.150 -0.04
-   u_symbuf.ram1.macro/clk1    -0.409 -0.400 -0.01  -0.234 -0.220 -0.01  -0.157 -0.150 -0.01
-   =========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
+=========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
+Pin                         ss     plan   diff.  tt     plan   diff.  ff     plan   diff.
+=========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
+u_deskew.ram0.macro/clk0    -0.425 -0.400 -0.02  -0.252 -0.220 -0.03  -0.172 -0.150 -0.02
+u_deskew.ram0.macro/clk1    -0.534 -0.400 -0.13  -0.300 -0.220 -0.08  -0.199 -0.150 -0.05
+u_deskew.ram1.macro/clk0    -0.353 -0.400 +0.05  -0.215 -0.220 +0.01  -0.148 -0.150 +0.00
+u_deskew.ram1.macro/clk1    -0.362 -0.400 +0.04  -0.213 -0.220 +0.01  -0.145 -0.150 +0.01
+u_deskew.ram2.macro/clk0    -0.418 -0.400 -0.02  -0.247 -0.220 -0.03  -0.168 -0.150 -0.02
+u_deskew.ram2.macro/clk1    -0.533 -0.400 -0.13  -0.299 -0.220 -0.08  -0.198 -0.150 -0.05
+u_deskew.ram3.macro/clk0    -0.387 -0.400 +0.01  -0.228 -0.220 -0.01  -0.155 -0.150 -0.01
+u_deskew.ram3.macro/clk1    -0.384 -0.400 +0.02  -0.224 -0.220 -0.00  -0.151 -0.150 -0.00
+u_symbuf.ram0.macro/clk0    -0.527 -0.400 -0.13  -0.308 -0.220 -0.09  -0.209 -0.150 -0.06
+u_symbuf.ram0.macro/clk1    -0.436 -0.400 -0.04  -0.246 -0.220 -0.03  -0.164 -0.150 -0.01
+u_symbuf.ram1.macro/clk0    -0.444 -0.400 -0.04  -0.265 -0.220 -0.05  -0.183 -0.150 -0.03
+u_symbuf.ram1.macro/clk1    -0.405 -0.400 -0.01  -0.231 -0.220 -0.01  -0.155 -0.150 -0.01
+=========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
-The planned mean flop arrival was 3.00 ns at ss, and closing-4 measured 3.29 ns, so the absolute
+Against closing-4, the ECO's changes moved no offset by more than 0.036 ns. The largest move is
+``u_deskew.ram1.macro/clk1`` at ss, from -0.326 to -0.362 ns, which is closer to its plan. The
+planned mean flop arrival was 3.00 ns at ss, and closing-6 measured 3.29 ns, so the absolute
 arrivals run about 0.3 ns later than the planned column of the schedule table, while the offsets
 hold.
 
 Insertion of the unscheduled sinks, in ns from the clock pins, on the same database, with the
 SDC's 5% derate:
 
-   ============ ======= ======= ======= ======= ======= ======= ======= ======= =======
-   Clock        ss min  ss mean ss max  tt min  tt mean tt max  ff min  ff mean ff max
-   ============ ======= ======= ======= ======= ======= ======= ======= ======= =======
-   clk_core     3.165   3.294   3.465   1.772   1.841   1.934   1.195   1.239   1.299
-   clk_reg      3.307   3.325   3.336   1.831   1.843   1.850   1.222   1.231   1.237
-   ============ ======= ======= ======= ======= ======= ======= ======= ======= =======
+============ ======= ======= ======= ======= ======= ======= ======= ======= =======
+Clock        ss min  ss mean ss max  tt min  tt mean tt max  ff min  ff mean ff max
+============ ======= ======= ======= ======= ======= ======= ======= ======= =======
+clk_core     3.160   3.288   3.464   1.764   1.838   1.931   1.190   1.237   1.297
+clk_reg      3.306   3.324   3.334   1.829   1.841   1.847   1.221   1.230   1.235
+============ ======= ======= ======= ======= ======= ======= ======= ======= =======
 
-clk_core's insertion (3.465 ns at ss) is within the 3.5 ns limit and its skew (0.300 ns at ss)
-within 0.6 ns at every corner. clk_reg's mean lies within 0.04 ns of clk_core's at every corner,
-as the shift-mode match wants. Chip-level balancing should use the means of this table.
+clk_core's insertion (3.464 ns at ss) is within the 3.5 ns limit and its skew (0.303 ns at ss)
+within 0.6 ns at every corner. clk_reg's mean lies within 0.04 ns of clk_core's at every corner
+(0.036 ns after it at ss), as the shift-mode match wants. Chip-level balancing should use the
+means of this table.

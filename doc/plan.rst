@@ -618,7 +618,7 @@ review or a failing test.
 
 At 46% utilization of the synthesized cell area the floorplan gives a die
 of 2208.90 x 1104.45 um (2,439,620 um2) with the core at (10.12, 10.88) to
-(2198.34, 1096.16). That outline is now held as a goal, and the sign-off
+(2198.34, 1093.44), 398 rows. That outline is now held as a goal, and the sign-off
 configuration bounds the die's width and height by it.
 
 Budgets
