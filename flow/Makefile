@@ -104,18 +104,20 @@ droute: groute
 # repair on the routed database with its own extraction, then incremental routing
 ECO_DB := $(BUILD)/eco/$(TOP).odb
 
-# Two rounds: the second repairs what the first left, on its own extraction, since repair on
+# Three rounds: each repairs what the last left, on its own extraction, since repair on
 # extracted wires sees no parasitics on the nets that it makes (closing-5's first round: 102
-# electrical misses to 55, most on new buffers' nets). Each round keeps its repair only where
-# its second extraction shows it better.
+# electrical misses to 55, most on new buffers' nets; closing-6's second: 57 to 43; a third on
+# closing-6's database: 43 to 34, runs/closing-7.rst). Each round keeps its repair only where its
+# second extraction shows it better.
 eco: droute
 	@mkdir -p $(BUILD)/eco
 	@cd $(ROOT) && $(STAMP) $(BUILD)/eco $(ECO_DB) $(BUILD)/eco/eco.log \
 	  $(FINAL_DB) $(SDC) flow/extract.tcl flow/eco.tcl flow/eco_measure.tcl flow/eco_choose.sh flow/eco_round.sh flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
 	  env TOP=$(TOP) OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" QT_QPA_PLATFORM=offscreen \
-	  sh -c 'rm -rf $(BUILD)/eco/round2 && flow/eco_round.sh $(BUILD)/final $(BUILD)/eco && \
+	  sh -c 'rm -rf $(BUILD)/eco/round2 $(BUILD)/eco/round3 && flow/eco_round.sh $(BUILD)/final $(BUILD)/eco && \
 	    flow/eco_round.sh $(BUILD)/eco $(BUILD)/eco/round2 && \
-	    for ext in odb def v png; do cp $(BUILD)/eco/round2/$(TOP).$$ext $(BUILD)/eco/$(TOP).$$ext; done'
+	    flow/eco_round.sh $(BUILD)/eco/round2 $(BUILD)/eco/round3 && \
+	    for ext in odb def v png; do cp $(BUILD)/eco/round3/$(TOP).$$ext $(BUILD)/eco/$(TOP).$$ext; done'
 
 gds: eco
 	@mkdir -p $(BUILD)/gds

@@ -85,7 +85,7 @@ proc check_orientations {block} {
 # antenna diodes among them, for 207 electrical misses and -1.78 ns. A resized cell that cannot
 # be placed within the bound goes back to its routed master and place; a new buffer may move
 # further, since all its wires are new. Returns the cells sent back.
-proc bounded_legalize {before} {
+proc bounded_legalize {before {droppable {}}} {
   upvar out out block block eco_max_move eco_max_move pass pass
   set locked {}
   foreach inst [$block getInsts] {
@@ -112,6 +112,12 @@ proc bounded_legalize {before} {
       if {$inst eq "NULL"} {
         error "ECO legalization named $name, which is not in the block"
       }
+      if {$name in $droppable} {
+        puts "ECO: $name does not fit within $eco_max_move um; taken out again"
+        drop_buffer $inst
+        incr resized
+        continue
+      }
       if {![dict exists $before $name]} continue
       lassign [dict get $before $name] master x y orient
       puts "ECO: $name does not fit within $eco_max_move um as [[$inst getMaster] getName]; back to $master"
@@ -137,6 +143,33 @@ proc bounded_legalize {before} {
   return $reverted
 }
 
+# Takes out a buffer that was just inserted: its loads go back to its input net, whose wires go
+# too, so that it is routed again as it now stands.
+proc drop_buffer {inst} {
+  set input {}
+  set output {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$input in {{} NULL} || $output in {{} NULL}} {
+    error "ECO: [$inst getName] is not a buffer with both nets"
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  if {[$input getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input getWire]
+  }
+}
+
 # Repair on the extracted wires. A cell sent back by the bound is held (dont_touch) in the next
 # pass, so that repair buffers its net instead: closing-5's first bounded trial sent back 54 of
 # the 78 resized cells, the drivers of the worst nets among them.
@@ -159,7 +192,107 @@ for {set pass 0} {$pass < $eco_passes} {incr pass} {
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+
+# Nets that repair_design leaves within the margin of the slew limit each get one buffer. It
+# neither buffers a net whose driver is at its largest size (closing-6: mux2i_4 u_synth._4649_,
+# 0.554 ns at a nand2_1 91 um away), nor one whose loads cluster behind a long wire from a buffer
+# (buf_12 wire2267, 0.543 ns at nine loads 420 um away), and the driver of a cell sent back above
+# keeps its slew (buf_4 u_timing.u_middle._284_, 0.557 ns at ten loads); those three nets held
+# 16 of closing-6's 43 pins over the limit through all its repair passes. Where the loads lie
+# together (eco_cluster_span) and far from the driver (eco_cluster_distance), the buffer goes to
+# their centre and takes the far end of the wire; elsewhere it goes beside the driver, which then
+# drives only its input. It is legalized within the bound above and taken out again where it does
+# not fit: a trial that let cells move 30 um sent them into crowded rows whose rerouted nets came
+# out 20 times their span (0.093 pF on a 20 um net, 2.78 ns of slew; runs/closing-7.rst). The
+# worst pins come from the report of slew checks, whose lines are all read; a line that does not
+# parse stops the stage.
+set eco_cluster_span 80
+set eco_cluster_distance 150
+proc buffer_slow_nets {} {
+  upvar block block dbu dbu slew_margin slew_margin out out eco_cluster_span span eco_cluster_distance distance
+  set report $out/slew_left.txt
+  report_check_types -max_slew -max_count 2000 -digits 4 > $report
+  set nets [dict create]
+  set lines 0
+  foreach line [split [exec cat $report] \n] {
+    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit|^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-?[\d.]+)\s+\((VIOLATED|MET)\)$} $line -> name limit slew slack]} {
+      error "ECO: slew report line not understood: $line"
+    }
+    incr lines
+    if {$slack >= $limit * $slew_margin / 100.0} continue
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "ECO: the slew report names $name, which is not a pin of the block"
+    }
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+  }
+  if {$lines == 0} {
+    error "ECO: the slew report ($report) lists no pin"
+  }
+  set known [dict create]
+  foreach inst [$block getInsts] {
+    dict set known [$inst getName] 1
+  }
+  set added {}
+  dict for {name net} $nets {
+    set dnet [sta::sta_to_db_net $net]
+    if {[$dnet isSpecial] || [$dnet isDoNotTouch] || [llength [$dnet getBTerms]] > 0} {
+      puts "ECO: slew on $name, a net that takes no buffer (special, held or on a port)"
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $drivers] != 1 || [llength $loads] == 0} {
+      puts "ECO: slew on $name, a net without one driving cell and its loads"
+      continue
+    }
+    set driver [sta::sta_to_db_inst [[lindex $drivers 0] instance]]
+    set xs {}
+    set ys {}
+    foreach pin $loads {
+      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$driver getLocation] dx dy
+    set dx [expr {$dx / double($dbu)}]
+    set dy [expr {$dy / double($dbu)}]
+    set load_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$load_span <= $span && abs($cx - $dx) + abs($cy - $dy) >= $distance} {
+      set x $cx
+      set y $cy
+      set where "at its loads"
+    } else {
+      set x $dx
+      set y $dy
+      set where "beside [$driver getName]"
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -net $net -load_pins $loads \
+      -location [list [format %.3f $x] [format %.3f $y]] -buffer_name eco_slew -net_name eco_slew_net
+    set buffer [sta::sta_to_db_inst [[lindex [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction==output"] 0] instance]]
+    if {[dict exists $known [$buffer getName]] || [[$buffer getMaster] getName] ne "sky130_fd_sc_hd__buf_6"} {
+      error "ECO: no new buffer drives [get_full_name [lindex $loads 0]] after insert_buffer on $name"
+    }
+    puts "ECO: buf_6 [$buffer getName] on $name ([llength $loads] loads), $where"
+    lappend added [$buffer getName]
+  }
+  return $added
+}
+set pass slew
+set added [buffer_slow_nets]
+puts "ECO: [llength $added] nets near the slew limit buffered"
+if {[llength $added] > 0} {
+  set reverted [bounded_legalize $before $added]
+  if {[llength $reverted] > 0} {
+    error "ECO: the slew buffers' legalization sent resized cells back: [lmap inst $reverted {$inst getName}]"
+  }
+}
 check_orientations $block
+
 set far {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

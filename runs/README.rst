@@ -269,3 +269,23 @@ reached. Each run's record is beside this table.
      - 0 markers, DRC clean
      - 549,247
      - ``closing-5.rst``
+   * - eco-trial-7a
+     - d9b0594 and the working tree
+     - one ECO round on closing-6's final database: resized cells bounded to 30 um in a second tier, one buffer on each net near the slew limit; not kept (rerouted nets of moved cells far longer than their span)
+     - -1.636 on its extraction
+     - -10.107
+     - +0.087
+     - --
+     - --
+     - --
+     - ``closing-7.rst``
+   * - eco-trial-7b
+     - d9b0594 and the working tree
+     - one ECO round on closing-6's final database: 10 um bound, one buffer on each net near the slew limit, taken out where it does not fit; kept (43 to 34 electrical misses on its extraction)
+     - +0.131 on its extraction
+     - 0.000
+     - +0.092
+     - --
+     - --
+     - --
+     - ``closing-7.rst``
