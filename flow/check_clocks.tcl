@@ -26,23 +26,52 @@ set tap_budget 1.9
 set schedule [dict create]
 set planned_mean [dict create]
 set doc [open [file dirname [info script]]/../doc/clock_schedule.rst]
+# Only the table headed "Sink" is read, from its header to its closing border: the measured table
+# further on has rows under the same pin names, and a reading of the whole file took its measured
+# offsets for planned arrivals (closing-7's first check: 12 misses at ss). A pin planned twice, a
+# second plan table, or a table that does not close stops the check.
 set columns {}
+set state before
+set borders 0
 foreach line [split [read $doc] "\n"] {
   if {[regexp {^Sink\s+} $line]} {
+    if {$state ne "before"} {
+      error "doc/clock_schedule.rst has a second table headed Sink"
+    }
     set columns [lrange $line 1 end]
+    set state header
+    continue
+  }
+  if {$state eq "before" || $state eq "done"} continue
+  if {[regexp {^=+(\s+=+)+\s*$} $line]} {
+    incr borders
+    if {$borders == 2} {
+      set state done
+    }
+    continue
   }
   if {[regexp {^Mean flop arrival\s+(.*)$} $line -> rest]} {
     foreach column $columns value [lrange $rest 0 [expr {[llength $columns] - 1}]] {
       dict set planned_mean $column $value
     }
-  }
-  if {[regexp {^(u_\S+\.macro/clk[01])\s+(.*)$} $line -> name rest]} {
+  } elseif {[regexp {^(u_\S+\.macro/clk[01])\s+(.*)$} $line -> name rest]} {
+    if {[dict exists $schedule $name]} {
+      error "doc/clock_schedule.rst plans $name twice"
+    }
     foreach column $columns value [lrange $rest 0 [expr {[llength $columns] - 1}]] {
+      if {![string is double -strict $value]} {
+        error "doc/clock_schedule.rst: planned $column arrival of $name is not a number: $value"
+      }
       dict set schedule $name $column $value
     }
+  } else {
+    error "doc/clock_schedule.rst: line not understood in the plan table: $line"
   }
 }
 close $doc
+if {$state ne "done"} {
+  error "doc/clock_schedule.rst: the plan table headed Sink is missing or does not close"
+}
 if {[dict size $planned_mean] != 3} {
   error "doc/clock_schedule.rst gives no planned mean flop arrival for ss, tt and ff"
 }
