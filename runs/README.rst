@@ -289,3 +289,23 @@ reached. Each run's record is beside this table.
      - --
      - --
      - ``closing-7.rst``
+   * - closing-7
+     - de7212e (every stage, empty build folder), 14fa415 (project checks again)
+     - ``make signoff``: stages to detailed route equal closing-4's; ECO round 1 kept (102 to 43 electrical misses on its extraction), rounds 2 and 3 not kept (47); sign-off SIGNOFF OPEN, slew at ss the one open check (43 pins, at most 0.643 ns, none at tt)
+     - +0.152 at sign-off
+     - 0.000
+     - +0.079 at sign-off (shift, ff)
+     - 0
+     - 0 markers, DRC clean
+     - 549,160
+     - ``closing-7.rst``
+   * - eco-trial-7v
+     - de7212e and a worktree
+     - one ECO round on closing-7's routed database at 2 threads: slew buffers placed without the 10 um bound, taken out beyond 30 um (31 of 37 kept); stopped in its route, no figure
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``closing-7.rst``

@@ -10,25 +10,26 @@ that pad every symbol to a programmed constant latency. It is one flat
 block, `conch_demod`, in sky130hd at 82.5 MHz (12.121 ns) at
 ss_100C_1v60, with about 65,000 standard cells and six SRAM macros.
 
-![Routed layout, run closing-6](runs/routed.png)
+![Routed layout, run closing-7](runs/routed.png)
 
-The routed design (run closing-6): the four deskew SRAMs at the west end, the
+The routed design (run closing-7): the four deskew SRAMs at the west end, the
 two symbol SRAMs at the east end, standard cells in the centre band and the
 middle section, supply pins on the west and east edges. `runs/density.png`
 shows its placement density.
 
 ## Targets and results
 
-Every figure below is from closing-6, `make signoff` at commit ad0c225 in
-the clone that closing-5 started from a clean checkout: its stages up to
-detailed routing ran at 90738b0 and equal closing-4's bit for bit, and its
-ECO stage and sign-off ran at ad0c225 (`runs/closing-5.rst`, which records
-both runs). Later commits changed no stage input. Figures are
-sign-off's unless marked as the project's own check, which reads sign-off's
-extracted parasitics. The SRAMs have only a typical timing view, so every
+Every figure below is from closing-7, `make signoff` at commit de7212e with
+an empty build folder: every stage ran, and the stages up to detailed
+routing equal closing-4's bit for bit (`runs/closing-7.rst`). The project's
+own checks (`make checks`) stopped in that run on a fault of the clock
+check, which read the measured table of `doc/clock_schedule.rst` as its
+plan; they were run again on the same database at 14fa415, whose
+only change to the flow is that check. Figures are sign-off's unless marked
+as the project's own check, which reads sign-off's extracted parasitics. The SRAMs have only a typical timing view, so every
 timing figure that involves them is an estimate.
 
-| Target | Limit | Measured on closing-6 |
+| Target | Limit | Measured on closing-7 |
 |---|---|---|
 | throughput, symbols per 1,000 cycles | at least 995 | 999 |
 | testbench against the model | all pass | 16 of 16 items, with the pause and reset_stale cases |
@@ -36,22 +37,22 @@ timing figure that involves them is an estimate.
 | mutants caught, all and control | 26 of 30, 14 of 20 | 93.3%, 100%; survivors 6 and 12 proved equivalent (`tests/mutants/`), 99 caught by reset_stale |
 | gate-level runs, synthesized and final netlists | all pass | 24 of 24 |
 | equivalence, synthesized against final netlist | proved | pass |
-| RTL against the final netlist | proved | pass; 467 of 15,062 points rest on 20,000 random cycles, not a proof |
+| RTL against the final netlist | proved | pass; 468 of 15,062 points rest on 20,000 random cycles, not a proof |
 | latency between the buffers (P) | at most 40 cycles | 29 (RTL count, `doc/plan.rst`) |
 | die outline, held since RTL freeze | 2,439,000 to 2,440,300 um2 | 2208.90 x 1104.45 um (2,439,620 um2) |
 | macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 |
-| cells | about 37,000 estimated, 65,000 planned since (ceiling 74,000 logic) | 65,066 synthesized; 549,247 um2 of cells after routing |
-| setup at ss, both modes | met | +0.163 ns |
-| hold at ss, tt and ff, both modes | met | +0.078 ns (shift at ff) |
+| cells | about 37,000 estimated, 65,000 planned since (ceiling 74,000 logic) | 65,066 synthesized; 549,160 um2 of cells after routing |
+| setup at ss, both modes | met | +0.152 ns |
+| hold at ss, tt and ff, both modes | met | +0.079 ns (shift at ff) |
 | port register skew | 0.5 ns with macros | 0.118 ns (clk_core, func at ss) |
-| slew and capacitance | Liberty, SDC 0.5 ns | 43 slew pins over at ss (at most 0.559 ns) and none at tt (open); no capacitance miss |
-| clock-pin slew at tt | 150 ps | 130.5 ps |
-| clock insertion (project check) | at most 3.5 ns | 3.464 ns ss, 1.931 tt, 1.297 ff |
-| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.303 ns ss, 0.166 tt, 0.107 ff |
+| slew and capacitance | Liberty, SDC 0.5 ns | 43 slew pins over at ss (at most 0.643 ns) and none at tt (open); no capacitance miss |
+| clock-pin slew at tt | 150 ps | 131.3 ps |
+| clock insertion (project check) | at most 3.5 ns | 3.473 ns ss, 1.936 tt, 1.299 ff |
+| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.307 ns ss, 0.165 tt, 0.106 ff |
 | SRAM clock offsets against the schedule (project check) | within 0.2 ns | 12 of 12 pins within at every corner |
 | hold buffers (project check) | under 8% of cell area | 0.08% |
 | final region densities (project check) | 66% | west 63.5%, middle 61.0%, east 56.8% |
-| power in the workload | estimate | 161.3 mW, of which 81.9 mW in the SRAMs at 10 mW each (an estimate) |
+| power in the workload | estimate | 161.4 mW, of which 81.9 mW in the SRAMs at 10 mW each (an estimate) |
 | static IR drop, fed at the west and east met5 pins | at most 2.5% per rail | 0.47% (8.4 mV), an estimate with the SRAMs at 10 mW |
 | routing, DRC, LVS | clean | clean (SRAMs as the kit's black boxes) |
 | antennas | clean | clean |
@@ -65,26 +66,27 @@ whole block is timed at once in every check.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not declared. Closing-6
-gives the figures above and ends in SIGNOFF OPEN: 27 of sign-off's checks
+The block is not signed off, and release 1.0 is not declared. Closing-7
+gives the figures above and ends in SIGNOFF OPEN: 28 of sign-off's checks
 pass, and the one open check is electrical slew at ss, which stands in
-`signoff/pending`; every project check passes. `signoff run --release` was not run,
-since it needs every check closed. RTL freeze is declared at commit 0713b10,
-and the die outline is held at 2208.90 x 1104.45 um.
+`signoff/pending`. `signoff run --release` was not run, since it needs
+every check closed. RTL freeze is declared at commit 0713b10, and the die
+outline is held at 2208.90 x 1104.45 um.
 
-Closing-5 and closing-6 (`runs/closing-5.rst`) repeated closing-4's stages
-bit for bit from a clean checkout and rebuilt the ECO stage, whose route had
-stopped in closing-3 and closing-4. The ECO now routes its changes (the
-detailed router had refused guides that antenna repair marks congested),
-bounds how far a resized cell may move, buffers the nets of cells that do
-not fit, checks every cell's orientation against its row, and runs two
-rounds. Closing-5's sign-off (71cd295) failed on five cells that the ECO had
-sent back in the wrong orientation; closing-6 (ad0c225) has the fix.
+Closing-7 is the first run of the ECO stage as it stands (de7212e): three
+rounds, each with one buffer on every net left near the slew limit. Round 1
+took the ECO's own count of electrical misses from 102 to 43 and was kept;
+rounds 2 and 3 read 47 and were not kept, and round 3, which starts from the
+same database as round 2, repeated it exactly. Sign-off counts 43 slew pins
+at ss, as on closing-6, but its worst pin is a new one, 0.643 ns at the
+scan-out gates behind `wire3744`, a wire buffer that round 1's repair put
+in (`runs/closing-7.rst`).
 
-Closed since signoff-2, the last sign-off before closing-2 to closing-6:
+Closed since signoff-2, the last sign-off before closing-2 to closing-7:
 
-- Setup at ss: -1.782 ns at signoff-2, +0.317 ns on closing-4 and
-  +0.163 ns on closing-6, where the ECO's buffers took some of it. The
+- Setup at ss: -1.782 ns at signoff-2, +0.317 ns on closing-4,
+  +0.163 ns on closing-6 and +0.152 ns on closing-7, where the ECO's
+  buffers took some of it. The
   matched filter is mapped for delay as well as the detector
   (`flow/settings.tcl`).
 - The clock tree: insertion 4.571 ns at signoff-2 and 4.043 ns on
@@ -96,7 +98,7 @@ Closed since signoff-2, the last sign-off before closing-2 to closing-6:
 - Antennas (one net at signoff-2), capacitance (17 pins), region densities
   (70.6% west), and DRC, LVS and IR as before. The SRAM select pins of
   port 1 have `buf_8` drivers.
-- Slew at tt: 3 pins on closing-4, none on closing-6.
+- Slew at tt: 3 pins on closing-4, none on closing-6 and closing-7.
 - The ECO stage keeps its repair only where a second extraction shows it
   better than the database it started from (`runs/closing-2.rst`,
   `runs/closing-5.rst`).
@@ -104,19 +106,20 @@ Closed since signoff-2, the last sign-off before closing-2 to closing-6:
 
 Open:
 
-- Slew at ss: 43 pins over 0.5 ns on closing-6, at most 0.559 ns, on about
-  twenty logic nets of the timing and carrier recovery and the synthesis
-  bank (2,728 pins at signoff-2, 302 on closing-2, 89 on closing-3, 102 on
-  closing-4). They are wire slews on nets whose drivers could not be sized
-  up in place, some driving the ECO's own buffers (`runs/closing-5.rst`).
-  The row in `signoff/pending` gives the cause.
-- `doc/integration.rst` and `doc/clock_schedule.rst` carry closing-4's
-  figures. Closing-6 differs from closing-4 by the ECO's changes (40
-  cells added, others resized, and the nets they touch rerouted, among
-  them the nets of two flops named by `DRT-1231`), and its sign-off moved
-  the mean clk_core arrival by 6 ps at ss; their tables were not remade
-  from closing-6.
-- Clock insertion is within 36 ps of the 3.5 ns limit at ss, and the plan's
+- Slew at ss: 43 pins over 0.5 ns on closing-7, at most 0.643 ns (43 at
+  most 0.559 ns on closing-6; 2,728 pins at signoff-2, 302 on closing-2, 89
+  on closing-3, 102 on closing-4). They are wire slews on nets whose
+  drivers could not be sized up or buffered within 10 um of their place,
+  where the rows are full, and on nets that the ECO's own buffers drive,
+  whose routes it did not see (`runs/closing-5.rst`, `runs/closing-7.rst`).
+  The row in `signoff/pending` gives the cause. A fix at the cause, room
+  beside these drivers before routing, was not tried; nor was placing the
+  ECO's slew buffers up to 30 um away through a full route (a trial was
+  stopped before its route ended).
+- The ECO stage's second and third rounds cost over an hour each on
+  closing-7 and changed nothing, since a round that is not kept leaves the
+  next one the same database; the stage does not yet stop at such a round.
+- Clock insertion is within 27 ps of the 3.5 ns limit at ss on closing-7, and the plan's
   3.3 ns is not met.
 - The timing integrator's 24-bit saturation can never act and is excluded
   from coverage with that reason; the RTL is frozen with it.
@@ -174,7 +177,7 @@ make place               # scan stitched, ports buffered, repaired
 make cts                 # clock trees, balance, setup and hold repair in both modes
 make groute              # global route, repair, antennas, repair again
 make droute              # detailed route, fill: build/final/conch_demod.odb
-make eco                 # two rounds of repair on extracted wires, each kept only if a second extraction shows it better: build/eco/conch_demod.odb
+make eco                 # three rounds of repair on extracted wires, with one buffer on each net left near the slew limit, each round kept only if a second extraction shows it better: build/eco/conch_demod.odb
 make gds                 # build/gds/conch_demod.gds
 make views               # build/views: GDS, netlists, LEF, Liberty and SPEF per corner, SDC per mode
 make check_views         # every view read back against the netlist, the DEF and the kit's SRAMs
@@ -186,5 +189,6 @@ The root `Makefile` pins the thread counts (`THREADS=8`,
 `ROUTE_THREADS=13`, sign-off on 12 cores), since they are part of each
 stage's inputs, and runs `flow/Makefile` with `build/` in this checkout.
 `build/` may be a link to a folder elsewhere. A stage reruns when the
-content of its inputs changes. `make signoff` took about two and a half hours on closing-4 (the ECO stage takes about an hour of it since closing-6) and
-runs outside CI; it records its run in `runs/signoff.csv`.
+content of its inputs changes. `make signoff` took about six and a half hours on closing-7 from an empty
+build folder (detailed route 61 minutes, the ECO stage's three rounds
+about 3 h 50 min, sign-off 31 minutes) and runs outside CI; it records its run in `runs/signoff.csv`.
