@@ -25,9 +25,12 @@ routing equal closing-4's bit for bit (`runs/closing-7.rst`). The project's
 own checks (`make checks`) stopped in that run on a fault of the clock
 check, which read the measured table of `doc/clock_schedule.rst` as its
 plan; they were run again on the same database at 14fa415, whose
-only change to the flow is that check. Figures are sign-off's unless marked
-as the project's own check, which reads sign-off's extracted parasitics. The SRAMs have only a typical timing view, so every
-timing figure that involves them is an estimate.
+only change to the flow is that check. Commits after 14fa415 change
+documents and records only, so no stage input differs from de7212e's; a
+second `make signoff` at a later commit was not run. Figures are sign-off's
+unless marked as the project's own check, which reads sign-off's extracted
+parasitics. The SRAMs have only a typical timing view, so every timing
+figure that involves them is an estimate.
 
 | Target | Limit | Measured on closing-7 |
 |---|---|---|
@@ -103,6 +106,10 @@ Closed since signoff-2, the last sign-off before closing-2 to closing-7:
   better than the database it started from (`runs/closing-2.rst`,
   `runs/closing-5.rst`).
 - The hand-off views build and read back on the closing database.
+- The clock check (`flow/check_clocks.tcl`) read every row named after an
+  SRAM clock pin in `doc/clock_schedule.rst` as its plan, the measured
+  table too, and failed closing-7's first run of the checks; since 14fa415
+  it reads only the plan table and stops on a malformed one.
 
 Open:
 
