@@ -35,7 +35,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 PLACE_DB := $(BUILD)/place/$(TOP).odb
 
-.PHONY: lib synth floorplan place cts groute droute eco gds check clean
+.PHONY: lib synth floorplan place cts groute droute eco slew gds check clean
 
 # SRAM Liberty without the 40 ps pin limit, which no cell meets at ss; the SDC sets a limit instead.
 # SRAM LEF with a gate area on every input, which the kit's leaves out, so that antenna repair
@@ -119,11 +119,22 @@ eco: droute
 	    flow/eco_round.sh $(BUILD)/eco/round2 $(BUILD)/eco/round3 && \
 	    for ext in odb def v png; do cp $(BUILD)/eco/round3/$(TOP).$$ext $(BUILD)/eco/$(TOP).$$ext; done'
 
-gds: eco
+# The slew ECO on the ECO stage's result: larger drivers, or buffers beside drivers at their
+# largest size, with the neighbours pushed along their rows to make room (flow/eco_slew.tcl), kept
+# only where its own extraction shows it better (flow/eco_choose.sh).
+SLEW_DB := $(BUILD)/slew/$(TOP).odb
+slew: eco
+	@mkdir -p $(BUILD)/slew
+	@cd $(ROOT) && $(STAMP) $(BUILD)/slew $(SLEW_DB) $(BUILD)/slew/slew.log \
+	  $(ECO_DB) $(SDC) flow/extract.tcl flow/eco_slew.tcl flow/eco_room.tcl flow/eco_measure.tcl flow/eco_choose.sh flow/eco_slew_round.sh flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  env TOP=$(TOP) OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" QT_QPA_PLATFORM=offscreen \
+	  flow/eco_slew_round.sh $(BUILD)/eco $(BUILD)/slew
+
+gds: slew
 	@mkdir -p $(BUILD)/gds
 	@cd $(ROOT) && $(STAMP) $(BUILD)/gds $(FINAL_GDS) $(BUILD)/gds/gds.log \
-	  $(ECO_DB) flow/gds.py $(SRAM_LEFS) $(SRAM_GDS) -- \
-	  klayout -zz -rd def_file=$(BUILD)/eco/$(TOP).def -rd gds_file=$(FINAL_GDS) -rd top_name=$(TOP) \
+	  $(SLEW_DB) flow/gds.py $(SRAM_LEFS) $(SRAM_GDS) -- \
+	  klayout -zz -rd def_file=$(BUILD)/slew/$(TOP).def -rd gds_file=$(FINAL_GDS) -rd top_name=$(TOP) \
 	  -rd sram_lefs="$(SRAM_LEFS)" -rd sram_gds="$(SRAM_GDS)" -r flow/gds.py
 
 # floorplan targets held against the placed database; always runs
@@ -163,15 +174,15 @@ checks: gds
 	@cd $(ROOT); failed=0; \
 	  for step in scan_chains scan_shift fourstate clocks_ss clocks_tt clocks_ff area views; do \
 	    case $$step in \
-	      scan_chains) $(MAKE) -s -f flow/Makefile check_scan DB=$(ECO_DB) REPORT=$(CHECKS)/scan_chains.txt ;; \
-	      scan_shift) tests/scan/run.sh $(BUILD)/eco/$(TOP).v $(BUILD)/place/scan_chains.txt $(CHECKS)/scan_shift ;; \
+	      scan_chains) $(MAKE) -s -f flow/Makefile check_scan DB=$(SLEW_DB) REPORT=$(CHECKS)/scan_chains.txt ;; \
+	      scan_shift) tests/scan/run.sh $(BUILD)/slew/$(TOP).v $(BUILD)/place/scan_chains.txt $(CHECKS)/scan_shift ;; \
 	      fourstate) tests/fourstate/run.sh $(CHECKS)/fourstate ;; \
 	      clocks_*) corner=$${step#clocks_}; \
-	        env DB=$(ECO_DB) CORNER=$$corner REPORT=$(CHECKS)/$$step.txt SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
+	        env DB=$(SLEW_DB) CORNER=$$corner REPORT=$(CHECKS)/$$step.txt SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
 	          SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -1) \
 	          $(OPENROAD) -no_init -no_splash -exit flow/check_clocks.tcl > $(CHECKS)/$$step.log 2>&1; \
 	        status=$$?; cat $(CHECKS)/$$step.txt 2>/dev/null || tail -3 $(CHECKS)/$$step.log; test $$status -eq 0 ;; \
-	      area) env FLOORPLAN_DB=$(FLOORPLAN_DB) DB=$(ECO_DB) REPORT=$(CHECKS)/area.txt \
+	      area) env FLOORPLAN_DB=$(FLOORPLAN_DB) DB=$(SLEW_DB) REPORT=$(CHECKS)/area.txt \
 	          $(OPENROAD) -no_init -no_splash -exit flow/check_area.tcl > $(CHECKS)/area.log 2>&1; \
 	        status=$$?; cat $(CHECKS)/area.txt 2>/dev/null || tail -3 $(CHECKS)/area.log; test $$status -eq 0 ;; \
 	      views) $(MAKE) -s -f flow/Makefile check_views BUILD=$(BUILD) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) ;; \
