@@ -120,15 +120,17 @@ eco: droute
 	    for ext in odb def v png; do cp $(BUILD)/eco/round3/$(TOP).$$ext $(BUILD)/eco/$(TOP).$$ext; done'
 
 # The slew ECO on the ECO stage's result: larger drivers, or buffers beside drivers at their
-# largest size, with the neighbours pushed along their rows to make room (flow/eco_slew.tcl), kept
-# only where its own extraction shows it better (flow/eco_choose.sh).
+# largest size, with the neighbours pushed along their rows to make room (flow/eco_slew.tcl). Each
+# round is kept only where its own extraction shows it better (flow/eco_choose.sh); the rounds end
+# at one that keeps nothing or leaves no electrical miss (flow/eco_rounds.sh).
 SLEW_DB := $(BUILD)/slew/$(TOP).odb
+SLEW_ROUNDS := 3
 slew: eco
 	@mkdir -p $(BUILD)/slew
 	@cd $(ROOT) && $(STAMP) $(BUILD)/slew $(SLEW_DB) $(BUILD)/slew/slew.log \
-	  $(ECO_DB) $(SDC) flow/extract.tcl flow/eco_slew.tcl flow/eco_room.tcl flow/eco_measure.tcl flow/eco_choose.sh flow/eco_slew_round.sh flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  $(ECO_DB) $(SDC) flow/extract.tcl flow/eco_slew.tcl flow/eco_room.tcl flow/eco_measure.tcl flow/eco_choose.sh flow/eco_slew_round.sh flow/eco_rounds.sh flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
 	  env TOP=$(TOP) OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" QT_QPA_PLATFORM=offscreen \
-	  flow/eco_slew_round.sh $(BUILD)/eco $(BUILD)/slew
+	  flow/eco_rounds.sh flow/eco_slew_round.sh $(BUILD)/eco $(BUILD)/slew $(SLEW_ROUNDS)
 
 gds: slew
 	@mkdir -p $(BUILD)/gds
