@@ -124,7 +124,7 @@ eco: droute
 # round is kept only where its own extraction shows it better (flow/eco_choose.sh); the rounds end
 # at one that keeps nothing or leaves no electrical miss (flow/eco_rounds.sh).
 SLEW_DB := $(BUILD)/slew/$(TOP).odb
-SLEW_ROUNDS := 3
+SLEW_ROUNDS := 2
 slew: eco
 	@mkdir -p $(BUILD)/slew
 	@cd $(ROOT) && $(STAMP) $(BUILD)/slew $(SLEW_DB) $(BUILD)/slew/slew.log \

@@ -141,8 +141,8 @@ proc room_orient {row_orient old} {
 # own row or up to rows rows above or below, at whole sites left or right of its present centre
 # within reach_um, with its neighbours pushed, none further than push_um (reach_um if not given).
 # The cost is the cell's own move plus its neighbours'. Returns the summed move in um, or -1 where
-# there is none.
-proc room_place {inst reach_um {rows 1} {push_um {}}} {
+# there is none, or none that costs at most total_um; nothing moves then.
+proc room_place {inst reach_um {rows 1} {push_um {}} {total_um {}}} {
   global room_rows room_cells room_site
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -183,7 +183,7 @@ proc room_place {inst reach_um {rows 1} {push_um {}}} {
       }
     }
   }
-  if {$best eq ""} {
+  if {$best eq "" || ($total_um ne "" && [lindex $best 0] > $total_um * $dbu)} {
     return -1
   }
   lassign $best total y x0 orient moves

@@ -50,6 +50,14 @@ set slew_rows 2
 # pushes move no more than slew_reach.
 set buffer_reach 20
 set buffer_rows 4
+# The most that a fix may move its cell and the neighbours it pushes, summed, in um. The first
+# routed round on closing-7's ECO database took its misses from 43 to 17, but 9 of the 17 were on
+# cells that a fix had moved far: nor2_2 u_timing.u_time._2718_ (22.5 um, 2.22 ns routed, and
+# -1.42 ns of setup), the buffer beside u_timing.u_time._2709_ (33.2 um, 1.10 ns) and xor2_4
+# u_synth._2994_ (13.8 um, 0.53 ns). Of the rest, four were on the output of a flop pushed 4.6 um
+# (0.71 ns) and four on two nets that found no room (runs/closing-8.rst).
+set slew_move_limit 12
+set buffer_move_limit 30
 # The buffer for a driver at its largest size: buf_8, or, beside a buffer of size 6 or more, the
 # next size up.
 proc slew_buffer_for {master} {
@@ -226,7 +234,7 @@ foreach entry $nets {
     }
   }
   if {$chosen ne ""} {
-    set moved [room_place $dinst $slew_reach $slew_rows]
+    set moved [room_place $dinst $slew_reach $slew_rows $slew_reach $slew_move_limit]
     if {$moved >= 0} {
       puts "slew ECO: $net_name [format %.3f $slew] ns: [$dinst getName] $old_master to $chosen ([format %.3f [net_slew $net]] ns), moved $moved um with its neighbours"
       incr resized
@@ -249,7 +257,7 @@ foreach entry $nets {
     error "slew ECO: no new buffer drives [get_full_name [lindex $loads 0]] after insert_buffer on $net_name"
   }
   room_add $buffer
-  set moved [room_place $buffer $buffer_reach $buffer_rows $slew_reach]
+  set moved [room_place $buffer $buffer_reach $buffer_rows $slew_reach $buffer_move_limit]
   if {$moved < 0} {
     puts "slew ECO: $net_name [format %.3f $slew] ns: no room within $buffer_reach um for a buffer beside [$dinst getName]; left"
     room_forget $buffer [[$buffer getBBox] yMin]
