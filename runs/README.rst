@@ -309,3 +309,43 @@ reached. Each run's record is beside this table.
      - --
      - --
      - ``closing-7.rst``
+   * - route-trial-8a
+     - a4f99ba and a probe script
+     - closing-7's route-stage database: four passes of ``repair_design`` at a 10% margin, each legalized, inside an incremental global route; misses on estimates 167, then 6, 45, 5, 40; not adopted
+     - -0.613 on route-stage estimates
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``closing-8.rst``
+   * - route-trial-8b
+     - a4f99ba and a probe script
+     - as 8a at a 20% margin: 9,215 cells resized in the first pass, misses 2, then 640 at -10.97 ns; stopped, not adopted
+     - -10.97 on route-stage estimates
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``closing-8.rst``
+   * - slew-trial-8a
+     - a7c68ac (``make slew``)
+     - the slew ECO on closing-7's ECO database, one round: 52 of 59 nets mended before routing, one ``DRT-1231`` stop and a route of the whole block; 43 to 17 misses on its extraction, 9 of them on cells moved 13 to 33 um; not kept
+     - -1.419 on its extraction
+     - -6.625
+     - +0.089
+     - --
+     - --
+     - --
+     - ``closing-8.rst``
+   * - closing-8
+     - f34854a (``make slew`` on closing-7's ECO database, then ``make signoff``)
+     - slew ECO round 1 kept (43 to 4 electrical misses on its extraction), round 2 not kept (21); sign-off SIGNOFF OPEN, slew at ss the one open check (4 pins, at most 0.5095 ns, none at tt)
+     - +0.164 at sign-off
+     - 0.000
+     - +0.080 at sign-off (shift, ff)
+     - 0
+     - 0 markers, DRC clean
+     - 549,597
+     - ``closing-8.rst``
