@@ -12,17 +12,19 @@ with tt_025C_1v80 and ff_n40C_1v95 as the other corners.
 The ports and registers are specified in ``doc/interface.rst``, and the function, floorplan and
 budgets in ``doc/plan.rst``. This note is for the team that places the block in the chip.
 
-The block is not signed off yet. Every measured figure below comes from closing-7, the latest
-sign-off run, unless the text names another run. Closing-7 ran ``make signoff`` at commit
-de7212e. Its stages up to detailed routing came out bit for bit equal to closing-4's, and its
-ECO stage and sign-off ran at de7212e (``runs/closing-7.rst``). The ECO stage ran three rounds
-and kept only the first, which added 39 cells, resized others and rerouted their nets. The block
-measured here is therefore closing-4's detailed route with that one ECO round on it. Against
-closing-6, the timing figures at the ports, the clocks and the SRAMs moved by at most 0.034 ns.
-The largest moves are the clock offset of ``u_deskew.ram1.macro/clk0`` at ss, from -0.353 to
--0.319 ns, and the SRAM input setup slack at ss, from 3.949 to 3.979 ns.
+The block is not signed off yet. Every measured figure below comes from closing-8, the latest
+sign-off run, unless the text names another run. Closing-8 ran the slew ECO stage (``make slew``)
+at commit f34854a on closing-7's ECO database, and then ``make signoff`` at f34854a
+(``runs/closing-8.rst``). Every stage up to and including the ECO stage is closing-7's, and
+closing-7's stages up to detailed routing came out bit for bit equal to closing-4's
+(``runs/closing-7.rst``). The block measured here is therefore closing-7's ECO database with the
+first round of the slew ECO on it. That round sized up 30 drivers, added 18 buffers, moved or
+resized 114 cells, counting the neighbours that it pushed along their rows, and routed 368 nets
+again. Its second round was not kept. Against closing-7, the timing figures at the ports, the
+clocks and the SRAMs moved by at most 0.015 ns, except the setup slack at the SRAM inputs, which
+rose by 0.019 to 0.065 ns (at ss from 3.979 to 4.044 ns).
 
-Closing-7's sign-off gave SIGNOFF OPEN. Its 28 passing checks include setup, hold, the clocks, DRC,
+Closing-8's sign-off gave SIGNOFF OPEN. Its 28 passing checks include setup, hold, the clocks, DRC,
 LVS, routing, antennas, IR drop, power, crossings, the testbench and equivalence, and the one open
 check is electrical slew at ss, as listed under Open items.
 
@@ -32,7 +34,7 @@ Outline and pins
 The die is 2208.90 x 1104.45 um, and the core runs from (10.12, 10.88) to (2198.34, 1093.44),
 which holds 398 rows. The outline has been held since RTL freeze. The four deskew SRAMs fill the
 west end, two on the south edge and two on the north edge, and the two symbol SRAMs fill the
-east end in the same way. The positions below are those in closing-7's final database:
+east end in the same way. The positions below are those in closing-8's final database:
 
 ======================= ===================== ==================
 Instance                Lower left (um)       Orientation
@@ -49,12 +51,12 @@ Signals are routed on met1 to met4 inside the block. met5 carries only the block
 power straps, which cross the whole die, and met4 carries signals and the vertical straps, so
 the block offers no routing over it.
 
-The signal pins lie in three groups. The positions below are the pin centres in closing-7's
-final database, as ``flow/report_integration.tcl`` reads them. They are the same as closing-4's,
-and no pin has moved since eco-1. They come from the pin constraints in ``flow/floorplan.tcl``,
-which keep the west and east pins in the band between the macros and the north pins over the
-middle section, the only stretch of the north edge that no macro covers. Later runs keep those
-constraints, but the placer may still move a pin within its range.
+The signal pins lie in three groups. The positions below are the pin centres in closing-8's
+final database, as ``flow/report_integration.tcl`` reads them. They are the same as closing-7's,
+which were closing-4's, and no pin has moved since eco-1. They come from the pin constraints in
+``flow/floorplan.tcl``, which keep the west and east pins in the band between the macros and the
+north pins over the middle section, the only stretch of the north edge that no macro covers.
+Later runs keep those constraints, but the placer may still move a pin within its range.
 
 ============== ======= ======= ================================= ===========================
 Edge           Layer   Pins    Port, bit 0 first                 Position (um)
@@ -89,32 +91,32 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's registers, not from the clock pin.
 For example, new data on the sample bus may arrive as late as 4.8 ns after the clock edge as the
-block's registers see it on average, and the old data must hold until that edge. On closing-7
-that mean edge comes 3.137 ns after the ``clk_core`` pin at ss.
+block's registers see it on average, and the old data must hold until that edge. On closing-8
+that mean edge comes 3.133 ns after the ``clk_core`` pin at ss.
 
 ================= ================ ================== =================================================
-Interface         Clock            Budget             Worst slack, closing-7
+Interface         Clock            Budget             Worst slack, closing-8
 ================= ================ ================== =================================================
-sample bus in     clk_core         at most 4.8 ns,    setup 4.273 ns at ss, hold 0.091 ns at ff
+sample bus in     clk_core         at most 4.8 ns,    setup 4.268 ns at ss, hold 0.089 ns at ff
                                    at least 0 ns
-symbol bus out    clk_core         at most 5.5 ns,    setup 5.104 ns at ss, hold 0.253 ns at ff
+symbol bus out    clk_core         at most 5.5 ns,    setup 5.102 ns at ss, hold 0.254 ns at ff
                                    at least 0 ns
-register port in  clk_reg          at most 18 ns,     setup 18.982 ns at ss, hold 0.107 ns at ff
+register port in  clk_reg          at most 18 ns,     setup 18.983 ns at ss, hold 0.108 ns at ff
                                    at least 0 ns
-register port out clk_reg          at most 18 ns,     setup 19.962 ns at ss, hold 0.377 ns at ff
+register port out clk_reg          at most 18 ns,     setup 19.962 ns at ss, hold 0.375 ns at ff
                                    at least 0 ns
-scan in and out   clk_scan         at most 18 ns,     shift only, hold 0.079 ns at ff
+scan in and out   clk_scan         at most 18 ns,     shift only, hold 0.080 ns at ff
                                    at least 0 ns
 resets            none             12 ns from the pin no hold relation
 ================= ================ ================== =================================================
 
-The slacks come from ``flow/report_integration.tcl`` (``make integration_report``) on closing-7's
-final database, after the ECO, with the parasitics that its sign-off extracted, and the committed
-SDC with its 5% derate and uncertainty. They show how much room the chip has around each budget.
-Note the small hold margins at ff, 91 ps on the sample bus (``smp_data[30]`` into its input
-register) and 107 ps on the register port (``reg_addr[1]`` into its held register). In shift mode
-at ff, where the tester drives the ports on the scan clock, the smallest port margin is 79 ps
-(``scan_in[7]``), which is also the block's worst hold slack in closing-7's sign-off (0.079 ns).
+The slacks come from ``flow/report_integration.tcl`` (``make integration_report``) on closing-8's
+final database, with the parasitics that its sign-off extracted, and the committed SDC with its
+5% derate and uncertainty. They show how much room the chip has around each budget. Note the
+small hold margins at ff, 89 ps on the sample bus (``smp_data[30]`` into its input register) and
+108 ps on the register port (``reg_addr[1]`` into its held register). In shift mode at ff, where
+the tester drives the ports on the scan clock, the smallest port margin is 80 ps
+(``scan_in[7]``), which is also the block's worst hold slack in closing-8's sign-off (0.080 ns).
 The channelizer's samples, the master's address and data and the tester's scan data must not change
 before the edge that the block's registers see.
 
@@ -134,71 +136,69 @@ arrival at the registers, the chip must deliver clk_core to the block pin that m
 to the neighbours' registers.
 
 The arrivals below, in ns from the ``clk_core`` pin, come from ``flow/report_integration.tcl``
-on closing-7's final database with its sign-off parasitics, without derate. The mean over all
-registers is the figure that sign-off records as ``clock_arrival_clk_core``. On closing-7 it records
-3.137 ns at ss, the same as the table.
+on closing-8's final database with its sign-off parasitics, without derate. The mean over all
+registers is the figure that sign-off records as ``clock_arrival_clk_core``. On closing-8 it records
+3.133 ns at ss, the same as the table.
 
 ============ ========================== ========================== ==========================
 Corner       All 4,811 clk_core flops   39 sample bus registers    17 symbol bus registers
              (least, mean, most)        (least, mean, most)        (least, mean, most)
 ============ ========================== ========================== ==========================
-ss           3.015, 3.137, 3.308        3.038, 3.079, 3.126        3.018, 3.024, 3.062
-tt           1.686, 1.753, 1.844        1.694, 1.718, 1.746        1.692, 1.696, 1.721
-ff           1.137, 1.180, 1.237        1.141, 1.158, 1.177        1.140, 1.142, 1.158
+ss           3.016, 3.133, 3.304        3.039, 3.068, 3.112        3.018, 3.024, 3.061
+tt           1.683, 1.751, 1.841        1.696, 1.712, 1.739        1.691, 1.695, 1.720
+ff           1.135, 1.179, 1.236        1.141, 1.155, 1.173        1.139, 1.142, 1.158
 ============ ========================== ========================== ==========================
 
 For example, if the chip's tree reaches the channelizer's sample registers 5.0 ns after its root
-at ss, the block pin should be reached at 5.0 - 3.137 = 1.863 ns. The block's mean insertion falls
-by a factor of 2.66 from ss to ff (3.137 / 1.180 ns), which the chip's own tree will not match
+at ss, the block pin should be reached at 5.0 - 3.133 = 1.867 ns. The block's mean insertion falls
+by a factor of 2.66 from ss to ff (3.133 / 1.179 ns), which the chip's own tree will not match
 exactly, so the balance must be checked at every corner. The spread of the port registers around
-the mean is already in the block's own timing, and closing-7's sign-off holds it to 0.118 ns at
-ss (limit 0.5 ns), as closing-6's did.
+the mean is already in the block's own timing, and closing-8's sign-off holds it to 0.115 ns at
+ss (limit 0.5 ns), against 0.118 ns on closing-7.
 
 The specification limits insertion to 3.5 ns and the skew among unscheduled sinks to 0.6 ns. The
 project's clock check (``make checks``) measures both with the SDC's 5% derate, so its arrivals
-lie 5% above those in the table. On closing-7 with its sign-off parasitics it gives, in ns:
+lie 5% above those in the table. On closing-8 with its sign-off parasitics it gives, in ns:
 
 ============================ ============== ============== ==============
 Figure                       ss             tt             ff
 ============================ ============== ============== ==============
-insertion, worst sink        3.473          1.936          1.299
-tap outputs                  1.600 to 1.715 0.926 to 0.990 0.635 to 0.680
-skew, unscheduled clk_core   0.307          0.165          0.106
-clk_core mean                3.294          1.841          1.239
+insertion, worst sink        3.469          1.933          1.298
+tap outputs                  1.597 to 1.713 0.925 to 0.988 0.634 to 0.679
+skew, unscheduled clk_core   0.303          0.166          0.106
+clk_core mean                3.290          1.839          1.238
 clk_reg mean                 3.324          1.841          1.230
 ============================ ============== ============== ==============
 
 Both limits are met at every corner, and every SRAM clock pin lies within 0.2 ns of its planned
-offset (``doc/clock_schedule.rst``) at every corner. The first clock check of closing-7, inside
-``make signoff`` at de7212e, failed at ss because it read the measured table of the clock schedule
-as the plan. The check now reads only the plan table (14fa415), and the figures above come from its
-second run on the same database. Closing-7 has the tree that closing-4 built, which
-``doc/clock_schedule.rst`` describes, with 32 clusters, eight taps and leaves of at most 20 flops
-(tree H of ``runs/clock-tree-3.rst``).
+offset (``doc/clock_schedule.rst``) at every corner. These checks ran inside ``make signoff`` at
+f34854a. Closing-8 has the tree that closing-4 built, which ``doc/clock_schedule.rst`` describes,
+with 32 clusters, eight taps and leaves of at most 20 flops (tree H of
+``runs/clock-tree-3.rst``). The slew ECO moved or resized none of its cells.
 
 clk_reg
 -------
 
 clk_reg enters on met2 at the middle of the north edge and drives only the 52 flops of the
 register port. It is asynchronous to clk_core in functional mode, and the chip needs to balance
-it only against the register master. On closing-7 with its sign-off parasitics the mean arrival
-is 3.166 ns at ss, 1.753 ns at tt and 1.172 ns at ff, and the 52 arrivals span 26 ps at ss. The
+it only against the register master. On closing-8 with its sign-off parasitics the mean arrival
+is 3.166 ns at ss, 1.753 ns at tt and 1.171 ns at ff, and the 52 arrivals span 25 ps at ss. The
 tree starts with delay cells that bring its mean arrival close to clk_core's, because in shift
-mode one clock drives both pins. The tree stage aims just below clk_core's mean. On closing-7
-clk_reg's mean lies 0.029 ns after it at ss, level with it at tt (1.753 ns both) and 0.008 ns
-before it at ff, taking the difference of the two means without derate that sign-off records
-(3.166 less 3.137 ns at ss).
+mode one clock drives both pins. The tree stage aims just below clk_core's mean. On closing-8
+clk_reg's mean lies 0.032 ns after it at ss, 0.002 ns after it at tt and 0.007 ns before it at
+ff, taking the difference of the two means without derate that sign-off records (3.1656 less
+3.1332 ns at ss).
 
 Scan clock
 ----------
 
 In shift mode the tester's 20 MHz scan clock must drive both clock pins from one source. No chain
 crosses between the domains, but functional paths do, and with one clock on both pins they are
-timed for hold. On closing-7 with its sign-off parasitics, the hold margins at ff of those paths
-are 0.130 ns from clk_core to clk_reg (``u_cfg.cfg_ack`` into the acknowledge synchronizer) and
-0.189 ns from clk_reg to clk_core (``u_bridge.cfg_wdata[5]`` into a deskew offset register). So
+timed for hold. On closing-8 with its sign-off parasitics, the hold margins at ff of those paths
+are 0.128 ns from clk_core to clk_reg (``u_cfg.cfg_ack`` into the acknowledge synchronizer) and
+0.185 ns from clk_reg to clk_core (``u_bridge.cfg_wdata[5]`` into a deskew offset register). So
 the scan clock may reach ``clk_reg`` at most about 0.13 ns after ``clk_core`` and at most about
-0.19 ns before it. The two pins are about 1.4 mm apart in a straight line, one on the west edge
+0.18 ns before it. The two pins are about 1.4 mm apart in a straight line, one on the west edge
 and one on the north edge, and this balance is a task for the chip's test clock tree.
 
 Resets
@@ -265,14 +265,14 @@ Chain  Clock      Flops   Strip
 7      clk_core   687     eastmost
 ====== ========== ======= =============================================
 
-The lengths are those of closing-7 (4,863 flops in all), from its placement stage, which is
-closing-4's. They are the same as closing-6's and eco-1's. The chain check on closing-7's final
-database found no miss among the 4,863 flops. The chains
+The lengths are those of closing-8 (4,863 flops in all), from its placement stage, which is
+closing-4's. They are the same as closing-7's. The chain check on closing-8's final database
+found no miss among the 4,863 flops. The chains
 are stitched by location, so a later run may change their lengths by a few flops and will change
 their order. The flow writes the order of every chain, scan input first,
 to ``build/place/scan_chains.txt``, and that file is the one to load into the pattern generator. A
 full load takes 688 shift cycles, or 34.4 us at 20 MHz. The scan shift simulation passed through
-all eight chains of closing-7's final netlist, with every flop's state checked (0 of 4,863
+all eight chains of closing-8's final netlist, with every flop's state checked (0 of 4,863
 wrong).
 
 The SRAMs are not in any chain and have no built-in self-test. The capture registers at their
@@ -290,19 +290,20 @@ end has a pin 4 um long and a 1.6 um square at the die edge. The block's own ana
 grid at exactly these points (``signoff/conch_demod.sources.toml``), so the chip must connect the
 straps at both edges. A block fed from one edge only would see a larger drop than the one below.
 
-Closing-7's sign-off gives 161.4 mW at tt in the testbench's workload run, of which 81.9 mW is
+Closing-8's sign-off gives 161.4 mW at tt in the testbench's workload run, of which 81.9 mW is
 booked to the six macros. The static drop with ideal supplies at the pins is 0.47% on VDD
 (8.40 mV), worst at the clock tap inverter ``clk_core_tap_west_2_1`` near (920, 487), and 0.45%
-on VSS (8.18 mV), worst at a clock tree leaf buffer near (929, 484). Both lie at the east end
-of the west band, about 0.2 mm from the die centre. The macros' power rests on their
-typical-only Liberty and on the specification's assumption of 10 mW per macro, so the power and
-the drop are estimates.
+on VSS (8.19 mV), worst at a clock tree leaf buffer near (929, 484). Both lie at the east end
+of the west band, about 0.2 mm from the die centre. To the digits given these are closing-7's
+figures, except the VSS drop, which was 8.18 mV. The macros' power rests on their typical-only
+Liberty and on the specification's assumption of 10 mW per macro, so the power and the drop are
+estimates.
 
 In the chip the drops add. The specification's 2.5% per rail must cover the chip grid up to
-these pins and the block together. On closing-7 the block takes 0.47% of it, which leaves about
-2.03% per rail for the chip grid. The block's own sign-off still checks the block alone against
-the full 2.5%, so the share that the chip can count on is the block's figure from the signed-off
-run, plus margin for the SRAM estimate.
+these pins and the block together. On closing-8 the block takes 0.47% of it, an estimate, which
+leaves about 2.03% per rail for the chip grid. The block's own sign-off still checks the block
+alone against the full 2.5%, so the share that the chip can count on is the block's figure from
+the signed-off run, plus margin for the SRAM estimate.
 
 SRAM timing
 ===========
@@ -314,15 +315,15 @@ standard cell meets at ss. These pins are held to the SDC's 0.5 ns instead, beca
 setup and hold tables do not depend on input slew.
 
 Read data leaves the macro after the falling edge and goes straight into a capture register at
-the pins, so the read path has half a cycle. On closing-7 with its sign-off parasitics the worst
+the pins, so the read path has half a cycle. On closing-8 with its sign-off parasitics the worst
 slacks, all estimates, are:
 
 ===================================== ============ ============ ============
 Path                                  ss           tt           ff
 ===================================== ============ ============ ============
-read data to capture register, setup  4.738 ns     5.021 ns     5.131 ns
-macro inputs, setup                   3.979 ns     7.625 ns     9.069 ns
-macro inputs, hold                    0.873 ns     0.467 ns     0.311 ns
+read data to capture register, setup  4.739 ns     5.021 ns     5.131 ns
+macro inputs, setup                   4.044 ns     7.654 ns     9.088 ns
+macro inputs, hold                    0.877 ns     0.469 ns     0.313 ns
 ===================================== ============ ============ ============
 
 Nothing of the SRAM timing crosses the block boundary, but a chip-level timing run that reads
@@ -331,17 +332,17 @@ the block's Liberty inherits the same estimate.
 Physical verification
 =====================
 
-The figures are those of closing-7's sign-off on its final database and GDS, at commit de7212e
-(``runs/closing-7.rst``).
+The figures are those of closing-8's sign-off on its final database and GDS, at commit f34854a
+(``runs/closing-8.rst``).
 
 =========================== ========== ==========================================================
 Check                       Result     Note
 =========================== ========== ==========================================================
-routing                     pass       0 violations, 0 opens and 0 shorts in 69,681 signal nets,
+routing                     pass       0 violations, 0 opens and 0 shorts in 69,699 signal nets,
                                        no signal above met4
 DRC                         pass       236 KLayout rules, SRAMs as the kit's black boxes, density
                                        not checked
-LVS                         pass       163,954 instances, 69,869 nets and 123 ports compared,
+LVS                         pass       163,879 instances, 69,887 nets and 123 ports compared,
                                        SRAMs as black boxes
 antenna                     pass       0 nets break an antenna rule
 power grid                  pass       both supplies fed and connected, nothing cut off
@@ -354,40 +355,42 @@ density was not checked at block level and is left to the chip's fill and densit
 Open items
 ==========
 
-Closing-7's sign-off left one check open, and it stands in ``signoff/pending``:
+Closing-8's sign-off left one check open, and it stands in ``signoff/pending``:
 
-* 43 pins exceed the 0.5 ns slew limit at ss, in both modes, and none exceeds it at tt. The worst
-  are ``scan_out_gate_1/B`` and an antenna diode on the same net (``ANTENNA_681/DIODE``), both at
-  0.643 ns at ss. On closing-6 the same check also found 43 pins, at most 0.559 ns.
+* 4 pins exceed the 0.5 ns slew limit at ss, in both modes, and none exceeds it at tt. Two are
+  the output of the a311oi_1 ``u_carrier._934_`` and its one load, ``u_carrier._935_/B`` (a
+  nor2_1), both at 0.5095 ns. The other two are ``din0[29]`` of ``u_deskew.ram1.macro``
+  (0.5022 ns) and of ``u_deskew.ram3.macro`` (0.5027 ns), on ``net2784``. That net is driven by
+  the buf_8 wire buffer ``wire2793`` and has 26 loads, 24 of them antenna diodes, with 0.148 pF
+  in all. On closing-7 the same check found 43 pins, at most 0.643 ns.
 
-Setup (+0.152 ns at ss) and hold (+0.079 ns at ff, in shift mode) are met, and so are
+Setup (+0.164 ns at ss) and hold (+0.080 ns at ff, in shift mode) are met, and so are
 capacitance, antennas, clock insertion, skew, the tap arrivals, the SRAM schedule and the region
-densities. The flops' clock pins see at most 131.3 ps of slew at tt, with none of the 4,863 over
+densities. The flops' clock pins see at most 129.7 ps of slew at tt, with none of the 4,863 over
 the 150 ps limit.
 
-The tree of 32 clusters with leaves of at most 20 flops cleared the clock-pin slew, and ``buf_8``
-at the SRAMs' port 1 selects cleared the slew on those nets. On closing-4, 102 pins at ss and 3 at
-tt were over the limit, up to 0.92 ns. They had met it on the route stage's estimates and came out
-longer once routed in detail. The ECO stage now routes its repair, and closing-6's two rounds took
-the count from 102 to 57 and then 43 on the ECO's own extraction. The 43 that remained lay on nets
-whose drivers could not be sized up in place. The repair buffered those nets instead, but it sees
-no parasitics on the nets that its new buffers drive, and some of those stay over the limit. The
-buffers also cost setup margin at ss, which fell from 0.317 ns on closing-4 to 0.163 ns on
-closing-6.
+On closing-4, 102 pins at ss and 3 at tt were over the limit, up to 0.92 ns. They had met it on
+the route stage's estimates and came out longer once routed in detail. The ECO stage repairs on
+the extracted wires, and on closing-7 its first round took the count from 102 to 43. Most of the
+43 sat beside drivers in full rows, where neither a larger cell nor a buffer found room within
+10 um.
 
-Closing-7's ECO stage adds a ``buf_6`` on each net that repair leaves within 5% of the slew
-limit, and runs three rounds. On the ECO's own extraction the first round took the count from 102
-to 43, with setup at +0.152 ns at ss and hold at +0.090 ns at ff. The second and third rounds
-ended at 47 and were not kept, so the final database is the first round's. On that extraction
-the worst of the 43 pins reach 0.64 ns (``scan_out_gate_1/B``), and the list includes a macro
-address pin (``u_symbuf.ram1.macro/addr0[6]``, 0.53 ns). No run has given SIGNOFF PASS yet, and
-release 1.0 is not declared.
+The slew ECO stage comes after it (``flow/eco_slew.tcl``, ``flow/eco_room.tcl``,
+``flow/eco_rounds.sh``). Every net within 5% of the limit on the extracted wires gets the smallest
+larger driver that brings it under, or a buffer beside its driver, and room is made by pushing
+the neighbouring cells along their rows. The changed nets are then routed again. On closing-7's
+ECO database its first round sized up 30 drivers, added 18 buffers, moved or resized 114 cells
+and routed 368 nets again. On its own extraction that took the misses from 43 to 4, with setup
+at +0.164 ns at ss and hold at +0.089 ns at ff, and the round was kept. The round left 11 nets
+for want of a size or of room, among them ``wire2793``'s. The net of ``u_carrier._934_`` was
+under 0.475 ns before the round and was not among those it worked on. The second round read 21
+misses after its route and was not kept, so the final database is the first round's. No run has
+given SIGNOFF PASS yet, and release 1.0 is not declared.
 
 These points concern the chip and stay open until the chip team settles them:
 
 * The IR-drop share between the chip grid and the block, as above.
-* The scan clock balance between ``clk_core`` and ``clk_reg``, about 0.13 ns at ff on
-  closing-7.
-* The hold margins at ff on closing-7 of 91 ps on the sample bus, 107 ps on the register port
-  and 79 ps on the scan inputs in shift mode, which leave the channelizer, the master and the
+* The scan clock balance between ``clk_core`` and ``clk_reg``, 0.128 ns at ff on closing-8.
+* The hold margins at ff on closing-8 of 89 ps on the sample bus, 108 ps on the register port
+  and 80 ps on the scan inputs in shift mode, which leave the channelizer, the master and the
   tester little room to change their inputs early.

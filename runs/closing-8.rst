@@ -173,8 +173,8 @@ The router's own count of 981 violations at the end of round 1 is not in the lay
 routing check, DRC and LVS on the same database and its GDS find none.
 
 Every project check passed (``make checks``): scan chains (8, 4,863 flops) and the shift
-simulation, four-state start-up, the clock check at ss, tt and ff (insertion 3.473, 1.933 and
-1.298 ns; skew 0.307, 0.166 and 0.106 ns; 12 of 12 SRAM clock pins within 0.2 ns of their
+simulation, four-state start-up, the clock check at ss, tt and ff (insertion 3.469, 1.933 and
+1.298 ns; skew 0.303, 0.166 and 0.106 ns; 12 of 12 SRAM clock pins within 0.2 ns of their
 offsets), area (hold buffers 0.08%, regions 63.6%, 61.1% and 56.9%) and the views (0 misses over
 121 ports and 3 corners).
 

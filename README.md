@@ -49,8 +49,8 @@ figure that involves them is an estimate.
 | port register skew | 0.5 ns with macros | 0.115 ns (clk_core, func at ss) |
 | slew and capacitance | Liberty, SDC 0.5 ns | 4 slew pins over at ss, at most 0.5095 ns, in both modes, and none at tt (open); no capacitance miss |
 | clock-pin slew at tt | 150 ps | 129.7 ps |
-| clock insertion (project check) | at most 3.5 ns | 3.473 ns ss, 1.933 tt, 1.298 ff |
-| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.307 ns ss, 0.166 tt, 0.106 ff |
+| clock insertion (project check) | at most 3.5 ns | 3.469 ns ss, 1.933 tt, 1.298 ff |
+| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.303 ns ss, 0.166 tt, 0.106 ff |
 | SRAM clock offsets against the schedule (project check) | within 0.2 ns | 12 of 12 pins within at every corner |
 | hold buffers (project check) | under 8% of cell area | 0.08% |
 | final region densities (project check) | 66% | west 63.6%, middle 61.1%, east 56.9% |
@@ -134,7 +134,7 @@ Open:
 - The ECO stage's second and third rounds still run when the first is
   kept and the second is not (about an hour each on closing-7); the
   slew ECO stage's rounds stop there, the ECO stage's do not yet.
-- Clock insertion is within 27 ps of the 3.5 ns limit at ss on closing-8,
+- Clock insertion is within 31 ps of the 3.5 ns limit at ss on closing-8,
   and the plan's 3.3 ns is not met.
 - The timing integrator's 24-bit saturation can never act and is excluded
   from coverage with that reason; the RTL is frozen with it.
