@@ -35,7 +35,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 PLACE_DB := $(BUILD)/place/$(TOP).odb
 
-.PHONY: lib synth floorplan place cts groute droute eco slew gds check clean
+.PHONY: lib synth floorplan place cts groute droute eco slew trim gds check clean
 
 # SRAM Liberty without the 40 ps pin limit, which no cell meets at ss; the SDC sets a limit instead.
 # SRAM LEF with a gate area on every input, which the kit's leaves out, so that antenna repair
@@ -132,11 +132,22 @@ slew: eco
 	  env TOP=$(TOP) OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" QT_QPA_PLATFORM=offscreen \
 	  flow/eco_rounds.sh flow/eco_slew_round.sh $(BUILD)/eco $(BUILD)/slew $(SLEW_ROUNDS)
 
-gds: slew
+# The trim ECO on the slew ECO's result, for the nets still over the limit: a driver sized with
+# the drivers of the inputs it would overload, or the far loads moved to a buffer on the way to
+# them (flow/eco_trim.tcl); one round, kept only where its own extraction shows it better.
+TRIM_DB := $(BUILD)/trim/$(TOP).odb
+trim: slew
+	@mkdir -p $(BUILD)/trim
+	@cd $(ROOT) && $(STAMP) $(BUILD)/trim $(TRIM_DB) $(BUILD)/trim/trim.log \
+	  $(SLEW_DB) $(SDC) flow/extract.tcl flow/eco_trim.tcl flow/eco_room.tcl flow/eco_measure.tcl flow/eco_choose.sh flow/eco_trim_round.sh flow/eco_rounds.sh flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  env TOP=$(TOP) OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" QT_QPA_PLATFORM=offscreen \
+	  flow/eco_rounds.sh flow/eco_trim_round.sh $(BUILD)/slew $(BUILD)/trim 1
+
+gds: trim
 	@mkdir -p $(BUILD)/gds
 	@cd $(ROOT) && $(STAMP) $(BUILD)/gds $(FINAL_GDS) $(BUILD)/gds/gds.log \
-	  $(SLEW_DB) flow/gds.py $(SRAM_LEFS) $(SRAM_GDS) -- \
-	  klayout -zz -rd def_file=$(BUILD)/slew/$(TOP).def -rd gds_file=$(FINAL_GDS) -rd top_name=$(TOP) \
+	  $(TRIM_DB) flow/gds.py $(SRAM_LEFS) $(SRAM_GDS) -- \
+	  klayout -zz -rd def_file=$(BUILD)/trim/$(TOP).def -rd gds_file=$(FINAL_GDS) -rd top_name=$(TOP) \
 	  -rd sram_lefs="$(SRAM_LEFS)" -rd sram_gds="$(SRAM_GDS)" -r flow/gds.py
 
 # floorplan targets held against the placed database; always runs
@@ -176,15 +187,15 @@ checks: gds
 	@cd $(ROOT); failed=0; \
 	  for step in scan_chains scan_shift fourstate clocks_ss clocks_tt clocks_ff area views; do \
 	    case $$step in \
-	      scan_chains) $(MAKE) -s -f flow/Makefile check_scan DB=$(SLEW_DB) REPORT=$(CHECKS)/scan_chains.txt ;; \
-	      scan_shift) tests/scan/run.sh $(BUILD)/slew/$(TOP).v $(BUILD)/place/scan_chains.txt $(CHECKS)/scan_shift ;; \
+	      scan_chains) $(MAKE) -s -f flow/Makefile check_scan DB=$(TRIM_DB) REPORT=$(CHECKS)/scan_chains.txt ;; \
+	      scan_shift) tests/scan/run.sh $(BUILD)/trim/$(TOP).v $(BUILD)/place/scan_chains.txt $(CHECKS)/scan_shift ;; \
 	      fourstate) tests/fourstate/run.sh $(CHECKS)/fourstate ;; \
 	      clocks_*) corner=$${step#clocks_}; \
-	        env DB=$(SLEW_DB) CORNER=$$corner REPORT=$(CHECKS)/$$step.txt SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
+	        env DB=$(TRIM_DB) CORNER=$$corner REPORT=$(CHECKS)/$$step.txt SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
 	          SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -1) \
 	          $(OPENROAD) -no_init -no_splash -exit flow/check_clocks.tcl > $(CHECKS)/$$step.log 2>&1; \
 	        status=$$?; cat $(CHECKS)/$$step.txt 2>/dev/null || tail -3 $(CHECKS)/$$step.log; test $$status -eq 0 ;; \
-	      area) env FLOORPLAN_DB=$(FLOORPLAN_DB) DB=$(SLEW_DB) REPORT=$(CHECKS)/area.txt \
+	      area) env FLOORPLAN_DB=$(FLOORPLAN_DB) DB=$(TRIM_DB) REPORT=$(CHECKS)/area.txt \
 	          $(OPENROAD) -no_init -no_splash -exit flow/check_area.tcl > $(CHECKS)/area.log 2>&1; \
 	        status=$$?; cat $(CHECKS)/area.txt 2>/dev/null || tail -3 $(CHECKS)/area.log; test $$status -eq 0 ;; \
 	      views) $(MAKE) -s -f flow/Makefile check_views BUILD=$(BUILD) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) ;; \

@@ -12,29 +12,29 @@ PYTHON_EXE ?= python3
 views: gds
 	@mkdir -p $(VIEWS)
 	@cd $(ROOT) && $(STAMP) $(VIEWS) $(VIEWS)/$(TOP).lef $(VIEWS)/views.log \
-	  $(SLEW_DB) $(FINAL_GDS) $(SDC) $(SHIFT_SDC) flow/views.tcl $(SETTINGS) -- \
-	  sh -c 'env STAGE_DIR=$(VIEWS) ROUTED_DB=$(SLEW_DB) \
+	  $(TRIM_DB) $(FINAL_GDS) $(SDC) $(SHIFT_SDC) flow/views.tcl $(SETTINGS) -- \
+	  sh -c 'env STAGE_DIR=$(VIEWS) ROUTED_DB=$(TRIM_DB) \
 	      $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views.tcl && \
 	    cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds && \
 	    cp $(SDC) $(VIEWS)/$(TOP)_func.sdc && cp $(SHIFT_SDC) $(VIEWS)/$(TOP)_shift.sdc'
 	@cd $(ROOT) && $(STAMP) $(VIEWS)/spef $(lastword $(VIEW_SPEFS)) $(VIEWS)/spef/extract.log \
-	  $(SLEW_DB) flow/views_extract.tcl $(SETTINGS) flow/backend.tcl -- \
-	  env STAGE_DIR=$(VIEWS)/spef ROUTED_DB=$(SLEW_DB) THREADS=$(THREADS) \
+	  $(TRIM_DB) flow/views_extract.tcl $(SETTINGS) flow/backend.tcl -- \
+	  env STAGE_DIR=$(VIEWS)/spef ROUTED_DB=$(TRIM_DB) THREADS=$(THREADS) \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views_extract.tcl
 	@cd $(ROOT) && $(STAMP) $(VIEWS)/liberty $(lastword $(VIEW_LIBS)) $(VIEWS)/liberty/timing.log \
-	  $(SLEW_DB) $(VIEW_SPEFS) $(SDC) flow/views_timing.tcl $(SETTINGS) $(VIEW_CELL_LIBS) $(SRAM_LIBS) -- \
+	  $(TRIM_DB) $(VIEW_SPEFS) $(SDC) flow/views_timing.tcl $(SETTINGS) $(VIEW_CELL_LIBS) $(SRAM_LIBS) -- \
 	  sh -c 'for corner in $(VIEW_CORNERS); do \
-	      env STAGE_DIR=$(VIEWS)/liberty ROUTED_DB=$(SLEW_DB) CORNER=$$corner SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
+	      env STAGE_DIR=$(VIEWS)/liberty ROUTED_DB=$(TRIM_DB) CORNER=$$corner SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
 	        SPEF=$(VIEWS)/spef/$(TOP)_$$corner.spef THREADS=$(THREADS) \
 	        $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views_timing.tcl || exit 1; \
 	    done'
 
 # every view read back and held against the netlist, the routed DEF and the kit's SRAM layouts
 check_views: views
-	@cd $(ROOT) && $(PYTHON_EXE) flow/check_views.py --top $(TOP) --views $(VIEWS) --def $(BUILD)/slew/$(TOP).def \
+	@cd $(ROOT) && $(PYTHON_EXE) flow/check_views.py --top $(TOP) --views $(VIEWS) --def $(BUILD)/trim/$(TOP).def \
 	  --corners $(VIEW_CORNERS) --sdc func=$(SDC) shift=$(SHIFT_SDC) --sram-gds $(SRAM_GDS)
 
-# timing figures and pin positions quoted in doc/integration.rst, from the slew ECO's database with the
+# timing figures and pin positions quoted in doc/integration.rst, from the trim ECO's database with the
 # parasitics that sign-off extracted; one session a mode and corner
 INTEGRATION_RUNS := func_ss func_tt func_ff shift_ff
 .PHONY: integration_report
@@ -47,7 +47,7 @@ integration_report:
 	    if [ -z "$$spef" ]; then echo "integration $$run: no $$corner SPEF in $(SIGNOFF_OUT)/parasitics" >&2; exit 1; fi; \
 	    if [ $$mode = shift ]; then sdc=$(SHIFT_SDC); else sdc=$(SDC); fi; \
 	    report=$(BUILD)/reports/integration_$$run.txt; \
-	    env DB=$(SLEW_DB) CORNER=$$corner MODE=$$mode SDC=$$sdc SPEF=$$spef SRAM_LIBS="$(SRAM_LIBS)" REPORT=$$report \
+	    env DB=$(TRIM_DB) CORNER=$$corner MODE=$$mode SDC=$$sdc SPEF=$$spef SRAM_LIBS="$(SRAM_LIBS)" REPORT=$$report \
 	      $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/report_integration.tcl > $${report%.txt}.log 2>&1 \
 	      || { tail -3 $${report%.txt}.log; echo "integration $$run: FAIL" >&2; exit 1; }; \
 	    echo "integration $$run: $$report"; \

@@ -7,7 +7,7 @@ patience = 4
 
 [files]
 synth = "build/synth/conch_demod.v"
-odb = "build/slew/conch_demod.odb"
+odb = "build/trim/conch_demod.odb"
 gds = "build/gds/conch_demod.gds"
 
 # The layout reads run-time copies of the SRAM LEFs with a gate area on each input, which the
