@@ -349,3 +349,13 @@ reached. Each run's record is beside this table.
      - 0 markers, DRC clean
      - 549,597
      - ``closing-8.rst``
+   * - closing-9
+     - 63c8504 (``make trim`` on closing-8's database, then ``make signoff`` with the pending row removed)
+     - trim ECO round kept (4 to 0 electrical misses on its extraction: two drivers sized together, one far load moved to a buffer, one flop sized); sign-off SIGNOFF PASS, 29 checks passed
+     - +0.164 at sign-off
+     - 0.000
+     - +0.080 at sign-off (shift, ff)
+     - 0
+     - 0 markers, DRC clean
+     - 549,671
+     - ``closing-9.rst``

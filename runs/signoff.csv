@@ -1,17 +1,17 @@
 name,figure,value
 conch_demod,bench_cycles,20958
 conch_demod,bench_symbols_per_kcycle,999
-conch_demod,cell_area_um2,549597
+conch_demod,cell_area_um2,549671
 conch_demod,core_area_um2,2.36888e+06
 conch_demod,die_area_um2,2.43962e+06
 conch_demod,die_aspect_ratio,2
 conch_demod,excepted_endpoints,5084
 conch_demod,exceptions,12
-conch_demod,hold_slack_ns,0.079855
+conch_demod,hold_slack_ns,0.079861
 conch_demod,max_delays_ns,12
 conch_demod,period_ns,12.121
-conch_demod,power_mw,161.403
-conch_demod,setup_slack_ns,0.164071
+conch_demod,power_mw,161.408
+conch_demod,setup_slack_ns,0.164069
 conch_demod,synth_cells,65066
 conch_demod,timed_endpoints,29633
-conch_demod,wire_length_um,1.94817e+06
+conch_demod,wire_length_um,1.94819e+06
