@@ -106,16 +106,18 @@ at most 3.5 ns of insertion, and at most 0.6 ns of skew among unscheduled sinks 
 Measured
 --------
 
-The measurement below is from run closing-8, on sign-off's extracted parasitics of its final
+The measurement below is from run closing-9, on sign-off's extracted parasitics of its final
 database, by ``flow/check_clocks.tcl`` at each corner (``make checks``, run by ``make signoff``
-at f34854a). That database is closing-7's ECO database with the first round of the slew ECO on
-it. It keeps the tree that closing-4 built, the one described above, since closing-7's stages up
-to detailed routing are closing-4's bit for bit, and the slew ECO moved or resized no cell of
-the tree. It did move or resize nine flops, by at most 4.6 um. Every SRAM pin is given as its
-offset from the mean flop arrival, the figure that the schedule fixes, and the difference is the
-measured offset less the planned one. Every pin lies within the 0.2 ns tolerance at every corner.
-The largest difference is -0.137 ns (``u_deskew.ram0.macro/clk1`` at ss). The reason for each
-planned offset is the one given above.
+at 63c8504). That database is closing-8's with the trim ECO's one round on it, and closing-8's is
+closing-7's ECO database with the first round of the slew ECO on it. It keeps the tree that
+closing-4 built, the one described above, since closing-7's stages up to detailed routing are
+closing-4's bit for bit, and neither ECO moved or resized a cell of the tree. The slew ECO did
+move or resize nine flops, by at most 4.6 um. The trim ECO sized ``u_synth.minus_imag[9]`` from
+sdfxtp_1 to sdfxtp_2 and moved it and one neighbouring flop by 0.46 um. Every SRAM pin is given
+as its offset from the mean flop arrival, the figure that the schedule fixes, and the difference
+is the measured offset less the planned one. Every pin lies within the 0.2 ns tolerance at every
+corner. The largest difference is -0.137 ns (``u_deskew.ram0.macro/clk1`` at ss). The reason for
+each planned offset is the one given above.
 
 =========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
 Pin                         ss     plan   diff.  tt     plan   diff.  ff     plan   diff.
@@ -127,22 +129,23 @@ u_deskew.ram1.macro/clk1    -0.347 -0.400 +0.05  -0.203 -0.220 +0.02  -0.138 -0.
 u_deskew.ram2.macro/clk0    -0.421 -0.400 -0.02  -0.249 -0.220 -0.03  -0.169 -0.150 -0.02
 u_deskew.ram2.macro/clk1    -0.536 -0.400 -0.14  -0.301 -0.220 -0.08  -0.199 -0.150 -0.05
 u_deskew.ram3.macro/clk0    -0.391 -0.400 +0.01  -0.230 -0.220 -0.01  -0.156 -0.150 -0.01
-u_deskew.ram3.macro/clk1    -0.389 -0.400 +0.01  -0.226 -0.220 -0.01  -0.152 -0.150 -0.00
-u_symbuf.ram0.macro/clk0    -0.531 -0.400 -0.13  -0.311 -0.220 -0.09  -0.211 -0.150 -0.06
-u_symbuf.ram0.macro/clk1    -0.440 -0.400 -0.04  -0.249 -0.220 -0.03  -0.166 -0.150 -0.02
+u_deskew.ram3.macro/clk1    -0.388 -0.400 +0.01  -0.226 -0.220 -0.01  -0.152 -0.150 -0.00
+u_symbuf.ram0.macro/clk0    -0.530 -0.400 -0.13  -0.310 -0.220 -0.09  -0.210 -0.150 -0.06
+u_symbuf.ram0.macro/clk1    -0.439 -0.400 -0.04  -0.249 -0.220 -0.03  -0.165 -0.150 -0.02
 u_symbuf.ram1.macro/clk0    -0.443 -0.400 -0.04  -0.265 -0.220 -0.05  -0.183 -0.150 -0.03
 u_symbuf.ram1.macro/clk1    -0.406 -0.400 -0.01  -0.233 -0.220 -0.01  -0.156 -0.150 -0.01
 =========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
 
 The check reads its planned arrivals from the schedule table alone, so the rows above, which
-carry the same pin names, are not taken as a plan. Closing-8's checks passed at the first run.
+carry the same pin names, are not taken as a plan. Closing-9's checks passed inside
+``make signoff``.
 
-Against closing-7 no offset moved by more than 0.009 ns. The largest moves are at ss on
-``u_deskew.ram1.macro/clk0``, from -0.319 to -0.328 ns, and on its neighbour
-``u_deskew.ram1.macro/clk1``, from -0.338 to -0.347 ns, both a little nearer their plan. The
-planned mean flop arrival was 3.00 ns at ss, and closing-8 measured 3.29 ns (3.290 ns, against
-3.294 ns on closing-7), so the absolute arrivals run about 0.3 ns later than the planned column
-of the schedule table, while the offsets hold.
+Against closing-8 no offset moved by more than 0.001 ns. ``u_symbuf.ram0.macro/clk0`` (at every
+corner) and ``u_symbuf.ram0.macro/clk1`` (at ss and ff) came 0.001 ns nearer their plan, and
+``u_deskew.ram3.macro/clk1`` moved 0.001 ns away from it at ss. The planned mean flop
+arrival was 3.00 ns at ss, and closing-9 measured 3.29 ns (3.291 ns, against 3.290 ns on
+closing-8), so the absolute arrivals run about 0.3 ns later than the planned column of the
+schedule table, while the offsets hold.
 
 Insertion of the unscheduled sinks, in ns from the clock pins, on the same database, with the
 SDC's 5% derate:
@@ -150,11 +153,11 @@ SDC's 5% derate:
 ============ ======= ======= ======= ======= ======= ======= ======= ======= =======
 Clock        ss min  ss mean ss max  tt min  tt mean tt max  ff min  ff mean ff max
 ============ ======= ======= ======= ======= ======= ======= ======= ======= =======
-clk_core     3.166   3.290   3.469   1.767   1.839   1.933   1.192   1.238   1.298
+clk_core     3.168   3.291   3.470   1.768   1.840   1.934   1.192   1.238   1.298
 clk_reg      3.307   3.324   3.333   1.830   1.841   1.847   1.222   1.230   1.235
 ============ ======= ======= ======= ======= ======= ======= ======= ======= =======
 
-clk_core's insertion (3.469 ns at ss) is within the 3.5 ns limit and its skew (0.303 ns at ss)
-within 0.6 ns at every corner. clk_reg's mean lies 0.034 ns after clk_core's at ss, 0.002 ns
+clk_core's insertion (3.470 ns at ss) is within the 3.5 ns limit and its skew (0.303 ns at ss)
+within 0.6 ns at every corner. clk_reg's mean lies 0.033 ns after clk_core's at ss, 0.001 ns
 after it at tt and 0.008 ns before it at ff, as the shift-mode match wants. Chip-level balancing
 should use the means of this table.

@@ -12,21 +12,31 @@ with tt_025C_1v80 and ff_n40C_1v95 as the other corners.
 The ports and registers are specified in ``doc/interface.rst``, and the function, floorplan and
 budgets in ``doc/plan.rst``. This note is for the team that places the block in the chip.
 
-The block is not signed off yet. Every measured figure below comes from closing-8, the latest
-sign-off run, unless the text names another run. Closing-8 ran the slew ECO stage (``make slew``)
-at commit f34854a on closing-7's ECO database, and then ``make signoff`` at f34854a
-(``runs/closing-8.rst``). Every stage up to and including the ECO stage is closing-7's, and
-closing-7's stages up to detailed routing came out bit for bit equal to closing-4's
-(``runs/closing-7.rst``). The block measured here is therefore closing-7's ECO database with the
-first round of the slew ECO on it. That round sized up 30 drivers, added 18 buffers, moved or
-resized 114 cells, counting the neighbours that it pushed along their rows, and routed 368 nets
-again. Its second round was not kept. Against closing-7, the timing figures at the ports, the
-clocks and the SRAMs moved by at most 0.015 ns, except the setup slack at the SRAM inputs, which
-rose by 0.019 to 0.065 ns (at ss from 3.979 to 4.044 ns).
+The block passes sign-off on closing-9. Every measured figure below comes from closing-9 unless
+the text names another run. Closing-9 ran the trim ECO stage (``make trim``,
+``flow/eco_trim.tcl``) at commit 63c8504 on closing-8's database, and then ``make signoff`` at
+63c8504 with an empty ``signoff/pending`` (``runs/closing-9.rst``). Closing-8's database is
+closing-7's ECO database with the first round of the slew ECO on it (``runs/closing-8.rst``).
+Every stage up to and including the ECO stage is closing-7's, and closing-7's stages up to
+detailed routing came out bit for bit equal to closing-4's (``runs/closing-7.rst``). The block
+measured here is therefore closing-8's database with the trim ECO's one round on it.
 
-Closing-8's sign-off gave SIGNOFF OPEN. Its 28 passing checks include setup, hold, the clocks, DRC,
-LVS, routing, antennas, IR drop, power, crossings, the testbench and equivalence, and the one open
-check is electrical slew at ss, as listed under Open items.
+That round took the 4 nets within 1% of the slew limit or over it. It sized the a311oi_1
+``u_carrier._934_`` up to a311oi_2 together with nor4_1 ``u_carrier._933_``, the driver of its
+``C1`` input, to nor4_2, and the flop ``u_synth.minus_imag[9]`` from sdfxtp_1 to sdfxtp_2. It
+added the buf_8 ``eco_trim_far3832``, which takes ``din0[29]`` of ``u_deskew.ram1.macro`` off the
+net of the wire buffer ``wire2793``. The fourth net, ``_56225_`` at 0.500 ns, was under the
+limit and was left. Counting the neighbours that it pushed, it moved or resized 7 cells and
+added 1. It routed 29 nets again incrementally, without a full route, and two antenna rounds put
+11 and then 7 diodes on the new net into ``ram1``'s ``din0[29]``. Against closing-8,
+the timing figures at the ports, the clocks and the SRAMs moved by at most 0.007 ns (the setup
+slack at the SRAM inputs at ss, from 4.044 to 4.037 ns).
+
+Closing-9's sign-off gave SIGNOFF PASS with 29 checks passed, among them setup, hold, the clocks,
+electrical slew, capacitance and fanout, DRC, LVS, routing, antennas, IR drop, power, crossings,
+the testbench and equivalence. Every project check passed too (``make checks``, run by
+``make signoff``). The slew check at ss, which closing-8 left open, is closed as described under
+Open items.
 
 Outline and pins
 ================
@@ -34,7 +44,7 @@ Outline and pins
 The die is 2208.90 x 1104.45 um, and the core runs from (10.12, 10.88) to (2198.34, 1093.44),
 which holds 398 rows. The outline has been held since RTL freeze. The four deskew SRAMs fill the
 west end, two on the south edge and two on the north edge, and the two symbol SRAMs fill the
-east end in the same way. The positions below are those in closing-8's final database:
+east end in the same way. The positions below are those in closing-9's final database:
 
 ======================= ===================== ==================
 Instance                Lower left (um)       Orientation
@@ -51,8 +61,8 @@ Signals are routed on met1 to met4 inside the block. met5 carries only the block
 power straps, which cross the whole die, and met4 carries signals and the vertical straps, so
 the block offers no routing over it.
 
-The signal pins lie in three groups. The positions below are the pin centres in closing-8's
-final database, as ``flow/report_integration.tcl`` reads them. They are the same as closing-7's,
+The signal pins lie in three groups. The positions below are the pin centres in closing-9's
+final database, as ``flow/report_integration.tcl`` reads them. They are the same as closing-8's,
 which were closing-4's, and no pin has moved since eco-1. They come from the pin constraints in
 ``flow/floorplan.tcl``, which keep the west and east pins in the band between the macros and the
 north pins over the middle section, the only stretch of the north edge that no macro covers.
@@ -91,15 +101,15 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's registers, not from the clock pin.
 For example, new data on the sample bus may arrive as late as 4.8 ns after the clock edge as the
-block's registers see it on average, and the old data must hold until that edge. On closing-8
-that mean edge comes 3.133 ns after the ``clk_core`` pin at ss.
+block's registers see it on average, and the old data must hold until that edge. On closing-9
+that mean edge comes 3.135 ns after the ``clk_core`` pin at ss.
 
 ================= ================ ================== =================================================
-Interface         Clock            Budget             Worst slack, closing-8
+Interface         Clock            Budget             Worst slack, closing-9
 ================= ================ ================== =================================================
-sample bus in     clk_core         at most 4.8 ns,    setup 4.268 ns at ss, hold 0.089 ns at ff
+sample bus in     clk_core         at most 4.8 ns,    setup 4.267 ns at ss, hold 0.089 ns at ff
                                    at least 0 ns
-symbol bus out    clk_core         at most 5.5 ns,    setup 5.102 ns at ss, hold 0.254 ns at ff
+symbol bus out    clk_core         at most 5.5 ns,    setup 5.101 ns at ss, hold 0.254 ns at ff
                                    at least 0 ns
 register port in  clk_reg          at most 18 ns,     setup 18.983 ns at ss, hold 0.108 ns at ff
                                    at least 0 ns
@@ -110,13 +120,13 @@ scan in and out   clk_scan         at most 18 ns,     shift only, hold 0.080 ns 
 resets            none             12 ns from the pin no hold relation
 ================= ================ ================== =================================================
 
-The slacks come from ``flow/report_integration.tcl`` (``make integration_report``) on closing-8's
+The slacks come from ``flow/report_integration.tcl`` (``make integration_report``) on closing-9's
 final database, with the parasitics that its sign-off extracted, and the committed SDC with its
 5% derate and uncertainty. They show how much room the chip has around each budget. Note the
 small hold margins at ff, 89 ps on the sample bus (``smp_data[30]`` into its input register) and
 108 ps on the register port (``reg_addr[1]`` into its held register). In shift mode at ff, where
 the tester drives the ports on the scan clock, the smallest port margin is 80 ps
-(``scan_in[7]``), which is also the block's worst hold slack in closing-8's sign-off (0.080 ns).
+(``scan_in[7]``), which is also the block's worst hold slack in closing-9's sign-off (0.080 ns).
 The channelizer's samples, the master's address and data and the tester's scan data must not change
 before the edge that the block's registers see.
 
@@ -136,65 +146,66 @@ arrival at the registers, the chip must deliver clk_core to the block pin that m
 to the neighbours' registers.
 
 The arrivals below, in ns from the ``clk_core`` pin, come from ``flow/report_integration.tcl``
-on closing-8's final database with its sign-off parasitics, without derate. The mean over all
-registers is the figure that sign-off records as ``clock_arrival_clk_core``. On closing-8 it records
-3.133 ns at ss, the same as the table.
+on closing-9's final database with its sign-off parasitics, without derate. The mean over all
+registers is the figure that sign-off records as ``clock_arrival_clk_core``. On closing-9 it records
+3.135 ns at ss, the same as the table.
 
 ============ ========================== ========================== ==========================
 Corner       All 4,811 clk_core flops   39 sample bus registers    17 symbol bus registers
              (least, mean, most)        (least, mean, most)        (least, mean, most)
 ============ ========================== ========================== ==========================
-ss           3.016, 3.133, 3.304        3.039, 3.068, 3.112        3.018, 3.024, 3.061
-tt           1.683, 1.751, 1.841        1.696, 1.712, 1.739        1.691, 1.695, 1.720
-ff           1.135, 1.179, 1.236        1.141, 1.155, 1.173        1.139, 1.142, 1.158
+ss           3.017, 3.135, 3.305        3.040, 3.069, 3.113        3.019, 3.025, 3.063
+tt           1.684, 1.752, 1.842        1.696, 1.713, 1.740        1.692, 1.696, 1.721
+ff           1.135, 1.179, 1.236        1.142, 1.155, 1.173        1.140, 1.143, 1.159
 ============ ========================== ========================== ==========================
 
 For example, if the chip's tree reaches the channelizer's sample registers 5.0 ns after its root
-at ss, the block pin should be reached at 5.0 - 3.133 = 1.867 ns. The block's mean insertion falls
-by a factor of 2.66 from ss to ff (3.133 / 1.179 ns), which the chip's own tree will not match
+at ss, the block pin should be reached at 5.0 - 3.135 = 1.865 ns. The block's mean insertion falls
+by a factor of 2.66 from ss to ff (3.135 / 1.179 ns), which the chip's own tree will not match
 exactly, so the balance must be checked at every corner. The spread of the port registers around
-the mean is already in the block's own timing, and closing-8's sign-off holds it to 0.115 ns at
-ss (limit 0.5 ns), against 0.118 ns on closing-7.
+the mean is already in the block's own timing, and closing-9's sign-off holds it to 0.116 ns at
+ss (limit 0.5 ns), against 0.115 ns on closing-8.
 
 The specification limits insertion to 3.5 ns and the skew among unscheduled sinks to 0.6 ns. The
 project's clock check (``make checks``) measures both with the SDC's 5% derate, so its arrivals
-lie 5% above those in the table. On closing-8 with its sign-off parasitics it gives, in ns:
+lie 5% above those in the table. On closing-9 with its sign-off parasitics it gives, in ns:
 
 ============================ ============== ============== ==============
 Figure                       ss             tt             ff
 ============================ ============== ============== ==============
-insertion, worst sink        3.469          1.933          1.298
-tap outputs                  1.597 to 1.713 0.925 to 0.988 0.634 to 0.679
+insertion, worst sink        3.470          1.934          1.298
+tap outputs                  1.599 to 1.714 0.926 to 0.989 0.635 to 0.680
 skew, unscheduled clk_core   0.303          0.166          0.106
-clk_core mean                3.290          1.839          1.238
+clk_core mean                3.291          1.840          1.238
 clk_reg mean                 3.324          1.841          1.230
 ============================ ============== ============== ==============
 
 Both limits are met at every corner, and every SRAM clock pin lies within 0.2 ns of its planned
 offset (``doc/clock_schedule.rst``) at every corner. These checks ran inside ``make signoff`` at
-f34854a. Closing-8 has the tree that closing-4 built, which ``doc/clock_schedule.rst`` describes,
+63c8504. Closing-9 has the tree that closing-4 built, which ``doc/clock_schedule.rst`` describes,
 with 32 clusters, eight taps and leaves of at most 20 flops (tree H of
-``runs/clock-tree-3.rst``). The slew ECO moved or resized none of its cells.
+``runs/clock-tree-3.rst``). Neither the slew ECO nor the trim ECO moved or resized any of its
+cells.
 
 clk_reg
 -------
 
 clk_reg enters on met2 at the middle of the north edge and drives only the 52 flops of the
 register port. It is asynchronous to clk_core in functional mode, and the chip needs to balance
-it only against the register master. On closing-8 with its sign-off parasitics the mean arrival
+it only against the register master. On closing-9 with its sign-off parasitics the mean arrival
 is 3.166 ns at ss, 1.753 ns at tt and 1.171 ns at ff, and the 52 arrivals span 25 ps at ss. The
 tree starts with delay cells that bring its mean arrival close to clk_core's, because in shift
-mode one clock drives both pins. The tree stage aims just below clk_core's mean. On closing-8
-clk_reg's mean lies 0.032 ns after it at ss, 0.002 ns after it at tt and 0.007 ns before it at
+mode one clock drives both pins. The tree stage aims just below clk_core's mean. On closing-9
+clk_reg's mean lies 0.031 ns after it at ss, 0.001 ns after it at tt and 0.008 ns before it at
 ff, taking the difference of the two means without derate that sign-off records (3.1656 less
-3.1332 ns at ss).
+3.1346 ns at ss).
 
 Scan clock
 ----------
 
 In shift mode the tester's 20 MHz scan clock must drive both clock pins from one source. No chain
 crosses between the domains, but functional paths do, and with one clock on both pins they are
-timed for hold. On closing-8 with its sign-off parasitics, the hold margins at ff of those paths
+timed for hold. On closing-9 with its sign-off parasitics, the hold margins at ff of those paths
 are 0.128 ns from clk_core to clk_reg (``u_cfg.cfg_ack`` into the acknowledge synchronizer) and
 0.185 ns from clk_reg to clk_core (``u_bridge.cfg_wdata[5]`` into a deskew offset register). So
 the scan clock may reach ``clk_reg`` at most about 0.13 ns after ``clk_core`` and at most about
@@ -265,14 +276,14 @@ Chain  Clock      Flops   Strip
 7      clk_core   687     eastmost
 ====== ========== ======= =============================================
 
-The lengths are those of closing-8 (4,863 flops in all), from its placement stage, which is
-closing-4's. They are the same as closing-7's. The chain check on closing-8's final database
+The lengths are those of closing-9 (4,863 flops in all), from its placement stage, which is
+closing-4's. They are the same as closing-8's. The chain check on closing-9's final database
 found no miss among the 4,863 flops. The chains
 are stitched by location, so a later run may change their lengths by a few flops and will change
 their order. The flow writes the order of every chain, scan input first,
 to ``build/place/scan_chains.txt``, and that file is the one to load into the pattern generator. A
 full load takes 688 shift cycles, or 34.4 us at 20 MHz. The scan shift simulation passed through
-all eight chains of closing-8's final netlist, with every flop's state checked (0 of 4,863
+all eight chains of closing-9's final netlist, with every flop's state checked (0 of 4,863
 wrong).
 
 The SRAMs are not in any chain and have no built-in self-test. The capture registers at their
@@ -290,20 +301,19 @@ end has a pin 4 um long and a 1.6 um square at the die edge. The block's own ana
 grid at exactly these points (``signoff/conch_demod.sources.toml``), so the chip must connect the
 straps at both edges. A block fed from one edge only would see a larger drop than the one below.
 
-Closing-8's sign-off gives 161.4 mW at tt in the testbench's workload run, of which 81.9 mW is
+Closing-9's sign-off gives 161.4 mW at tt in the testbench's workload run, of which 81.9 mW is
 booked to the six macros. The static drop with ideal supplies at the pins is 0.47% on VDD
 (8.40 mV), worst at the clock tap inverter ``clk_core_tap_west_2_1`` near (920, 487), and 0.45%
 on VSS (8.19 mV), worst at a clock tree leaf buffer near (929, 484). Both lie at the east end
-of the west band, about 0.2 mm from the die centre. To the digits given these are closing-7's
-figures, except the VSS drop, which was 8.18 mV. The macros' power rests on their typical-only
-Liberty and on the specification's assumption of 10 mW per macro, so the power and the drop are
-estimates.
+of the west band, about 0.2 mm from the die centre. To the digits given these are closing-8's
+figures. The macros' power rests on their typical-only Liberty and on the specification's
+assumption of 10 mW per macro, so the power and the drop are estimates.
 
 In the chip the drops add. The specification's 2.5% per rail must cover the chip grid up to
-these pins and the block together. On closing-8 the block takes 0.47% of it, an estimate, which
-leaves about 2.03% per rail for the chip grid. The block's own sign-off still checks the block
-alone against the full 2.5%, so the share that the chip can count on is the block's figure from
-the signed-off run, plus margin for the SRAM estimate.
+these pins and the block together. On closing-9 the block takes 0.47% of it, an estimate, which
+leaves about 2.03% per rail for the chip grid. The block's own sign-off checks the block alone
+against the full 2.5%, so the share that the chip can count on is this figure from the signed-off
+run, plus margin for the SRAM estimate.
 
 SRAM timing
 ===========
@@ -315,14 +325,14 @@ standard cell meets at ss. These pins are held to the SDC's 0.5 ns instead, beca
 setup and hold tables do not depend on input slew.
 
 Read data leaves the macro after the falling edge and goes straight into a capture register at
-the pins, so the read path has half a cycle. On closing-8 with its sign-off parasitics the worst
+the pins, so the read path has half a cycle. On closing-9 with its sign-off parasitics the worst
 slacks, all estimates, are:
 
 ===================================== ============ ============ ============
 Path                                  ss           tt           ff
 ===================================== ============ ============ ============
 read data to capture register, setup  4.739 ns     5.021 ns     5.131 ns
-macro inputs, setup                   4.044 ns     7.654 ns     9.088 ns
+macro inputs, setup                   4.037 ns     7.651 ns     9.086 ns
 macro inputs, hold                    0.877 ns     0.469 ns     0.313 ns
 ===================================== ============ ============ ============
 
@@ -332,17 +342,17 @@ the block's Liberty inherits the same estimate.
 Physical verification
 =====================
 
-The figures are those of closing-8's sign-off on its final database and GDS, at commit f34854a
-(``runs/closing-8.rst``).
+The figures are those of closing-9's sign-off on its final database and GDS, at commit 63c8504
+(``runs/closing-9.rst``).
 
 =========================== ========== ==========================================================
 Check                       Result     Note
 =========================== ========== ==========================================================
-routing                     pass       0 violations, 0 opens and 0 shorts in 69,699 signal nets,
+routing                     pass       0 violations, 0 opens and 0 shorts in 69,700 signal nets,
                                        no signal above met4
 DRC                         pass       236 KLayout rules, SRAMs as the kit's black boxes, density
                                        not checked
-LVS                         pass       163,879 instances, 69,887 nets and 123 ports compared,
+LVS                         pass       163,882 instances, 69,888 nets and 123 ports compared,
                                        SRAMs as black boxes
 antenna                     pass       0 nets break an antenna rule
 power grid                  pass       both supplies fed and connected, nothing cut off
@@ -355,42 +365,47 @@ density was not checked at block level and is left to the chip's fill and densit
 Open items
 ==========
 
-Closing-8's sign-off left one check open, and it stands in ``signoff/pending``:
+Closing-9's sign-off left no check open, and it ran with ``signoff/pending`` empty.
 
-* 4 pins exceed the 0.5 ns slew limit at ss, in both modes, and none exceeds it at tt. Two are
-  the output of the a311oi_1 ``u_carrier._934_`` and its one load, ``u_carrier._935_/B`` (a
-  nor2_1), both at 0.5095 ns. The other two are ``din0[29]`` of ``u_deskew.ram1.macro``
-  (0.5022 ns) and of ``u_deskew.ram3.macro`` (0.5027 ns), on ``net2784``. That net is driven by
-  the buf_8 wire buffer ``wire2793`` and has 26 loads, 24 of them antenna diodes, with 0.148 pF
-  in all. On closing-7 the same check found 43 pins, at most 0.643 ns.
+The one check that closing-8 left open, electrical slew at ss, passes on closing-9. Closing-8 had
+4 pins over the 0.5 ns limit, in both modes. Two were the output of the a311oi_1
+``u_carrier._934_`` and its one load, ``u_carrier._935_/B``, at 0.5095 ns. The other two were
+``din0[29]`` of ``u_deskew.ram1.macro`` (0.5022 ns) and of ``u_deskew.ram3.macro`` (0.5027 ns)
+on ``net2784``, the net of the buf_8 wire buffer ``wire2793``, with 26 loads and 0.148 pF in all.
+On closing-9 no pin is over the limit at any corner. The worst at ss is 0.4662 ns, at
+``u_symbuf.ram1.macro/addr0[4]`` in both modes.
+
+The trim ECO stage closed it (``flow/eco_trim.tcl``, ``make trim``). It takes only the nets within
+1% of the limit on its own extraction, because every change reroutes the nets of the cells that it
+moves. A driver is sized up together with the drivers of those of its inputs that the larger cell
+would take over 0.475 ns. Where no size serves, the loads far beyond the rest go to a buf_8
+placed on the way to them. On closing-8's database the a311oi_2, with a nor4_2 driving its ``C1``
+input, took the net of ``u_carrier._934_`` from 0.509 to 0.381 ns on the stage's own extraction.
+The buf_8 ``eco_trim_far3832`` took ``ram1``'s ``din0[29]`` off ``wire2793``'s net, and the
+sdfxtp_2 took the net of ``u_synth.minus_imag[9]`` from 0.499 to 0.274 ns. The stage counted 4
+electrical misses before its round and 0 after it, with setup at +0.164 ns at ss and hold at
++0.089 ns at ff, and the round was kept.
 
 Setup (+0.164 ns at ss) and hold (+0.080 ns at ff, in shift mode) are met, and so are
 capacitance, antennas, clock insertion, skew, the tap arrivals, the SRAM schedule and the region
 densities. The flops' clock pins see at most 129.7 ps of slew at tt, with none of the 4,863 over
 the 150 ps limit.
 
-On closing-4, 102 pins at ss and 3 at tt were over the limit, up to 0.92 ns. They had met it on
-the route stage's estimates and came out longer once routed in detail. The ECO stage repairs on
-the extracted wires, and on closing-7 its first round took the count from 102 to 43. Most of the
-43 sat beside drivers in full rows, where neither a larger cell nor a buffer found room within
-10 um.
-
-The slew ECO stage comes after it (``flow/eco_slew.tcl``, ``flow/eco_room.tcl``,
-``flow/eco_rounds.sh``). Every net within 5% of the limit on the extracted wires gets the smallest
-larger driver that brings it under, or a buffer beside its driver, and room is made by pushing
-the neighbouring cells along their rows. The changed nets are then routed again. On closing-7's
-ECO database its first round sized up 30 drivers, added 18 buffers, moved or resized 114 cells
-and routed 368 nets again. On its own extraction that took the misses from 43 to 4, with setup
-at +0.164 ns at ss and hold at +0.089 ns at ff, and the round was kept. The round left 11 nets
-for want of a size or of room, among them ``wire2793``'s. The net of ``u_carrier._934_`` was
-under 0.475 ns before the round and was not among those it worked on. The second round read 21
-misses after its route and was not kept, so the final database is the first round's. No run has
-given SIGNOFF PASS yet, and release 1.0 is not declared.
+The slew misses go back to closing-4, where 102 pins at ss and 3 at tt were over the limit, up to
+0.92 ns. They had met it on the route stage's estimates and came out longer once routed in
+detail. The ECO stage repairs on the extracted wires, and on closing-7 its first round took the
+count from 102 to 43. The slew ECO stage (``flow/eco_slew.tcl``, ``flow/eco_room.tcl``,
+``flow/eco_rounds.sh``) gives every net within 5% of the limit a larger driver or a buffer, and
+makes room by pushing the neighbouring cells along their rows. On closing-7's ECO database its
+first round took the 43 to 4 on its own extraction, and closing-8 kept it. That stage sizes one
+driver at a time, so it could not mend ``u_carrier._934_``, whose larger size would have taken
+the net into its ``C1`` pin from 0.434 to 0.563 ns. No row within reach of ``wire2793`` had room
+for a larger cell or a buffer either. These are the two cases that the trim ECO adds.
 
 These points concern the chip and stay open until the chip team settles them:
 
 * The IR-drop share between the chip grid and the block, as above.
-* The scan clock balance between ``clk_core`` and ``clk_reg``, 0.128 ns at ff on closing-8.
-* The hold margins at ff on closing-8 of 89 ps on the sample bus, 108 ps on the register port
+* The scan clock balance between ``clk_core`` and ``clk_reg``, 0.128 ns at ff on closing-9.
+* The hold margins at ff on closing-9 of 89 ps on the sample bus, 108 ps on the register port
   and 80 ps on the scan inputs in shift mode, which leave the channelizer, the master and the
   tester little room to change their inputs early.
