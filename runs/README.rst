@@ -351,7 +351,7 @@ reached. Each run's record is beside this table.
      - ``closing-8.rst``
    * - closing-9
      - 63c8504 (``make trim`` on closing-8's database, then ``make signoff`` with the pending row removed)
-     - trim ECO round kept (4 to 0 electrical misses on its extraction: two drivers sized together, one far load moved to a buffer, one flop sized); sign-off SIGNOFF PASS, 29 checks passed
+     - trim ECO round kept (4 to 0 electrical misses on its extraction: two drivers sized together, one far load moved to a buffer, one flop sized); sign-off SIGNOFF PASS, 29 checks passed; ``--release`` SIGNOFF PASS, 30 passed; release 1.0
      - +0.164 at sign-off
      - 0.000
      - +0.080 at sign-off (shift, ff)

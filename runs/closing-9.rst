@@ -79,3 +79,9 @@ Every project check passed (``make checks``, reading sign-off's parasitics from
 the clock check at ss, tt and ff (insertion 3.470, 1.934 and 1.298 ns; skew 0.303, 0.166 and
 0.106 ns; 12 of 12 SRAM clock pins within 0.2 ns of their offsets), area (hold buffers 0.08%,
 regions 63.6%, 61.1% and 56.9%) and the views.
+
+``signoff run signoff/conch_demod.toml --release -j 10`` on the same database, with the tree of
+6305a90 (63c8504's flow, closing-9's ``runs/signoff.csv`` and the empty pending list; output in
+``build/signoff-release``), gave SIGNOFF PASS: 30 checks passed, the record check among them (18
+figures within 2% of ``runs/signoff.csv``); frozen, rebuilt, levels and faults not applicable.
+Release 1.0 is declared on these figures (README).

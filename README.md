@@ -10,28 +10,30 @@ that pad every symbol to a programmed constant latency. It is one flat
 block, `conch_demod`, in sky130hd at 82.5 MHz (12.121 ns) at
 ss_100C_1v60, with about 65,000 standard cells and six SRAM macros.
 
-![Routed layout, run closing-8](runs/routed.png)
+![Routed layout, run closing-9](runs/routed.png)
 
-The routed design (run closing-8): the four deskew SRAMs at the west end, the
+The routed design (run closing-9): the four deskew SRAMs at the west end, the
 two symbol SRAMs at the east end, standard cells in the centre band and the
 middle section, supply pins on the west and east edges. `runs/density.png`
 shows its placement density.
 
 ## Targets and results
 
-Every figure below is from closing-8: the slew ECO stage (`make slew`) at
-commit f34854a on closing-7's ECO database, then `make signoff` at f34854a.
-The stages up to the ECO stage are closing-7's (`make signoff` at de7212e
-from an empty build folder), whose inputs are unchanged since; their stages
-up to detailed routing equal closing-4's bit for bit (`runs/closing-7.rst`,
-`runs/closing-8.rst`). Commits after f34854a change documents and records
-only, so no stage input differs from f34854a's; a `make signoff` from an
-empty build folder at f34854a was not run. Figures are sign-off's unless
+Every figure below is from closing-9: the trim ECO stage (`make trim`) at
+commit 63c8504 on closing-8's database, then `make signoff` at 63c8504.
+Closing-8 is the slew ECO stage (`make slew`) at f34854a on closing-7's ECO
+database, and the stages up to the ECO stage are closing-7's (`make
+signoff` at de7212e from an empty build folder), whose inputs are unchanged
+since; their stages up to detailed routing equal closing-4's bit for bit
+(`runs/closing-7.rst`, `runs/closing-8.rst`, `runs/closing-9.rst`). Every
+stage reported its inputs unchanged in the later runs, so each stage's
+result is the one its committed inputs give; a `make signoff` from an
+empty build folder at 63c8504 was not run. Figures are sign-off's unless
 marked as the project's own check, which reads sign-off's extracted
 parasitics. The SRAMs have only a typical timing view, so every timing
 figure that involves them is an estimate.
 
-| Target | Limit | Measured on closing-8 |
+| Target | Limit | Measured on closing-9 |
 |---|---|---|
 | throughput, symbols per 1,000 cycles | at least 995 | 999 |
 | testbench against the model | all pass | 16 of 16 items, with the pause and reset_stale cases |
@@ -43,13 +45,13 @@ figure that involves them is an estimate.
 | latency between the buffers (P) | at most 40 cycles | 29 (RTL count, `doc/plan.rst`) |
 | die outline, held since RTL freeze | 2,439,000 to 2,440,300 um2 | 2208.90 x 1104.45 um (2,439,620 um2) |
 | macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 |
-| cells | about 37,000 estimated, 65,000 planned since (ceiling 74,000 logic) | 65,066 synthesized; 549,597 um2 of cells after routing |
+| cells | about 37,000 estimated, 65,000 planned since (ceiling 74,000 logic) | 65,066 synthesized; 549,671 um2 of cells after routing |
 | setup at ss, both modes | met | +0.164 ns |
 | hold at ss, tt and ff, both modes | met | +0.080 ns (shift at ff) |
-| port register skew | 0.5 ns with macros | 0.115 ns (clk_core, func at ss) |
-| slew and capacitance | Liberty, SDC 0.5 ns | 4 slew pins over at ss, at most 0.5095 ns, in both modes, and none at tt (open); no capacitance miss |
+| port register skew | 0.5 ns with macros | 0.116 ns (clk_core, func at ss) |
+| slew and capacitance | Liberty, SDC 0.5 ns | no pin over at any corner in either mode; worst 0.466 ns at ss (`u_symbuf.ram1.macro/addr0[4]`); no capacitance miss |
 | clock-pin slew at tt | 150 ps | 129.7 ps |
-| clock insertion (project check) | at most 3.5 ns | 3.469 ns ss, 1.933 tt, 1.298 ff |
+| clock insertion (project check) | at most 3.5 ns | 3.470 ns ss, 1.934 tt, 1.298 ff |
 | skew among unscheduled sinks (project check) | at most 0.6 ns | 0.303 ns ss, 0.166 tt, 0.106 ff |
 | SRAM clock offsets against the schedule (project check) | within 0.2 ns | 12 of 12 pins within at every corner |
 | hold buffers (project check) | under 8% of cell area | 0.08% |
@@ -68,28 +70,47 @@ whole block is timed at once in every check.
 
 ## Status
 
-The block is not signed off, and release 1.0 is not declared. Closing-8
-gives the figures above and ends in SIGNOFF OPEN: 28 of sign-off's checks
-pass, and the one open check is electrical slew at ss, 4 pins over 0.5 ns in
-both modes, which stands in `signoff/pending`. `signoff run --release` was
-not run, since it needs every check closed. RTL freeze is declared at
-commit 0713b10, and the die outline is held at 2208.90 x 1104.45 um.
+The block passes sign-off. Closing-9 gives the figures above and ends in
+SIGNOFF PASS: 29 of sign-off's checks pass, and frozen, rebuilt, levels,
+faults and record have nothing to judge in this configuration.
+`signoff/pending` is empty. Every project check passes. RTL freeze is
+declared at commit 0713b10, and the die outline is held at 2208.90 x
+1104.45 um.
 
-Closing-8 is the first run of the slew ECO stage (`flow/eco_slew.tcl`,
-`flow/eco_room.tcl`), which follows the ECO stage. Every net within 5% of
-the slew limit on its extraction gets the smallest larger driver that
-brings the net under on those parasitics, or, where the driver is at its
-largest size or cannot grow, a buffer beside it; room is made by pushing
-the neighbours along their rows, since beside these drivers the rows are
-full. Its first round took the stage's own count of electrical misses from
-43 to 4 (30 drivers sized up, 18 buffers, 114 cells moved or resized) and
-was kept, with setup at +0.164 ns; its second round read 21 and was not
-kept (`runs/closing-8.rst`).
+**Release 1.0** is declared with the figures of closing-9, whose flow and
+sign-off configuration are those of commit 63c8504. `signoff run
+signoff/conch_demod.toml --release` on closing-9's database, with the tree
+of commit 6305a90 (63c8504's flow, the records of closing-9), gave SIGNOFF
+PASS: 30 checks passed, the record check among them (18 figures within 2%
+of `runs/signoff.csv`); frozen, rebuilt, levels and faults have nothing to
+judge. Commits after 63c8504 change documents and records only. A `make
+signoff` from an empty build folder was not run at 63c8504: end to end it
+takes longer than one working session (about 6.5 h to the ECO stage on
+closing-7, then 73 minutes of slew ECO, 30 of trim ECO and half an hour of
+sign-off). Each stage's result was made by `make` from the committed
+inputs whose content it hashes, every stage reported its inputs unchanged
+in the runs that followed, and the flow repeats exactly at its pinned
+thread counts: closing-7, from an empty build folder, equalled closing-4
+bit for bit up to detailed routing.
 
-Closed since signoff-2, the last sign-off before closing-2 to closing-8:
+Two stages after the ECO stage closed the slew at ss. The slew ECO
+(`flow/eco_slew.tcl`, `flow/eco_room.tcl`, closing-8) gives every net
+within 5% of the limit on its extraction the smallest larger driver that
+brings it under on those parasitics, or a buffer beside a driver that
+cannot grow, and makes room by pushing the neighbours along their rows,
+since beside these drivers the rows are full: 43 misses to 4. The trim ECO
+(`flow/eco_trim.tcl`, closing-9) takes the nets still within 1% of the
+limit: it sizes a driver together with the driver of an input that the
+larger cell would overload (a311oi_1 `u_carrier._934_` with nor4_1
+`u_carrier._933_`), and moves a load far beyond the rest to a buffer on the
+way to it (`din0[29]` of `u_deskew.ram1` off the net of `wire2793`): 4
+misses to 0, with setup at +0.164 ns (`runs/closing-8.rst`,
+`runs/closing-9.rst`).
+
+Closed since signoff-2, the last sign-off before closing-2 to closing-9:
 
 - Setup at ss: -1.782 ns at signoff-2, +0.317 ns on closing-4,
-  +0.152 ns on closing-7, +0.164 ns on closing-8. The matched filter is
+  +0.152 ns on closing-7, +0.164 ns on closing-8 and closing-9. The matched filter is
   mapped for delay as well as the detector (`flow/settings.tcl`).
 - The clock tree: insertion 4.571 ns at signoff-2 and 4.043 ns on
   closing-2, 3.465 ns on closing-4; skew 0.872 and 0.729 ns, then 0.300 ns;
@@ -101,40 +122,29 @@ Closed since signoff-2, the last sign-off before closing-2 to closing-8:
   (70.6% west), and DRC, LVS and IR as before. The SRAM select pins of
   port 1 have `buf_8` drivers.
 - Slew at tt: 3 pins on closing-4, none since closing-6.
-- Slew at ss from 43 pins on closing-7 (at most 0.643 ns) to 4 on
-  closing-8 (at most 0.5095 ns), by the slew ECO stage.
+- Slew at ss: 2,728 pins at signoff-2, 102 on closing-4, 43 on closing-7
+  (at most 0.643 ns), 4 on closing-8 (at most 0.5095 ns) and none on
+  closing-9, by the slew and trim ECO stages.
 - The ECO stages keep a repair only where a second extraction shows it
   better than the database it started from (`runs/closing-2.rst`,
   `runs/closing-5.rst`); the slew ECO's rounds end at one that keeps
-  nothing (`flow/eco_rounds.sh`).
+  nothing or leaves no miss (`flow/eco_rounds.sh`).
 - The hand-off views build and read back on the closing database.
 - The clock check (`flow/check_clocks.tcl`) reads only the plan table of
   `doc/clock_schedule.rst` and stops on a malformed one (14fa415).
 
 Open:
 
-- Slew at ss: 4 pins over 0.5 ns on closing-8, in func and shift (43 on
-  closing-7, 102 on closing-4, 2,728 at signoff-2). Two are the a311oi_1
-  `u_carrier._934_` and its one load (0.5095 ns): a311oi_2 would bring it
-  to 0.381 ns on the extracted wires, but its larger input takes the net
-  into its `C1` pin from 0.434 to 0.563 ns, so the stage, which sizes one
-  driver at a time, left it; it rose over the limit when the first round
-  routed the block again. Two are `din0[29]` of `u_deskew.ram1` and `ram3`
-  (0.502 and 0.503 ns), on the net of the `buf_8` wire buffer `wire2793`,
-  which carries 24 antenna diodes and 0.148 pF, and beside which no row
-  within reach has room for a larger cell or a buffer. Sizing a driver
-  together with the drivers of its inputs, and taking the far SRAM pin off
-  such a net with a buffer at its cluster of loads, were not tried
-  (`runs/closing-8.rst`).
 - Every ECO round that stops once on `DRT-1231` (a flop's `RESET_B` in
   `u_synth.g_branch[3]` without an access point) routes the whole block
   again, which takes most of an hour and moves slews on nets it did not
-  change; a round that avoids it takes about 17 minutes. The cause of the
-  missing access point was not looked into.
+  change; a round that avoids it takes 17 to 30 minutes (the slew ECO's
+  second round, the trim ECO). The cause of the missing access point was
+  not looked into.
 - The ECO stage's second and third rounds still run when the first is
   kept and the second is not (about an hour each on closing-7); the
   slew ECO stage's rounds stop there, the ECO stage's do not yet.
-- Clock insertion is within 31 ps of the 3.5 ns limit at ss on closing-8,
+- Clock insertion is within 30 ps of the 3.5 ns limit at ss on closing-9,
   and the plan's 3.3 ns is not met.
 - The timing integrator's 24-bit saturation can never act and is excluded
   from coverage with that reason; the RTL is frozen with it.
@@ -194,6 +204,7 @@ make groute              # global route, repair, antennas, repair again
 make droute              # detailed route, fill: build/final/conch_demod.odb
 make eco                 # three rounds of repair on extracted wires, with one buffer on each net left near the slew limit, each round kept only if a second extraction shows it better: build/eco/conch_demod.odb
 make slew                # up to two rounds of larger drivers or buffers on the nets still near the slew limit, neighbours pushed along their rows to make room, each kept only if a second extraction shows it better: build/slew/conch_demod.odb
+make trim                # one round on the nets still within 1% of the slew limit: a driver sized with the drivers of the inputs it would overload, or the far loads moved to a buffer; kept only if a second extraction shows it better: build/trim/conch_demod.odb
 make gds                 # build/gds/conch_demod.gds
 make views               # build/views: GDS, netlists, LEF, Liberty and SPEF per corner, SDC per mode
 make check_views         # every view read back against the netlist, the DEF and the kit's SRAMs
@@ -209,4 +220,5 @@ content of its inputs changes. `make signoff` took about six and a half hours on
 build folder (detailed route 61 minutes, the ECO stage's three rounds
 about 3 h 50 min, sign-off 31 minutes), and the slew ECO stage took 73
 minutes on closing-8 (its first round routed the whole block again after
-a `DRT-1231` stop, its second did not); it runs outside CI and records its run in `runs/signoff.csv`.
+a `DRT-1231` stop, its second did not), the trim ECO stage 30 minutes and
+sign-off about half an hour on closing-9; it runs outside CI and records its run in `runs/signoff.csv`.
