@@ -329,6 +329,26 @@ reached. Each run's record is beside this table.
      - --
      - --
      - ``closing-8.rst``
+   * - slew-trial-8v1
+     - 41c5395's stage with the first search (driver's row and one either side, 10 um; buf_8 within 10 um)
+     - the slew ECO on closing-7's ECO database as a make stage: 31 drivers sized, 14 buffers, 14 nets left before routing; stopped in its detailed route when the wider search was ready, no figure
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``closing-8.rst``
+   * - slew-trial-8v2
+     - 41c5395 (one round)
+     - the slew ECO with the wider search as a one-round make stage: 32 drivers sized, 20 buffers, 7 nets left; stopped in its route after a ``DRT-1231`` stop when the stage became up to three rounds, no figure
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``closing-8.rst``
    * - slew-trial-8a
      - a7c68ac (``make slew``)
      - the slew ECO on closing-7's ECO database, one round: 52 of 59 nets mended before routing, one ``DRT-1231`` stop and a route of the whole block; 43 to 17 misses on its extraction, 9 of them on cells moved 13 to 33 um; not kept
@@ -358,4 +378,14 @@ reached. Each run's record is beside this table.
      - 0
      - 0 markers, DRC clean
      - 549,671
+     - ``closing-9.rst``
+   * - closing-9-first-signoff
+     - 63c8504 with the slew row still in ``signoff/pending``
+     - sign-off of closing-9's database: electrical failed on the pending row alone ("nothing fails under the pending row ...: remove the row"), every slew item passed; stopped after a few more checks, and run again with the row removed (closing-9)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
      - ``closing-9.rst``

@@ -127,7 +127,9 @@ a fix had moved far: nor2_2 ``u_timing.u_time._2718_`` (22.5 um with the neighbo
 flop ``u_synth.minus_imag[9]``, pushed 4.6 um (0.71 ns), and two on the net of
 ``u_synth.g_branch[3].u_branch._805_``, which had found no room (0.484 ns before, 0.500 ns
 after). The round was not kept. Since then a fix may move its cell and the neighbours it pushes
-12 um in all, and a buffer 30 um (f34854a), and the stage runs two rounds.
+12 um in all, and a buffer 30 um (f34854a), and the stage runs two rounds. A ``make signoff`` that a
+background script started on that stage's result, the unchanged closing-7 database, was stopped
+before it reported anything, since it could only repeat closing-7.
 
 Closing-8: ``make slew`` and ``make signoff`` at f34854a
 =========================================================
