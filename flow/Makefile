@@ -101,47 +101,38 @@ droute: groute
 	  env STAGE_DIR=$(BUILD)/final GROUTE_DB=$(GROUTE_DB) THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/droute.tcl
 
-# repair on the routed database with its own extraction, then incremental routing
+# Repair on the routed database with its own extraction, then incremental routing. Each round is
+# kept only where a second extraction shows it better (flow/eco_choose.sh), and the rounds end at
+# one that keeps nothing or leaves no electrical miss (flow/eco_rounds.sh).
 ECO_DB := $(BUILD)/eco/$(TOP).odb
+ECO_ROUND := flow/extract.tcl flow/eco_common.tcl flow/eco_measure.tcl flow/eco_choose.sh flow/eco_round.sh flow/eco_rounds.sh \
+  flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS)
+ECO_ENV := TOP=$(TOP) OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" QT_QPA_PLATFORM=offscreen
 
-# Three rounds: each repairs what the last left, on its own extraction, since repair on
-# extracted wires sees no parasitics on the nets that it makes (closing-5's first round: 102
-# electrical misses to 55, most on new buffers' nets; closing-6's second: 57 to 43; a third on
-# closing-6's database: 43 to 34, runs/closing-7.rst). Each round keeps its repair only where its
-# second extraction shows it better.
+# repair_design, repair_timing and a buffer on each net left near the slew limit
 eco: droute
 	@mkdir -p $(BUILD)/eco
 	@cd $(ROOT) && $(STAMP) $(BUILD)/eco $(ECO_DB) $(BUILD)/eco/eco.log \
-	  $(FINAL_DB) $(SDC) flow/extract.tcl flow/eco.tcl flow/eco_measure.tcl flow/eco_choose.sh flow/eco_round.sh flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
-	  env TOP=$(TOP) OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" QT_QPA_PLATFORM=offscreen \
-	  sh -c 'rm -rf $(BUILD)/eco/round2 $(BUILD)/eco/round3 && flow/eco_round.sh $(BUILD)/final $(BUILD)/eco && \
-	    flow/eco_round.sh $(BUILD)/eco $(BUILD)/eco/round2 && \
-	    flow/eco_round.sh $(BUILD)/eco/round2 $(BUILD)/eco/round3 && \
-	    for ext in odb def v png; do cp $(BUILD)/eco/round3/$(TOP).$$ext $(BUILD)/eco/$(TOP).$$ext; done'
+	  $(FINAL_DB) $(SDC) flow/eco.tcl $(ECO_ROUND) -- \
+	  env $(ECO_ENV) flow/eco_rounds.sh flow/eco.tcl $(BUILD)/final $(BUILD)/eco 3
 
-# The slew ECO on the ECO stage's result: larger drivers, or buffers beside drivers at their
-# largest size, with the neighbours pushed along their rows to make room (flow/eco_slew.tcl). Each
-# round is kept only where its own extraction shows it better (flow/eco_choose.sh); the rounds end
-# at one that keeps nothing or leaves no electrical miss (flow/eco_rounds.sh).
+# larger drivers, or buffers beside drivers at their largest size, with the neighbours pushed
+# along their rows to make room
 SLEW_DB := $(BUILD)/slew/$(TOP).odb
-SLEW_ROUNDS := 2
 slew: eco
 	@mkdir -p $(BUILD)/slew
 	@cd $(ROOT) && $(STAMP) $(BUILD)/slew $(SLEW_DB) $(BUILD)/slew/slew.log \
-	  $(ECO_DB) $(SDC) flow/extract.tcl flow/eco_slew.tcl flow/eco_room.tcl flow/eco_measure.tcl flow/eco_choose.sh flow/eco_slew_round.sh flow/eco_rounds.sh flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
-	  env TOP=$(TOP) OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" QT_QPA_PLATFORM=offscreen \
-	  flow/eco_rounds.sh flow/eco_slew_round.sh $(BUILD)/eco $(BUILD)/slew $(SLEW_ROUNDS)
+	  $(ECO_DB) $(SDC) flow/eco_slew.tcl flow/eco_room.tcl $(ECO_ROUND) -- \
+	  env $(ECO_ENV) flow/eco_rounds.sh flow/eco_slew.tcl $(BUILD)/eco $(BUILD)/slew 2
 
-# The trim ECO on the slew ECO's result, for the nets still over the limit: a driver sized with
-# the drivers of the inputs it would overload, or the far loads moved to a buffer on the way to
-# them (flow/eco_trim.tcl); one round, kept only where its own extraction shows it better.
+# the nets still within 1% of the slew limit: a driver sized with the drivers of the inputs it
+# would overload, or the far loads moved to a buffer on the way to them; one round
 TRIM_DB := $(BUILD)/trim/$(TOP).odb
 trim: slew
 	@mkdir -p $(BUILD)/trim
 	@cd $(ROOT) && $(STAMP) $(BUILD)/trim $(TRIM_DB) $(BUILD)/trim/trim.log \
-	  $(SLEW_DB) $(SDC) flow/extract.tcl flow/eco_trim.tcl flow/eco_room.tcl flow/eco_measure.tcl flow/eco_choose.sh flow/eco_trim_round.sh flow/eco_rounds.sh flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
-	  env TOP=$(TOP) OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" QT_QPA_PLATFORM=offscreen \
-	  flow/eco_rounds.sh flow/eco_trim_round.sh $(BUILD)/slew $(BUILD)/trim 1
+	  $(SLEW_DB) $(SDC) flow/eco_trim.tcl flow/eco_room.tcl $(ECO_ROUND) -- \
+	  env $(ECO_ENV) flow/eco_rounds.sh flow/eco_trim.tcl $(BUILD)/slew $(BUILD)/trim 1
 
 gds: trim
 	@mkdir -p $(BUILD)/gds

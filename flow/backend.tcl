@@ -17,10 +17,9 @@ set sram_clock_stages 1
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_16
 set trunk_step 1150.0
 set clock_cluster_size 30
-# local trees below the gates: a root and a leaf level of this buffer, a leaf for at most this
-# many flops. Leaves of 37 flops gave 0.16 to 0.23 ns of clock-pin slew at tt on closing-3's
-# route-stage estimates, against the 150 ps limit, and a root took 0.9 ns at ss into sixteen
-# leaves, so the clusters are halved instead (clock_tap_levels).
+# Local trees below the gates: a root and a leaf level of this buffer, a leaf for at most this
+# many flops. Larger leaves break the 150 ps clock-pin slew limit at tt, and a root into more
+# leaves is too slow at ss, so the clusters are halved instead (clock_tap_levels).
 set local_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set local_leaf_size 20
 set clock_cluster_diameter 100
@@ -58,10 +57,8 @@ set antenna_rounds 2
 set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Electrical repair keeps this share, in percent, under the slew and capacitance limits. The
-# estimates are calibrated to extraction, and closing-2's 20% upsized 14,497 cells at global route
-# (4.8% of the area) and left the route too congested to finish. At 10%, closing-4's route stage
-# resized 7,149 cells (+2.0% area) and read -2.8 ns of setup at its end, where closing-3's read
-# -0.25 ns at 5%.
+# estimates are calibrated to extraction, and larger margins resize thousands of cells and leave
+# setup and congestion worse.
 set slew_margin 5
 set cap_margin 5
 
@@ -86,10 +83,9 @@ proc connect_supplies {} {
   }
 }
 
-# Repair can put a buffer where the legalizer finds no free site within its reach, which is at
-# most 500 sites and 100 rows (DPL-0036: wire4920 in closing-2's route stage, wire3484 in
-# closing-3's). Each cell that failed then moves onto the nearest standard cell that shares a net
-# with it, and legalization runs again.
+# Repair can put a buffer where the legalizer finds no free site within its reach of 500 sites
+# and 100 rows (DPL-0036). Each cell that failed then moves onto the nearest standard cell that
+# shares a net with it, and legalization runs again.
 proc legalize {} {
   set log [file join $::env(STAGE_DIR) legalize.log]
   if {![catch {tee -file $log {detailed_placement}} message]} {

@@ -27,9 +27,8 @@ set schedule [dict create]
 set planned_mean [dict create]
 set doc [open [file dirname [info script]]/../doc/clock_schedule.rst]
 # Only the table headed "Sink" is read, from its header to its closing border: the measured table
-# further on has rows under the same pin names, and a reading of the whole file took its measured
-# offsets for planned arrivals (closing-7's first check: 12 misses at ss). A pin planned twice, a
-# second plan table, or a table that does not close stops the check.
+# further on has rows under the same pin names. A pin planned twice, a second plan table, or a
+# table that does not close stops the check.
 set columns {}
 set state before
 set borders 0

@@ -103,8 +103,8 @@ puts $balance_file "tree balance ($parasitics): $added_total buffers added"
 
 # SRAM schedule
 # A buffer goes ahead of each SRAM clock pin's own buffer where the pin runs more than half a
-# buffer earlier than its planned offset from the mean flop arrival at ss. In front of the pin,
-# closing-3's trims had to drive the 400 um to port 1's pins themselves, at 0.6 ns of slew.
+# buffer earlier than its planned offset from the mean flop arrival at ss. In front of the pin, a
+# trim would have to drive the 400 um to port 1's pins itself.
 set trim_count [llength [get_cells -quiet clk_core_trim_*]]
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set core_mean [mean_arrival clk_core]

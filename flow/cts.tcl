@@ -203,8 +203,8 @@ foreach cluster $clusters {
 # always-open gate per clock pin on its tap, then a buffer of the tree's own kind ahead of the pin.
 # That is shallower than any flop's tree, and the balance step trims each pin to the schedule's
 # offset. Gate and buffer stand together outside the macro's halo, straight out from the pin. With
-# one gate a macro, placed on the first pin, deskew ram1's gate stood 870 um from its port 0 clock
-# (closing-2: the pin 0.5 ns after the mean flop arrival, planned 0.4 ns before it). Port 1's
+# one gate a macro, placed on the first pin, a gate can stand 870 um from its port 0 clock and
+# miss the schedule by most of a nanosecond. Port 1's
 # clock pins lie on the core's edge, so their cells go to the nearest free site instead.
 proc beside_pin {macro x y} {
   upvar dbu dbu macro_halo halo block block
@@ -341,7 +341,7 @@ set_dont_touch [get_nets $trunk_nets]
 # longer side. Trees of 26 and of 300 flops then differ only in the root's load, not in depth, so
 # they track across corners and need little balance. The tree builder, given the gates' nets,
 # made one to four levels by size under a root buffer of its own, and the balance then put up to
-# four buffers ahead of the shallow trees (closing-2: 0.86 ns, and 4.04 ns of insertion at ss).
+# four buffers ahead of the shallow trees, for 4 ns of insertion at ss.
 proc local_tree {net_name} {
   upvar block block db db local_leaf_size leaf_size local_tree_buffer buffer
   set net [$block findNet $net_name]

@@ -33,9 +33,9 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
 filler_placement $fill_masters
 connect_supplies
 
-# Antenna repair after routing places its diodes without the tie cells' padding, and closing-2
-# failed the padding check on two diodes at an SRAM pin. The padding stands in for the npc.2 rule,
-# which sign-off's DRC judges on the layout itself, so the final check holds legality only.
+# Antenna repair after routing places its diodes without the tie cells' padding. The padding
+# stands in for the npc.2 rule, which sign-off's DRC judges on the layout itself, so the final
+# check holds legality only.
 set_placement_padding -masters $tie_master -left 0 -right 0
 check_placement -verbose
 

@@ -1,11 +1,7 @@
-# Conch-DEMOD: room for a grown or new cell in a full row, made by pushing its neighbours along
-# the row. The ECO stage's legalizer moves a cell that overlaps others to the nearest free sites,
-# and where the rows beside a driver are full (closing-7: none free within 10 um of
-# u_timing.u_middle._284_, u_synth._4649_ or u_synth._3166_) that is tens of microns away, or,
-# bounded, nowhere. Here the cell keeps its place, or moves a few sites along its row or to a
-# row nearby, and the cells between it and the nearest free sites shift along the row just
-# far enough, none further than a given reach; a tap, a macro or a row end stops a push. Tie
-# cells keep their padding of one site. Every move is checked by check_placement afterwards.
+# Conch-DEMOD: room for a grown or new cell in a full row. The cell keeps its place or moves a few
+# sites, and the cells between it and the nearest free sites shift along the row just far enough,
+# none further than a given reach. A tap, a macro or a row end stops a push, and tie cells keep
+# their padding of one site. check_placement judges every move afterwards.
 #
 # room_rows: dict y -> list of row segments {xmin xmax orient site_width}
 # room_cells: dict y -> list of {x0 x1 inst} sorted by x0, every cell on the row but fillers

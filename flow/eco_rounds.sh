@@ -1,13 +1,10 @@
 #!/bin/sh
-# Conch-DEMOD: rounds of a repair on the routed database. Round 1 repairs ROUTED_DIR/TOP.odb into
-# OUT_DIR, and each further round (OUT_DIR/round2, round3, ...) repairs what the last one kept, up
-# to ROUNDS in all; ROUND_SCRIPT IN OUT runs one round and leaves OUT/TOP.* and OUT/choice.txt
-# (flow/eco_choose.sh). The rounds end early where a round keeps the database it was given, since
-# the next one would start from the same database and, the flow being deterministic, repeat it
-# (closing-7's ECO rounds 2 and 3 gave the same DEF, an hour each), or where the kept database has
-# no electrical miss left. The last round's result is left in OUT_DIR/TOP.{odb,def,v,png}.
-# usage: eco_rounds.sh ROUND_SCRIPT ROUTED_DIR OUT_DIR ROUNDS
-# env: TOP, and what ROUND_SCRIPT reads
+# Conch-DEMOD: rounds of an ECO stage (flow/eco_round.sh), each on what the last one kept, up to
+# ROUNDS. The rounds end at one that keeps the database it was given, since the flow is
+# deterministic and the next round would repeat it, or at one that leaves no electrical miss.
+# The last round's result is left in OUT_DIR/TOP.{odb,def,v,png}.
+# usage: eco_rounds.sh REPAIR_TCL ROUTED_DIR OUT_DIR ROUNDS
+# env: TOP, and what flow/eco_round.sh reads
 set -e
 script=$1
 routed=$2
@@ -17,9 +14,9 @@ case $rounds in
   ''|*[!0-9]*|0) echo "eco_rounds.sh: ROUNDS must be a whole number above 0, not '$rounds'" >&2; exit 2 ;;
 esac
 [ -n "${TOP:-}" ] || { echo "eco_rounds.sh: TOP is not set" >&2; exit 2; }
-[ -x "$script" ] || { echo "eco_rounds.sh: no round script $script" >&2; exit 2; }
+[ -f "$script" ] || { echo "eco_rounds.sh: no repair script $script" >&2; exit 2; }
 rm -rf "$out"/round[0-9]*
-"$script" "$routed" "$out"
+flow/eco_round.sh "$script" "$routed" "$out"
 last=$out
 round=1
 while :; do
@@ -45,7 +42,7 @@ while :; do
     break
   fi
   round=$((round + 1))
-  "$script" "$last" "$out/round$round"
+  flow/eco_round.sh "$script" "$last" "$out/round$round"
   last=$out/round$round
 done
 if [ "$last" != "$out" ]; then

@@ -1,55 +1,20 @@
-# Conch-DEMOD trim ECO on the slew ECO's database: the nets still over the slew limit on its
-# extraction get one of two fixes that the slew ECO does not make. A driver is sized up together
-# with the drivers of those of its inputs that the larger cell would take over the margin: on
-# closing-8, a311oi_2 in place of a311oi_1 u_carrier._934_ brings its net from 0.509 to 0.381 ns
-# on the extracted wires but the net into its C1 pin from 0.434 to 0.563 ns, and with its driver,
-# nor4_1 u_carrier._933_, sized to nor4_2 that net reads 0.408 ns. Where no size serves, the loads
-# far beyond the rest go to a buffer at the nearest of the other loads, so that the driver no
-# longer carries their wire: on closing-8, buf_8 wire2793 drives 24 antenna diodes within 80 um
-# and the din0[29] pins of u_deskew.ram3 (63 um) and ram1 (323 um), at 0.502 and 0.503 ns, with no
-# room for a larger cell or a buffer beside it. Room is made as in the slew ECO
-# (flow/eco_room.tcl), and the changed nets are routed again in the same way.
-source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/backend.tcl
-source [file dirname [info script]]/antenna_nets.tcl
+# Conch-DEMOD trim ECO on the slew ECO's database, for the nets still within 1% of the slew
+# limit. A driver is sized up together with the drivers of the inputs that the larger cell would
+# take over the margin. Where no size serves, the loads far beyond the rest move to a buffer on
+# the way to them, so that the driver no longer carries their wire.
+set eco_label "trim ECO"
+source [file dirname [info script]]/eco_common.tcl
 source [file dirname [info script]]/eco_room.tcl
 
-set out $::env(STAGE_DIR)
-set sram_libs $::env(SRAM_LIBS)
-file mkdir $out
-
-read_db $::env(ROUTED_DB)
-define_corners ss ff
-read_liberty -corner ss $lib_slow
-read_liberty -corner ff $lib_fast
-foreach lib $sram_libs {
-  read_liberty -corner ss $lib
-  read_liberty -corner ff $lib
-}
-set_thread_count $threads
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set_dont_use [concat $dont_use sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2]
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-unset_case_analysis [get_ports {scan_en test_mode scan_in[*]}]
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-read_spef -corner ss $::env(SPEF_SS)
-read_spef -corner ff $::env(SPEF_FF)
-set_wire_estimates
-
-# How far, in um along a row and in rows up or down, a resized cell or a pushed neighbour may move,
-# how far a new buffer may go, and the most that one fix may move its cell and the neighbours it
-# pushes, summed: the slew ECO's bounds (flow/eco_slew.tcl gives their reasons).
+# the slew ECO's reach and move limits
 set slew_reach 10
 set slew_rows 2
 set buffer_reach 20
 set buffer_rows 4
 set slew_move_limit 12
 set buffer_move_limit 30
-# A load lies far beyond the rest when it is twice the median load's distance from the driver,
-# and at least this far, in um; the buffer that takes such loads.
+# A load is far beyond the rest at twice the median load's distance from the driver, and at
+# least far_load_distance um.
 set far_load_distance 100
 set far_buffer sky130_fd_sc_hd__buf_8
 set far_step 20
@@ -60,131 +25,22 @@ set row_height [expr {[[$first_row getBBox] yMax] - [[$first_row getBBox] yMin]}
 foreach row [$block getRows] {
   set row_origin [expr {min($row_origin, [[$row getBBox] yMin])}]
 }
-# every pin of a repaired net stays this far under its limit, as slew_margin (percent) says
 set target_share [expr {1.0 - $slew_margin / 100.0}]
-# The nets taken are those within 1% of their limit, no more: every change reroutes the nets of
-# the cells it moves, and the slew ECO's second round on closing-8, which changed 19 drivers,
-# left 21 misses on rerouted nets in place of 4.
+# Only the nets within 1% of the limit are taken, since every change reroutes the nets of the
+# cells it moves, and those can come out worse.
 set trim_share 0.99
 
 report_worst_slack -max -digits 3 > $out/before.txt
 report_worst_slack -min -digits 3 >> $out/before.txt
 
 remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set before [cell_places $block]
 room_build $block
-# The global router follows every change from here, so that the moved and new cells' nets get new
-# guides when it ends.
+# from here the global router follows every change, so moved and new cells get new guides
 global_route -start_incremental
 
-# The nets to repair, worst first, from the report of slew checks, whose lines are all read; the
-# SRAM pins whose 40 ps limit the SDC's 0.5 ns replaces are left out, as in flow/eco_measure.tcl.
-set report $out/slew_before.txt
-report_check_types -max_slew -max_count 5000 -digits 4 > $report
-set nets {}
-set seen [dict create]
-set lines 0
-foreach line [split [exec cat $report] \n] {
-  if {[regexp {^\s*$|^max slew$|^Pin\s+Limit|^-+$} $line]} continue
-  if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-?[\d.]+)\s+\((VIOLATED|MET)\)$} $line -> name limit slew slack]} {
-    error "trim ECO: slew report line not understood: $line"
-  }
-  incr lines
-  if {[string match *.macro/* $name] && $limit < 0.05} continue
-  if {$slew <= $limit * $trim_share} continue
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL"} {
-    error "trim ECO: the slew report names $name, which is not a pin of the block"
-  }
-  set net [get_nets -of_objects $pin]
-  set net_name [get_full_name $net]
-  if {[dict exists $seen $net_name]} continue
-  dict set seen $net_name 1
-  lappend nets [list $net_name $slew $limit]
-}
-if {$lines == 0} {
-  error "trim ECO: the slew report ($report) lists no pin"
-}
+set nets [slew_report_nets $out/slew_before.txt $trim_share]
 puts "trim ECO: [llength $nets] nets within 1% of their limit or over it"
-
-# the worst slew over the pins of a net, and its limit's share
-proc net_slew {net} {
-  set worst 0.0
-  foreach pin [get_pins -of_objects $net] {
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
-# the larger sizes of a cell's family in the library, smallest first, that are not dont_use
-proc larger_sizes {master_name} {
-  global dont_use
-  if {![regexp {^(.*_)(\d+)$} $master_name -> family size]} {
-    return {}
-  }
-  set sizes {}
-  foreach lib_cell [get_lib_cells -quiet ${family}*] {
-    set name [get_name $lib_cell]
-    set rest [string range $name [string length $family] end]
-    if {![string is digit -strict $rest] || $rest <= $size} continue
-    set banned 0
-    foreach pattern $dont_use {
-      if {[string match $pattern $name]} {
-        set banned 1
-      }
-    }
-    if {!$banned} {
-      lappend sizes [list $rest $name]
-    }
-  }
-  set result {}
-  foreach entry [lsort -integer -index 0 -unique $sizes] {
-    lappend result [lindex $entry 1]
-  }
-  return $result
-}
-
-# The nets into a cell's inputs, which a larger cell loads more: their worst slew must stay under
-# the margin too.
-proc input_nets {inst} {
-  set result {}
-  foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-      lappend result $net
-    }
-  }
-  return $result
-}
-
-# Takes out a buffer that was just inserted: its loads go back to its input net.
-proc drop_buffer {inst} {
-  set input {}
-  set output {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input [$iterm getNet]
-    } elseif {[$iterm isOutputSignal]} {
-      set output [$iterm getNet]
-    }
-  }
-  if {$input in {{} NULL} || $output in {{} NULL}} {
-    error "trim ECO: [$inst getName] is not a buffer with both nets"
-  }
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
 
 # Sizes the driver of net up, with the drivers of those of its input nets that the larger cell
 # takes over the target; each such input driver's own inputs may not rise over the target or
@@ -380,58 +236,13 @@ foreach entry $nets {
 }
 puts "trim ECO: $resized cells sized up, $buffered buffers added, [llength $left] nets left: [join $left {, }]"
 
-# Every standard cell's orientation must agree with its row's (closing-5's VDD to VSS short).
-set rows [dict create]
-foreach row [$block getRows] {
-  dict set rows [[$row getBBox] yMin] [$row getOrient]
-}
-set bad {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set y [lindex [$inst getLocation] 1]
-  if {![dict exists $rows $y]} {
-    lappend bad "[$inst getName] (on no row)"
-    continue
-  }
-  set row [dict get $rows $y]
-  set orient [$inst getOrient]
-  if {!(($row eq "R0" && $orient in {R0 MY}) || ($row eq "MX" && $orient in {MX R180}))} {
-    lappend bad "[$inst getName] ($orient on a $row row)"
-  }
-}
-if {[llength $bad] > 0} {
-  error "trim ECO: [llength $bad] cells disagree with their rows' orientation: [join [lrange $bad 0 19] {, }]"
-}
+check_orientations $block
 set_placement_padding -masters $tie_master -left 0 -right 0
 check_placement -verbose
 set_placement_padding -masters $tie_master -left 1 -right 1
 
-set far {}
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master x y
-    lassign [$inst getLocation] nx ny
-    lappend far "$name [format %.2f [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]] um"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    dict set changed [$net getName] $net
-  }
-}
-puts "trim ECO: [llength $far] cells moved or resized: [join $far {, }]"
-puts "trim ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets routed again"
+set changed [changed_nets $block $before]
 connect_supplies
-
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -439,84 +250,4 @@ dict for {name net} $changed {
 }
 global_route -end_incremental -allow_congestion
 
-# The detailed route and its retries are the ECO stage's (flow/eco.tcl): guides that the global
-# router marks congested are made again without the mark, and a pin that loses its access point
-# has its cell's nets routed again.
-proc unmark_congested_guides {block} {
-  set count 0
-  foreach net [$block getNets] {
-    foreach guide [$net getGuides] {
-      if {![$guide isCongested]} continue
-      set box [$guide getBox]
-      set spec [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isConnectedToTerm] [$guide isJumper]]
-      odb::dbGuide_destroy $guide
-      lassign $spec layer via_layer x0 y0 x1 y1 term jumper
-      set copy [odb::dbGuide_create $net $layer $via_layer [odb::Rect guide_box $x0 $y0 $x1 $y1] 0]
-      $copy setIsConnectedToTerm $term
-      $copy setIsJumper $jumper
-      incr count
-    }
-  }
-  puts "trim ECO: $count congested guides made again without the mark"
-  return $count
-}
-proc route_changed {report} {
-  upvar out out droute_iterations iterations block block
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    set log $out/droute_attempt_$attempt.log
-    if {![catch {tee -file $log [list detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1]} message]} {
-      return
-    }
-    if {[regexp {DRT-0352} [exec cat $log]]} {
-      if {[unmark_congested_guides $block] == 0} {
-        error "detailed routing stopped on congested guides, but no guide is marked: $message"
-      }
-      continue
-    }
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [exec cat $log]]
-    if {[llength $pins] == 0} {
-      error "detailed routing stopped: $message"
-    }
-    global_route -start_incremental
-    foreach {match pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "detailed routing named $pin, whose cell is not in the block"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "trim ECO: $pin has no access point; the nets of [$inst getName] are routed again"
-    }
-    global_route -end_incremental -allow_congestion
-  }
-  error "detailed routing still found pins without access after $attempt attempts"
-}
-route_changed $out/route_drc.rpt
-
-set eco_antenna_rounds 4
-for {set round 0} {$round < $eco_antenna_rounds && [check_antennas]} {incr round} {
-  set held [release_nets]
-  repair_antennas $diode_master -ratio_margin $antenna_margin
-  hold_nets $held
-  connect_supplies
-  route_changed $out/route_drc_$round.rpt
-}
-
-filler_placement $fill_masters
-connect_supplies
-set_placement_padding -masters $tie_master -left 0 -right 0
-check_placement -verbose
-set antenna_left [check_antennas -report_file $out/antenna.txt]
-
-write_db $out/${top}_repaired.odb
-write_def $out/${top}_repaired.def
-write_verilog $out/${top}_repaired.v
-save_image -resolution 2 [file normalize $out/${top}_repaired.png]
-if {$antenna_left > 0} {
-  error "trim ECO: $antenna_left antenna nets left after $eco_antenna_rounds rounds (antenna.txt), so the database it was given stays"
-}
+eco_finish

@@ -43,5 +43,8 @@ used = sorted(name for name, cell in abstracts.items() if cell.parent_cells() > 
 if used:
     sys.exit(f"gds: no layout for {len(used)} cells, for example {used[:5]}")
 
-layout.write(gds_file)
+# no time stamp in the header, so that equal layouts give equal files
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}")

@@ -52,8 +52,8 @@ set balance_report $out/balance.txt
 source [file dirname [info script]]/clock_balance.tcl
 
 # repair on routed estimates
-# repair_timing legalizes on its own and stops on a cell that it cannot place (closing-4:
-# DPL-0036 on wire3853, a buffer from repair_design), so the wire buffers are legalized first.
+# repair_timing legalizes on its own and stops on a cell that it cannot place (DPL-0036), so
+# repair_design's wire buffers are legalized first.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 legalize
 repair_timing -setup -setup_margin $setup_margin
@@ -63,8 +63,7 @@ global_route -end_incremental -allow_congestion
 
 # antennas
 # The margin covers the detailed router's detours over the global route. A trunk net is dont_touch,
-# and a diode cannot join it, so the mark is lifted for the repair; closing-2 met one trunk net
-# over the ratio (ODB-0373).
+# and a diode cannot join it (ODB-0373), so the mark is lifted for the repair.
 set held [release_nets]
 repair_antennas $diode_master -iterations 5 -ratio_margin $antenna_margin
 hold_nets $held

@@ -36,12 +36,10 @@ set synth_dont_use {
 set synth_driver sky130_fd_sc_hd__buf_2
 set synth_load_ff 5
 
-# Area mapping leaves the Gardner detector about 0.9 ns short at ss before any wire, so it is
-# mapped for delay. The matched filter's group adder met the stage budget on the LEF's wire values
-# but missed by 0.86 ns on closing-2's routed wires (11.1 ns of logic in 45 cells), so it is mapped
-# for delay too; that mapping cost it about 500 cells in the first synthesis. The other units are
-# mapped for area and then buffered and sized, which leaves them inside the 9.7 ns budget of a
-# stage on routed wires (the Farrow midpoint, next, at +0.24 ns on closing-2).
+# Area mapping leaves the Gardner detector about 0.9 ns short at ss before any wire, and the
+# matched filter's group adder about as short on routed wires, so both are mapped for delay. The
+# other units are mapped for area and then buffered and sized, which leaves them inside the
+# 9.7 ns budget of a stage on routed wires.
 set abc_delay_modules {gardner_detector$* matched_filter$*}
 set abc_delay_required_ps 8000
 set abc_area_script "+strash;dch;map,-a;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
@@ -118,8 +116,8 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 # About 65% of the free rows hold cells once the flops have their scan twins.
 set place_density 0.66
 set sram_output_buffer sky130_fd_sc_hd__buf_4
-# Port 1's select pins lie on the core's edge, and their buffers stand 400 um away around the
-# macro: a buf_2 left 0.66 to 0.88 ns of slew there on closing-3's routed wires.
+# Port 1's select pins lie on the core's edge, 400 um around the macro from their buffers, which
+# a buf_2 cannot drive within the slew limit.
 set sram_input_buffer sky130_fd_sc_hd__buf_8
 set signal_layers {met1 met4}
 set clock_layers {met3 met4}
@@ -127,7 +125,7 @@ set clock_layers {met3 met4}
 # Wire estimates before extraction. The technology LEF gives about 0.08 fF/um on every layer,
 # where extraction with the sign-off rules at ss gives 0.17 to 0.22 fF/um, so estimates took
 # slews and delays at well under half their routed value. The capacitance, in pF/um, is fitted
-# to run route-2's extraction by flow/fit_layer_rc.py (12,398 nets, r2 0.983); the resistance,
+# to an extraction of a routed run by flow/fit_layer_rc.py (12,398 nets, r2 0.983); the resistance,
 # in kohm/um, is the LEF's sheet resistance over the minimum width.
 set layer_rc {
   met1 1.8586e-04 8.929e-04
