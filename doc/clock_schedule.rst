@@ -67,31 +67,33 @@ typical one. We therefore clock each SRAM pin one tree level ahead of the mean f
 about 0.40 ns at ss, 0.22 ns at tt and 0.15 ns at ff. That costs the input paths 0.4 ns of a
 12.1 ns cycle and the read path nothing it needs.
 
-The table gives the planned arrival of each SRAM clock pin, in ns from the ``clk_core`` pin. It
-rests on the planned mean flop arrival in the first row, which is the insertion that the plan
-aims for (3.3 ns at most at ss, see Budgets). The tree builds the SRAM branch from the same
-cells as the flop branches (an always-open gate and clkbuf_16), so that the offset tracks across
-corners, and trims it with clkbuf_4 at ss where it runs more than half a buffer early. The check
-(``flow/check_clocks.tcl``) holds each pin's arrival less the measured mean flop arrival to
-within 0.2 ns of its planned offset, at every corner, and reports the absolute difference as
-well. A block's insertion is balanced at chip level, so the offset is what the schedule fixes.
+The table gives the planned offset of each SRAM clock pin from the mean flop arrival, in ns, at
+each corner. A block's insertion is balanced at chip level, and both reasons above (the read path
+and hold at the macro inputs) are offsets from the flops, so the offset is what the schedule
+fixes. These offsets were fixed before the tree was built (commit d0bc8bd), together with a
+planned mean flop arrival of 3.00, 1.65 and 1.10 ns at ss, tt and ff, which gave the planned
+absolute arrivals of 2.60, 1.43 and 0.95 ns that earlier versions of this table listed. The tree
+builds the SRAM branch from the same cells as the flop branches (an always-open gate and
+clkbuf_16), so that the offset tracks across corners, and trims it with clkbuf_4 at ss where it
+runs more than half a buffer early. The check (``flow/check_clocks.tcl``) holds each pin's arrival
+less the measured mean flop arrival to within 0.2 ns of its planned offset, at every corner.
+Absolute arrivals appear only in the measured table below.
 
 ========================== ====== ====== ======
 Sink                       ss     tt     ff
 ========================== ====== ====== ======
-Mean flop arrival          3.00   1.65   1.10
-u_deskew.ram0.macro/clk0   2.60   1.43   0.95
-u_deskew.ram0.macro/clk1   2.60   1.43   0.95
-u_deskew.ram1.macro/clk0   2.60   1.43   0.95
-u_deskew.ram1.macro/clk1   2.60   1.43   0.95
-u_deskew.ram2.macro/clk0   2.60   1.43   0.95
-u_deskew.ram2.macro/clk1   2.60   1.43   0.95
-u_deskew.ram3.macro/clk0   2.60   1.43   0.95
-u_deskew.ram3.macro/clk1   2.60   1.43   0.95
-u_symbuf.ram0.macro/clk0   2.60   1.43   0.95
-u_symbuf.ram0.macro/clk1   2.60   1.43   0.95
-u_symbuf.ram1.macro/clk0   2.60   1.43   0.95
-u_symbuf.ram1.macro/clk1   2.60   1.43   0.95
+u_deskew.ram0.macro/clk0   -0.40  -0.22  -0.15
+u_deskew.ram0.macro/clk1   -0.40  -0.22  -0.15
+u_deskew.ram1.macro/clk0   -0.40  -0.22  -0.15
+u_deskew.ram1.macro/clk1   -0.40  -0.22  -0.15
+u_deskew.ram2.macro/clk0   -0.40  -0.22  -0.15
+u_deskew.ram2.macro/clk1   -0.40  -0.22  -0.15
+u_deskew.ram3.macro/clk0   -0.40  -0.22  -0.15
+u_deskew.ram3.macro/clk1   -0.40  -0.22  -0.15
+u_symbuf.ram0.macro/clk0   -0.40  -0.22  -0.15
+u_symbuf.ram0.macro/clk1   -0.40  -0.22  -0.15
+u_symbuf.ram1.macro/clk0   -0.40  -0.22  -0.15
+u_symbuf.ram1.macro/clk1   -0.40  -0.22  -0.15
 ========================== ====== ====== ======
 
 The reason is the same for every row: hold at the macro inputs at ff against a typical-only

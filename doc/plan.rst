@@ -591,21 +591,21 @@ through about 2,000 um of trunk and four inverters, which take 1.6 to
 unscheduled sinks is planned at 0.3 ns against the 0.6 ns limit. clk_reg
 drives only the register port logic and gets a plain tree.
 
-We planned about eight taps. With eight taps over 16 clusters, trees of
-600 flops next to trees of 100 put the skew at 0.7 ns at ss. Up to
-closing-2 each of 16 clusters had a buffer tap and each gate a tree from
-the tree builder, one to four levels deep by size, with buffers ahead of
-the shallow trees to balance them; that tree reached 4.04 ns of insertion
-and 0.73 ns of skew at ss. Every gate now has the same two levels, so that
-trees differ in load and not in depth, and the ungated flops are split
-into trees of about 150, so that no root drives more than eight leaves.
+The first plan had about eight taps. With eight taps over 16 clusters,
+trees of 600 flops next to trees of 100 put the skew at 0.7 ns at ss, and
+trees from the tree builder, one to four levels deep by size and balanced
+with buffers ahead of the shallow ones, reached 4.04 ns of insertion and
+0.73 ns of skew at ss. Every gate therefore has the same two levels, so
+that trees differ in load and not in depth, and the ungated flops are
+split into trees of about 150, so that no root drives more than eight
+leaves.
 ``doc/clock_schedule.rst`` describes the tree as built.
 
-The six SRAM clock pins are the only scheduled sinks. They arrive about
-0.5 ns before the mean flop arrival, which gives the half-cycle read path
-margin against the typical-only macro model. The address and write-data
-paths pay for it out of a full cycle. ``doc/clock_schedule.rst`` gives the
-planned arrivals per corner and their reasons.
+The six SRAM clock pins are the only scheduled sinks. They arrive one tree
+level (0.40 ns at ss) before the mean flop arrival, which keeps hold at the
+macro inputs clear against the typical-only macro model. The address and
+write-data paths pay for it out of a full cycle. ``doc/clock_schedule.rst``
+gives the planned offsets per corner and their reasons.
 
 RTL freeze
 ==========
@@ -675,16 +675,15 @@ Taps        Cells    Cell area (um2)
 Each tap costs about 2,000 cells, close to the plan's 1,800, but the timing
 recovery is about four times its planned 12,500 cells, so no tap count
 comes near the planned 37,000. ``BRANCH_TAPS`` is set to 4, the count
-nearest the plan. The prototype then has 32 taps.
+nearest the plan. The prototype filter ``hq`` then has 32 taps.
 
 Those counts came from a mapping for delay of the whole block. Only the
 Gardner detector needed it at first, and with the other units mapped for
 area the synthesized block had 64,579 cells and 417,800 um2 at
 ``BRANCH_TAPS = 4`` (``runs/synth-area.rst``). On routed wires the matched
 filter's group adder missed by 0.86 ns, so it is mapped for delay too,
-and the block has 65,066 cells (closing-3). That is the planned size from
-here on. The
-37,000 of the first estimate cannot be reached by the tap count, and the
+and the block has 65,066 cells. That is the size of the released design.
+The 37,000 of the first estimate cannot be reached by the tap count, and the
 design is neither padded nor cut to move toward it. The outline stays as
 frozen, so the utilization of the synthesized cells falls from 46% to
 40.3%.

@@ -1,9 +1,8 @@
 # Clock insertion, skew and schedule at one corner, on a database with a built tree
 # Every register clock pin and SRAM clock pin is a sink. The SRAM pins are the scheduled sinks: each
-# one's arrival less the mean flop arrival must lie within 0.2 ns of its planned offset, the planned
-# arrival less the planned mean in doc/clock_schedule.rst. The rest must lie within 0.6 ns of each
-# other in each clock, and no sink may arrive later than 3.5 ns. At ss the taps must be reached
-# within 1.5 ns.
+# one's arrival less the mean flop arrival must lie within 0.2 ns of its planned offset in
+# doc/clock_schedule.rst. The rest must lie within 0.6 ns of each other in each clock, and no sink
+# may arrive later than 3.5 ns. At ss the taps must be reached within 1.9 ns.
 # env: DB, CORNER (ss, tt or ff), REPORT, and SPEF (optional; else global-route or placement estimates)
 source [file dirname [info script]]/settings.tcl
 
@@ -22,9 +21,8 @@ set schedule_tolerance 0.2
 # the plan's share of the insertion to the outputs of the four quarter taps at ss (doc/plan.rst)
 set tap_budget 1.9
 
-# planned arrivals: rows of the schedule table, instance and one column a corner
+# planned offsets: rows of the schedule table, instance and one column a corner
 set schedule [dict create]
-set planned_mean [dict create]
 set doc [open [file dirname [info script]]/../doc/clock_schedule.rst]
 # Only the table headed "Sink" is read, from its header to its closing border: the measured table
 # further on has rows under the same pin names. A pin planned twice, a second plan table, or a
@@ -49,17 +47,13 @@ foreach line [split [read $doc] "\n"] {
     }
     continue
   }
-  if {[regexp {^Mean flop arrival\s+(.*)$} $line -> rest]} {
-    foreach column $columns value [lrange $rest 0 [expr {[llength $columns] - 1}]] {
-      dict set planned_mean $column $value
-    }
-  } elseif {[regexp {^(u_\S+\.macro/clk[01])\s+(.*)$} $line -> name rest]} {
+  if {[regexp {^(u_\S+\.macro/clk[01])\s+(.*)$} $line -> name rest]} {
     if {[dict exists $schedule $name]} {
       error "doc/clock_schedule.rst plans $name twice"
     }
     foreach column $columns value [lrange $rest 0 [expr {[llength $columns] - 1}]] {
       if {![string is double -strict $value]} {
-        error "doc/clock_schedule.rst: planned $column arrival of $name is not a number: $value"
+        error "doc/clock_schedule.rst: planned $column offset of $name is not a number: $value"
       }
       dict set schedule $name $column $value
     }
@@ -71,8 +65,8 @@ close $doc
 if {$state ne "done"} {
   error "doc/clock_schedule.rst: the plan table headed Sink is missing or does not close"
 }
-if {[dict size $planned_mean] != 3} {
-  error "doc/clock_schedule.rst gives no planned mean flop arrival for ss, tt and ff"
+if {[lsort $columns] ne {ff ss tt}} {
+  error "doc/clock_schedule.rst: the plan table's corners are '$columns', not ss, tt and ff"
 }
 if {[dict size $schedule] != 12} {
   error "doc/clock_schedule.rst plans [dict size $schedule] SRAM clock pins, expected 12"
@@ -188,11 +182,10 @@ foreach item $scheduled {
     continue
   }
   if {![dict exists $means clk_core]} continue
-  set planned [dict get $schedule $name $corner]
+  set planned_offset [dict get $schedule $name $corner]
   set offset [expr {$arrival - [dict get $means clk_core]}]
-  set planned_offset [expr {$planned - [dict get $planned_mean $corner]}]
-  lappend lines [format "%s: arrival %.3f ns (planned %.3f), offset from the mean flop arrival %.3f (planned %.3f)" \
-    $name $arrival $planned $offset $planned_offset]
+  lappend lines [format "%s: arrival %.3f ns, offset from the mean flop arrival %.3f (planned %.3f)" \
+    $name $arrival $offset $planned_offset]
   if {abs($offset - $planned_offset) > $schedule_tolerance} {
     lappend misses [format "%s offset %.3f ns, planned %.3f" $name $offset $planned_offset]
   }
