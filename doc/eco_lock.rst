@@ -1,0 +1,114 @@
+=================================
+Release 1.1: carrier lock ECO
+=================================
+
+Release 1.1 adds a carrier lock indicator to the carrier recovery and two status bits and one
+register to the register file. The function is specified in the plan's Carrier recovery section
+and in ``doc/interface.rst`` as patched for 1.1 (``eco/lock/01-spec.patch``). It is made as an ECO
+on release 1.0.1's routed database, so the frozen RTL, constraints and flow scripts stay as they
+are and ``make`` still rebuilds 1.0.1. This document covers how the change reaches the layout.
+
+Sources
+=======
+
+Every change to the specification, the model, the testbench and the RTL is a patch in
+``eco/lock``. ``make lock_src`` copies the frozen ``rtl/``, ``tb/``, ``model/``, ``tests/``,
+``doc/`` and ``design.json`` to ``build/lock/src``, applies the patches in the order of their
+numbers, regenerates the test cases with the patched generator, and writes
+``build/lock/design.json`` with every path pointing into the copy. The 1.1 sign-off
+configuration, ``signoff/conch_demod_lock.toml``, reads that design.
+
+============================ =======================================================
+Patch                        Contents
+============================ =======================================================
+``01-spec.patch``            plan and interface: the lock average, CR_LOCK,
+                             CR_UNLOCK, LOCK_THR and ID 0xCD02
+``02-model.patch``           reference model, case generator and self-test
+``03-bench.patch``           testbench cases for the lock indicator
+``04-rtl.patch``             ``carrier_lock`` in ``carrier_recovery``, LOCK_THR and
+                             CR_UNLOCK in ``cfg_regs``, the top's wiring
+============================ =======================================================
+
+Netlist patch
+=============
+
+No tool computes a functional patch, so we write the difference ourselves and let equivalence
+judge it. ``eco/lock/lock_patch.sv`` holds the new logic between registers that 1.0.1 already
+has:
+
+* ``carrier_lock`` exactly as the patched RTL has it, reading ``error``, ``error_valid`` and
+  ``cr_open``.
+* LOCK_THR's twelve registers on the register file's gated clock, written at address 0x15.
+* The CR_UNLOCK register on the core clock, set by a fall of CR_LOCK and cleared by a write of 1
+  to STATUS bit 5.
+* The read data at the D pins of the twelve low ``cfg_rdata`` capture registers. 1.0 reads 0 at
+  address 0x15, 0 at STATUS bits 5 and 11, and 0xCD01 at ID, so each new D input is the old one
+  with the new value put in at those addresses in an access cycle.
+
+``make lock_synth`` synthesizes the patched RTL with the released settings
+(``flow/synth.tcl``). That netlist is the reference that sign-off's ``equiv`` holds the ECO's
+final netlist to, and ``rtl`` holds it to the patched RTL. ``make lock_patch`` synthesizes
+``lock_patch.sv`` with the same library, cell restrictions and area script, takes LOCK_THR's
+reset value from the reference's register types, and lists the patch's cells for the ECO script
+(``eco/lock/patch_cells.py``). The new registers take the reference's names, and the synthesis
+merged ``error_valid`` into ``out_valid``, its equal, so the patch reads ``out_valid``.
+
+============================= ============ =========================================
+Patch port                    Width        Net in 1.0.1's database
+============================= ============ =========================================
+``error``, ``error_valid``    14, 1        Q of ``u_carrier.error``, ``u_carrier.out_valid``
+``cr_open``                   1            Q of ``u_cfg.cr_open``
+``request``, ``cfg_ack``      1, 1         Q of ``u_cfg.u_req_sync.q``, ``u_cfg.cfg_ack``
+``cfg_write``, ``cfg_addr``   1, 8         Q of the bridge's held transfer registers
+``cfg_wdata``                 12           Q of ``u_bridge.cfg_wdata[11:0]``
+``rdata_old``                 12           the old net on the D pin of ``u_cfg.cfg_rdata[11:0]``
+``rdata_new``                 12           a new net to that D pin
+============================= ============ =========================================
+
+Placement, clock and scan
+=========================
+
+``eco/lock/lock_eco.tcl`` works on 1.0.1's routed database with its extracted parasitics. It
+takes out the fill, adds the patch's cells, and puts each one at the mean place of the cells it
+shares a net with, repeated until the places settle, so the lock logic lands beside the error
+registers and the register-file logic beside ``cfg_rdata``. The
+legalizer then moves only new cells into free sites, every released cell being locked.
+
+A new register takes its clock from the nearest register of the group it joins, which is the
+group behind the same clock gate as a named register of 1.0.1: ``u_carrier.error[0]`` for the
+lock average and ``lock_prev``, ``u_cfg.sticky[0]`` for CR_UNLOCK, and ``u_cfg.latency[0]`` for
+LOCK_THR, whose gate opens only for register writes. So each new register hangs on an existing
+leaf of its own tree, and the gates and the trunk are not touched. Its reset and scan enable come
+from the same neighbour.
+
+The 32 new registers are all in clk_core. The scan check holds chains 1 to 7 within one register
+of each other, so every chain takes its share (four or five) of them, the nearest first. Each
+chain takes its share as one run after its own register nearest to them, which is never a
+synchronizer's first stage nor the chain's last register. Chains 1 to 3 lie in the west half, so
+their runs start and end with a long scan hop, which repair buffers. The new chain list goes to
+``build/lock/eco/scan_chains.txt`` for the shift simulation.
+
+Repair and routing
+==================
+
+Electrical repair runs on placement estimates with every untouched net held, and with every
+released cell that is not on a changed net held, so only new and changed nets take buffers. A
+released cell that repair sizes goes back to its routed master and is held, and repair runs
+again, since a larger cell could not stay where it is routed. The changed nets lose their wires
+and get new guides from an incremental global route.
+
+``eco/lock/lock_route.tcl`` routes them in a session of its own. When the detailed router stops
+on a pin without an access point (DRT-1231), the session ends, and the next one starts again from
+the database with the new guides and first takes the wires off every net of that pin's cell. A
+second detailed route in the same session rerouted most of the block in 1.0's ECO stages. The
+cause found in 1.0.1's routed database is given in ``runs/release-1.0.1.rst``. Antennas get rounds
+of their own, then fill, and the placement check holds legality.
+
+Frozen and goals
+================
+
+The ``[frozen]`` table of ``signoff/conch_demod_lock.toml`` starts from 1.0.1's routed database
+and keeps the pins, their order and the outline. The cells and wires of 1.0.1 are not frozen as a
+whole, because the new logic takes loads on released nets and the fill moves around the new
+cells. The goals on cells added, removed and moved and on nets routed again are derived in the
+run record of the ECO.

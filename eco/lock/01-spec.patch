@@ -1,0 +1,192 @@
+diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/interface.rst
+--- a/doc/interface.rst	2026-12-22 06:50:18.891531327 +0000
++++ b/doc/interface.rst	2026-12-22 06:50:18.898664592 +0000
+@@ -116,15 +116,16 @@
+ ======= ============== ====== ======== ===================================================
+ Addr    Name           Access Reset    Function
+ ======= ============== ====== ======== ===================================================
+-0x00    ID             RO     0xCD01   identification word
++0x00    ID             RO     0xCD02   identification word
+ 0x01    CTRL           RW     0x0000   bit 0 TR_OPEN, bit 1 CR_OPEN: open the loop
+-0x02    STATUS         W1C    0x0400   sticky bits 4:0, live bits 10:8 (read only)
++0x02    STATUS         W1C    0x0400   sticky bits 5:0, live bits 11:8 (read only)
+ 0x08+s  OFFSET[s]      RW     0x0000   offset of subchannel s in frames, bits 7:0
+ 0x10    LATENCY        RW     0x0100   total latency L in cycles, bits 11:0
+ 0x11    TR_PERIOD      RW     0x0833   nominal period excess, unsigned, 2^-20 sample
+ 0x12    TR_GAIN        RW     0x00A2   bits 3:0 kp, bits 7:4 ki (right shifts)
+ 0x13    CR_FREQ        RW     0x0000   carrier frequency, signed, 2^-16 turn per symbol
+ 0x14    CR_GAIN        RW     0x00A4   bits 3:0 kp, bits 7:4 ki (right shifts)
++0x15    LOCK_THR       RW     0x00A8   carrier lock threshold, bits 11:0
+ 0x18    TR_WORD        RO     0x0083   period excess X in force, bits 19:4 (2^-16 sample)
+ 0x19    CR_INTEG       RO     0x0000   carrier integrator, bits 23:8 (2^-16 turn per symbol)
+ 0x1A    PAD            RO     0x00D7   pad in force, bits 10:0
+@@ -153,15 +154,25 @@
+                     4 ... 2040
+ 4     TR_CLAMP      every cycle in which the timing period word is clamped
+                     at one symbol per cycle
++5     CR_UNLOCK     every fall of CR_LOCK with the carrier loop closed
+ 8     ALIGNED       live: the deskew buffer has found frame 0
+ 9     READY         live: the deskew output is valid
+ 10    BLANKING      live: the symbol buffer holds sym_valid low
++11    CR_LOCK       live: the lock average lies below LOCK_THR and the
++                    carrier loop is closed
+ ===== ============= ======================================================
+ 
+ Writing 1 to a sticky bit clears it. PAD_CLAMP and TR_CLAMP are set again in every cycle while
+ their cause lasts, so a clear holds only once the cause has ended. The timing period word's
+ upper clamp sets no bit.
+ 
++CR_LOCK compares the lock average A >> 6, the mean magnitude of the carrier phase error over
++about 64 symbols, with LOCK_THR. A fall is a cycle in which CR_LOCK reads 0 after reading 1 in
++the cycle before, with CR_OPEN low. Opening the carrier loop therefore clears CR_LOCK without
++setting CR_UNLOCK. The average, its width and the reset value of LOCK_THR are derived in
++Conch-DEMOD implementation, Lock indicator. CR_LOCK can toggle for a few cycles while the loop
++acquires, so software clears CR_UNLOCK once the loop has locked.
++
+ Register port
+ =============
+ 
+@@ -233,6 +244,8 @@
+                      transfer can read it
+ CTRL, TR_*, CR_*     from the next clk_core cycle, so each loop takes the value
+                      at its next update, without blanking
++LOCK_THR             on the access edge, so CR_LOCK compares with the new value
++                     from the next clk_core cycle
+ STATUS               the bits written with 1 clear on the access edge
+ ==================== ============================================================
+ 
+@@ -250,7 +263,9 @@
+ ----------
+ 
+ ``rst_core_n`` clears the whole datapath, every configuration register to its reset value and
+-the sticky status bits. While it is asserted ``sym_valid`` is low and the sample bus is ignored.
++the sticky status bits. It sets the lock average to all ones, so CR_LOCK reads 0 until the
++carrier loop has run again, and it clears the fall detector. While it is asserted ``sym_valid``
++is low and the sample bus is ignored.
+ After the release the block starts up as after power-on. The first pair is taken on the third
+ clk_core edge after the pin rises, the deskew buffer waits for frame 0 and the symbol buffer
+ blanks its output. The SRAM contents are not cleared. The port logic in clk_reg keeps its
+@@ -280,8 +295,8 @@
+ -------------------
+ 
+ ``rst_reg_n`` clears only the port logic in clk_reg. ``reg_ack`` goes low and ``reg_rdata`` reads
+-0. The configuration, the status bits and the datapath are not affected. While the reset is
+-asserted ``reg_req`` is ignored.
++0. The configuration, the status bits and the datapath are not affected, and that includes
++LOCK_THR, CR_UNLOCK and the lock average. While the reset is asserted ``reg_req`` is ignored.
+ 
+ =================================== ==================================================
+ Transfer when ``rst_reg_n`` falls   Outcome
+@@ -314,9 +329,9 @@
+ After ``rst_core_n`` rises, a request raised in the first clk_reg cycle, or one left waiting
+ during the reset, runs with the normal timing. The bridge's copy of the reset is released on the
+ second clk_reg edge and the internal request rises on the third. The access sees every register
+-at its reset value (ID reads ``0xCD01`` and LATENCY ``0x0100``) and the sticky bits at 0, and a
+-write in it lands. The live bits show the units starting up, so BLANKING reads 1 until the
+-start-up window of the symbol buffer ends.
++at its reset value (ID reads ``0xCD02``, LATENCY ``0x0100`` and LOCK_THR ``0x00A8``) and the
++sticky bits at 0, and a write in it lands. The live bits show the units starting up. BLANKING
++reads 1 until the start-up window of the symbol buffer ends, and CR_LOCK reads 0.
+ 
+ Requests that meet
+ ==================
+@@ -350,9 +365,21 @@
+ while the datapath updates it               access edge, all 16 bits from that one edge. A bit
+                                             set in the same cycle reads as 1 at the next read,
+                                             and nothing is lost
+-W1C write in the cycle of a set             the set wins and the bit stays 1
++W1C write in the cycle of a set             the set wins and the bit stays 1. For CR_UNLOCK
++                                            the set is a fall in the cycle that ends with the
++                                            access edge
+ write to a register that a unit uses        the unit sees the old value up to the access edge
+                                             and the new one from the next cycle
++LOCK_THR write                              CR_LOCK uses the old threshold up to the access
++                                            edge and the new one from the next cycle. A fall
++                                            that the new threshold causes sets CR_UNLOCK
++CTRL write that sets CR_OPEN                an update of the lock average in the access cycle
++                                            still happens. From the next cycle the average
++                                            holds and CR_LOCK reads 0, and no fall is recorded
++CTRL write that clears CR_OPEN              the average resumes from its held value, and
++                                            CR_LOCK may read 1 from the next cycle on
++read of STATUS while the lock average       CR_LOCK comes from the average as held just before
++updates                                     the access edge
+ bad tags against a scheduled deskew read    they cannot meet. A pair is written only in the slot
+                                             of its own frame phase, which the read schedule
+                                             keeps free, and a dropped pair writes nothing
+diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/plan.rst b/doc/plan.rst
+--- a/doc/plan.rst	2026-12-22 06:50:18.891585557 +0000
++++ b/doc/plan.rst	2026-12-22 06:50:18.898744064 +0000
+@@ -346,6 +346,73 @@
+ The soft symbol is ``sat127((Z + 4) >>> 3)`` for each part, so I = -128
+ never occurs in a symbol and marks an empty slot.
+ 
++Lock indicator
++--------------
++
++The carrier loop flags lock when a running average of its phase error is
++small. A is an 18-bit unsigned register, and ``lock_prev`` holds CR_LOCK of
++the previous cycle. In the terms of the loop equations above:
++
++.. code-block:: none
++
++   A[t+1]         = A[t] - (A[t] >> 6) + |Ec[t]|   if VEc[t] and not CR_OPEN, else A[t]
++   CR_LOCK[t]     = (A[t] >> 6) < LOCK_THR[t] and not CR_OPEN[t]
++   lock_prev[t+1] = CR_LOCK[t]
++   fall[t]        = lock_prev[t] and not CR_LOCK[t] and not CR_OPEN[t]
++
++CR_LOCK is combinational from the registers of its own cycle. A >> 6
++follows the mean of abs(Ec) over roughly the last 64 symbols. Every fall sets the
++sticky bit CR_UNLOCK on the next edge, even when a write of 1 to that bit
++lands on the same edge. A core reset sets A to all ones (262,143) and clears
++``lock_prev`` and CR_UNLOCK. A >> 6 then reads 4,095, so CR_LOCK is 0 for
++every 12-bit LOCK_THR until the loop has run.
++
++A CTRL write that opens the loop lands on its access edge. An update of A
++in the cycle that ends with that edge still happens, and from then on A
++holds and CR_LOCK reads 0. No fall is recorded, because CR_OPEN is already
++high in the first cycle in which CR_LOCK reads 0. Closing the loop resumes A
++from its held value, and CR_LOCK may rise in the first cycle.
++
++Because Ec = sgn(I) sgn(Q) (abs(Q) - abs(I)) with the derotated parts in
++-2048 ... 2047, abs(Ec) is at most 2048. The update A - floor(A / 64) never
++decreases as A grows, so from any A up to M = 2^18 - 1 it gives at most
++M - 4095 + 2048, which is below M, and A never wraps. It is never negative
++either. Seventeen bits would not do, because with M = 131,071 the
++subtracted floor(M / 64) is 2,047, one short of the largest error.
++
++In the RTL, cycle t of the carrier loop is the clk_core cycle that follows
++edge c0 + t + 23, where c0 is the edge that captured frame 0, phase 0. A
++STATUS read returns CR_LOCK and CR_UNLOCK from the cycle that ends with its
++access edge.
++
++LOCK_THR resets to 168 (0x0A8). We chose it with the reference model over
++the bench's carrier cases at Es/N0 15 dB. The locked figures come from the
++eight cases whose decisions settle, and the unlocked ones from the eight
++whose symbol timing settles:
++
++==================================================== ============ ===========
++Condition                                            Mean abs(Ec) A >> 6
++==================================================== ============ ===========
++locked, from 1,000 cycles after the decisions settle 82           60 ... 129
++carrier 1,024 LSB of CR_FREQ away, loop closed       261          220 ... 307
++loop open                                            276          held
++==================================================== ============ ===========
++
++In ``deskew_b`` and ``deskew_c`` the loop pulls in a CR_FREQ error of 576
++LSB (0.0088 turn per symbol) and neither pulls in 896 LSB, so 1,024 LSB is
++safely outside. The geometric mean of the two averages, 146, would sit only
++13% above the largest locked A >> 6. We took the geometric mean of the two
++extremes instead, 129 and 220, which leaves about 30% to each side. With
++the carrier out of reach and symbol timing still off, A >> 6 dips lower, to
++184 (``rate_step`` before its rewrite), 190 (``ceiling``) and 125
++(``guards``), so CR_LOCK means carrier lock only once the timing loop has
++locked.
++
++A >> 6 carries noise when it crosses LOCK_THR, so CR_LOCK can toggle for a
++few cycles during acquisition or a loss of lock, and each toggle from 1 to
++0 counts as a fall. Software should therefore clear CR_UNLOCK once the loop
++has locked, and not read a set bit from acquisition as a loss of lock.
++
+ Symbol buffer and constant latency
+ ==================================
+ 
