@@ -135,3 +135,74 @@ here.
        largest working offset plus one in every frame, and the output is
        held invalid while it falls short.
      - ``startup``: large offsets written while samples flow
+
+Release 1.1
+-----------
+
+The 1.1 specification (``eco/lock/01-spec.patch``) and change plan (``doc/eco_lock.rst``, the
+netlist patch and the ECO scripts) were reviewed by working cases through them on the patched
+copy and on a trial ECO database, before the ECO's run of record. L1 to L6 are its findings. The
+fixes marked open are not in the design yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - On the trial ECO database (placement estimates, func, ss) the path from
+       ``u_carrier.error[3]`` through |Ec| and the 18-bit update to
+       ``u_carrier.u_lock.average[15]`` has 29 stages, 10 of them repair
+       buffers, and misses setup by 1.920 ns (``average[11]`` -0.758 ns,
+       ``average[12]`` -0.422 ns). The plan repairs only slew and
+       capacitance before routing and judges no timing.
+     - high
+     - Open. Register |Ec| for one cycle (a one-cycle delay in a 64-symbol
+       average, to be written into the plan's equations), keep the patch's
+       cells closer to the error registers, and add a timing report and a
+       repair limited to the new cells before routing.
+     - sign-off's slack on the ECO database; STA of the pre-route database
+       in both modes at ss and ff
+   * - L2
+     - A >> 6 scales with the carrier's amplitude. At the model's carrier
+       level 30 (``deskew_b`` set-up, CR_FREQ 1,024 LSB off the carrier)
+       decisions never settle, yet CR_LOCK reads 1 in 88% of the second
+       half with 148 falls; ``guards`` never acquires and ends with CR_LOCK
+       at 1. The interface states neither.
+     - medium
+     - Open. State in the interface the level at which 0x0A8 holds and how
+       LOCK_THR scales with it, and that CR_LOCK means carrier lock only
+       once symbol timing has settled.
+     - a model and bench case at a second carrier level
+   * - L3
+     - ``make signoff`` runs only 1.0.1's configuration, while the
+       specification has it rebuild every level, ECOs included.
+     - medium
+     - Open until the ECO's route and sign-off pass: ``make lock_signoff``
+       then joins ``make signoff``.
+     - ``make -n signoff`` lists the lock stages
+   * - L4
+     - The 1.1 configuration had no goals of its own on the ECO's size.
+     - medium
+     - Goals on cells added and nets routed again, from the trial's 580
+       cells and 135 nets (``doc/eco_lock.rst``); removed and moved cells
+       are held at 0 by ``[frozen]``.
+     - ``signoff run signoff/conch_demod_lock.toml --only frozen,goals``
+   * - L5
+     - ``doc/eco_lock.rst`` said that only pins, pin order and outline are
+       kept, while the configuration also keeps placement and the clock
+       tree.
+     - low
+     - The document now gives the configuration's list.
+     - reading
+   * - L6
+     - The DRT-1231 restart cited a cause in a record that was not yet
+       committed.
+     - low
+     - ``runs/release-1.0.1.rst`` gives the cause read in the routed
+       database.
+     - reading

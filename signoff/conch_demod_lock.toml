@@ -99,3 +99,12 @@ start = "build/trim/conch_demod.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_carrier.u_lock.*", "u_cfg.lock_thr*", "u_cfg.cr_unlock*"]
 reason = "the 32 new registers hang on existing leaves of the clock tree"
+
+# the ECO's size, derived in doc/eco_lock.rst
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
