@@ -111,7 +111,6 @@ The ``[frozen]`` table of ``signoff/conch_demod_lock.toml`` starts from 1.0.1's 
 and keeps the pins, their order, the outline, the placement (no released cell moved or removed)
 and the clock tree, except the 32 new registers, which hang on existing leaves. Fill is not
 judged. The goals bound the cells added and the nets routed again. The trial ECO on 1.0.1's
-database added 580 cells (its patch of 485 cells, from a stand-in of the lock logic, and 95
-repair buffers) and rerouted 135 released
-nets before routing, so the goals allow 700 cells and 300 nets, for antenna diodes and for the
+database added 580 cells (the 459 of the patch and 121 repair buffers) and rerouted 135
+released nets before routing, so the goals allow 700 cells and 300 nets, for antenna diodes and for the
 nets that a DRT-1231 restart takes in.
