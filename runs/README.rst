@@ -389,3 +389,13 @@ reached. Each run's record is beside this table.
      - --
      - --
      - ``closing-9.rst``
+   * - lock-trial-1
+     - 9ba019c + work, on closing-9's database
+     - lock ECO placed, repaired; route stopped at iteration 42 with 6 violations
+     - -1.920 (placement estimates)
+     - --
+     - --
+     - congestion
+     - 6 (router)
+     - --
+     - ``lock-trial-1.rst``
