@@ -116,6 +116,22 @@ thread counts. It did not have the machine alone: the lock ECO's development run
 threads) and a trial of the refactored trim ECO (3 threads, until 07:03) ran beside it, so its
 stage times are longer than the 3 h 44 min that a run of ff85f6a took alone. Stage times so far:
 synthesis 123 s, floorplan 8 s, placement 1,560 s, clock tree 421 s, global route 2,184 s,
-detailed route 4,607 s. The ECO stage's first round was kept with the same figures as
-closing-7's (102 electrical misses to 43, setup +0.152 ns, hold +0.090 ns on its own
-extraction).
+detailed route 4,607 s, ECO stage 7,910 s. The ECO stage's first round was kept with
+closing-7's figures (102 electrical misses to 43, setup +0.152 ns, hold +0.090 ns on its own
+extraction); its second round read 47 misses and +0.106 ns, was not kept, and the rounds stopped
+there, where closing-7 ran a third that repeated the second.
+
+The databases compare by checksum with those of closing-7 to closing-9 (``b3``):
+
+========================================= ==================================== =========
+File                                      MD5                                  Same
+========================================= ==================================== =========
+``build/synth/conch_demod.v``             e0291c6359ba2622f76218eb61045c6c     yes
+``build/final/conch_demod.odb``           691693256856671520775db80179830b     yes
+``build/eco/conch_demod.def``             7ff8d6cb4a91d95bbcab1372974f6215     yes
+========================================= ==================================== =========
+
+So the cleanup changed nothing that the flow builds up to the ECO stage, in which the shared
+file replaced each stage's own copy of the route and write-out. The slew and trim ECO stages,
+GDS, sign-off, the project checks and the views were still running when this record was last
+written; the final DEF and netlist checksums, sign-off's verdict and the release are open.
