@@ -115,7 +115,9 @@ the flow's comments leave run history to the run records, and the GDS has
 no time stamp. The clock schedule now plans the SRAM pins' offsets from
 the mean flop arrival, the quantity that the clock check holds. Until that
 run ends and `signoff run --release` passes on it, release 1.0 stands as
-declared above.
+declared above. So far its synthesis netlist, routed database and ECO
+stage DEF equal closing-9's by checksum; the slew and trim ECO stages,
+sign-off and the checks had not finished when this was written.
 
 **Release 1.1**, the carrier lock indicator, is being made as an ECO on
 1.0.1's routed database (`doc/eco_lock.rst`, `eco/lock`,
