@@ -399,3 +399,23 @@ reached. Each run's record is beside this table.
      - 6 (router)
      - --
      - ``lock-trial-1.rst``
+   * - trim-refactor-trial
+     - f8ff63e (flow/eco_common.tcl), on closing-8's database, 3 threads
+     - trim ECO round to its antenna round's detailed route, stopped by hand to free cores
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``release-1.0.1.rst``
+   * - release-1.0.1
+     - f8ff63e, make signoff from an empty build folder
+     - ECO stage done, equal to closing-7's by checksum; slew and trim ECO, sign-off and checks not finished when recorded
+     - +0.152 (ECO stage's own extraction)
+     - 0.000
+     - +0.090
+     - --
+     - --
+     - --
+     - ``release-1.0.1.rst``

@@ -128,7 +128,10 @@ and mutants pass, and CI runs them. The ECO script has run on a copy of
 closing-9's final database, which 1.0.1 rebuilds bit for bit: `equiv`
 passed on its netlist before routing. Its route, sign-off and project
 checks, the hand-off views of 1.1 and the release are open; 1.1 is not
-signed off.
+signed off. `signoff/pending` lists the two known misses of 1.1: setup at
+-1.920 ns on the lock average's update path (lock trial 1, placement
+estimates, review finding L1) and no routed database yet
+(`runs/lock-trial-1.rst`).
 
 Closed since signoff-2, the last sign-off before closing-2 to closing-9:
 
