@@ -411,10 +411,10 @@ reached. Each run's record is beside this table.
      - ``release-1.0.1.rst``
    * - release-1.0.1
      - f8ff63e, make signoff from an empty build folder
-     - ECO stage done, equal to closing-7's by checksum; slew and trim ECO, sign-off and checks not finished when recorded
-     - +0.152 (ECO stage's own extraction)
-     - 0.000
-     - +0.090
+     - SIGNOFF PASS, every project check passed; final DEF and netlist equal release 1.0's by checksum
+     - +0.164 at sign-off
+     - 0
+     - +0.080 at sign-off (shift, ff)
      - --
      - --
      - --

@@ -131,7 +131,30 @@ File                                      MD5                                  S
 ``build/eco/conch_demod.def``             7ff8d6cb4a91d95bbcab1372974f6215     yes
 ========================================= ==================================== =========
 
-So the cleanup changed nothing that the flow builds up to the ECO stage, in which the shared
-file replaced each stage's own copy of the route and write-out. The slew and trim ECO stages,
-GDS, sign-off, the project checks and the views were still running when this record was last
-written; the final DEF and netlist checksums, sign-off's verdict and the release are open.
+The slew ECO stage took 5,730 s and the trim ECO stage 2,289 s, GDS 54 s; sign-off, the
+project checks and the views followed, and ``make signoff`` ended at 13:27 with exit 0.
+
+========================================= ==================================== =========
+Final file                                MD5                                  Same
+========================================= ==================================== =========
+``build/trim/conch_demod.def``            ae5ed1712d8fad833f53bfcfd729164f     yes
+``build/trim/conch_demod.v``              4fe3482df815fa78a8d88a0f4230f4ab     yes
+``build/gds/conch_demod.gds``             362d526895863a8f7414fbd9419f24f3     new
+========================================= ==================================== =========
+
+The final DEF and netlist equal the checksums of release 1.0's database, so the cleanup changed
+nothing that the flow builds. The GDS now has no time stamp, and its checksum is the first that
+can be recorded with a release.
+
+Sign-off (``signoff run ... --record``, 12 cores): SIGNOFF PASS, 29 checks passed; frozen,
+rebuilt, levels, faults and record not applicable. Every figure equals closing-9's: setup
++0.164 ns, hold +0.080 ns, power 161.4 mW (81.9 mW of it in the SRAMs: 21.9 mW from their
+typical views and 60 mW added at the specification's 10 mW a macro, an estimate), cell area
+549,671 um2, wire length 1,948 mm. ``runs/signoff.csv`` was rewritten by ``--record`` and came
+out unchanged. Every project check passed: scan chains and the shift simulation, four-state
+start-up, the clock check at ss, tt and ff (against the plan's offsets, the check of e019b03
+run on this database), area, and the views read back with 0 misses over 121 ports and 3 corners.
+
+The run's stage times are not those of a run alone (see above); the 3 h 44 min of ff85f6a's
+run alone remains the best figure for a ``make signoff`` from empty. ``signoff run --release``
+on this build was started after the run.

@@ -107,17 +107,21 @@ way to it (`din0[29]` of `u_deskew.ram1` off the net of `wire2793`): 4
 misses to 0, with setup at +0.164 ns (`runs/closing-8.rst`,
 `runs/closing-9.rst`).
 
-**Release 1.0.1**, a cleanup of the flow's form that changes no result, is
-being rebuilt by one `make signoff` from an empty build folder at f8ff63e
+**Release 1.0.1**, a cleanup of the flow's form that changes no result, was
+rebuilt by one `make signoff` from an empty build folder at f8ff63e
 (`runs/release-1.0.1.rst`): the ECO stages share `flow/eco_common.tcl` and
 `flow/eco_round.sh`, the ECO stage's rounds stop at the first one not kept,
 the flow's comments leave run history to the run records, and the GDS has
-no time stamp. The clock schedule now plans the SRAM pins' offsets from
-the mean flop arrival, the quantity that the clock check holds. Until that
-run ends and `signoff run --release` passes on it, release 1.0 stands as
-declared above. So far its synthesis netlist, routed database and ECO
-stage DEF equal closing-9's by checksum; the slew and trim ECO stages,
-sign-off and the checks had not finished when this was written.
+no time stamp. The run ended in SIGNOFF PASS (29 checks) with every project
+check passing, and its final DEF (MD5 ae5ed1712d8fad833f53bfcfd729164f),
+netlist (4fe3482df815fa78a8d88a0f4230f4ab) and every sign-off figure equal
+release 1.0's, so the table above holds for it too; its GDS has MD5
+362d526895863a8f7414fbd9419f24f3. The clock schedule now plans the SRAM
+pins' offsets from the mean flop arrival, the quantity that the clock
+check holds. `signoff run --release` on this build was started after the
+run; until it passes, 1.0.1 is not declared and release 1.0 stands. The
+run shared the machine with the lock ECO's trials, so its stage times
+(slew ECO 5,730 s, trim 2,289 s) are longer than a run alone.
 
 **Release 1.1**, the carrier lock indicator, is being made as an ECO on
 1.0.1's routed database (`doc/eco_lock.rst`, `eco/lock`,
