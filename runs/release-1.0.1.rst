@@ -156,5 +156,9 @@ start-up, the clock check at ss, tt and ff (against the plan's offsets, the chec
 run on this database), area, and the views read back with 0 misses over 121 ports and 3 corners.
 
 The run's stage times are not those of a run alone (see above); the 3 h 44 min of ff85f6a's
-run alone remains the best figure for a ``make signoff`` from empty. ``signoff run --release``
-on this build was started after the run.
+run alone remains the best figure for a ``make signoff`` from empty.
+
+``signoff run signoff/conch_demod.toml --release`` on this build, with the tree of 09e2b45 (flow
+and configuration of f8ff63e, the clock check of e019b03), gave SIGNOFF PASS: 30 checks passed,
+the record check among them (18 of 18 figures); frozen, rebuilt, levels and faults not
+applicable. Release 1.0.1 is declared on it.

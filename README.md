@@ -118,8 +118,10 @@ netlist (4fe3482df815fa78a8d88a0f4230f4ab) and every sign-off figure equal
 release 1.0's, so the table above holds for it too; its GDS has MD5
 362d526895863a8f7414fbd9419f24f3. The clock schedule now plans the SRAM
 pins' offsets from the mean flop arrival, the quantity that the clock
-check holds. `signoff run --release` on this build was started after the
-run; until it passes, 1.0.1 is not declared and release 1.0 stands. The
+check holds. **Release 1.0.1 is declared** at commit 09e2b45, whose flow is
+f8ff63e's: `signoff run signoff/conch_demod.toml --release` on that run's
+build gave SIGNOFF PASS with 30 checks passed, the record check among them
+(18 figures within 2% of `runs/signoff.csv`). The
 run shared the machine with the lock ECO's trials, so its stage times
 (slew ECO 5,730 s, trim 2,289 s) are longer than a run alone.
 
