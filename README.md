@@ -19,21 +19,17 @@ shows its placement density.
 
 ## Targets and results
 
-Every figure below is from closing-9: the trim ECO stage (`make trim`) at
-commit 63c8504 on closing-8's database, then `make signoff` at 63c8504.
-Closing-8 is the slew ECO stage (`make slew`) at f34854a on closing-7's ECO
-database, and the stages up to the ECO stage are closing-7's (`make
-signoff` at de7212e from an empty build folder), whose inputs are unchanged
-since; their stages up to detailed routing equal closing-4's bit for bit
-(`runs/closing-7.rst`, `runs/closing-8.rst`, `runs/closing-9.rst`). Every
-stage reported its inputs unchanged in the later runs, so each stage's
-result is the one its committed inputs give; a `make signoff` from an
-empty build folder at 63c8504 was not run. Figures are sign-off's unless
-marked as the project's own check, which reads sign-off's extracted
-parasitics. The SRAMs have only a typical timing view, so every timing
-figure that involves them is an estimate.
+Every figure below is from release-1.0.1's run: `make signoff` at f8ff63e
+from an empty build folder, which ended in SIGNOFF PASS with every project
+check passing (`runs/release-1.0.1.rst`). Its final database equals
+closing-9's by checksum (DEF and netlist), and every figure it gave equals
+closing-9's, which the earlier records and `doc/integration.rst` and
+`doc/clock_schedule.rst` quote. Figures are sign-off's unless marked as the
+project's own check, which reads sign-off's extracted parasitics. The SRAMs
+have only a typical timing view, so every timing figure that involves them
+is an estimate.
 
-| Target | Limit | Measured on closing-9 |
+| Target | Limit | Measured on release-1.0.1 |
 |---|---|---|
 | throughput, symbols per 1,000 cycles | at least 995 | 999 |
 | testbench against the model | all pass | 16 of 16 items, with the pause and reset_stale cases |
