@@ -1,6 +1,6 @@
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-22 06:50:18.891531327 +0000
-+++ b/doc/interface.rst	2026-12-22 06:50:18.898664592 +0000
+--- a/doc/interface.rst	2026-12-22 15:58:25.806413157 +0000
++++ b/doc/interface.rst	2026-12-22 15:58:25.816568673 +0000
 @@ -116,15 +116,16 @@
  ======= ============== ====== ======== ===================================================
  Addr    Name           Access Reset    Function
@@ -90,7 +90,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  
  Requests that meet
  ==================
-@@ -350,9 +365,21 @@
+@@ -350,9 +365,23 @@
  while the datapath updates it               access edge, all 16 bits from that one edge. A bit
                                              set in the same cycle reads as 1 at the next read,
                                              and nothing is lost
@@ -103,20 +103,22 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
 +LOCK_THR write                              CR_LOCK uses the old threshold up to the access
 +                                            edge and the new one from the next cycle. A fall
 +                                            that the new threshold causes sets CR_UNLOCK
-+CTRL write that sets CR_OPEN                an update of the lock average in the access cycle
-+                                            still happens. From the next cycle the average
-+                                            holds and CR_LOCK reads 0, and no fall is recorded
-+CTRL write that clears CR_OPEN              the average resumes from its held value, and
-+                                            CR_LOCK may read 1 from the next cycle on
++CTRL write that sets CR_OPEN                an error taken in the access cycle still enters
++                                            the lock average in the next cycle, and the
++                                            average holds after that. CR_LOCK reads 0 from the
++                                            next cycle, and no fall is recorded
++CTRL write that clears CR_OPEN              the average resumes from its held value, with
++                                            the first new error one cycle after it is taken,
++                                            and CR_LOCK may read 1 from the next cycle on
 +read of STATUS while the lock average       CR_LOCK comes from the average as held just before
 +updates                                     the access edge
  bad tags against a scheduled deskew read    they cannot meet. A pair is written only in the slot
                                              of its own frame phase, which the read schedule
                                              keeps free, and a dropped pair writes nothing
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-22 06:50:18.891585557 +0000
-+++ b/doc/plan.rst	2026-12-22 06:50:18.898744064 +0000
-@@ -346,6 +346,73 @@
+--- a/doc/plan.rst	2026-12-22 15:58:25.806494970 +0000
++++ b/doc/plan.rst	2026-12-22 15:58:25.816497670 +0000
+@@ -346,6 +346,80 @@
  The soft symbol is ``sat127((Z + 4) >>> 3)`` for each part, so I = -128
  never occurs in a symbol and marks an empty slot.
  
@@ -124,28 +126,35 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/plan.rst b/doc/plan.rs
 +--------------
 +
 +The carrier loop flags lock when a running average of its phase error is
-+small. A is an 18-bit unsigned register, and ``lock_prev`` holds CR_LOCK of
-+the previous cycle. In the terms of the loop equations above:
++small. A is an 18-bit unsigned register, M and U hold the error magnitude
++and its update flag for one cycle, and ``lock_prev`` holds CR_LOCK of the
++previous cycle. In the terms of the loop equations above:
 +
 +.. code-block:: none
 +
-+   A[t+1]         = A[t] - (A[t] >> 6) + |Ec[t]|   if VEc[t] and not CR_OPEN, else A[t]
++   M[t+1]         = |Ec[t]|
++   U[t+1]         = VEc[t] and not CR_OPEN[t]
++   A[t+1]         = A[t] - (A[t] >> 6) + M[t]   if U[t], else A[t]
 +   CR_LOCK[t]     = (A[t] >> 6) < LOCK_THR[t] and not CR_OPEN[t]
 +   lock_prev[t+1] = CR_LOCK[t]
 +   fall[t]        = lock_prev[t] and not CR_LOCK[t] and not CR_OPEN[t]
 +
-+CR_LOCK is combinational from the registers of its own cycle. A >> 6
-+follows the mean of abs(Ec) over roughly the last 64 symbols. Every fall sets the
-+sticky bit CR_UNLOCK on the next edge, even when a write of 1 to that bit
-+lands on the same edge. A core reset sets A to all ones (262,143) and clears
-+``lock_prev`` and CR_UNLOCK. A >> 6 then reads 4,095, so CR_LOCK is 0 for
-+every 12-bit LOCK_THR until the loop has run.
++Each error therefore enters A one cycle after the loop takes it: the
++magnitude and the 18-bit sum lie in separate clock cycles, which one cycle
++at 82.5 MHz does not hold together. Against a 64-symbol average the cycle of
++delay does not matter. CR_LOCK is combinational from the registers of its own
++cycle. A >> 6 follows the mean of abs(Ec) over roughly the last 64 symbols.
++Every fall sets the sticky bit CR_UNLOCK on the next edge, even when a write
++of 1 to that bit lands on the same edge. A core reset sets A to all ones
++(262,143) and clears M, U, ``lock_prev`` and CR_UNLOCK. A >> 6 then reads
++4,095, so CR_LOCK is 0 for every 12-bit LOCK_THR until the loop has run.
 +
-+A CTRL write that opens the loop lands on its access edge. An update of A
-+in the cycle that ends with that edge still happens, and from then on A
-+holds and CR_LOCK reads 0. No fall is recorded, because CR_OPEN is already
-+high in the first cycle in which CR_LOCK reads 0. Closing the loop resumes A
-+from its held value, and CR_LOCK may rise in the first cycle.
++A CTRL write that opens the loop lands on its access edge. An error taken in
++the cycle that ends with that edge is still added to A in the next cycle, and
++from then on A holds. CR_LOCK reads 0 from the first cycle after the edge. No
++fall is recorded, because CR_OPEN is already high in the first cycle in which
++CR_LOCK reads 0. Closing the loop resumes A from its held value: CR_LOCK may
++rise in the first cycle, and the first new error enters A one cycle later.
 +
 +Because Ec = sgn(I) sgn(Q) (abs(Q) - abs(I)) with the derotated parts in
 +-2048 ... 2047, abs(Ec) is at most 2048. The update A - floor(A / 64) never

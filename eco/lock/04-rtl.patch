@@ -1,6 +1,6 @@
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/design.json b/design.json
---- a/design.json	2026-12-22 05:51:04.365526943 +0000
-+++ b/design.json	2026-12-22 05:51:40.421448492 +0000
+--- a/design.json	2026-12-22 15:59:32.597901977 +0000
++++ b/design.json	2026-12-22 15:59:32.608420594 +0000
 @@ -16,6 +16,7 @@
      "rtl/gardner_detector.sv",
      "rtl/timing_loop.sv",
@@ -11,13 +11,14 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/design.json b/design.json
      "rtl/reg_bridge.sv",
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/rtl/carrier_lock.sv b/rtl/carrier_lock.sv
 --- a/rtl/carrier_lock.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/carrier_lock.sv	2026-12-22 05:51:37.297408101 +0000
-@@ -0,0 +1,51 @@
++++ b/rtl/carrier_lock.sv	2026-12-22 15:59:32.602621929 +0000
+@@ -0,0 +1,56 @@
 +// Carrier lock indicator.
 +// We take 1/64 of the average off and add |Ec| on every error update of the closed loop, which
 +// leaves the average near 64 times the mean |Ec|. The carrier counts as locked while the average
-+// over 64 lies below LOCK_THR. A core reset fills the average, and an open loop holds it and
-+// reads as unlocked.
++// over 64 lies below LOCK_THR. Each |Ec| is registered with its update flag and enters the
++// average one cycle later, so that the magnitude and the 18-bit sum lie in separate cycles. A
++// core reset fills the average, and an open loop holds it and reads as unlocked.
 +module carrier_lock (
 +  input  logic               clk,
 +  input  logic               rst_n,
@@ -33,6 +34,8 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/rtl/carrier_lock.sv b/rtl/
 +
 +  // |Ec| is at most 2048 because both derotated parts lie in -2048 ... 2047, and 12 bits hold it.
 +  logic [11:0] magnitude;
++  logic [11:0] magnitude_q;
++  logic        update_q;
 +
 +  assign magnitude = 12'(error[13] ? -error : error);
 +
@@ -40,10 +43,8 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/rtl/carrier_lock.sv b/rtl/
 +  // than the largest |Ec|, where seventeen bits would leak only 2047.
 +  logic [17:0] average;
 +  logic [17:0] average_next;
-+  logic        update;
 +
-+  assign update       = error_valid && !cr_open;
-+  assign average_next = average - 18'(average[17:6]) + 18'(magnitude);
++  assign average_next = average - 18'(average[17:6]) + 18'(magnitude_q);
 +
 +  // lock and its fall
 +  logic lock_prev;
@@ -53,10 +54,14 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/rtl/carrier_lock.sv b/rtl/
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
-+      average   <= 18'h3FFFF;
-+      lock_prev <= 1'b0;
++      magnitude_q <= 12'd0;
++      update_q    <= 1'b0;
++      average     <= 18'h3FFFF;
++      lock_prev   <= 1'b0;
 +    end else begin
-+      if (update) begin
++      magnitude_q <= magnitude;
++      update_q    <= error_valid && !cr_open;
++      if (update_q) begin
 +        average <= average_next;
 +      end
 +      lock_prev <= cr_lock;
@@ -65,8 +70,8 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/rtl/carrier_lock.sv b/rtl/
 +
 +endmodule
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/rtl/carrier_recovery.sv b/rtl/carrier_recovery.sv
---- a/rtl/carrier_recovery.sv	2026-12-22 05:51:04.364544118 +0000
-+++ b/rtl/carrier_recovery.sv	2026-12-22 05:51:40.399446040 +0000
+--- a/rtl/carrier_recovery.sv	2026-12-22 15:59:32.581667580 +0000
++++ b/rtl/carrier_recovery.sv	2026-12-22 15:59:32.602661594 +0000
 @@ -19,10 +19,13 @@
    input  logic [3:0]  cr_kp,
    input  logic [3:0]  cr_ki,
@@ -102,8 +107,8 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/rtl/carrier_recovery.sv b/
    logic               loop_update;
    logic signed [25:0] error_scaled;
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/rtl/cfg_regs.sv b/rtl/cfg_regs.sv
---- a/rtl/cfg_regs.sv	2026-12-22 05:51:04.364604279 +0000
-+++ b/rtl/cfg_regs.sv	2026-12-22 05:51:45.994573839 +0000
+--- a/rtl/cfg_regs.sv	2026-12-22 15:59:32.581752510 +0000
++++ b/rtl/cfg_regs.sv	2026-12-22 15:59:32.601907339 +0000
 @@ -25,6 +25,7 @@
    output logic [3:0]  cr_kp,
    output logic [3:0]  cr_ki,
@@ -197,8 +202,8 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/rtl/cfg_regs.sv b/rtl/cfg_
        ADDR_CR_INTEG:  read_data = cr_integ[23:8];
        ADDR_PAD:       read_data[10:0] = pad;
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/rtl/conch_demod.sv b/rtl/conch_demod.sv
---- a/rtl/conch_demod.sv	2026-12-22 05:51:04.364746312 +0000
-+++ b/rtl/conch_demod.sv	2026-12-22 05:51:49.963316543 +0000
+--- a/rtl/conch_demod.sv	2026-12-22 15:59:32.582018078 +0000
++++ b/rtl/conch_demod.sv	2026-12-22 15:59:32.601947404 +0000
 @@ -58,6 +58,7 @@
    logic [3:0]   cr_kp;
    logic [3:0]   cr_ki;
