@@ -5,7 +5,7 @@ SIGNOFF_CORES := 12
 BUILD := $(CURDIR)/build
 FLOW_ARGS := BUILD=$(BUILD) THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES)
 
-STAGES := lib synth floorplan place cts groute droute eco slew trim gds check checks views check_views signoff integration_report
+STAGES := lib synth floorplan place cts groute droute eco slew trim gds check checks views check_views integration_report
 .PHONY: $(STAGES)
 
 $(STAGES):
@@ -17,3 +17,11 @@ LOCK_STAGES := lock_src lock_synth lock_patch lock_extract lock_eco lock_gds loc
 
 $(LOCK_STAGES):
 	$(MAKE) -f flow/Makefile -f eco/lock/lock.mk $@ $(FLOW_ARGS)
+
+# Release 1.0.1 and then release 1.1: each configuration's sign-off and project checks, both run
+# whatever the first gives
+.PHONY: signoff
+signoff:
+	@$(MAKE) -f flow/Makefile signoff $(FLOW_ARGS); base=$$?; \
+	  $(MAKE) -f flow/Makefile -f eco/lock/lock.mk lock_signoff $(FLOW_ARGS); lock=$$?; \
+	  echo "release 1.0.1 exit $$base, release 1.1 exit $$lock"; test $$base -eq 0 -a $$lock -eq 0

@@ -504,8 +504,18 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
+
+# Delay cells are kept out of slew and setup repair, which otherwise takes them as its smallest
+# buffers (buf_1 and buf_2 are banned) and slows the path it mends. Hold repair may use them.
+set delay_cells [get_lib_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}]
+set_dont_use $delay_cells
 for {set pass 0} {$pass < 3} {incr pass} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # pin swaps, clones and buffer removal would rewire released cells on the touched nets
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -skip_buffer_removal
+  set_dont_use $delay_cells
   set reverted 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -528,6 +538,18 @@ foreach net $held_nets {
   $net setDoNotTouch 0
 }
 legalize_new
+unset_dont_use $delay_cells
+
+# timing through the new cells on placement estimates, both corners
+set new_pins [get_pins -of_objects [get_cells [lmap inst $new_cells {$inst getName}]]]
+set report $out/pre_route_timing.txt
+report_worst_slack -max -digits 3 > $report
+report_worst_slack -min -digits 3 >> $report
+report_checks -path_delay max -scenes ss -through $new_pins -group_path_count 5 -digits 3 >> $report
+report_checks -path_delay min -scenes ff -through $new_pins -group_path_count 5 -digits 3 >> $report
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+puts "$eco_label: before routing, worst setup slack [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
 check_orientations $block
 set_placement_padding -masters $tie_master -left 0 -right 0
 check_placement -verbose
