@@ -62,12 +62,77 @@ proc unmark_congested_guides {block} {
   return $count
 }
 
+# nets named by the markers of a detailed route's violation report
+proc violation_nets {report} {
+  global block
+  set nets [dict create]
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        regsub {^(net|inst|iterm|bterm|obs):} $source {} name
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets $net 1
+          continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets $net 1
+          }
+        }
+      }
+    }
+  }
+  close $file
+  return [list $count [dict keys $nets]]
+}
+
+# Violations that the router leaves take the wires off every net that their markers name, and
+# those nets are routed again, at most twice.
 proc route {report} {
+  global out droute_iterations block blocked blocked_file
+  for {set clearing 0} {$clearing < 3} {incr clearing} {
+    set log [route_once $report]
+    set counts [regexp -all -inline {Number of violations = (\d+)} [exec cat $log]]
+    if {[llength $counts] == 0} {
+      error "lock route: no violation count in $log"
+    }
+    if {![file exists $report]} {
+      if {[lindex $counts end] != 0} {
+        error "lock route: [lindex $counts end] violations and no report $report"
+      }
+      return
+    }
+    lassign [violation_nets $report] count nets
+    puts "lock route: $count violations left, on [llength $nets] nets"
+    if {$count == 0} {
+      return
+    }
+    if {$clearing == 2 || [llength $nets] == 0} break
+    global_route -start_incremental
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental -allow_congestion
+  }
+  error "lock route: $count violations left after clearing their nets twice ($report)"
+}
+
+proc route_once {report} {
   global out droute_iterations block blocked blocked_file
   for {set attempt 0} {$attempt < 2} {incr attempt} {
     set log $out/droute_[file rootname [file tail $report]]_$attempt.log
     if {![catch {tee -file $log [list detailed_route -output_drc $report -droute_end_iter $droute_iterations -verbose 1]} message]} {
-      return
+      return $log
     }
     if {[regexp {DRT-0352} [exec cat $log]] && [unmark_congested_guides $block] > 0} continue
     set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [exec cat $log]]
