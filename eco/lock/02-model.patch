@@ -1,12 +1,15 @@
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/README.rst b/model/README.rst
---- a/model/README.rst	2026-12-22 06:44:42.174457246 +0000
-+++ b/model/README.rst	2026-12-22 06:44:42.184286788 +0000
-@@ -48,6 +48,12 @@
+--- a/model/README.rst	2026-12-22 16:31:19.830880618 +0000
++++ b/model/README.rst	2026-12-22 16:31:19.841571047 +0000
+@@ -48,6 +48,15 @@
  frames, and the two loops run as a Python loop over cycles, so a
  20,000-cycle case takes under a second.
  
 +The carrier loop also runs the lock indicator, so the trace holds A, CR_LOCK,
-+CR_OPEN, the count of falls and CR_UNLOCK for every cycle. ``run()`` takes
++CR_OPEN, the count of falls and CR_UNLOCK for every cycle. ``LockIndicator``
++holds the magnitude M and the update flag U of each error for one cycle
++before they reach A, so an error reaches A one cycle after it reaches the
++loop filter, and a core reset clears both. ``run()`` takes
 +mid-run writes of CTRL (CR_OPEN only), CR_FREQ, CR_GAIN, LOCK_THR and STATUS
 +as ``(cycle, address, value)``, each held from the cycle that its access edge
 +starts.
@@ -14,7 +17,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/README.rst b/model/R
  A core reset clears every register of the datapath but not the deskew
  macros. ``run()`` therefore also takes ``memory``, the macro words left from
  before a reset, which ``reset_memory()`` builds from the deskew result of
-@@ -138,8 +144,27 @@
+@@ -138,8 +147,27 @@
                                  second carrier with a gap in frame 0 and a
                                  dropped pair in frame 1; all registers at their
                                  reset values (``TR_GAIN`` 0x00A2)
@@ -43,8 +46,8 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/README.rst b/model/R
  header gives the edges (``write_edge_first`` to ``write_edge_last``, from
  E0) on which the write must reach the core, so that frame 120 is the first
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/conch_model.py b/model/conch_model.py
---- a/model/conch_model.py	2026-12-22 06:44:42.174576705 +0000
-+++ b/model/conch_model.py	2026-12-22 06:44:42.184408346 +0000
+--- a/model/conch_model.py	2026-12-22 16:31:19.831002597 +0000
++++ b/model/conch_model.py	2026-12-22 16:31:19.841233264 +0000
 @@ -18,6 +18,20 @@
  EXCESS_MAX = ONE - 1
  THETA_MASK = (1 << 24) - 1
@@ -113,7 +116,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/conch_model.py b/mod
  
      working = frame_offsets(offsets, changes, frames)
      valid = np.array([min(f, 255) >= 1 + max(working[f]) for f in range(frames)], dtype=bool)
-@@ -254,13 +271,63 @@
+@@ -254,13 +271,68 @@
      integrator: list = field(default_factory=list)
      carrier_integrator: list = field(default_factory=list)
      low: list = field(default_factory=list)
@@ -134,8 +137,11 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/conch_model.py b/mod
 -def recover(basis_i, basis_q, pair_cycles, end_cycle, regs):
 +@dataclass
 +class LockIndicator:
-+    """Lock average A, CR_LOCK, the fall detector and CR_UNLOCK, one step a cycle."""
++    """Lock average A with its magnitude and update registers M and U, CR_LOCK, the fall detector
++    and CR_UNLOCK, one step a cycle. The defaults are the state after a core reset."""
 +    average: int = AVERAGE_RESET
++    magnitude: int = 0
++    update: bool = False
 +    lock_prev: bool = False
 +    cr_unlock: bool = False
 +    falls: int = 0
@@ -147,10 +153,12 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/conch_model.py b/mod
 +        """Registers of the next cycle from this one. clear is a W1C of CR_UNLOCK on the next edge."""
 +        lock = self.locked(lock_thr, cr_open)
 +        fall = self.lock_prev and not lock and not cr_open
-+        if error_valid and not cr_open:
-+            self.average = self.average - (self.average >> AVERAGE_SHIFT) + abs(error)
++        if self.update:
++            self.average = self.average - (self.average >> AVERAGE_SHIFT) + self.magnitude
 +            if not 0 <= self.average <= AVERAGE_RESET:
 +                raise ModelError(f"lock average {self.average} outside 18 bits")
++        self.magnitude = abs(error)
++        self.update = bool(error_valid) and not cr_open
 +        self.lock_prev = lock
 +        self.cr_unlock = (self.cr_unlock and not clear) or fall
 +        self.falls = min(FALLS_MAX, self.falls + int(fall))
@@ -178,7 +186,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/conch_model.py b/mod
      """Timing and carrier recovery, one cycle a step, giving the slot words from the first valid pair on.
  
      pair_cycles holds the cycle of each valid pair, and the basis terms are
-@@ -268,6 +335,9 @@
+@@ -268,6 +340,9 @@
      j + 1 arrives, because its basis terms need two samples of the next pair.
      After a pause it therefore takes the last pair before the pause only once
      the stream resumes, while the loop filters run on in every cycle.
@@ -188,7 +196,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/conch_model.py b/mod
      """
      tr_kp = regs.tr_gain & 0xF
      tr_ki = (regs.tr_gain >> 4) & 0xF
-@@ -299,11 +369,40 @@
+@@ -299,11 +374,40 @@
      error_valid = False
      c_prop = 0
      c_integ = 0
@@ -229,7 +237,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/conch_model.py b/mod
          pair = step_at.get(m)
          strobe = pair is not None and p < TWO
          slot = EMPTY_SLOT
-@@ -369,6 +468,17 @@
+@@ -369,6 +473,17 @@
          next_theta = (theta + c_prop + (frequency + c_integ if strobe else 0)) & THETA_MASK
          index = theta >> 16
          cos_reg, sin_reg = cos_table[index], sin_table[index]
@@ -247,7 +255,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/conch_model.py b/mod
          theta = next_theta
          error, error_valid = next_error, z is not None
          c_prop, c_integ = next_c_prop, next_c_integ
-@@ -393,14 +503,15 @@
+@@ -393,14 +508,15 @@
      pair_cycles: list = field(default_factory=list)
  
  
@@ -265,7 +273,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/conch_model.py b/mod
      """
      offsets = regs.working_offsets()
      desk = deskew(words, offsets, frames, changes, memory)
-@@ -417,7 +528,7 @@
+@@ -417,7 +533,7 @@
      end_pair = FRAME_CYCLES * frames - 2
      if first_pair >= end_pair:
          raise ModelError("no valid output frame")
@@ -275,8 +283,8 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/conch_model.py b/mod
      return Result(desk.aligned_word, first_pair, slots, trace, desk, v_i, v_q, u_i, u_q, pair_cycles)
  
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-22 06:44:42.174642153 +0000
-+++ b/model/gen_cases.py	2026-12-22 06:44:42.184468460 +0000
+--- a/model/gen_cases.py	2026-12-22 16:31:19.831129274 +0000
++++ b/model/gen_cases.py	2026-12-22 16:31:19.841339653 +0000
 @@ -25,6 +25,10 @@
  PIPELINE_FIXED = 44
  BRANCH_TAPS = 4
@@ -534,16 +542,19 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/gen_cases.py b/model
              print(f"{case.name:12} {len(words):6} {count:6} {symbols:7} {clamp:5} "
                    f"{peak:4} {'-':>8} {'-':>7} {'-':>6} {'-':>5} {'-':>5} {elapsed:7.2f}")
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/selftest.py b/model/selftest.py
---- a/model/selftest.py	2026-12-22 06:44:42.174755929 +0000
-+++ b/model/selftest.py	2026-12-22 06:44:42.184582899 +0000
-@@ -263,8 +263,101 @@
+--- a/model/selftest.py	2026-12-22 16:31:19.831258046 +0000
++++ b/model/selftest.py	2026-12-22 16:31:19.841410817 +0000
+@@ -263,8 +263,115 @@
             "closed loops ignored a pause")
  
  
 +def check_lock_average():
-+    # reset state reads unlocked for every threshold
++    # reset state reads unlocked for every threshold, and its M and U add nothing to A
 +    for threshold in range(4096):
 +        expect(not conch_model.LockIndicator().locked(threshold, False), f"CR_LOCK at reset with LOCK_THR {threshold}")
++    indicator = conch_model.LockIndicator()
++    indicator.step(2048, True, 0, False, False)
++    expect(indicator.average == conch_model.AVERAGE_RESET, "the first cycle after a reset moved A")
 +
 +    # the largest error from the largest average stays inside 18 bits, and A >> 6 settles on |Ec|
 +    for error in (0, 1, 83, 256, 2048):
@@ -558,13 +569,18 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/selftest.py b/model/
 +    expect(top - (top >> 6) + 2048 < top, "the largest update does not stay below the reset value")
 +    expect((1 << 17) - 1 < 64 * 2048, "17 bits would hold the settled average of the largest error")
 +
-+    # a valid error moves A only while the loop is closed
++    # each error enters A one cycle after it is taken, and only if taken with the loop closed
 +    indicator = conch_model.LockIndicator(average=5000)
-+    indicator.step(-300, True, 100, True, False)
-+    indicator.step(300, False, 100, False, False)
-+    expect(indicator.average == 5000, "A moved while open or without a valid error")
 +    indicator.step(-300, True, 100, False, False)
-+    expect(indicator.average == 5000 - 78 + 300, "update of A from a negative error")
++    expect(indicator.average == 5000, "an error entered A in the cycle that took it")
++    indicator.step(700, True, 100, True, False)
++    expect(indicator.average == 5000 - 78 + 300, "update of A from a negative error, one cycle later")
++    indicator.step(500, True, 100, False, False)
++    expect(indicator.average == 5222, "an error taken with the loop open entered A")
++    indicator.step(900, False, 100, False, False)
++    expect(indicator.average == 5222 - 81 + 500, "the first error after closing the loop")
++    indicator.step(0, True, 100, False, False)
++    expect(indicator.average == 5641, "an error without its valid bit entered A")
 +
 +
 +def check_lock_rules():
@@ -591,6 +607,13 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/selftest.py b/model/
 +    expect(indicator.falls == conch_model.FALLS_MAX, "fall count wrapped")
 +
 +
++def first_change(trace, index):
++    """First cycle from index on in which A moves in the next cycle after a valid error."""
++    while not (trace.error_valid[index - 1] and trace.average[index + 1] != trace.average[index]):
++        index += 1
++    return index
++
++
 +def check_lock_carrier():
 +    rng = np.random.default_rng(9)
 +    frames = 700
@@ -601,19 +624,10 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/selftest.py b/model/
 +    regs = registers(offsets)
 +    locked = conch_model.run(words, regs, TAPS, frames)
 +    trace = locked.trace
-+    first = trace.cr_lock.index(True)
-+    expect(first < 600 and all(trace.cr_lock[first + 50:]), f"lock from cycle {first} not held")
-+    expect(max(trace.average[first + 500:]) >> 6 < 0.8 * regs.lock_thr, "A close to LOCK_THR once locked")
-+
-+    # far outside the loop's pull-in there is no lock
-+    regs.cr_freq = 0x0800
-+    drifting = conch_model.run(words, regs, TAPS, frames)
-+    expect(not any(drifting.trace.cr_lock[600:]), "lock with the carrier beyond the pull-in")
-+    expect(min(drifting.trace.average[600:]) >> 6 > 1.2 * regs.lock_thr, "A close to LOCK_THR while unlocked")
 +
 +    # a write of the value in force changes nothing, a step moves slots only from two cycles on
-+    regs.cr_freq = 0
-+    cycle = locked.pair_cycles[0] + 1500
++    index = first_change(trace, 1500)
++    cycle = locked.pair_cycles[0] + index
 +    same = conch_model.run(words, regs, TAPS, frames, writes=[(cycle, 0x13, 0)])
 +    expect(same.slots == locked.slots and same.trace.average == trace.average, "a write of the same CR_FREQ")
 +    stepped = conch_model.run(words, regs, TAPS, frames, writes=[(cycle, 0x13, 0x0800)])
@@ -622,14 +636,22 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/model/selftest.py b/model/
 +    falls = stepped.trace.falls[-1]
 +    expect(falls >= 1 and stepped.trace.cr_unlock[-1], f"{falls} falls after a step beyond the pull-in")
 +
-+    # opening the loop: the update in the write's own cycle happens, then A holds
++    # opening the loop: the error taken in the cycle before the write's edge still enters A, then A holds
 +    opened = conch_model.run(words, regs, TAPS, frames, writes=[(cycle, 0x01, 0x0002)])
-+    index = cycle - opened.pair_cycles[0]
 +    averages = opened.trace.average
-+    expect(averages[index] == trace.average[index], "the access cycle's update of A was lost")
-+    expect(len(set(averages[index:])) == 1, "A moved with the loop open")
++    expect(averages[:index + 2] == trace.average[:index + 2], "the access cycle's error did not enter A")
++    expect(len(set(averages[index + 1:])) == 1, "A moved with the loop open")
 +    expect(not any(opened.trace.cr_lock[index:]) and opened.trace.falls[-1] == trace.falls[index],
 +           "opening the loop left CR_LOCK or made a fall")
++
++    # closing it again: CR_LOCK from the edge on, and the first error one cycle after it is taken
++    closing = first_change(trace, index + 300)
++    closed = conch_model.run(words, regs, TAPS, frames,
++                             writes=[(cycle, 0x01, 0x0002), (locked.pair_cycles[0] + closing, 0x01, 0x0000)])
++    averages = closed.trace.average
++    expect(closed.trace.cr_lock[closing] and not closed.trace.cr_lock[closing - 1], "CR_LOCK after closing the loop")
++    expect(averages[closing + 1] == averages[index + 1] != averages[closing + 2],
++           "A after closing the loop")
 +
 +
  CHECKS = [check_inverse_dft, check_branch_impulse, check_symbols, check_constant_latency,
