@@ -1,6 +1,6 @@
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-22 15:58:25.806413157 +0000
-+++ b/doc/interface.rst	2026-12-22 15:58:25.816568673 +0000
+--- a/doc/interface.rst	2026-12-22 16:28:15.762207783 +0000
++++ b/doc/interface.rst	2026-12-22 16:28:15.769912083 +0000
 @@ -116,15 +116,16 @@
  ======= ============== ====== ======== ===================================================
  Addr    Name           Access Reset    Function
@@ -20,7 +20,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  0x18    TR_WORD        RO     0x0083   period excess X in force, bits 19:4 (2^-16 sample)
  0x19    CR_INTEG       RO     0x0000   carrier integrator, bits 23:8 (2^-16 turn per symbol)
  0x1A    PAD            RO     0x00D7   pad in force, bits 10:0
-@@ -153,15 +154,25 @@
+@@ -153,15 +154,33 @@
                      4 ... 2040
  4     TR_CLAMP      every cycle in which the timing period word is clamped
                      at one symbol per cycle
@@ -43,10 +43,18 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
 +Conch-DEMOD implementation, Lock indicator. CR_LOCK can toggle for a few cycles while the loop
 +acquires, so software clears CR_UNLOCK once the loop has locked.
 +
++The reset value 0x0A8 holds for a carrier whose I and Q parts on ``smp_data`` are 23.5 LSB RMS
++over all eight subchannels, at Es/N0 15 dB. The lock average scales with the carrier's
++amplitude, so LOCK_THR must be set in proportion to the level, to 168 x R / 23.5 for R LSB RMS
++(0x054 at 11.7 LSB RMS). A threshold left at 0x0A8 for a weaker carrier can show a carrier
++outside the loop's pull-in as locked. CR_LOCK means carrier lock only once symbol timing has
++settled: while the timing loop acquires, or where it cannot settle, the average can fall below
++LOCK_THR with the carrier out of reach.
++
  Register port
  =============
  
-@@ -233,6 +244,8 @@
+@@ -233,6 +252,8 @@
                       transfer can read it
  CTRL, TR_*, CR_*     from the next clk_core cycle, so each loop takes the value
                       at its next update, without blanking
@@ -55,7 +63,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  STATUS               the bits written with 1 clear on the access edge
  ==================== ============================================================
  
-@@ -250,7 +263,9 @@
+@@ -250,7 +271,9 @@
  ----------
  
  ``rst_core_n`` clears the whole datapath, every configuration register to its reset value and
@@ -66,7 +74,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  After the release the block starts up as after power-on. The first pair is taken on the third
  clk_core edge after the pin rises, the deskew buffer waits for frame 0 and the symbol buffer
  blanks its output. The SRAM contents are not cleared. The port logic in clk_reg keeps its
-@@ -280,8 +295,8 @@
+@@ -280,8 +303,8 @@
  -------------------
  
  ``rst_reg_n`` clears only the port logic in clk_reg. ``reg_ack`` goes low and ``reg_rdata`` reads
@@ -77,7 +85,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  
  =================================== ==================================================
  Transfer when ``rst_reg_n`` falls   Outcome
-@@ -314,9 +329,9 @@
+@@ -314,9 +337,9 @@
  After ``rst_core_n`` rises, a request raised in the first clk_reg cycle, or one left waiting
  during the reset, runs with the normal timing. The bridge's copy of the reset is released on the
  second clk_reg edge and the internal request rises on the third. The access sees every register
@@ -90,7 +98,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  
  Requests that meet
  ==================
-@@ -350,9 +365,23 @@
+@@ -350,9 +373,23 @@
  while the datapath updates it               access edge, all 16 bits from that one edge. A bit
                                              set in the same cycle reads as 1 at the next read,
                                              and nothing is lost
@@ -116,9 +124,9 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
                                              of its own frame phase, which the read schedule
                                              keeps free, and a dropped pair writes nothing
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-22 15:58:25.806494970 +0000
-+++ b/doc/plan.rst	2026-12-22 15:58:25.816497670 +0000
-@@ -346,6 +346,80 @@
+--- a/doc/plan.rst	2026-12-22 16:28:15.762352405 +0000
++++ b/doc/plan.rst	2026-12-22 16:28:15.769868250 +0000
+@@ -346,6 +346,107 @@
  The soft symbol is ``sat127((Z + 4) >>> 3)`` for each part, so I = -128
  never occurs in a symbol and marks an empty slot.
  
@@ -168,28 +176,55 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/plan.rst b/doc/plan.rs
 +STATUS read returns CR_LOCK and CR_UNLOCK from the cycle that ends with its
 +access edge.
 +
-+LOCK_THR resets to 168 (0x0A8). We chose it with the reference model over
-+the bench's carrier cases at Es/N0 15 dB. The locked figures come from the
-+eight cases whose decisions settle, and the unlocked ones from the eight
-+whose symbol timing settles:
++LOCK_THR resets to 168 (0x0A8). We chose it with the reference model
++(``model/lock_threshold.py``) over the bench's ten carrier cases that run
++without a reset, a write or a step in mid-run, at Es/N0 15 dB and the
++bench's carrier level, at which the I and Q parts of ``smp_data`` are
++23.5 LSB RMS over all eight subchannels. The locked figures come from the
++cases whose decisions settle, and the others from the cases whose symbol
++timing settles (RMS timing error below 0.1 symbol from acquisition on),
++each from 1,000 cycles after that point. The level is that RMS in LSB, and
++the rows at 11.7 LSB repeat the derivation at half the carrier level:
 +
-+==================================================== ============ ===========
-+Condition                                            Mean abs(Ec) A >> 6
-+==================================================== ============ ===========
-+locked, from 1,000 cycles after the decisions settle 82           60 ... 129
-+carrier 1,024 LSB of CR_FREQ away, loop closed       261          220 ... 307
-+loop open                                            276          held
-+==================================================== ============ ===========
++============================================== ===== ===== ============ ===========
++Condition                                      Level Cases Mean abs(Ec) A >> 6
++============================================== ===== ===== ============ ===========
++locked                                         23.5  8     82           60 ... 129
++locked                                         11.7  6     40           31 ... 62
++carrier 1,024 LSB of CR_FREQ away, loop closed 23.5  8     260          228 ... 296
++carrier 1,024 LSB of CR_FREQ away, loop closed 11.7  6     136          115 ... 157
++loop open                                      23.5  8     275          held
++loop open                                      11.7  6     139          held
++============================================== ===== ===== ============ ===========
 +
-+In ``deskew_b`` and ``deskew_c`` the loop pulls in a CR_FREQ error of 576
-+LSB (0.0088 turn per symbol) and neither pulls in 896 LSB, so 1,024 LSB is
-+safely outside. The geometric mean of the two averages, 146, would sit only
-+13% above the largest locked A >> 6. We took the geometric mean of the two
-+extremes instead, 129 and 220, which leaves about 30% to each side. With
-+the carrier out of reach and symbol timing still off, A >> 6 dips lower, to
-+184 (``rate_step`` before its rewrite), 190 (``ceiling``) and 125
-+(``guards``), so CR_LOCK means carrier lock only once the timing loop has
-+locked.
++Mean abs(Ec) is taken over the cases. In ``deskew_b`` and ``deskew_c`` the loop
++pulls in a CR_FREQ error of 576 LSB (0.0088 turn per symbol) and neither
++pulls in 896 LSB, at either level, so 1,024 LSB is safely outside. The
++geometric mean of the two averages, 146, would sit only 13% above the
++largest locked A >> 6. The geometric mean of the two extremes, 129 and 228,
++is 171.5, and we keep 168 next to it: it lies 30% above the largest locked
++A >> 6, and the smallest unlocked one lies 36% above it.
++
++Ec is the quadrature error of the derotated symbol, so at a given Es/N0 both
++averages scale with the carrier's amplitude, and LOCK_THR must be scaled with
++it. With R the RMS of the I and Q parts of ``smp_data`` in LSB, LOCK_THR is
++168 x R / 23.5, about 7.15 R. At half the level (11.7 LSB RMS) that gives 84
++(0x054), which lies 35% above the largest locked A >> 6 there, and the
++smallest unlocked one lies 37% above it. Left at 168, the threshold would call a carrier
++beyond the pull-in locked: at 14.1 LSB RMS, with the ``deskew_b`` set-up
++and CR_FREQ 1,024 LSB away, CR_LOCK reads 1 in 82% of the second half of
++the case with 155 falls, and never with LOCK_THR at 101. The bench case
++``half_level`` runs at 11.7 LSB RMS with LOCK_THR at 0x054, and checks lock
++after acquisition and no lock once the carrier steps 1,024 LSB away.
++
++CR_LOCK means carrier lock only once symbol timing has settled. With the
++carrier out of reach and the timing loop still acquiring, A >> 6 dips lower,
++to 199 (``late_start``), 191 (``ceiling``), 184 (``rate_step`` before its
++rewrite) and 125 (``guards``). Where the timing never settles, CR_LOCK reads
++1 for part of the time with the carrier within reach (34% and 71% of the
++second half of ``ceiling`` and ``guards``). At half the level the timing
++loop at ``TR_GAIN`` 0x0084 settles in only six of the ten cases, and in the
++other four CR_LOCK reads 1 in 41% to 54% of the second half.
 +
 +A >> 6 carries noise when it crosses LOCK_THR, so CR_LOCK can toggle for a
 +few cycles during acquisition or a loss of lock, and each toggle from 1 to
