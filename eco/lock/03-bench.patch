@@ -1,20 +1,22 @@
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/design.json b/design.json
---- a/design.json	2026-12-22 06:44:42.231146693 +0000
-+++ b/design.json	2026-12-22 06:44:42.241874892 +0000
-@@ -40,8 +40,8 @@
+--- a/design.json	2026-12-22 16:14:01.801095428 +0000
++++ b/design.json	2026-12-22 16:14:01.811492227 +0000
+@@ -39,9 +39,9 @@
+     "seconds": null,
      "plusargs": [
        "+test=workload",
-       "+test=deskew_a",
+-      "+test=deskew_a",
 -      "+test=deskew_b",
 -      "+test=deskew_c",
++      "+test=deskew_a +also=half_level",
 +      "+test=deskew_b +also=open_loop",
 +      "+test=deskew_c +also=lock_loss",
        "+test=deskew_r +also=reset_stale",
        "+test=min_latency",
        "+test=late_start",
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/conch_demod_tb.sv
---- a/tb/conch_demod_tb.sv	2026-12-22 06:44:42.226353571 +0000
-+++ b/tb/conch_demod_tb.sv	2026-12-22 06:44:42.236457725 +0000
+--- a/tb/conch_demod_tb.sv	2026-12-22 16:14:01.797857014 +0000
++++ b/tb/conch_demod_tb.sv	2026-12-22 16:14:01.805941907 +0000
 @@ -1,5 +1,9 @@
  `timescale 1ns/1ps
  
@@ -259,15 +261,55 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
    // case playback
    task automatic apply_case_registers();
      for (int i = 0; i < reg_line_count; i++)
-@@ -810,6 +936,7 @@
+@@ -808,8 +934,38 @@
+     fail("no clk_reg edge places the mid-run write inside its cycles");
+   endtask
  
++  // A write that must land on one given edge. In simulation the synchronizer never resolves late,
++  // so the access is the second clk_core edge after the first one that follows R2. E0 is delayed by
++  // up to seven cycles until one clk_reg edge, taken as R0, puts R2 in the cycle three edges ahead
++  // of the target, at least SYNC_MARGIN from either edge. The answer to the write shows the edge.
++  localparam real SYNC_MARGIN = 1.0;
++  real exact_request_time = 0.0;
++
++  task automatic plan_exact_write(input int target);
++    real reg_period;
++    real earliest;
++    real latest;
++    real candidate;
++
++    reg_period = 2.0 * REG_HALF_PERIOD;
++    for (int delay = 0; delay < 8; delay++) begin
++      earliest = edge_time(e0 + delay + target - 3) - 2.0 * reg_period + SYNC_MARGIN;
++      latest = edge_time(e0 + delay + target - 2) - 2.0 * reg_period - SYNC_MARGIN;
++      candidate = last_reg_rise + reg_period * $ceil((earliest - last_reg_rise) / reg_period);
++      if (candidate < latest && candidate > $realtime + reg_period) begin
++        e0 = e0 + delay;
++        exact_request_time = candidate;
++        note($sformatf("E0 at edge %0d, write request seen at %.3f ns, access due on edge E0+%0d", e0, candidate,
++                       target));
++        return;
++      end
++    end
++    fail($sformatf("no clk_reg edge places a write on edge E0+%0d", target));
++  endtask
++
    task automatic start_case(input string name, input int limit, input bit in_traffic = 1'b0);
      load_case(name);
 +    start_lock_checks();
      if (in_traffic)
        reset_in_traffic();
      else
-@@ -834,13 +961,47 @@
+@@ -825,6 +981,8 @@
+     either_empty = 0;
+     if (header_extra.exists("write_edge_first"))
+       plan_write();
++    else if (header_extra.exists("lock_fall"))
++      plan_exact_write(header_extra["lock_fall"]);
+     compare_limit = (limit >= 0 && limit < case_cycles_out) ? limit : case_cycles_out;
+     compared = 0;
+     mismatches = 0;
+@@ -834,13 +992,47 @@
      source = SOURCE_CASE;
    endtask
  
@@ -315,7 +357,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
    endtask
  
    task automatic play_case(input string name, input bit in_traffic = 1'b0);
-@@ -1036,6 +1197,7 @@
+@@ -1036,6 +1228,7 @@
      if (case_out_first + case_cycles_out > rewrite_at)
        fail($sformatf("rate_step lists output words up to edge E0+%0d, past the rewrite at E0+%0d",
                       case_out_first + case_cycles_out, rewrite_at));
@@ -323,7 +365,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
      wait (cycle >= e0 + rewrite_at);
      low_run_limit = 3;
      write_reg(ADDR_TR_PERIOD, 16'(new_period));
-@@ -1085,38 +1247,67 @@
+@@ -1085,38 +1278,139 @@
    //--------------------------------------------------------------------------
    // an offset raised in mid-run stops the frame stream until enough frames are written
    task automatic test_pause();
@@ -357,14 +399,11 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
 -    start_case("pause", -1);
 -    if (!header_extra.exists("write_address") || !header_extra.exists("write_value")) begin
 -      fail("pause.hdr needs write_address and write_value");
--      return;
 +    // a read that sees the fall, then the clear
 +    while (unlock_checked_set == unlocked_before && cycle + POLL_SPAN < e0 + lock_lines) begin
 +      read_status(status);
 +      check_lock_read(status);
-     end
--    address = 8'(header_extra["write_address"]);
--    value = 16'(header_extra["write_value"]);
++    end
 +    if (unlock_checked_set == unlocked_before)
 +      fail("lock_loss: no read checked CR_UNLOCK after the CR_FREQ step");
 +    if (lock_checked - checked_before == lock_checked_set - locked_before)
@@ -380,15 +419,68 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
 +    end
 +    note($sformatf("CR_UNLOCK cleared, request at edge E0+%0d, reg_ack at E0+%0d, %0d falls before", req_cycle - e0,
 +                   ack_cycle - e0, unlock_base));
++
++    cleared_before = unlock_checked_clear;
++    finish_case();
++    if (unlock_checked_clear == cleared_before)
++      fail("lock_loss: no read checked CR_UNLOCK after its clear");
++  endtask
++
++  // Half the carrier level with LOCK_THR halved: lock after acquisition, none once the carrier steps
++  // beyond the pull-in, and a write of 1 to CR_UNLOCK on the edge that ends the cycle of the fall
++  task automatic test_half_level();
++    logic [15:0] status;
++    logic [15:0] rdata;
++    logic [15:0] word;
++    bit acknowledged;
++    int held;
++    int fall;
++    int locked_reads;
++    int checked_before;
++    int set_before;
++
++    start_case("half_level", -1);
++    if (!header_extra.exists("lock_held_first") || !header_extra.exists("lock_fall")) begin
++      fail("half_level.hdr needs lock_held_first and lock_fall");
+       return;
+     end
+-    address = 8'(header_extra["write_address"]);
+-    value = 16'(header_extra["write_value"]);
++    held = header_extra["lock_held_first"];
++    fall = header_extra["lock_fall"];
  
 -    // request raised on the falling clk_reg edge before the planned R0
--    do
--      @(negedge clk_reg);
++    // clear CR_UNLOCK while the lock holds
++    poll_lock(e0 + held + 2 * POLL_SPAN);
++    reg_access(1'b1, ADDR_STATUS, 16'(1 << CR_UNLOCK), rdata);
++    if (lock_line(word) && word[0])
++      unlock_base = int'(word[15:4]);
++    else begin
++      unlock_base = -1;
++      fail("half_level: CR_UNLOCK was cleared where the lock trace does not hold CR_LOCK");
++    end
++    poll_lock(cycle + int'((exact_request_time - $realtime) / core_period) - 8);
++    locked_reads = lock_checked_set;
++    note($sformatf("%0d STATUS reads checked with CR_LOCK set at half the level, LOCK_THR %04h", locked_reads,
++                   shadow[ADDR_LOCK_THR]));
++    if (locked_reads == 0)
++      fail("half_level: no read checked CR_LOCK set after acquisition");
++
++    // The answer is STATUS in the cycle that ends with the access edge. CR_LOCK reads 1 on the line
++    // before the fall and CR_UNLOCK 1 on the line after it, so only the fall's own edge answers 0 and 0.
+     do
+       @(negedge clk_reg);
 -    while ($realtime < write_request_time - REG_HALF_PERIOD - ACCESS_MARGIN);
 -    if ($realtime > write_request_time - REG_HALF_PERIOD + ACCESS_MARGIN)
 -      fail($sformatf("missed the planned write request at %.3f ns", write_request_time));
 -    reg_transfer(1'b1, address, value, 1'b0, rdata, acknowledged);
--    if (!acknowledged)
++    while ($realtime < exact_request_time - REG_HALF_PERIOD - ACCESS_MARGIN);
++    if ($realtime > exact_request_time - REG_HALF_PERIOD + ACCESS_MARGIN)
++      fail($sformatf("missed the planned write request at %.3f ns", exact_request_time));
++    reg_transfer(1'b1, ADDR_STATUS, 16'(1 << CR_UNLOCK), 1'b0, rdata, acknowledged);
++    note($sformatf("write of 1 to CR_UNLOCK for edge E0+%0d answered STATUS %04h, request at edge E0+%0d, reg_ack at E0+%0d",
++                   fall, rdata, req_cycle - e0, ack_cycle - e0));
+     if (!acknowledged)
 -      fail($sformatf("mid-run write to %02h was not acknowledged", address));
 -    else if (rdata !== shadow[address])
 -      fail($sformatf("write of %04h to %02h answered %04h, the register held %04h", value, address, rdata,
@@ -396,28 +488,46 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
 -    shadow[address] = stored_value(address, value);
 -    note($sformatf("%04h written to %02h, request at edge E0+%0d, reg_ack at E0+%0d", value, address,
 -                   req_cycle - e0, ack_cycle - e0));
-+    cleared_before = unlock_checked_clear;
-+    finish_case();
-+    if (unlock_checked_clear == cleared_before)
-+      fail("lock_loss: no read checked CR_UNLOCK after its clear");
++      fail("half_level: the write of 1 to CR_UNLOCK was not acknowledged");
++    else if (rdata[CR_LOCK] !== 1'b0 || rdata[CR_UNLOCK] !== 1'b0)
++      fail($sformatf("half_level: the write of 1 to CR_UNLOCK answered STATUS %04h, so it missed edge E0+%0d of the fall",
++                     rdata, fall));
++    else begin
++      // the fall wins, so it counts as after this clear
++      unlock_base = int'(case_lock[fall][15:4]);
++      read_status(status);
++      check_lock_read(status);
++      if (status[CR_UNLOCK] !== 1'b1)
++        fail($sformatf("half_level: STATUS %04h, a write of 1 to CR_UNLOCK on the edge of a fall cleared the bit",
++                       status));
++    end
+ 
++    // no lock with the carrier beyond the pull-in
++    checked_before = lock_checked;
++    set_before = lock_checked_set;
+     finish_case();
+-    note($sformatf("%0d of output words %0d to %0d already blanked", either_empty, either_first, either_last));
+-    check_latency();
++    note($sformatf("%0d STATUS reads checked after the fall, %0d of them with CR_LOCK set",
++                   lock_checked - checked_before, lock_checked_set - set_before));
++    if (lock_checked - checked_before < 20)
++      fail("half_level: fewer than 20 reads checked CR_LOCK after the carrier left the pull-in");
 +  endtask
 +
 +  // carrier loop open from the start, then closed in mid-run
 +  task automatic test_open_loop();
 +    int opened;
- 
++
 +    start_case("open_loop", -1);
 +    planned_write();
 +    opened = lock_checked_open;
-     finish_case();
--    note($sformatf("%0d of output words %0d to %0d already blanked", either_empty, either_first, either_last));
--    check_latency();
++    finish_case();
 +    if (opened == 0)
 +      fail("open_loop: no read checked CR_LOCK while the loop was open");
    endtask
  
    //--------------------------------------------------------------------------
-@@ -1136,6 +1327,7 @@
+@@ -1136,6 +1430,7 @@
      release_edge = header_extra["core_release_edge"];
  
      // between clk_core edges, so the edge before the reset is the last to write a word
@@ -425,7 +535,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
      wait (cycle >= e0 + reset_edge);
      if (cycle != e0 + reset_edge)
        fail($sformatf("missed edge E0+%0d for the core reset", reset_edge));
-@@ -1413,6 +1605,14 @@
+@@ -1413,6 +1708,14 @@
      wait_symbols(int'(shadow[ADDR_LATENCY]) + 2500, "traffic after configuration");
      wait_cycles(200);
  
@@ -440,7 +550,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
      // a register port reset must not disturb the symbol stream
      low_run_limit = 3;
      step = 0;
-@@ -1423,8 +1623,11 @@
+@@ -1423,8 +1726,11 @@
      end
      low_run_limit = 0;
      check_config("after the register port resets", 9'h100);
@@ -453,7 +563,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
      inject_gap = 1'b1;
      wait_cycles(10);
      check_status_bit(GAP, 1'b1, "gap before the core reset");
-@@ -1434,13 +1637,29 @@
+@@ -1434,13 +1740,29 @@
      reg_transfer(1'b0, ADDR_LATENCY, 16'h0, 1'b0, rdata, acknowledged);
      if (!acknowledged || rdata !== 16'h0100)
        fail($sformatf("read in the first cycle after a core reset: LATENCY %04h, expected 0100", rdata));
@@ -485,7 +595,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
      // write in the first cycle after a core reset
      assert_core_reset();
      #(3.7 * core_period);
-@@ -1448,6 +1667,15 @@
+@@ -1448,6 +1770,15 @@
      reg_transfer(1'b1, ADDR_CR_FREQ, 16'h3C3C, 1'b0, rdata, acknowledged);
      shadow[ADDR_CR_FREQ] = 16'h3C3C;
      check_config("write in the first cycle after a core reset", 9'h100);
@@ -501,7 +611,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
  
      // requests made during a core reset are held until it ends
      @(negedge clk_reg);
-@@ -1747,6 +1975,25 @@
+@@ -1747,6 +2078,25 @@
      wait_cycles(400);
      check_config("after changes in mid-traffic", 9'h100);
  
@@ -527,7 +637,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
      // bad tags and gaps, each with its own sticky bit
      write_reg(ADDR_STATUS, 16'h001F);
      live = (1 << ALIGNED) | (1 << READY);
-@@ -1866,6 +2113,10 @@
+@@ -1866,6 +2216,12 @@
        test_pause();
      else if (test_name == "reset_stale")
        test_reset_stale();
@@ -535,10 +645,12 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
 +      test_lock_loss();
 +    else if (test_name == "open_loop")
 +      test_open_loop();
++    else if (test_name == "half_level")
++      test_half_level();
      else
        fail($sformatf("unknown test %s", test_name));
  
-@@ -1875,6 +2126,10 @@
+@@ -1875,6 +2231,12 @@
          test_pause();
        else if (test_name == "reset_stale")
          test_reset_stale();
@@ -546,6 +658,8 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
 +        test_lock_loss();
 +      else if (test_name == "open_loop")
 +        test_open_loop();
++      else if (test_name == "half_level")
++        test_half_level();
        else
          fail($sformatf("unknown test %s after +also", test_name));
      end
