@@ -155,18 +155,20 @@ fixes marked open are not in the design yet.
      - Covered by
    * - L1
      - On the trial ECO database (placement estimates, func, ss) the path from
-       ``u_carrier.error[3]`` through |Ec| and the 18-bit update to
+       ``u_carrier.error[3]`` through abs(Ec) and the 18-bit update to
        ``u_carrier.u_lock.average[15]`` has 29 stages, 10 of them repair
        buffers, and misses setup by 1.920 ns (``average[11]`` -0.758 ns,
        ``average[12]`` -0.422 ns). The plan repairs only slew and
        capacitance before routing and judges no timing.
      - high
-     - Open. Register |Ec| for one cycle (a one-cycle delay in a 64-symbol
-       average, to be written into the plan's equations), keep the patch's
-       cells closer to the error registers, and add a timing report and a
-       repair limited to the new cells before routing.
+     - Partly open. abs(Ec) and its update flag are registered for one cycle,
+       and the plan's equations, the model and the bench say so. Keeping
+       the patch's cells closer to the error registers, and a timing report
+       and a repair limited to the new cells before routing, are open.
      - sign-off's slack on the ECO database; STA of the pre-route database
-       in both modes at ss and ff
+       in both modes at ss and ff; the bench's ``half_level`` places a write
+       of 1 to CR_UNLOCK on the edge of a fall, which the model without the
+       extra cycle misses by one edge
    * - L2
      - A >> 6 scales with the carrier's amplitude. At the model's carrier
        level 30 (``deskew_b`` set-up, CR_FREQ 1,024 LSB off the carrier)
@@ -174,10 +176,15 @@ fixes marked open are not in the design yet.
        half with 148 falls; ``guards`` never acquires and ends with CR_LOCK
        at 1. The interface states neither.
      - medium
-     - Open. State in the interface the level at which 0x0A8 holds and how
-       LOCK_THR scales with it, and that CR_LOCK means carrier lock only
-       once symbol timing has settled.
-     - a model and bench case at a second carrier level
+     - The interface gives the level at which 0x0A8 holds (I and Q parts of
+       ``smp_data`` at 23.5 LSB RMS, Es/N0 15 dB), LOCK_THR as
+       168 x R / 23.5 for R LSB RMS, and that CR_LOCK means carrier lock
+       only once symbol timing has settled. The plan derives the figures at
+       both levels (``model/lock_threshold.py``).
+     - the model self-test ``lock_levels``; the bench case ``half_level``
+       (``+test=deskew_a +also=half_level``) at 11.7 LSB RMS with LOCK_THR
+       0x054, with lock after acquisition and none after a carrier step of
+       1,024 LSB
    * - L3
      - ``make signoff`` runs only 1.0.1's configuration, while the
        specification has it rebuild every level, ECOs included.

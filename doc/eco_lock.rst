@@ -23,7 +23,8 @@ Patch                        Contents
 ============================ =======================================================
 ``01-spec.patch``            plan and interface: the lock average, CR_LOCK,
                              CR_UNLOCK, LOCK_THR and ID 0xCD02
-``02-model.patch``           reference model, case generator and self-test
+``02-model.patch``           reference model, case generator, self-test and the
+                             lock threshold figures (``model/lock_threshold.py``)
 ``03-bench.patch``           testbench cases for the lock indicator
 ``04-rtl.patch``             ``carrier_lock`` in ``carrier_recovery``, LOCK_THR and
                              CR_UNLOCK in ``cfg_regs``, the top's wiring

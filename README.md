@@ -126,14 +126,16 @@ run shared the machine with the lock ECO's trials, so its stage times
 `signoff/conch_demod_lock.toml`). Its specification, model, bench and RTL
 are patches applied to a copy (`make lock_src`). On the patched copy,
 sign-off's lock, design, bench (16 of 16), coverage (100% line and branch)
-and mutants pass, and CI runs them. The ECO script has run on a copy of
-closing-9's final database, which 1.0.1 rebuilds bit for bit: `equiv`
-passed on its netlist before routing. Its route, sign-off and project
-checks, the hand-off views of 1.1 and the release are open; 1.1 is not
-signed off. `signoff/pending` lists the two known misses of 1.1: setup at
--1.920 ns on the lock average's update path (lock trial 1, placement
-estimates, review finding L1) and no routed database yet
-(`runs/lock-trial-1.rst`).
+and mutants pass, and CI runs them. The model and bench follow the
+registered abs(Ec) of review finding L1, and the interface gives the carrier
+level at which LOCK_THR's reset value holds and how it scales (L2). The ECO
+script has run on a copy of closing-9's final database, which 1.0.1
+rebuilds bit for bit: `equiv` passed on its netlist before routing. Its
+route, sign-off and project checks, the hand-off views of 1.1 and the
+release are open; 1.1 is not signed off. `signoff/pending` lists the two
+known misses of 1.1: setup at -1.920 ns on the lock average's update path
+(lock trial 1, placement estimates, review finding L1) and no routed
+database yet (`runs/lock-trial-1.rst`).
 
 Closed since signoff-2, the last sign-off before closing-2 to closing-9:
 
