@@ -38,7 +38,8 @@ judge it. ``eco/lock/lock_patch.sv`` holds the new logic between registers that 
 has:
 
 * ``carrier_lock`` exactly as the patched RTL has it, reading ``error``, ``error_valid`` and
-  ``cr_open``.
+  ``cr_open``. Its abs(Ec) register and update flag (review finding L1) split the magnitude from the
+  18-bit sum, which a single cycle did not hold on the first trial.
 * LOCK_THR's twelve registers on the register file's gated clock, written at address 0x15.
 * The CR_UNLOCK register on the core clock, set by a fall of CR_LOCK and cleared by a write of 1
   to STATUS bit 5.
@@ -82,7 +83,7 @@ LOCK_THR, whose gate opens only for register writes. So each new register hangs 
 leaf of its own tree, and the gates and the trunk are not touched. Its reset and scan enable come
 from the same neighbour.
 
-The 32 new registers are all in clk_core. The scan check holds chains 1 to 7 within one register
+The patch has 486 cells, and its 45 new registers are all in clk_core. The scan check holds chains 1 to 7 within one register
 of each other, so every chain takes its share (four or five) of them, the nearest first. Each
 chain takes its share as one run after its own register nearest to them, which is never a
 synchronizer's first stage nor the chain's last register. Chains 1 to 3 lie in the west half, so
@@ -92,25 +93,32 @@ their runs start and end with a long scan hop, which repair buffers. The new cha
 Repair and routing
 ==================
 
-Electrical repair runs on placement estimates with every untouched net held, and with every
-released cell that is not on a changed net held, so only new and changed nets take buffers. A
-released cell that repair sizes goes back to its routed master and is held, and repair runs
-again, since a larger cell could not stay where it is routed. The changed nets lose their wires
+Repair runs on placement estimates for the new nets and on the released extraction for the
+rest, with every untouched net held, and with every released cell that is not on a changed net
+held, so only new and changed nets take buffers. Each pass repairs slew and capacitance, then
+setup, then hold. Setup repair may not swap pins, clone gates or remove buffers, since each of
+those would rewire a released cell on a changed net, and delay cells are kept out of slew and
+setup repair, which otherwise takes them as its smallest buffers. A released cell that repair
+sizes goes back to its routed master and is held, and repair runs again, since a larger cell
+could not stay where it is routed. The worst setup and hold slack and the worst paths through
+the new cells at ss and ff go to ``build/lock/eco/pre_route_timing.txt``. The changed nets lose their wires
 and get new guides from an incremental global route.
 
 ``eco/lock/lock_route.tcl`` routes them in a session of its own. When the detailed router stops
 on a pin without an access point (DRT-1231), the session ends, and the next one starts again from
 the database with the new guides and first takes the wires off every net of that pin's cell. A
 second detailed route in the same session rerouted most of the block in 1.0's ECO stages. The
-cause found in 1.0.1's routed database is given in ``runs/release-1.0.1.rst``. Antennas get rounds
-of their own, then fill, and the placement check holds legality.
+cause found in 1.0.1's routed database is given in ``runs/release-1.0.1.rst``. Violations that
+the router leaves after its iterations take the wires off every net that their markers name, and
+those nets are routed again, at most twice. Antennas get rounds of their own, then fill, and the
+placement check holds legality.
 
 Frozen and goals
 ================
 
 The ``[frozen]`` table of ``signoff/conch_demod_lock.toml`` starts from 1.0.1's routed database
 and keeps the pins, their order, the outline, the placement (no released cell moved or removed)
-and the clock tree, except the 32 new registers, which hang on existing leaves. Fill is not
+and the clock tree, except the 45 new registers, which hang on existing leaves. Fill is not
 judged. The goals bound the cells added and the nets routed again. The trial ECO on 1.0.1's
 database added 580 cells (the 459 of the patch and 121 repair buffers) and rerouted 135
 released nets before routing, so the goals allow 700 cells and 300 nets, for antenna diodes and for the
