@@ -144,6 +144,11 @@ netlist patch and the ECO scripts) were reviewed by working cases through them o
 copy and on a trial ECO database, before the ECO's run of record. L1 to L6 are its findings. The
 fixes marked open are not in the design yet.
 
+L7 to L17 come from a second reading, after the fixes of L1 and L2 and before the ECO script ran
+in its new form. Their cases were worked on the patched copy, its model and testbench, and on the
+databases of the 1.0.1 rebuild at clock tree and global route, read without change. No routed
+lock database existed, so nothing here was timed after routing.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 7 30 20
@@ -161,10 +166,13 @@ fixes marked open are not in the design yet.
        ``average[12]`` -0.422 ns). The plan repairs only slew and
        capacitance before routing and judges no timing.
      - high
-     - Partly open. abs(Ec) and its update flag are registered for one cycle,
-       and the plan's equations, the model and the bench say so. Keeping
-       the patch's cells closer to the error registers, and a timing report
-       and a repair limited to the new cells before routing, are open.
+     - Partly open. abs(Ec) and its update flag are registered for one cycle
+       in ``carrier_lock`` (``04-rtl.patch``), and the plan's equations, the
+       model and the bench say so. ``lock_eco.tcl`` now repairs setup and
+       hold on the changed nets and reports the paths through the new cells
+       before routing, but it has not run in that form (see L8 to L11). The
+       patch's cells are placed as in trial 1, so keeping them closer to the
+       error registers is open.
      - sign-off's slack on the ECO database; STA of the pre-route database
        in both modes at ss and ff; the bench's ``half_level`` places a write
        of 1 to CR_UNLOCK on the edge of a fall, which the model without the
@@ -189,9 +197,12 @@ fixes marked open are not in the design yet.
      - ``make signoff`` runs only 1.0.1's configuration, while the
        specification has it rebuild every level, ECOs included.
      - medium
-     - Open until the ECO's route and sign-off pass: ``make lock_signoff``
-       then joins ``make signoff``.
-     - ``make -n signoff`` lists the lock stages
+     - The root ``make signoff`` now runs 1.0.1's sign-off and project
+       checks and then ``lock_signoff``, and fails when either fails (read
+       in the ``Makefile``, not run). Open until a routed lock database
+       exists.
+     - the record of a ``make signoff`` run (``make -n signoff`` is not a
+       dry run, see L15)
    * - L4
      - The 1.1 configuration had no goals of its own on the ECO's size.
      - medium
@@ -212,4 +223,153 @@ fixes marked open are not in the design yet.
      - low
      - ``runs/release-1.0.1.rst`` gives the cause read in the routed
        database.
+     - reading
+   * - L7
+     - The interface ties LOCK_THR's 0x0A8 to Es/N0 15 dB and scales it with
+       the carrier level alone. In the model at Es/N0 10 dB (``deskew_b``
+       set-up, 25.0 LSB RMS, carrier locked from symbol 83) A >> 6 runs from
+       109 to 179, and CR_LOCK falls 13 times in the second half of the case,
+       so CR_UNLOCK reports a loss of lock on a locked carrier. The level
+       rule gives 179, which still leaves 2 falls there. 200 leaves none,
+       and the carrier 1,024 LSB away still reads at least 238. At 11 and
+       12 dB none of seven cases falls in its second half.
+     - medium
+     - Open. State the lowest Es/N0 at which 0x0A8 holds, and give the
+       locked and unlocked A >> 6 at lower Es/N0 in the plan's table, so
+       that software can raise LOCK_THR for a weak carrier.
+     - ``model/lock_threshold.py`` rows at Es/N0 10 and 12 dB, checked by
+       the self-test ``lock_levels``
+   * - L8
+     - Each new register takes the clock leaf of the nearest released
+       register of its group, with no limit per leaf. The 32 registers of
+       ``carrier_lock`` land around the error registers. On the 1.0.1
+       rebuild's clock tree database, half of the places within 30 um of
+       the error registers' centre take ``clk_core_free_29_net_leaf_1``
+       (19 sinks) and a third take ``leaf_6``. With 16 more sinks on
+       ``leaf_1`` its worst clock-pin slew at tt on placement estimates
+       rises from 90 to 131 ps, against the 150 ps limit and sign-off's
+       129.7 ps on 1.0.1, and every released flop on that leaf is clocked
+       later.
+     - medium
+     - Open. Share the new registers among the group's leaves nearest to
+       them, no leaf above the group's largest sink count by more than a
+       few, and report each touched leaf's sinks and clock-pin slew at tt
+       before routing.
+     - the pre-route report; sign-off's ``clocks`` and
+       ``flow/check_clocks.tcl`` at tt on the lock database
+   * - L9
+     - ``lock_eco.tcl`` reads 1.0.1's extracted SPEF and then runs
+       ``estimate_parasitics -placement``, which replaces the parasitics of
+       every net, released ones too. On the 1.0.1 rebuild's global-route
+       database the worst setup slack at ss reads +0.132 ns with a SPEF
+       loaded and +0.776 ns once that command has run. The setup repair
+       (margin 0.05 ns) and the pre-route report of the new paths rest on
+       the optimistic figure, as trial 1's -1.920 ns did.
+     - medium
+     - Open. After ``global_route -end_incremental``, time and repair the
+       new paths again on global-route estimates, or hold them to a setup
+       margin that covers the difference measured on the next trial.
+     - the next trial's pre-route report against sign-off's slack on the
+       routed lock database
+   * - L10
+     - The ECO script keeps ``dlygate*`` and ``dlymetal*`` out of slew and
+       setup repair, but not ``clkdlybuf4s*``. On 1.0.1 the worst setup
+       path at ss (closing-9, ``runs/excerpts/closing-9-worst-setup-ss.txt``)
+       already carries a repair repeater of that family, ``wire3758``
+       (clkdlybuf4s18_1, 0.625 ns), so repair can put one on the paths
+       that L1 is about.
+     - medium
+     - Open. Add ``sky130_fd_sc_hd__clkdlybuf4s*`` to the cells kept out of
+       slew and setup repair.
+     - the ECO log's count of repair cells by master; the pre-route report
+   * - L11
+     - The goals rest on trial 1 before routing: 580 cells from a 459-cell
+       patch, and 135 released nets. The patch is now 486 cells with 45
+       registers, which leaves 214 cells for slew, setup and hold repair and
+       for antenna diodes, where slew repair alone took 121 in trial 1.
+       Hold repair is capped at 1% of the block's instances, about 800
+       cells, more than the whole goal. ``nets_rerouted`` has never been
+       measured after a detailed route, which also moves neighbouring wires
+       and clock trunks, nor after the route's clearing (L12, L13) or a
+       DRT-1231 restart.
+     - medium
+     - Open. Count the cells added in ``lock_eco.tcl`` and stop before
+       routing above the goal less an allowance for diodes, and measure
+       both figures on the next trial's routed database before
+       ``doc/eco_lock.rst`` fixes the goals.
+     - ``signoff run signoff/conch_demod_lock.toml --only frozen,goals`` on
+       the next trial's routed database
+   * - L12
+     - ``lock_route.tcl`` reads each ``srcs:`` line of the router's report
+       as a Tcl list, which drops the backslashes that the database keeps
+       in bus-bit names. A marker on ``u_carrier.error\[3\]`` becomes
+       ``u_carrier.error[3]``, which ``findNet`` does not find (5,806 of
+       69,589 nets of the 1.0.1 rebuild have such names), so those nets
+       keep their wires. A route whose markers name only such nets stops
+       with "violations left after clearing their nets twice" having
+       cleared none. Sources written as ``obstruction:`` are not read.
+     - medium
+     - Open. Take the sources from the raw line with ``regexp`` (``net:``,
+       ``inst:``, ``iterm:``, ``bterm:``, ``obstruction:``), and stop when a
+       named net or cell is not found.
+     - the route log's list of cleared nets on the next trial
+   * - L13
+     - The same clearing takes the wires off every net that a marker names
+       and off every signal net of a named cell, leaving out only special
+       nets. A marker on a clock buffer or gate, on a trunk net such as
+       ``clk_core_trunk_1_net`` or on an SRAM such as
+       ``u_deskew.ram0.macro`` reroutes trunk and leaf nets, or every net of
+       the macro with its scheduled ``clk0``, while clock insertion has
+       30 ps to spare at ss and each SRAM pin must stay within 0.2 ns of
+       its plan. Every such net also counts in ``nets_rerouted``.
+     - medium
+     - Open. Clear only nets that the ECO already reroutes (the changed
+       set of ``lock_eco.tcl``), and stop on a marker that names a clock
+       net or a macro.
+     - the route log's list of cleared nets; sign-off's ``clocks`` and the
+       project's clock check on the routed lock database
+   * - L14
+     - The bench pins the fall of CR_LOCK to its edge but not the set of
+       CR_UNLOCK. A copy of the RTL whose ``cfg_regs`` registers
+       ``cr_lock_fall`` once before CR_UNLOCK, so that the bit is set one
+       edge late, passes all 12 bench runs: the write on the fall's edge
+       still answers 0x0300, and the next read shows the bit set. A STATUS
+       access on the edge after the fall would read CR_UNLOCK 0, where the
+       specification gives 1.
+     - low
+     - Open. Add an exact access on edge E0 + ``lock_fall`` + 1 in
+       ``lock_loss`` or a second collision case, which must read CR_UNLOCK
+       at 1.
+     - that check failing on the copy with the late set
+   * - L15
+     - ``make -n signoff`` is not a dry run. The recipes of ``signoff`` in
+       ``flow/Makefile`` and of ``lock_signoff`` call ``$(MAKE)`` on the
+       same line as ``signoff run ... --record``, so make runs them. On an
+       empty build folder it started 1.0.1's sign-off at ``-j 12``, which
+       stopped at once for lack of a database. On a built folder it would
+       run both sign-offs and record their figures.
+     - low
+     - Open. Put each ``$(MAKE)`` call on a recipe line of its own, and
+       cover L3 by reading the ``Makefile`` or by a run record.
+     - ``make -n signoff`` prints the sign-off commands without running
+       them
+   * - L16
+     - When a build stage of 1.0.1 fails, the root ``make signoff`` runs
+       it a second time, because ``lock_signoff`` needs ``lock_extract``
+       and so ``trim``. A detailed route that fails after an hour costs
+       two.
+     - low
+     - Open. Run ``lock_signoff`` only when 1.0.1's ``trim`` database has
+       been built, and report 1.1 as not run otherwise.
+     - a ``make signoff`` run with a failing stage
+   * - L17
+     - ``doc/eco_lock.rst`` still gives 32 new registers, four or five to a
+       scan chain, and repair of slew alone before routing, and the
+       ``[frozen]`` reason in ``signoff/conch_demod_lock.toml`` gives 32.
+       The patch has 45 registers (24 ``dfrtp``, 21 ``dfstp``), so each core
+       chain takes six or seven. The plan's Lock indicator section uses M
+       for the magnitude register and again for 2^18 - 1 in the bound on A.
+     - low
+     - Open. Update the counts and the repair description, and write the
+       bound with another symbol.
      - reading
