@@ -18,10 +18,11 @@ LOCK_STAGES := lock_src lock_synth lock_patch lock_extract lock_eco lock_gds loc
 $(LOCK_STAGES):
 	$(MAKE) -f flow/Makefile -f eco/lock/lock.mk $@ $(FLOW_ARGS)
 
-# Release 1.0.1 and then release 1.1: each configuration's sign-off and project checks, both run
-# whatever the first gives
+# Release 1.0.1 and then release 1.1: each configuration's sign-off and project checks, the second
+# run whatever the first gives once 1.0.1's layout is built. Its recipe calls make, so make -n runs it.
 .PHONY: signoff
 signoff:
-	@$(MAKE) -f flow/Makefile signoff $(FLOW_ARGS); base=$$?; \
+	@$(MAKE) -f flow/Makefile gds $(FLOW_ARGS) || exit 1; \
+	  $(MAKE) -f flow/Makefile signoff $(FLOW_ARGS); base=$$?; \
 	  $(MAKE) -f flow/Makefile -f eco/lock/lock.mk lock_signoff $(FLOW_ARGS); lock=$$?; \
 	  echo "release 1.0.1 exit $$base, release 1.1 exit $$lock"; test $$base -eq 0 -a $$lock -eq 0

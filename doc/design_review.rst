@@ -251,10 +251,9 @@ lock database existed, so nothing here was timed after routing.
        129.7 ps on 1.0.1, and every released flop on that leaf is clocked
        later.
      - medium
-     - Open. Share the new registers among the group's leaves nearest to
-       them, no leaf above the group's largest sink count by more than a
-       few, and report each touched leaf's sinks and clock-pin slew at tt
-       before routing.
+     - Fixed in ``lock_eco.tcl``, not yet run: a leaf takes at most four
+       new sinks, the next register out lends its leaf to the rest, and the
+       log lists each touched leaf with its count.
      - the pre-route report; sign-off's ``clocks`` and
        ``flow/check_clocks.tcl`` at tt on the lock database
    * - L9
@@ -266,9 +265,10 @@ lock database existed, so nothing here was timed after routing.
        (margin 0.05 ns) and the pre-route report of the new paths rest on
        the optimistic figure, as trial 1's -1.920 ns did.
      - medium
-     - Open. After ``global_route -end_incremental``, time and repair the
-       new paths again on global-route estimates, or hold them to a setup
-       margin that covers the difference measured on the next trial.
+     - Partly fixed in ``lock_eco.tcl``, not yet run: only paths through the
+       new cells are reported, on placement estimates after repair and again
+       on global-route estimates after the incremental global route. The
+       repair itself still rests on placement estimates.
      - the next trial's pre-route report against sign-off's slack on the
        routed lock database
    * - L10
@@ -279,8 +279,7 @@ lock database existed, so nothing here was timed after routing.
        (clkdlybuf4s18_1, 0.625 ns), so repair can put one on the paths
        that L1 is about.
      - medium
-     - Open. Add ``sky130_fd_sc_hd__clkdlybuf4s*`` to the cells kept out of
-       slew and setup repair.
+     - Fixed in ``lock_eco.tcl``, not yet run.
      - the ECO log's count of repair cells by master; the pre-route report
    * - L11
      - The goals rest on trial 1 before routing: 580 cells from a 459-cell
@@ -293,10 +292,10 @@ lock database existed, so nothing here was timed after routing.
        and clock trunks, nor after the route's clearing (L12, L13) or a
        DRT-1231 restart.
      - medium
-     - Open. Count the cells added in ``lock_eco.tcl`` and stop before
-       routing above the goal less an allowance for diodes, and measure
-       both figures on the next trial's routed database before
-       ``doc/eco_lock.rst`` fixes the goals.
+     - Partly fixed: ``lock_eco.tcl`` reads the goal from the
+       configuration and stops before routing when the cells added exceed
+       it less 40 for diodes. The goals are still trial 1's until the next
+       trial measures both figures on a routed database.
      - ``signoff run signoff/conch_demod_lock.toml --only frozen,goals`` on
        the next trial's routed database
    * - L12
@@ -309,9 +308,10 @@ lock database existed, so nothing here was timed after routing.
        with "violations left after clearing their nets twice" having
        cleared none. Sources written as ``obstruction:`` are not read.
      - medium
-     - Open. Take the sources from the raw line with ``regexp`` (``net:``,
-       ``inst:``, ``iterm:``, ``bterm:``, ``obstruction:``), and stop when a
-       named net or cell is not found.
+     - Fixed in ``lock_route.tcl``, not yet run: the sources are the line's
+       words, and ``obstruction:`` is read. A name that is neither a net
+       nor a cell is passed over, and a route whose markers name no
+       clearable net stops with an error.
      - the route log's list of cleared nets on the next trial
    * - L13
      - The same clearing takes the wires off every net that a marker names
@@ -323,9 +323,10 @@ lock database existed, so nothing here was timed after routing.
        30 ps to spare at ss and each SRAM pin must stay within 0.2 ns of
        its plan. Every such net also counts in ``nets_rerouted``.
      - medium
-     - Open. Clear only nets that the ECO already reroutes (the changed
-       set of ``lock_eco.tcl``), and stop on a marker that names a clock
-       net or a macro.
+     - Fixed in ``lock_route.tcl``, not yet run: clock, supply and special
+       nets and every net on an SRAM pin keep their wires, and a named SRAM
+       gives no nets. Released signal nets under a marker may still be
+       cleared, and count in ``nets_rerouted``.
      - the route log's list of cleared nets; sign-off's ``clocks`` and the
        project's clock check on the routed lock database
    * - L14
@@ -349,8 +350,10 @@ lock database existed, so nothing here was timed after routing.
        stopped at once for lack of a database. On a built folder it would
        run both sign-offs and record their figures.
      - low
-     - Open. Put each ``$(MAKE)`` call on a recipe line of its own, and
-       cover L3 by reading the ``Makefile`` or by a run record.
+     - Open. ``flow/Makefile`` is release 1.0.1's frozen script, and its
+       ``signoff`` and ``checks`` recipes run ``$(MAKE)`` on the line of the
+       work, so the root ``make -n signoff`` cannot be a dry run without
+       changing it. L3 is covered by reading the ``Makefile``.
      - ``make -n signoff`` prints the sign-off commands without running
        them
    * - L16
@@ -359,8 +362,8 @@ lock database existed, so nothing here was timed after routing.
        and so ``trim``. A detailed route that fails after an hour costs
        two.
      - low
-     - Open. Run ``lock_signoff`` only when 1.0.1's ``trim`` database has
-       been built, and report 1.1 as not run otherwise.
+     - Fixed: the root ``make signoff`` builds 1.0.1 to its GDS first and
+       stops there on a failure.
      - a ``make signoff`` run with a failing stage
    * - L17
      - ``doc/eco_lock.rst`` still gives 32 new registers, four or five to a
@@ -370,6 +373,6 @@ lock database existed, so nothing here was timed after routing.
        chain takes six or seven. The plan's Lock indicator section uses M
        for the magnitude register and again for 2^18 - 1 in the bound on A.
      - low
-     - Open. Update the counts and the repair description, and write the
-       bound with another symbol.
+     - Fixed in ``doc/eco_lock.rst``, the configuration's reason and the
+       plan, whose bound now reads 2^18 - 1.
      - reading

@@ -80,11 +80,12 @@ A new register takes its clock from the nearest register of the group it joins, 
 group behind the same clock gate as a named register of 1.0.1: ``u_carrier.error[0]`` for the
 lock average and ``lock_prev``, ``u_cfg.sticky[0]`` for CR_UNLOCK, and ``u_cfg.latency[0]`` for
 LOCK_THR, whose gate opens only for register writes. So each new register hangs on an existing
-leaf of its own tree, and the gates and the trunk are not touched. Its reset and scan enable come
-from the same neighbour.
+leaf of its own tree, and the gates and the trunk are not touched. A leaf takes at most four new
+sinks, so that its clock-pin slew stays near the released figure, and the next register out lends
+its leaf to the rest. Its reset and scan enable come from the same neighbour.
 
 The patch has 486 cells, and its 45 new registers are all in clk_core. The scan check holds chains 1 to 7 within one register
-of each other, so every chain takes its share (four or five) of them, the nearest first. Each
+of each other, so every chain takes its share (six or seven) of them, the nearest first. Each
 chain takes its share as one run after its own register nearest to them, which is never a
 synchronizer's first stage nor the chain's last register. Chains 1 to 3 lie in the west half, so
 their runs start and end with a long scan hop, which repair buffers. The new chain list goes to

@@ -98,7 +98,7 @@ max = 1104.45
 start = "build/trim/conch_demod.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_carrier.u_lock.*", "u_cfg.lock_thr*", "u_cfg.cr_unlock*"]
-reason = "the 32 new registers hang on existing leaves of the clock tree"
+reason = "the 45 new registers hang on existing leaves of the clock tree"
 
 # the ECO's size, derived in doc/eco_lock.rst
 [[goal]]

@@ -1,6 +1,6 @@
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-22 16:28:15.762207783 +0000
-+++ b/doc/interface.rst	2026-12-22 16:28:15.769912083 +0000
+--- a/doc/interface.rst	2026-12-22 17:31:04.188159333 +0000
++++ b/doc/interface.rst	2026-12-22 17:31:04.197457461 +0000
 @@ -116,15 +116,16 @@
  ======= ============== ====== ======== ===================================================
  Addr    Name           Access Reset    Function
@@ -124,8 +124,8 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
                                              of its own frame phase, which the read schedule
                                              keeps free, and a dropped pair writes nothing
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-22 16:28:15.762352405 +0000
-+++ b/doc/plan.rst	2026-12-22 16:28:15.769868250 +0000
+--- a/doc/plan.rst	2026-12-22 17:31:04.188222241 +0000
++++ b/doc/plan.rst	2026-12-22 17:31:04.197531520 +0000
 @@ -346,6 +346,107 @@
  The soft symbol is ``sat127((Z + 4) >>> 3)`` for each part, so I = -128
  never occurs in a symbol and marks an empty slot.
@@ -166,10 +166,10 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/plan.rst b/doc/plan.rs
 +
 +Because Ec = sgn(I) sgn(Q) (abs(Q) - abs(I)) with the derotated parts in
 +-2048 ... 2047, abs(Ec) is at most 2048. The update A - floor(A / 64) never
-+decreases as A grows, so from any A up to M = 2^18 - 1 it gives at most
-+M - 4095 + 2048, which is below M, and A never wraps. It is never negative
-+either. Seventeen bits would not do, because with M = 131,071 the
-+subtracted floor(M / 64) is 2,047, one short of the largest error.
++decreases as A grows, so from any A up to 2^18 - 1 it gives at most
++2^18 - 1 - 4095 + 2048, which is below 2^18 - 1, and A never wraps. It is never negative
++either. Seventeen bits would not do, because with 2^17 - 1 = 131,071 the
++subtracted floor(131,071 / 64) is 2,047, one short of the largest error.
 +
 +In the RTL, cycle t of the carrier loop is the clk_core cycle that follows
 +edge c0 + t + 23, where c0 is the edge that captured frame 0, phase 0. A

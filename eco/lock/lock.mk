@@ -57,7 +57,7 @@ lock_eco: lock_patch lock_extract
 	@mkdir -p $(LOCK_ECO)
 	@cd $(ROOT) && $(STAMP) $(LOCK_ECO) $(LOCK_DB) $(LOCK_ECO)/eco.log \
 	  $(TRIM_DB) $(LOCK_RELEASED)/ss.spef $(LOCK_RELEASED)/ff.spef $(LOCK_PATCH) $(LOCK_REFERENCE) $(BUILD)/place/scan_chains.txt \
-	  $(SDC) eco/lock/lock_eco.tcl eco/lock/lock_route.tcl flow/eco_common.tcl flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl \
+	  $(SDC) eco/lock/lock_eco.tcl eco/lock/lock_route.tcl signoff/conch_demod_lock.toml flow/eco_common.tcl flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl \
 	  $(SRAM_LIBS) $(CELL_LIBS) -- \
 	  sh -c 'rm -f $(LOCK_ECO)/blocked.txt && \
 	    env STAGE_DIR=$(LOCK_ECO) ROUTED_DB=$(TRIM_DB) SPEF_SS=$(LOCK_RELEASED)/ss.spef SPEF_FF=$(LOCK_RELEASED)/ff.spef \

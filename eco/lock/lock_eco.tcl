@@ -321,15 +321,39 @@ proc nearest {inst candidates} {
   }
   return [lindex $best 1]
 }
+# A leaf takes at most four new sinks, so that its clock-pin slew stays near the released figure;
+# the next register out then lends its leaf.
+set leaf_cap 4
+set leaf_added [dict create]
 foreach inst $new_registers {
   set group [dict get $clock_port $inst]
-  set template [nearest $inst [dict get $clock_groups $group]]
+  lassign [$inst getLocation] x y
+  set ranked {}
+  foreach other [dict get $clock_groups $group] {
+    lassign [$other getLocation] ox oy
+    lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+  }
+  set template {}
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set leaf [pin_net [lindex $entry 1] CLK]
+    if {![dict exists $leaf_added $leaf] || [dict get $leaf_added $leaf] < $leaf_cap} {
+      set template [lindex $entry 1]
+      dict incr leaf_added $leaf
+      break
+    }
+  }
+  if {$template eq ""} {
+    error "$eco_label: every leaf of [$inst getName]'s clock group has $leaf_cap new sinks"
+  }
   [$inst findITerm CLK] connect [pin_net $template CLK]
   set reset_pin [expr {[$inst findITerm RESET_B] ne "NULL" ? "RESET_B" : "SET_B"}]
   set template_reset [expr {[$template findITerm RESET_B] ne "NULL" ? "RESET_B" : "SET_B"}]
   [$inst findITerm $reset_pin] connect [pin_net $template $template_reset]
   [$inst findITerm SCE] connect [pin_net $template SCE]
   puts "$eco_label: [$inst getName] on the clock, reset and scan enable of [$template getName]"
+}
+dict for {leaf count} $leaf_added {
+  puts "$eco_label: clock leaf [$leaf getName] takes $count new sinks"
 }
 
 # Scan. Every clk_core chain must stay within one register of the others, so each takes its
@@ -507,7 +531,7 @@ estimate_parasitics -placement
 
 # Delay cells are kept out of slew and setup repair, which otherwise takes them as its smallest
 # buffers (buf_1 and buf_2 are banned) and slows the path it mends. Hold repair may use them.
-set delay_cells [get_lib_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*}]
+set delay_cells [get_lib_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf4s*}]
 set_dont_use $delay_cells
 for {set pass 0} {$pass < 3} {incr pass} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -540,16 +564,41 @@ foreach net $held_nets {
 legalize_new
 unset_dont_use $delay_cells
 
-# timing through the new cells on placement estimates, both corners
+# Timing through the new cells, both corners. Placement and global-route estimates stand for every
+# net, the released ones too, which read optimistic against their extraction, so only paths through
+# the new cells are judged here; sign-off judges the rest on the routed extraction.
 set new_pins [get_pins -of_objects [get_cells [lmap inst $new_cells {$inst getName}]]]
-set report $out/pre_route_timing.txt
-report_worst_slack -max -digits 3 > $report
-report_worst_slack -min -digits 3 >> $report
-report_checks -path_delay max -scenes ss -through $new_pins -group_path_count 5 -digits 3 >> $report
-report_checks -path_delay min -scenes ff -through $new_pins -group_path_count 5 -digits 3 >> $report
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-puts "$eco_label: before routing, worst setup slack [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
+proc report_new_paths {report label} {
+  global new_pins eco_label
+  set file [open $report w]
+  foreach {delay scene} {max ss min ff} {
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -through $new_pins -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      error "$eco_label: no $delay path through the new cells"
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    puts $file "worst $delay slack through the new cells at $scene on $label [format %.3f $slack] ns"
+    puts "$eco_label: worst $delay slack through the new cells at $scene on $label [format %.3f $slack] ns"
+  }
+  close $file
+  report_checks -path_delay max -scenes ss -through $new_pins -group_path_count 5 -digits 3 >> $report
+  report_checks -path_delay min -scenes ff -through $new_pins -group_path_count 5 -digits 3 >> $report
+}
+report_new_paths $out/placed_timing.txt "placement estimates"
+
+# The goal on added cells must leave room for the antenna diodes of the route.
+set goals [open [file dirname [info script]]/../../signoff/conch_demod_lock.toml]
+if {![regexp {figure = "cells_added"\s+max = (\d+)} [read $goals] -> cells_goal]} {
+  error "$eco_label: no goal on cells_added in signoff/conch_demod_lock.toml"
+}
+close $goals
+set diode_allowance 40
+set added [expr {[llength [$block getInsts]] - [dict size $before]}]
+puts "$eco_label: $added cells added, against a goal of $cells_goal less $diode_allowance for diodes"
+if {$added > $cells_goal - $diode_allowance} {
+  error "$eco_label: $added cells added leave no room for diodes under the goal of $cells_goal"
+}
+
 check_orientations $block
 set_placement_padding -masters $tie_master -left 0 -right 0
 check_placement -verbose
@@ -563,6 +612,8 @@ dict for {name net} $changed {
   }
 }
 global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_new_paths $out/pre_route_timing.txt "global-route estimates"
 
 # routed by eco/lock/lock_route.tcl in sessions of its own
 write_db $out/pre_route.odb

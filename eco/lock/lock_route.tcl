@@ -62,6 +62,20 @@ proc unmark_congested_guides {block} {
   return $count
 }
 
+# Clock nets keep their wires, since the trunk's rule and the tree's balance would not survive a
+# new route, and so do supplies and the nets into the SRAMs.
+proc clearable {net} {
+  if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # nets named by the markers of a detailed route's violation report
 proc violation_nets {report} {
   global block
@@ -72,18 +86,21 @@ proc violation_nets {report} {
     if {[string match "violation type:*" [string trim $line]]} {
       incr count
     } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        regsub {^(net|inst|iterm|bterm|obs):} $source {} name
+      # words, not a Tcl list, which would drop the backslashes of bus bits
+      foreach source [regexp -all -inline {\S+} $sources] {
+        regsub {^(net|inst|iterm|bterm|obs|obstruction):} $source {} name
         set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set nets $net 1
+        if {$net ne "NULL"} {
+          if {[clearable $net]} {
+            dict set nets $net 1
+          }
           continue
         }
         set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial]} {
+          if {$net ne "NULL" && [clearable $net]} {
             dict set nets $net 1
           }
         }
