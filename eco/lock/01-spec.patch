@@ -1,6 +1,6 @@
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-22 17:31:04.188159333 +0000
-+++ b/doc/interface.rst	2026-12-22 17:31:04.197457461 +0000
+--- a/doc/interface.rst	2026-12-22 17:58:35.380402967 +0000
++++ b/doc/interface.rst	2026-12-22 17:58:35.387070031 +0000
 @@ -116,15 +116,16 @@
  ======= ============== ====== ======== ===================================================
  Addr    Name           Access Reset    Function
@@ -20,7 +20,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  0x18    TR_WORD        RO     0x0083   period excess X in force, bits 19:4 (2^-16 sample)
  0x19    CR_INTEG       RO     0x0000   carrier integrator, bits 23:8 (2^-16 turn per symbol)
  0x1A    PAD            RO     0x00D7   pad in force, bits 10:0
-@@ -153,15 +154,33 @@
+@@ -153,15 +154,41 @@
                      4 ... 2040
  4     TR_CLAMP      every cycle in which the timing period word is clamped
                      at one symbol per cycle
@@ -43,18 +43,26 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
 +Conch-DEMOD implementation, Lock indicator. CR_LOCK can toggle for a few cycles while the loop
 +acquires, so software clears CR_UNLOCK once the loop has locked.
 +
-+The reset value 0x0A8 holds for a carrier whose I and Q parts on ``smp_data`` are 23.5 LSB RMS
++The reset value 0x0A8 is set for a carrier whose I and Q parts on ``smp_data`` are 23.5 LSB RMS
 +over all eight subchannels, at Es/N0 15 dB. The lock average scales with the carrier's
 +amplitude, so LOCK_THR must be set in proportion to the level, to 168 x R / 23.5 for R LSB RMS
 +(0x054 at 11.7 LSB RMS). A threshold left at 0x0A8 for a weaker carrier can show a carrier
-+outside the loop's pull-in as locked. CR_LOCK means carrier lock only once symbol timing has
-+settled: while the timing loop acquires, or where it cannot settle, the average can fall below
-+LOCK_THR with the carrier out of reach.
++outside the loop's pull-in as locked.
++
++Noise raises the lock average of a locked carrier as well. 0x0A8 and the rule above hold down to
++Es/N0 11 dB, the lowest at which the model shows no fall of CR_LOCK on a locked carrier, and
++there the largest locked average lies only 2% under the threshold. Below 11 dB CR_LOCK falls on
++a locked carrier and sets CR_UNLOCK, so software must raise LOCK_THR to 8 x R. That is 0x0C8 at
++25 LSB RMS, the level of the carrier above at 10 dB, and a carrier outside the pull-in still
++reads at least 14% above it. Nothing below 10 dB was modelled.
++
++CR_LOCK means carrier lock only once symbol timing has settled: while the timing loop acquires,
++or where it cannot settle, the average can fall below LOCK_THR with the carrier out of reach.
 +
  Register port
  =============
  
-@@ -233,6 +252,8 @@
+@@ -233,6 +260,8 @@
                       transfer can read it
  CTRL, TR_*, CR_*     from the next clk_core cycle, so each loop takes the value
                       at its next update, without blanking
@@ -63,7 +71,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  STATUS               the bits written with 1 clear on the access edge
  ==================== ============================================================
  
-@@ -250,7 +271,9 @@
+@@ -250,7 +279,9 @@
  ----------
  
  ``rst_core_n`` clears the whole datapath, every configuration register to its reset value and
@@ -74,7 +82,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  After the release the block starts up as after power-on. The first pair is taken on the third
  clk_core edge after the pin rises, the deskew buffer waits for frame 0 and the symbol buffer
  blanks its output. The SRAM contents are not cleared. The port logic in clk_reg keeps its
-@@ -280,8 +303,8 @@
+@@ -280,8 +311,8 @@
  -------------------
  
  ``rst_reg_n`` clears only the port logic in clk_reg. ``reg_ack`` goes low and ``reg_rdata`` reads
@@ -85,7 +93,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  
  =================================== ==================================================
  Transfer when ``rst_reg_n`` falls   Outcome
-@@ -314,9 +337,9 @@
+@@ -314,9 +345,9 @@
  After ``rst_core_n`` rises, a request raised in the first clk_reg cycle, or one left waiting
  during the reset, runs with the normal timing. The bridge's copy of the reset is released on the
  second clk_reg edge and the internal request rises on the third. The access sees every register
@@ -98,7 +106,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  
  Requests that meet
  ==================
-@@ -350,9 +373,23 @@
+@@ -350,9 +381,23 @@
  while the datapath updates it               access edge, all 16 bits from that one edge. A bit
                                              set in the same cycle reads as 1 at the next read,
                                              and nothing is lost
@@ -124,9 +132,9 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
                                              of its own frame phase, which the read schedule
                                              keeps free, and a dropped pair writes nothing
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/plan.rst b/doc/plan.rst
---- a/doc/plan.rst	2026-12-22 17:31:04.188222241 +0000
-+++ b/doc/plan.rst	2026-12-22 17:31:04.197531520 +0000
-@@ -346,6 +346,107 @@
+--- a/doc/plan.rst	2026-12-22 17:58:35.380476285 +0000
++++ b/doc/plan.rst	2026-12-22 17:58:35.387022081 +0000
+@@ -346,6 +346,147 @@
  The soft symbol is ``sat127((Z + 4) >>> 3)`` for each part, so I = -128
  never occurs in a symbol and marks an empty slot.
  
@@ -183,19 +191,28 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/plan.rst b/doc/plan.rs
 +23.5 LSB RMS over all eight subchannels. The locked figures come from the
 +cases whose decisions settle, and the others from the cases whose symbol
 +timing settles (RMS timing error below 0.1 symbol from acquisition on),
-+each from 1,000 cycles after that point. The level is that RMS in LSB, and
-+the rows at 11.7 LSB repeat the derivation at half the carrier level:
++each from 1,000 cycles after that point. The level is that RMS in LSB. The
++rows at 11.7 LSB repeat the derivation at half the carrier level, and the
++rows below 15 dB add noise to the same carriers, which raises their level:
 +
-+============================================== ===== ===== ============ ===========
-+Condition                                      Level Cases Mean abs(Ec) A >> 6
-+============================================== ===== ===== ============ ===========
-+locked                                         23.5  8     82           60 ... 129
-+locked                                         11.7  6     40           31 ... 62
-+carrier 1,024 LSB of CR_FREQ away, loop closed 23.5  8     260          228 ... 296
-+carrier 1,024 LSB of CR_FREQ away, loop closed 11.7  6     136          115 ... 157
-+loop open                                      23.5  8     275          held
-+loop open                                      11.7  6     139          held
-+============================================== ===== ===== ============ ===========
++============================================== ===== ===== ===== ============ ===========
++Condition                                      Es/N0 Level Cases Mean abs(Ec) A >> 6
++============================================== ===== ===== ===== ============ ===========
++locked                                         15 dB 23.5  8     82           60 ... 129
++locked                                         12 dB 24.2  8     111          84 ... 162
++locked                                         11 dB 24.5  7     123          94 ... 164
++locked                                         10 dB 25.0  7     137          105 ... 179
++locked                                         15 dB 11.7  6     40           31 ... 62
++locked                                         10 dB 12.5  6     67           53 ... 88
++carrier 1,024 LSB of CR_FREQ away, loop closed 15 dB 23.5  8     260          228 ... 296
++carrier 1,024 LSB of CR_FREQ away, loop closed 12 dB 24.2  8     265          221 ... 308
++carrier 1,024 LSB of CR_FREQ away, loop closed 11 dB 24.5  7     269          224 ... 323
++carrier 1,024 LSB of CR_FREQ away, loop closed 10 dB 25.0  7     270          228 ... 316
++carrier 1,024 LSB of CR_FREQ away, loop closed 15 dB 11.7  6     136          115 ... 157
++carrier 1,024 LSB of CR_FREQ away, loop closed 10 dB 12.5  6     140          115 ... 165
++loop open                                      15 dB 23.5  8     275          held
++loop open                                      15 dB 11.7  6     139          held
++============================================== ===== ===== ===== ============ ===========
 +
 +Mean abs(Ec) is taken over the cases. In ``deskew_b`` and ``deskew_c`` the loop
 +pulls in a CR_FREQ error of 576 LSB (0.0088 turn per symbol) and neither
@@ -216,6 +233,37 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/plan.rst b/doc/plan.rs
 +the case with 155 falls, and never with LOCK_THR at 101. The bench case
 +``half_level`` runs at 11.7 LSB RMS with LOCK_THR at 0x054, and checks lock
 +after acquisition and no lock once the carrier steps 1,024 LSB away.
++
++Noise raises the locked average much faster than the level. From 15 to
++10 dB, R grows by 6% and the locked mean abs(Ec) by 67%, so the level rule
++alone does not cover a noisier carrier. We counted the falls of CR_LOCK in
++the second half of each locked case, where the loop has long settled. The
++bench's pulse peak clips the samples of ``workload`` at 11 dB and below and
++of ``guards`` at 10 dB, so those cases are left out there:
++
++===== ===== ==================== ==========================================
++Es/N0 Level LOCK_THR             Falls of the locked cases
++===== ===== ==================== ==========================================
++12 dB 24.2  168                  0
++11 dB 24.5  168                  0
++10 dB 25.0  168                  15 (13 in ``deskew_b``, 2 in ``rate_step``)
++10 dB 25.0  level rule, 175..184 2 (``deskew_b`` at 179)
++10 dB 25.0  200                  0
++10 dB 12.5  84                   9
++10 dB 12.5  level rule, 88..92   0
++10 dB 12.5  100                  0
++===== ===== ==================== ==========================================
++
++The reset value holds down to 11 dB, the lowest Es/N0 at which no locked
++case falls, and so does the level rule at 11 and 12 dB. The margin shrinks
++fast, though. 168 lies 30% above the largest locked A >> 6 at 15 dB, 4% at
++12 dB and only 2% at 11 dB, so a longer run at 11 dB can show a fall. For a
++carrier below 11 dB LOCK_THR must be raised to 8 R, which is 200 (0x0C8) at
++25.0 LSB RMS and 100 at 12.5 LSB RMS. At 10 dB that lies 12% above the
++largest locked A >> 6, and the smallest unlocked one lies 14% above it (14%
++and 15% at half the level). 8 R also lies between the locked and unlocked
++figures in every other row of the table, for example 188 at 15 dB against
++129 and 228. Nothing was run below 10 dB.
 +
 +CR_LOCK means carrier lock only once symbol timing has settled. With the
 +carrier out of reach and the timing loop still acquiring, A >> 6 dips lower,
