@@ -1,7 +1,7 @@
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/design.json b/design.json
---- a/design.json	2026-12-22 16:14:01.801095428 +0000
-+++ b/design.json	2026-12-22 16:14:01.811492227 +0000
-@@ -39,9 +39,9 @@
+--- a/design.json	2026-12-22 17:59:13.020888855 +0000
++++ b/design.json	2026-12-22 17:59:13.029472363 +0000
+@@ -39,11 +39,11 @@
      "seconds": null,
      "plusargs": [
        "+test=workload",
@@ -12,11 +12,14 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/design.json b/design.json
 +      "+test=deskew_b +also=open_loop",
 +      "+test=deskew_c +also=lock_loss",
        "+test=deskew_r +also=reset_stale",
-       "+test=min_latency",
+-      "+test=min_latency",
++      "+test=min_latency +also=unlock_set",
        "+test=late_start",
+       "+test=ceiling",
+       "+test=rate_step +also=pause",
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/conch_demod_tb.sv
---- a/tb/conch_demod_tb.sv	2026-12-22 16:14:01.797857014 +0000
-+++ b/tb/conch_demod_tb.sv	2026-12-22 16:14:01.805941907 +0000
+--- a/tb/conch_demod_tb.sv	2026-12-22 17:59:13.014633153 +0000
++++ b/tb/conch_demod_tb.sv	2026-12-22 17:59:13.024754515 +0000
 @@ -1,5 +1,9 @@
  `timescale 1ns/1ps
  
@@ -261,10 +264,11 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
    // case playback
    task automatic apply_case_registers();
      for (int i = 0; i < reg_line_count; i++)
-@@ -808,8 +934,38 @@
+@@ -808,8 +934,39 @@
      fail("no clk_reg edge places the mid-run write inside its cycles");
    endtask
  
+-  task automatic start_case(input string name, input int limit, input bit in_traffic = 1'b0);
 +  // A write that must land on one given edge. In simulation the synchronizer never resolves late,
 +  // so the access is the second clk_core edge after the first one that follows R2. E0 is delayed by
 +  // up to seven cycles until one clk_reg edge, taken as R0, puts R2 in the cycle three edges ahead
@@ -294,22 +298,23 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
 +    fail($sformatf("no clk_reg edge places a write on edge E0+%0d", target));
 +  endtask
 +
-   task automatic start_case(input string name, input int limit, input bit in_traffic = 1'b0);
++  task automatic start_case(input string name, input int limit, input bit in_traffic = 1'b0,
++                            input int past_fall = 0);
      load_case(name);
 +    start_lock_checks();
      if (in_traffic)
        reset_in_traffic();
      else
-@@ -825,6 +981,8 @@
+@@ -825,6 +982,8 @@
      either_empty = 0;
      if (header_extra.exists("write_edge_first"))
        plan_write();
 +    else if (header_extra.exists("lock_fall"))
-+      plan_exact_write(header_extra["lock_fall"]);
++      plan_exact_write(header_extra["lock_fall"] + past_fall);
      compare_limit = (limit >= 0 && limit < case_cycles_out) ? limit : case_cycles_out;
      compared = 0;
      mismatches = 0;
-@@ -834,13 +992,47 @@
+@@ -834,13 +993,47 @@
      source = SOURCE_CASE;
    endtask
  
@@ -357,7 +362,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
    endtask
  
    task automatic play_case(input string name, input bit in_traffic = 1'b0);
-@@ -1036,6 +1228,7 @@
+@@ -1036,6 +1229,7 @@
      if (case_out_first + case_cycles_out > rewrite_at)
        fail($sformatf("rate_step lists output words up to edge E0+%0d, past the rewrite at E0+%0d",
                       case_out_first + case_cycles_out, rewrite_at));
@@ -365,7 +370,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
      wait (cycle >= e0 + rewrite_at);
      low_run_limit = 3;
      write_reg(ADDR_TR_PERIOD, 16'(new_period));
-@@ -1085,38 +1278,139 @@
+@@ -1085,38 +1279,156 @@
    //--------------------------------------------------------------------------
    // an offset raised in mid-run stops the frame stream until enough frames are written
    task automatic test_pause();
@@ -427,19 +432,21 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
 +  endtask
 +
 +  // Half the carrier level with LOCK_THR halved: lock after acquisition, none once the carrier steps
-+  // beyond the pull-in, and a write of 1 to CR_UNLOCK on the edge that ends the cycle of the fall
-+  task automatic test_half_level();
++  // beyond the pull-in, and a write of 1 to CR_UNLOCK on the edge that ends the cycle of the fall, or
++  // with after_fall on the next edge
++  task automatic test_half_level(input bit after_fall);
 +    logic [15:0] status;
 +    logic [15:0] rdata;
 +    logic [15:0] word;
 +    bit acknowledged;
 +    int held;
 +    int fall;
++    int target;
 +    int locked_reads;
 +    int checked_before;
 +    int set_before;
 +
-+    start_case("half_level", -1);
++    start_case("half_level", -1, 1'b0, int'(after_fall));
 +    if (!header_extra.exists("lock_held_first") || !header_extra.exists("lock_fall")) begin
 +      fail("half_level.hdr needs lock_held_first and lock_fall");
        return;
@@ -448,8 +455,8 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
 -    value = 16'(header_extra["write_value"]);
 +    held = header_extra["lock_held_first"];
 +    fall = header_extra["lock_fall"];
- 
--    // request raised on the falling clk_reg edge before the planned R0
++    target = fall + int'(after_fall);
++
 +    // clear CR_UNLOCK while the lock holds
 +    poll_lock(e0 + held + 2 * POLL_SPAN);
 +    reg_access(1'b1, ADDR_STATUS, 16'(1 << CR_UNLOCK), rdata);
@@ -465,7 +472,8 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
 +                   shadow[ADDR_LOCK_THR]));
 +    if (locked_reads == 0)
 +      fail("half_level: no read checked CR_LOCK set after acquisition");
-+
+ 
+-    // request raised on the falling clk_reg edge before the planned R0
 +    // The answer is STATUS in the cycle that ends with the access edge. CR_LOCK reads 1 on the line
 +    // before the fall and CR_UNLOCK 1 on the line after it, so only the fall's own edge answers 0 and 0.
      do
@@ -479,7 +487,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
 +      fail($sformatf("missed the planned write request at %.3f ns", exact_request_time));
 +    reg_transfer(1'b1, ADDR_STATUS, 16'(1 << CR_UNLOCK), 1'b0, rdata, acknowledged);
 +    note($sformatf("write of 1 to CR_UNLOCK for edge E0+%0d answered STATUS %04h, request at edge E0+%0d, reg_ack at E0+%0d",
-+                   fall, rdata, req_cycle - e0, ack_cycle - e0));
++                   target, rdata, req_cycle - e0, ack_cycle - e0));
      if (!acknowledged)
 -      fail($sformatf("mid-run write to %02h was not acknowledged", address));
 -    else if (rdata !== shadow[address])
@@ -489,6 +497,20 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
 -    note($sformatf("%04h written to %02h, request at edge E0+%0d, reg_ack at E0+%0d", value, address,
 -                   req_cycle - e0, ack_cycle - e0));
 +      fail("half_level: the write of 1 to CR_UNLOCK was not acknowledged");
++    else if (target < req_cycle - e0 || target > ack_cycle - e0)
++      fail($sformatf("half_level: edge E0+%0d lies outside the write of 1 to CR_UNLOCK", target));
++    else if (after_fall) begin
++      // the fall set CR_UNLOCK on its own edge, so this access sees the bit and clears it
++      if (rdata[CR_LOCK] !== 1'b0 || rdata[CR_UNLOCK] !== 1'b1)
++        fail($sformatf("half_level: the write of 1 to CR_UNLOCK on edge E0+%0d, the one after the fall, answered STATUS %04h, expected CR_LOCK 0 and CR_UNLOCK 1",
++                       target, rdata));
++      unlock_base = int'(case_lock[target][15:4]);
++      read_status(status);
++      check_lock_read(status);
++      if (status[CR_UNLOCK] !== 1'b0)
++        fail($sformatf("half_level: STATUS %04h, a write of 1 to CR_UNLOCK on the edge after a fall left the bit set",
++                       status));
++    end
 +    else if (rdata[CR_LOCK] !== 1'b0 || rdata[CR_UNLOCK] !== 1'b0)
 +      fail($sformatf("half_level: the write of 1 to CR_UNLOCK answered STATUS %04h, so it missed edge E0+%0d of the fall",
 +                     rdata, fall));
@@ -527,7 +549,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
    endtask
  
    //--------------------------------------------------------------------------
-@@ -1136,6 +1430,7 @@
+@@ -1136,6 +1448,7 @@
      release_edge = header_extra["core_release_edge"];
  
      // between clk_core edges, so the edge before the reset is the last to write a word
@@ -535,7 +557,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
      wait (cycle >= e0 + reset_edge);
      if (cycle != e0 + reset_edge)
        fail($sformatf("missed edge E0+%0d for the core reset", reset_edge));
-@@ -1413,6 +1708,14 @@
+@@ -1413,6 +1726,14 @@
      wait_symbols(int'(shadow[ADDR_LATENCY]) + 2500, "traffic after configuration");
      wait_cycles(200);
  
@@ -550,7 +572,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
      // a register port reset must not disturb the symbol stream
      low_run_limit = 3;
      step = 0;
-@@ -1423,8 +1726,11 @@
+@@ -1423,8 +1744,11 @@
      end
      low_run_limit = 0;
      check_config("after the register port resets", 9'h100);
@@ -563,7 +585,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
      inject_gap = 1'b1;
      wait_cycles(10);
      check_status_bit(GAP, 1'b1, "gap before the core reset");
-@@ -1434,13 +1740,29 @@
+@@ -1434,13 +1758,29 @@
      reg_transfer(1'b0, ADDR_LATENCY, 16'h0, 1'b0, rdata, acknowledged);
      if (!acknowledged || rdata !== 16'h0100)
        fail($sformatf("read in the first cycle after a core reset: LATENCY %04h, expected 0100", rdata));
@@ -595,7 +617,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
      // write in the first cycle after a core reset
      assert_core_reset();
      #(3.7 * core_period);
-@@ -1448,6 +1770,15 @@
+@@ -1448,6 +1788,15 @@
      reg_transfer(1'b1, ADDR_CR_FREQ, 16'h3C3C, 1'b0, rdata, acknowledged);
      shadow[ADDR_CR_FREQ] = 16'h3C3C;
      check_config("write in the first cycle after a core reset", 9'h100);
@@ -611,7 +633,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
  
      // requests made during a core reset are held until it ends
      @(negedge clk_reg);
-@@ -1747,6 +2078,25 @@
+@@ -1747,6 +2096,25 @@
      wait_cycles(400);
      check_config("after changes in mid-traffic", 9'h100);
  
@@ -637,7 +659,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
      // bad tags and gaps, each with its own sticky bit
      write_reg(ADDR_STATUS, 16'h001F);
      live = (1 << ALIGNED) | (1 << READY);
-@@ -1866,6 +2216,12 @@
+@@ -1866,6 +2234,14 @@
        test_pause();
      else if (test_name == "reset_stale")
        test_reset_stale();
@@ -646,11 +668,13 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
 +    else if (test_name == "open_loop")
 +      test_open_loop();
 +    else if (test_name == "half_level")
-+      test_half_level();
++      test_half_level(1'b0);
++    else if (test_name == "unlock_set")
++      test_half_level(1'b1);
      else
        fail($sformatf("unknown test %s", test_name));
  
-@@ -1875,6 +2231,12 @@
+@@ -1875,6 +2251,14 @@
          test_pause();
        else if (test_name == "reset_stale")
          test_reset_stale();
@@ -659,7 +683,9 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
 +      else if (test_name == "open_loop")
 +        test_open_loop();
 +      else if (test_name == "half_level")
-+        test_half_level();
++        test_half_level(1'b0);
++      else if (test_name == "unlock_set")
++        test_half_level(1'b1);
        else
          fail($sformatf("unknown test %s after +also", test_name));
      end
