@@ -234,11 +234,22 @@ lock database existed, so nothing here was timed after routing.
        and the carrier 1,024 LSB away still reads at least 238. At 11 and
        12 dB none of seven cases falls in its second half.
      - medium
-     - Open. State the lowest Es/N0 at which 0x0A8 holds, and give the
-       locked and unlocked A >> 6 at lower Es/N0 in the plan's table, so
-       that software can raise LOCK_THR for a weak carrier.
-     - ``model/lock_threshold.py`` rows at Es/N0 10 and 12 dB, checked by
-       the self-test ``lock_levels``
+     - Fixed in the specification, with 0x0A8 kept as the reset value.
+       The plan's Lock indicator table gives the locked and unlocked
+       A >> 6 at 12, 11 and 10 dB and the falls of the locked cases at each
+       threshold. The plan and the interface give 11 dB as the lowest
+       Es/N0 at which 0x0A8 holds (largest locked A >> 6 164, 2% under it)
+       and LOCK_THR 8 x R below it, 0x0C8 at 25 LSB RMS, at which no locked
+       case falls at 10 dB and the smallest unlocked A >> 6 is 228. The
+       script reproduces the case above except in two figures: the carrier
+       1,024 LSB away reads at least 235 in ``deskew_b`` (228 over the
+       seven cases), and 12 dB has eight locked cases, because
+       ``workload`` clips only from 11 dB down.
+     - ``model/lock_threshold.py`` rows at 12, 11 and 10 dB and at 10 dB
+       at half the level; the self-test ``lock_noise``, which holds the
+       10 dB ``deskew_b`` figures (13, 2 and 0 falls at 168, 179 and 200)
+       and the 11 and 12 dB rows, and fails with 0x0C8 or the model's
+       0x0A8 changed to 0x0B3. The testbench runs at 15 dB only.
    * - L8
      - Each new register takes the clock leaf of the nearest released
        register of its group, with no limit per leaf. The 32 registers of
@@ -338,10 +349,17 @@ lock database existed, so nothing here was timed after routing.
        access on the edge after the fall would read CR_UNLOCK 0, where the
        specification gives 1.
      - low
-     - Open. Add an exact access on edge E0 + ``lock_fall`` + 1 in
-       ``lock_loss`` or a second collision case, which must read CR_UNLOCK
-       at 1.
-     - that check failing on the copy with the late set
+     - Fixed in the testbench. The run ``+test=min_latency
+       +also=unlock_set`` plays ``half_level`` again with the write of 1 to
+       CR_UNLOCK on edge E0 + ``lock_fall`` + 1. It must answer CR_LOCK 0
+       and CR_UNLOCK 1, and the next read must find the bit cleared. The
+       edge rests on the same planning as ``half_level``, whose answer on
+       the fall's own edge shows that it lands exactly.
+     - the copy with the late set, built outside the repository, fails
+       that run (answer 0x0300 where 0x0320 is due, then the bit stays
+       set) and passes the other eleven; the patched RTL passes all twelve
+       in ``signoff run signoff/conch_demod_lock.toml --only
+       lock,design,bench,coverage,mutants``
    * - L15
      - ``make -n signoff`` is not a dry run. The recipes of ``signoff`` in
        ``flow/Makefile`` and of ``lock_signoff`` call ``$(MAKE)`` on the
