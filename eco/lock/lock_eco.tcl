@@ -262,11 +262,82 @@ for {set round 0} {$round < 200} {incr round} {
     }
   }
 }
+
+# Room per 20 um bin: the row area less the cells already placed there. The averaged places lie in
+# rows that are already full, whose routing has no tracks left for the patch's nets (lock trial 2:
+# 820 gcells of overflow and nets detoured a millimetre), so each new cell goes to the bin nearest
+# its averaged place that stays under a third full.
+set bin [expr {20 * $dbu}]
+set fill_limit 0.33
+proc add_area {box sign} {
+  upvar room room bin bin
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  for {set bx [expr {$x0 / $bin}]} {$bx * $bin < $x1} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by * $bin < $y1} {incr by} {
+      set dx [expr {min($x1, ($bx + 1) * $bin) - max($x0, $bx * $bin)}]
+      set dy [expr {min($y1, ($by + 1) * $bin) - max($y0, $by * $bin)}]
+      set area [expr {$sign * double($dx) * $dy}]
+      if {[info exists room($bx,$by)]} {
+        set room($bx,$by) [expr {$room($bx,$by) + $area}]
+      } else {
+        set room($bx,$by) $area
+      }
+    }
+  }
+}
+foreach row [$block getRows] {
+  add_area [$row getBBox] $fill_limit
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} continue
+  add_area [$inst getBBox] -1
+}
+proc free_bin {x y area} {
+  upvar room room bin bin
+  set cx [expr {int($x) / $bin}]
+  set cy [expr {int($y) / $bin}]
+  for {set ring 0} {$ring < 60} {incr ring} {
+    set best {}
+    for {set bx [expr {$cx - $ring}]} {$bx <= $cx + $ring} {incr bx} {
+      for {set by [expr {$cy - $ring}]} {$by <= $cy + $ring} {incr by} {
+        if {max(abs($bx - $cx), abs($by - $cy)) != $ring} continue
+        if {![info exists room($bx,$by)] || $room($bx,$by) < $area} continue
+        set distance [expr {hypot(($bx + 0.5) * $bin - $x, ($by + 0.5) * $bin - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $bx $by]
+        }
+      }
+    }
+    if {$best ne ""} {
+      return [lrange $best 1 2]
+    }
+  }
+  return {}
+}
+set far_bins 0
 foreach inst $new_cells {
   lassign [dict get $positions $inst] x y
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set target [free_bin $x $y $area]
+  if {$target eq ""} {
+    error "$eco_label: no bin within 1.2 mm of [$inst getName] has room for it"
+  }
+  lassign $target bx by
+  set room($bx,$by) [expr {$room($bx,$by) - $area}]
+  set nx [expr {int(($bx + 0.5) * $bin)}]
+  set ny [expr {int(($by + 0.5) * $bin)}]
+  if {abs($nx - $x) + abs($ny - $y) > 100 * $dbu} {
+    incr far_bins
+  }
+  dict set positions $inst [list $nx $ny]
+  $inst setLocation $nx $ny
   $inst setPlacementStatus PLACED
 }
+puts "$eco_label: $far_bins new cells placed more than 100 um from their averaged places"
 
 # Released cells are locked while the new ones are legalized into free sites.
 proc legalize_new {} {
@@ -346,11 +417,27 @@ foreach inst $new_registers {
     error "$eco_label: every leaf of [$inst getName]'s clock group has $leaf_cap new sinks"
   }
   [$inst findITerm CLK] connect [pin_net $template CLK]
-  set reset_pin [expr {[$inst findITerm RESET_B] ne "NULL" ? "RESET_B" : "SET_B"}]
-  set template_reset [expr {[$template findITerm RESET_B] ne "NULL" ? "RESET_B" : "SET_B"}]
-  [$inst findITerm $reset_pin] connect [pin_net $template $template_reset]
   [$inst findITerm SCE] connect [pin_net $template SCE]
-  puts "$eco_label: [$inst getName] on the clock, reset and scan enable of [$template getName]"
+
+  # the reset from the nearest register of the group that has one
+  set reset_pin [expr {[$inst findITerm RESET_B] ne "NULL" ? "RESET_B" : "SET_B"}]
+  set reset_source {}
+  foreach entry [lsort -integer -index 0 $ranked] {
+    set other [lindex $entry 1]
+    foreach pin {RESET_B SET_B} {
+      if {[$other findITerm $pin] ne "NULL"} {
+        set reset_source [list $other $pin]
+        break
+      }
+    }
+    if {$reset_source ne ""} break
+  }
+  if {$reset_source eq ""} {
+    error "$eco_label: no register of [$inst getName]'s clock group has a reset"
+  }
+  lassign $reset_source other pin
+  [$inst findITerm $reset_pin] connect [pin_net $other $pin]
+  puts "$eco_label: [$inst getName] on the clock and scan enable of [$template getName], the reset of [$other getName]"
 }
 dict for {leaf count} $leaf_added {
   puts "$eco_label: clock leaf [$leaf getName] takes $count new sinks"

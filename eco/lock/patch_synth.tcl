@@ -10,9 +10,10 @@ read_slang --keep-hierarchy --ignore-assertions --top lock_patch -G LOCK_THR_RES
   [file dirname [info script]]/lock_patch.sv $::env(LOCK_RTL)
 hierarchy -check -top lock_patch
 
-# as flow/synth.tcl
+# As flow/synth.tcl, but with the default adders in place of Kogge-Stone: the registered abs(Ec)
+# leaves the sum most of a cycle, and 66 fewer cells ease the routing around the patch.
 synth -top lock_patch -booth -hieropt -run :fine
-synth -top lock_patch -booth -hieropt -noabc -extra-map +/choices/kogge-stone.v -run fine:check
+synth -top lock_patch -booth -hieropt -noabc -run fine:check
 opt -purge
 splitnets
 yosys rename -wire t:*DFF*
