@@ -86,20 +86,39 @@ proc clock_gate_of {net} {
   }
   return NULL
 }
+# A free gate has its enable tied high; every free gate clocks its registers alike, so a new
+# register may hang on the leaves of any of them.
+proc gate_kind {gate} {
+  set net [[$gate findITerm GATE] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *conb* [[[$iterm getInst] getMaster] getName]]
+        && [[$iterm getMTerm] getName] eq "HI"} {
+      return free
+    }
+  }
+  return [$gate getName]
+}
+set register_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+  set gate [clock_gate_of [pin_net $inst CLK]]
+  if {$gate ne "NULL"} {
+    dict set register_gates $inst [gate_kind $gate]
+  }
+}
 proc clock_group {reference} {
-  global block eco_label
-  set gate [clock_gate_of [pin_net $reference CLK]]
-  if {$gate eq "NULL"} {
+  global register_gates eco_label
+  if {![dict exists $register_gates $reference]} {
     error "$eco_label: no clock gate above [$reference getName]"
   }
+  set kind [dict get $register_gates $reference]
   set members {}
-  foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
-    if {[clock_gate_of [pin_net $inst CLK]] eq $gate} {
+  dict for {inst other} $register_gates {
+    if {$other eq $kind} {
       lappend members $inst
     }
   }
-  puts "$eco_label: clock group of [$reference getName]: [llength $members] registers under [$gate getName]"
+  puts "$eco_label: clock group of [$reference getName]: [llength $members] registers under gates of kind $kind"
   return $members
 }
 set clock_groups [dict create \
@@ -118,6 +137,8 @@ while {[gets $file line] >= 0} {
 close $file
 
 # patch cells and nets
+set input_buffer sky130_fd_sc_hd__buf_4
+set anchored [dict create]
 set bits [dict create]
 set port_of_bit [dict create]
 set new_cells {}
@@ -130,7 +151,26 @@ while {[gets $file line] >= 0} {
       lassign $words kind label bit direction
       dict set port_of_bit $bit $label
       if {$direction eq "input" && [dict exists $port_nets $label]} {
-        dict set bits $bit [dict get $port_nets $label]
+        # Each released net feeds the patch through one buffer of its own, placed by its driver,
+        # so that the driver sees one small load more and needs no larger size.
+        set released_net [dict get $port_nets $label]
+        set driver NULL
+        foreach iterm [$released_net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq "NULL"} {
+          error "$eco_label: the net of patch port $label has no driver"
+        }
+        set unit [expr {[string match cfg_* $label] || $label in {request cfg_ack} ? "u_cfg" : "u_carrier.u_lock"}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $input_buffer] [escaped "$unit.eco_input_$label"]]
+        set net [odb::dbNet_create $block [escaped "$unit.eco_input_$label"]]
+        [$buffer findITerm A] connect $released_net
+        [$buffer findITerm X] connect $net
+        lappend new_cells $buffer
+        dict set anchored $buffer $driver
+        dict set bits $bit $net
       } elseif {$direction eq "output" && [regexp {^rdata_new\[(\d+)\]$} $label -> index]} {
         set net [odb::dbNet_create $block [escaped "u_cfg.eco_lock_read_data\[$index\]"]]
         dict set bits $bit $net
@@ -182,6 +222,7 @@ close $file
 # Data pins now; a register's clock and reset pins once it has a place.
 set clock_port [dict create]
 foreach inst $new_cells {
+  if {[dict exists $anchored $inst]} continue
   foreach {pin bit} [dict get $cell_pins $inst] {
     if {[dict exists $bits $bit]} {
       [$inst findITerm $pin] connect [dict get $bits $bit]
@@ -242,8 +283,12 @@ set anchor [dict get $placed [register "u_carrier.error\[0\]"]]
 foreach inst $new_cells {
   dict set positions $inst $anchor
 }
+dict for {buffer driver} $anchored {
+  dict set positions $buffer [dict get $placed $driver]
+}
 for {set round 0} {$round < 200} {incr round} {
   foreach inst $new_cells {
+    if {[dict exists $anchored $inst]} continue
     set sx 0.0
     set sy 0.0
     set count 0
@@ -320,6 +365,13 @@ proc free_bin {x y area} {
 set far_bins 0
 foreach inst $new_cells {
   lassign [dict get $positions $inst] x y
+  # Registers stay at their averaged places, beside the leaves that will clock them, so that no
+  # leaf reaches out to the bins (lock trial 2: leaves grew from 60 x 40 um to 200 x 80 um).
+  if {[dict exists $anchored $inst] || $inst in $new_registers} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    continue
+  }
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   set target [free_bin $x $y $area]
@@ -392,9 +444,9 @@ proc nearest {inst candidates} {
   }
   return [lindex $best 1]
 }
-# A leaf takes at most four new sinks, so that its clock-pin slew stays near the released figure;
+# A leaf takes at most three new sinks, so that its clock-pin slew stays near the released figure;
 # the next register out then lends its leaf.
-set leaf_cap 4
+set leaf_cap 3
 set leaf_added [dict create]
 foreach inst $new_registers {
   set group [dict get $clock_port $inst]
@@ -424,8 +476,10 @@ foreach inst $new_registers {
   set reset_source {}
   foreach entry [lsort -integer -index 0 $ranked] {
     set other [lindex $entry 1]
+    # a reset synchronizer's own stages take the raw reset pin
+    if {[string match u_*reset* [$other getName]]} continue
     foreach pin {RESET_B SET_B} {
-      if {[$other findITerm $pin] ne "NULL"} {
+      if {[$other findITerm $pin] ne "NULL" && [llength [[pin_net $other $pin] getBTerms]] == 0} {
         set reset_source [list $other $pin]
         break
       }
@@ -621,7 +675,14 @@ estimate_parasitics -placement
 set delay_cells [get_lib_cells {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf4s*}]
 set_dont_use $delay_cells
 for {set pass 0} {$pass < 3} {incr pass} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # A later pass can meet a held load on a changed net (RSZ-3006); the passes then end there.
+  if {[catch {repair_design -slew_margin $slew_margin -cap_margin $cap_margin} message]} {
+    if {$pass == 0} {
+      error $message
+    }
+    puts "$eco_label: repair pass $pass stopped: $message"
+    break
+  }
   # pin swaps, clones and buffer removal would rewire released cells on the touched nets
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   unset_dont_use $delay_cells
@@ -654,7 +715,8 @@ unset_dont_use $delay_cells
 # Timing through the new cells, both corners. Placement and global-route estimates stand for every
 # net, the released ones too, which read optimistic against their extraction, so only paths through
 # the new cells are judged here; sign-off judges the rest on the routed extraction.
-set new_pins [get_pins -of_objects [get_cells [lmap inst $new_cells {$inst getName}]]]
+# by pattern, since a register's name holds brackets that a pattern would read as a set
+set new_pins [get_pins -of_objects [get_cells {u_carrier.u_lock.* u_cfg.eco_* u_cfg.lock_thr* u_cfg.cr_unlock*}]]
 proc report_new_paths {report label} {
   global new_pins eco_label
   set file [open $report w]
