@@ -170,9 +170,13 @@ lock database existed, so nothing here was timed after routing.
        in ``carrier_lock`` (``04-rtl.patch``), and the plan's equations, the
        model and the bench say so. ``lock_eco.tcl`` now repairs setup and
        hold on the changed nets and reports the paths through the new cells
-       before routing, but it has not run in that form (see L8 to L11). The
-       patch's cells are placed as in trial 1, so keeping them closer to the
-       error registers is open.
+       before routing. Keeping the patch beside the error registers proved
+       wrong on lock trial 2: the rows there had no routing left, and the
+       global route detoured the new nets (-18.398 ns on its estimates). The
+       combinational cells now go to the nearest bins under a third full,
+       and the new paths meet setup by 3.419 ns and hold by 0.252 ns on
+       global-route estimates (``runs/lock-trial-2.rst``). Sign-off's slack
+       on a routed lock database is open.
      - sign-off's slack on the ECO database; STA of the pre-route database
        in both modes at ss and ff; the bench's ``half_level`` places a write
        of 1 to CR_UNLOCK on the edge of a fall, which the model without the
@@ -262,9 +266,11 @@ lock database existed, so nothing here was timed after routing.
        129.7 ps on 1.0.1, and every released flop on that leaf is clocked
        later.
      - medium
-     - Fixed in ``lock_eco.tcl``, not yet run: a leaf takes at most four
-       new sinks, the next register out lends its leaf to the rest, and the
-       log lists each touched leaf with its count.
+     - Fixed in ``lock_eco.tcl``: a leaf takes at most three new sinks,
+       the next register out lends its leaf to the rest, the lock registers
+       may take the leaves of any free gate, and the log lists each touched
+       leaf with its count. On lock trial 2, 16 leaves took 1 to 3 sinks each.
+       Clock-pin slew on a routed lock database is not yet measured.
      - the pre-route report; sign-off's ``clocks`` and
        ``flow/check_clocks.tcl`` at tt on the lock database
    * - L9
@@ -276,7 +282,7 @@ lock database existed, so nothing here was timed after routing.
        (margin 0.05 ns) and the pre-route report of the new paths rest on
        the optimistic figure, as trial 1's -1.920 ns did.
      - medium
-     - Partly fixed in ``lock_eco.tcl``, not yet run: only paths through the
+     - Partly fixed in ``lock_eco.tcl``, run on lock trial 2: only paths through the
        new cells are reported, on placement estimates after repair and again
        on global-route estimates after the incremental global route. The
        repair itself still rests on placement estimates.

@@ -52,7 +52,9 @@ has:
 final netlist to, and ``rtl`` holds it to the patched RTL. ``make lock_patch`` synthesizes
 ``lock_patch.sv`` with the same library, cell restrictions and area script, takes LOCK_THR's
 reset value from the reference's register types, and lists the patch's cells for the ECO script
-(``eco/lock/patch_cells.py``). The new registers take the reference's names, and the synthesis
+(``eco/lock/patch_cells.py``). The patch takes Yosys's default adders in place of Kogge-Stone,
+because the registered abs(Ec) leaves the sum most of a cycle and the 66 cells saved ease the
+routing around the patch. The new registers take the reference's names, and the synthesis
 merged ``error_valid`` into ``out_valid``, its equal, so the patch reads ``out_valid``.
 
 ============================= ============ =========================================
@@ -71,21 +73,32 @@ Placement, clock and scan
 =========================
 
 ``eco/lock/lock_eco.tcl`` works on 1.0.1's routed database with its extracted parasitics. It
-takes out the fill, adds the patch's cells, and puts each one at the mean place of the cells it
-shares a net with, repeated until the places settle, so the lock logic lands beside the error
-registers and the register-file logic beside ``cfg_rdata``. The
-legalizer then moves only new cells into free sites, every released cell being locked.
+takes out the fill and adds the patch's cells. Each released net that the patch reads feeds it
+through a ``buf_4`` of its own, placed beside the net's driver, so the driver sees one small load
+more and keeps its size. Every other new cell first goes to the mean place of the cells it shares
+a net with, repeated until the places settle, which puts the lock logic beside the error
+registers and the register-file logic beside ``cfg_rdata``.
 
-A new register takes its clock from the nearest register of the group it joins, which is the
-group behind the same clock gate as a named register of 1.0.1: ``u_carrier.error[0]`` for the
-lock average and ``lock_prev``, ``u_cfg.sticky[0]`` for CR_UNLOCK, and ``u_cfg.latency[0]`` for
-LOCK_THR, whose gate opens only for register writes. So each new register hangs on an existing
-leaf of its own tree, and the gates and the trunk are not touched. A leaf takes at most four new
-sinks, so that its clock-pin slew stays near the released figure, and the next register out lends
-its leaf to the rest. Its reset and scan enable come from the same neighbour.
+Those places lie in rows that are already about 60% full, whose routing has no tracks to spare.
+On lock trial 2 the patch left there gave the incremental global route 820 gcells of overflow,
+and nets of 100 um detoured by up to a millimetre (``runs/lock-trial-2.rst``). So each
+combinational cell of the patch then goes to the 20 um bin nearest its averaged place that stays
+under a third full, counting the row area and the cells already placed. In practice the lock
+logic settles in the empty rows along the top of the middle section. The registers stay at their
+averaged places, beside the clock leaves that will drive them. The legalizer then moves only new
+cells into free sites, every released cell being locked.
 
-The patch has 486 cells, and its 45 new registers are all in clk_core. The scan check holds chains 1 to 7 within one register
-of each other, so every chain takes its share (six or seven) of them, the nearest first. Each
+A new register takes its clock and scan enable from the nearest register of the group it joins.
+The lock average and CR_UNLOCK join the registers behind any free gate (a clock gate whose
+enable is tied high), since every such gate clocks alike; LOCK_THR joins those behind
+``u_cfg.u_gate``, whose gate opens only for register writes. So each new register hangs on an
+existing leaf, and the gates and the trunk are not touched. A leaf takes at most three new sinks,
+so that its load and clock-pin slew stay near the released figures, and the next register out
+lends its leaf to the rest. The reset comes from the nearest register of the group that has one,
+never from a reset synchronizer's own stages.
+
+The patch has 420 cells and 51 input buffers, and its 45 new registers are all in clk_core. The
+scan check holds chains 1 to 7 within one register of each other, so every chain takes its share (six or seven) of them, the nearest first. Each
 chain takes its share as one run after its own register nearest to them, which is never a
 synchronizer's first stage nor the chain's last register. Chains 1 to 3 lie in the west half, so
 their runs start and end with a long scan hop, which repair buffers. The new chain list goes to
@@ -101,9 +114,13 @@ setup, then hold. Setup repair may not swap pins, clone gates or remove buffers,
 those would rewire a released cell on a changed net, and delay cells are kept out of slew and
 setup repair, which otherwise takes them as its smallest buffers. A released cell that repair
 sizes goes back to its routed master and is held, and repair runs again, since a larger cell
-could not stay where it is routed. The worst setup and hold slack and the worst paths through
-the new cells at ss and ff go to ``build/lock/eco/pre_route_timing.txt``. The changed nets lose their wires
-and get new guides from an incremental global route.
+could not stay where it is routed. A later pass that meets such a held load on a changed net
+(RSZ-3006) ends the passes. The script stops before routing if the cells added leave less than 40
+cells for antenna diodes under the goal. The changed nets lose their wires and get new guides from
+an incremental global route. The worst setup and hold slack through the new cells, with their
+worst paths, go to ``placed_timing.txt`` on placement estimates and to ``pre_route_timing.txt`` on
+global-route estimates. Both estimates stand for every net, so the released paths read
+optimistic there and only the new paths are judged.
 
 ``eco/lock/lock_route.tcl`` routes them in a session of its own. When the detailed router stops
 on a pin without an access point (DRT-1231), the session ends, and the next one starts again from
