@@ -123,19 +123,26 @@ run shared the machine with the lock ECO's trials, so its stage times
 
 **Release 1.1**, the carrier lock indicator, is being made as an ECO on
 1.0.1's routed database (`doc/eco_lock.rst`, `eco/lock`,
-`signoff/conch_demod_lock.toml`). Its specification, model, bench and RTL
-are patches applied to a copy (`make lock_src`). On the patched copy,
-sign-off's lock, design, bench (16 of 16), coverage (100% line and branch)
-and mutants pass, and CI runs them. The model and bench follow the
-registered abs(Ec) of review finding L1, and the interface gives the carrier
-level at which LOCK_THR's reset value holds and how it scales (L2). The ECO
-script has run on a copy of closing-9's final database, which 1.0.1
-rebuilds bit for bit: `equiv` passed on its netlist before routing. Its
-route, sign-off and project checks, the hand-off views of 1.1 and the
-release are open; 1.1 is not signed off. `signoff/pending` lists the two
-known misses of 1.1: setup at -1.920 ns on the lock average's update path
-(lock trial 1, placement estimates, review finding L1) and no routed
-database yet (`runs/lock-trial-1.rst`).
+`signoff/conch_demod_lock.toml`); it is not signed off. Its specification,
+model, bench and RTL are patches applied to a copy (`make lock_src`). The
+RTL registers abs(Ec) for one cycle before the lock average (review
+finding L1), and the interface gives the carrier level and the lowest
+Es/N0 (11 dB) at which LOCK_THR's reset value holds, and how to scale it
+(L2, L7). On the patched copy, sign-off's lock, design, bench (16 of 16
+items in 12 runs), coverage (100% line and branch) and mutants (28 of 30,
+20 of 20 control, no survivor in the new logic) pass, and CI runs them.
+A second review of the change found L7 to L17 (`doc/design_review.rst`);
+L15 (`make -n signoff` is not a dry run, since `flow/Makefile` is frozen)
+stays open. Lock trial 2, on the detailed-route database of this
+session's rebuild of 1.0.1, found the first placement beside the error
+registers unroutable (global-route estimates -18.4 ns on the new paths);
+the patch now goes to the nearest bins under a third full, with buffered
+inputs and the leaves of any free clock gate, and its new paths read
++3.419 ns setup and +0.252 ns hold on global-route estimates
+(`runs/lock-trial-2.rst`). The ECO's run of record on 1.0.1's final
+database, its route, sign-off, project checks and views, and the release
+are open. `signoff/pending` lists the two open items of 1.1: setup and
+routing, both unmeasured on a routed lock database.
 
 Closed since signoff-2, the last sign-off before closing-2 to closing-9:
 
@@ -234,7 +241,7 @@ match the floorplan, and `signoff run --early` on the placed database.
 ## Building
 
 ```
-make signoff             # every stage from this checkout to GDS, sign-off, views and every project check
+make signoff             # every stage of 1.0.1 from this checkout to GDS, its sign-off, views and project checks, then the same for 1.1's ECO
 make synth               # build/synth/conch_demod.v
 make floorplan           # build/floorplan/conch_demod.odb
 make place               # scan stitched, ports buffered, repaired
