@@ -131,6 +131,14 @@ the router leaves after its iterations take the wires off every net that their m
 those nets are routed again, at most twice. Antennas get rounds of their own, then fill, and the
 placement check holds legality.
 
+Placement estimates read the patch's slews short of what the route gives. On lock trial 2 the
+routed database's own extraction found 32 patch nets over the slew limit. So ``make lock_repair``
+extracts the routed lock database (``flow/extract.tcl``) and runs ``eco/lock/lock_repair.tcl``
+on it: one pass of slew, setup and hold repair with only the ECO's signal nets open, a released
+driver that repair sizes sent back and held, and a second slew pass that buffers its net instead.
+The changed nets are routed again by ``lock_route.tcl`` as before, and
+``build/lock/repair/conch_demod.odb`` is the ECO's final database.
+
 Frozen and goals
 ================
 

@@ -8,7 +8,7 @@ patience = 4
 
 [files]
 synth = "build/lock/synth/conch_demod.v"
-odb = "build/lock/eco/conch_demod.odb"
+odb = "build/lock/repair/conch_demod.odb"
 gds = "build/lock/gds/conch_demod.gds"
 
 # The layout reads run-time copies of the SRAM LEFs with a gate area on each input, which the

@@ -23,11 +23,13 @@ LOCK_REFERENCE := $(LOCK)/synth/$(TOP).v
 LOCK_PATCH := $(LOCK)/patch/cells.txt
 LOCK_RELEASED := $(LOCK)/released
 LOCK_ECO := $(LOCK)/eco
-LOCK_DB := $(LOCK_ECO)/$(TOP).odb
+LOCK_ROUTED := $(LOCK_ECO)/$(TOP).odb
+LOCK_REPAIR := $(LOCK)/repair
+LOCK_DB := $(LOCK_REPAIR)/$(TOP).odb
 LOCK_GDS := $(LOCK)/gds/$(TOP).gds
 
 # the patched RTL with the released synthesis, which equivalence holds the ECO to
-.PHONY: lock_synth lock_patch lock_extract lock_eco lock_gds
+.PHONY: lock_synth lock_patch lock_extract lock_eco lock_repair lock_gds
 lock_synth: lib lock_src
 	@mkdir -p $(LOCK)/synth
 	@cd $(ROOT) && files="$$($(LOCK_RTL_FILES))" && test -n "$$files" && \
@@ -55,7 +57,7 @@ lock_extract: trim
 
 lock_eco: lock_patch lock_extract
 	@mkdir -p $(LOCK_ECO)
-	@cd $(ROOT) && $(STAMP) $(LOCK_ECO) $(LOCK_DB) $(LOCK_ECO)/eco.log \
+	@cd $(ROOT) && $(STAMP) $(LOCK_ECO) $(LOCK_ROUTED) $(LOCK_ECO)/eco.log \
 	  $(TRIM_DB) $(LOCK_RELEASED)/ss.spef $(LOCK_RELEASED)/ff.spef $(LOCK_PATCH) $(LOCK_REFERENCE) $(BUILD)/place/scan_chains.txt \
 	  $(SDC) eco/lock/lock_eco.tcl eco/lock/lock_route.tcl signoff/conch_demod_lock.toml flow/eco_common.tcl flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl \
 	  $(SRAM_LIBS) $(CELL_LIBS) -- \
@@ -72,11 +74,32 @@ lock_eco: lock_patch lock_extract
 	    [ $$status -eq 3 ] || exit $$status; \
 	  done; exit 1'
 
-lock_gds: lock_eco
+# the patch's nets repaired on the routed database's own extraction, and routed again
+lock_repair: lock_eco
+	@mkdir -p $(LOCK_REPAIR)/extracted
+	@cd $(ROOT) && $(STAMP) $(LOCK_REPAIR) $(LOCK_DB) $(LOCK_REPAIR)/repair.log \
+	  $(LOCK_ROUTED) $(LOCK_ECO)/new_cells.txt $(SDC) eco/lock/lock_repair.tcl eco/lock/lock_route.tcl flow/extract.tcl \
+	  flow/eco_common.tcl flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  sh -c 'rm -f $(LOCK_REPAIR)/blocked.txt && \
+	    env STAGE_DIR=$(LOCK_REPAIR)/extracted ROUTED_DB=$(LOCK_ROUTED) \
+	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/extract.tcl || exit 1; \
+	    env STAGE_DIR=$(LOCK_REPAIR) ROUTED_DB=$(LOCK_ROUTED) SPEF_SS=$(LOCK_REPAIR)/extracted/ss.spef \
+	    SPEF_FF=$(LOCK_REPAIR)/extracted/ff.spef SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" THREADS=$(ROUTE_THREADS) \
+	    NEW_CELLS_IN=$(LOCK_ECO)/new_cells.txt NEW_CELLS_OUT=$(LOCK_REPAIR)/new_cells.txt QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/lock/lock_repair.tcl || exit 1; \
+	  for session in 1 2 3 4; do \
+	    env STAGE_DIR=$(LOCK_REPAIR) PRE_ROUTE_DB=$(LOCK_REPAIR)/pre_route.odb BLOCKED=$(LOCK_REPAIR)/blocked.txt \
+	      THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
+	      $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/lock/lock_route.tcl; status=$$?; \
+	    echo "lock repair route session $$session: exit $$status"; \
+	    [ $$status -eq 3 ] || exit $$status; \
+	  done; exit 1'
+
+lock_gds: lock_repair
 	@mkdir -p $(LOCK)/gds
 	@cd $(ROOT) && $(STAMP) $(LOCK)/gds $(LOCK_GDS) $(LOCK)/gds/gds.log \
 	  $(LOCK_DB) flow/gds.py $(SRAM_LEFS) $(SRAM_GDS) -- \
-	  klayout -zz -rd def_file=$(LOCK_ECO)/$(TOP).def -rd gds_file=$(LOCK_GDS) -rd top_name=$(TOP) \
+	  klayout -zz -rd def_file=$(LOCK_REPAIR)/$(TOP).def -rd gds_file=$(LOCK_GDS) -rd top_name=$(TOP) \
 	  -rd sram_lefs="$(SRAM_LEFS)" -rd sram_gds="$(SRAM_GDS)" -r flow/gds.py
 
 # the project's own checks on the ECO's database, as flow/Makefile's checks on 1.0.1's
@@ -89,7 +112,7 @@ lock_checks: lock_gds
 	  for step in scan_chains scan_shift fourstate clocks_ss clocks_tt clocks_ff area views; do \
 	    case $$step in \
 	      scan_chains) $(MAKE) -s -f flow/Makefile check_scan DB=$(LOCK_DB) REPORT=$(LOCK_CHECKS)/scan_chains.txt ;; \
-	      scan_shift) tests/scan/run.sh $(LOCK_ECO)/$(TOP).v $(LOCK_ECO)/scan_chains.txt $(LOCK_CHECKS)/scan_shift ;; \
+	      scan_shift) tests/scan/run.sh $(LOCK_REPAIR)/$(TOP).v $(LOCK_ECO)/scan_chains.txt $(LOCK_CHECKS)/scan_shift ;; \
 	      fourstate) SOURCE_ROOT=$(LOCK_SRC) tests/fourstate/run.sh $(LOCK_CHECKS)/fourstate ;; \
 	      clocks_*) corner=$${step#clocks_}; \
 	        env DB=$(LOCK_DB) CORNER=$$corner REPORT=$(LOCK_CHECKS)/$$step.txt SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
@@ -128,7 +151,7 @@ lock_views: lock_gds
 	    done'
 
 lock_check_views: lock_views
-	@cd $(ROOT) && $(PYTHON_EXE) flow/check_views.py --top $(TOP) --views $(LOCK_VIEWS) --def $(LOCK_ECO)/$(TOP).def \
+	@cd $(ROOT) && $(PYTHON_EXE) flow/check_views.py --top $(TOP) --views $(LOCK_VIEWS) --def $(LOCK_REPAIR)/$(TOP).def \
 	  --corners $(VIEW_CORNERS) --sdc func=$(SDC) shift=$(SHIFT_SDC) --sram-gds $(SRAM_GDS)
 
 # sign-off of 1.1 with the locked limits, then its project checks

@@ -764,5 +764,13 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_new_paths $out/pre_route_timing.txt "global-route estimates"
 
+set file [open $out/new_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    puts $file [$inst getName]
+  }
+}
+close $file
+
 # routed by eco/lock/lock_route.tcl in sessions of its own
 write_db $out/pre_route.odb
