@@ -56,10 +56,33 @@ was from 40 x 82 um to 153 x 90 um (``clk_core_free_29_net_leaf_6_net``).
 Route
 =====
 
-Not yet written.
+``lock_route.tcl`` ran in one session (no DRT-1231): the detailed route's violations fell from
+1,460 after its first pass to 0, and the antenna check found 11 nets, which one round of diodes
+and a second route cleared. The total wire length went from 1,993 mm to 2,135 mm, since every
+released net that gains a pin (clock leaves, resets, scan enables, the scan hops) is routed again
+whole. On the routed database's own extraction (``flow/extract.tcl``, the project's STA, func):
+
+============================================ ================ ================
+                                             start database   routed trial
+============================================ ================ ================
+worst setup slack, ss, whole block           +0.317 ns        +0.313 ns
+worst setup slack, ss, new paths             --               +3.584 ns
+worst hold slack, ff, whole block            +0.070 ns        +0.052 ns
+worst hold slack, ff, new paths              --               +0.206 ns
+pins over the slew limit, ss                 102              211 (74 on the patch)
+============================================ ================ ================
+
+The start database is 1.0.1's detailed route, before the ECO, slew and trim stages that bring
+its 102 slew misses to none. The patch added 74 pins of its own, on 32 nets, because its repair
+ran on placement estimates. That led to the repair stage on the routed extraction
+(``eco/lock/lock_repair.tcl``): its first pass resized 31 drivers and sent three released ones
+back (``u_carrier.error[2]``, ``u_bridge.cfg_wdata[8]`` and the scan hop's
+``u_cfg.offsets[35]``), and its second pass buffered those three nets; 4 cells added and 154
+nets given new guides. Its route was still running when this record was written.
 
 Not checked
 ===========
 
-Extraction, sign-off and the project checks of a routed lock database; the figures above are
-estimates on a database that lacks 1.0.1's last three stages.
+Sign-off and the project checks of a routed lock database, and the frozen and goals figures,
+since the trial did not start from 1.0.1's final database. The hold figure of the whole block
+fell by 18 ps; the path was not read.

@@ -257,7 +257,7 @@ make check_views         # every view read back against the netlist, the DEF and
 make checks              # the project's own checks on the final database
 make integration_report  # the figures that doc/integration.rst quotes, after sign-off
 make lock_src            # release 1.1: the patched sources in build/lock/src
-make lock_signoff        # release 1.1: reference synthesis, netlist patch, ECO on 1.0.1's database, route, GDS, sign-off and project checks
+make lock_signoff        # release 1.1: reference synthesis, netlist patch, ECO on 1.0.1's database, route, repair on its extraction and route again, GDS, sign-off and project checks
 ```
 
 The root `Makefile` pins the thread counts (`THREADS=8`,
