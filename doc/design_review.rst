@@ -284,8 +284,11 @@ lock database existed, so nothing here was timed after routing.
      - medium
      - Partly fixed in ``lock_eco.tcl``, run on lock trial 2: only paths through the
        new cells are reported, on placement estimates after repair and again
-       on global-route estimates after the incremental global route. The
-       repair itself still rests on placement estimates.
+       on global-route estimates after the incremental global route. Since
+       the repair on placement estimates left 32 patch nets over the slew
+       limit on lock trial 2's routed extraction, ``lock_repair.tcl`` now
+       repairs the ECO's nets again on that extraction and routes them
+       again (``runs/lock-trial-2.rst``).
      - the next trial's pre-route report against sign-off's slack on the
        routed lock database
    * - L10
