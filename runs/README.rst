@@ -421,7 +421,7 @@ reached. Each run's record is beside this table.
      - ``release-1.0.1.rst``
    * - lock-trial-2
      - 9a147d1 to this record's commit, on the detailed-route database of 1.0.1's rebuild
-     - lock ECO placed in bins and routed (0 violations, 0 antennas); repair on its extraction, then a second route
+     - lock ECO placed in bins and routed (0 violations, 0 antennas), repaired on its extraction and routed again; 9 patch pins over the slew limit left
      - +0.313 whole block, +3.584 new paths (own extraction, before the repair)
      - --
      - +0.052 whole block, +0.206 new paths (own extraction, before the repair)

@@ -58,9 +58,8 @@ Route
 
 ``lock_route.tcl`` ran in one session (no DRT-1231): the detailed route's violations fell from
 1,460 after its first pass to 0, and the antenna check found 11 nets, which one round of diodes
-and a second route cleared. The total wire length went from 1,993 mm to 2,135 mm, since every
-released net that gains a pin (clock leaves, resets, scan enables, the scan hops) is routed again
-whole. On the routed database's own extraction (``flow/extract.tcl``, the project's STA, func):
+and a second route cleared. On the routed database's own extraction (``flow/extract.tcl``, the
+project's STA, func):
 
 ============================================ ================ ================
                                              start database   routed trial
@@ -78,7 +77,22 @@ ran on placement estimates. That led to the repair stage on the routed extractio
 (``eco/lock/lock_repair.tcl``): its first pass resized 31 drivers and sent three released ones
 back (``u_carrier.error[2]``, ``u_bridge.cfg_wdata[8]`` and the scan hop's
 ``u_cfg.offsets[35]``), and its second pass buffered those three nets; 4 cells added and 154
-nets given new guides. Its route was still running when this record was written.
+nets given new guides. Its route reached 0 violations, one antenna net took a diode and a
+second route, and on the new extraction:
+
+============================================ ================ ================
+                                             routed trial     after repair
+============================================ ================ ================
+worst setup slack, ss, whole block           +0.313 ns        +0.313 ns
+worst setup slack, ss, new paths             +3.584 ns        +3.734 ns
+worst hold slack, ff, whole block            +0.052 ns        +0.052 ns
+worst hold slack, ff, new paths              +0.206 ns        +0.204 ns
+patch pins over the slew limit, ss           74               9
+============================================ ================ ================
+
+The nine pins lie on three nets of the patch (``u_lock._115_`` at 0.78 ns, ``update_q`` at
+0.55 ns and ``average[14]`` at 0.51 ns), which one round of repair on the extraction did not
+bring under. A second round, or a look at why repair left ``_115_``, is the next step.
 
 Not checked
 ===========
