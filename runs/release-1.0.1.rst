@@ -162,3 +162,25 @@ run alone remains the best figure for a ``make signoff`` from empty.
 and configuration of f8ff63e, the clock check of e019b03), gave SIGNOFF PASS: 30 checks passed,
 the record check among them (18 of 18 figures); frozen, rebuilt, levels and faults not
 applicable. Release 1.0.1 is declared on it.
+
+Second rebuild from empty
+=========================
+
+The build folder was empty again at the start of the next working session, so ``make gds`` ran
+from empty at commit 85ff4d1, whose flow is f8ff63e's, alone on the machine but for the lock
+trials at 2 to 3 threads. Its stage times: synthesis 116 s, floorplan 8 s, placement 1,266 s,
+clock tree 309 s, global route 2,158 s, detailed route 3,257 s, ECO stage 7,668 s, slew ECO
+4,922 s, trim ECO 2,037 s and GDS 60 s. Every checksum of the table above came out the same:
+
+========================================= ==================================== =========
+File                                      MD5                                  Same
+========================================= ==================================== =========
+``build/synth/conch_demod.v``             e0291c6359ba2622f76218eb61045c6c     yes
+``build/final/conch_demod.odb``           691693256856671520775db80179830b     yes
+``build/eco/conch_demod.def``             7ff8d6cb4a91d95bbcab1372974f6215     yes
+``build/trim/conch_demod.def``            ae5ed1712d8fad833f53bfcfd729164f     yes
+``build/trim/conch_demod.v``              4fe3482df815fa78a8d88a0f4230f4ab     yes
+``build/gds/conch_demod.gds``             362d526895863a8f7414fbd9419f24f3     yes
+========================================= ==================================== =========
+
+Sign-off and the project checks were not run again on this build.
