@@ -429,3 +429,13 @@ reached. Each run's record is beside this table.
      - 0 (router)
      - --
      - ``lock-trial-2.rst``
+   * - lock-record-1
+     - 87c06df, make lock_gds and lock_signoff on 1.0.1's final database
+     - ECO routed, repaired and routed again to 0 violations; sign-off stopped after routing: the input buffers shared their nets' names
+     - met (slack check passed)
+     - --
+     - met (slack check passed)
+     - --
+     - 0 (routing check passed)
+     - --
+     - ``lock-record-1.rst``

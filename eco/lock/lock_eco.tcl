@@ -164,7 +164,7 @@ while {[gets $file line] >= 0} {
           error "$eco_label: the net of patch port $label has no driver"
         }
         set unit [expr {[string match cfg_* $label] || $label in {request cfg_ack} ? "u_cfg" : "u_carrier.u_lock"}]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $input_buffer] [escaped "$unit.eco_input_$label"]]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $input_buffer] [escaped "$unit.eco_input_buffer_$label"]]
         set net [odb::dbNet_create $block [escaped "$unit.eco_input_$label"]]
         [$buffer findITerm A] connect $released_net
         [$buffer findITerm X] connect $net

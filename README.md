@@ -139,10 +139,15 @@ registers unroutable (global-route estimates -18.4 ns on the new paths);
 the patch now goes to the nearest bins under a third full, with buffered
 inputs and the leaves of any free clock gate, and its new paths read
 +3.419 ns setup and +0.252 ns hold on global-route estimates
-(`runs/lock-trial-2.rst`). The ECO's run of record on 1.0.1's final
-database, its route, sign-off, project checks and views, and the release
-are open. `signoff/pending` lists the two open items of 1.1: setup and
-routing, both unmeasured on a routed lock database.
+(`runs/lock-trial-2.rst`). A repair stage on the routed database's own
+extraction followed (`make lock_repair`). The first run of record on
+1.0.1's final database (`runs/lock-record-1.rst`) routed clean, and its
+sign-off passed setup, hold, routing, antennas, clocks, bench and
+coverage, but the input buffers shared their nets' names, which stopped
+every check that reads the netlist; one slew pin at 0.5138 ns also
+missed. The names are fixed and the rerun had not finished when this was
+written. `signoff/pending` lists every open item of 1.1; the project
+checks, the views of 1.1 and the release are open.
 
 Closed since signoff-2, the last sign-off before closing-2 to closing-9:
 
