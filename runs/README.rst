@@ -439,3 +439,13 @@ reached. Each run's record is beside this table.
      - 0 (routing check passed)
      - --
      - ``lock-record-1.rst``
+   * - release-1.0.1-rebuild
+     - 85ff4d1 (flow of f8ff63e), make gds from an empty build folder
+     - GDS; every checksum equal to release-1.0.1's (sign-off not rerun)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``release-1.0.1.rst``
