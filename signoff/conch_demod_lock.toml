@@ -100,11 +100,25 @@ keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_carrier.u_lock.*", "u_cfg.lock_thr*", "u_cfg.cr_unlock*"]
 reason = "the 45 new registers hang on existing leaves of the clock tree"
 
-# the ECO's size, derived in doc/eco_lock.rst
+# The ECO's size, derived in doc/eco_lock.rst: the patch's cells, its input buffers and room for
+# repair and antenna diodes; no released cell removed, resized or moved; each added cell's own
+# net plus at most 300 released nets routed again.
 [[goal]]
 figure = "cells_added"
 max = 700
 
 [[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 1000

@@ -1,6 +1,6 @@
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/design.json b/design.json
---- a/design.json	2026-12-22 17:59:13.020888855 +0000
-+++ b/design.json	2026-12-22 17:59:13.029472363 +0000
+--- a/design.json	2026-12-23 00:30:36.658946063 +0000
++++ b/design.json	2026-12-23 00:30:36.665063045 +0000
 @@ -39,11 +39,11 @@
      "seconds": null,
      "plusargs": [
@@ -18,8 +18,8 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/design.json b/design.json
        "+test=ceiling",
        "+test=rate_step +also=pause",
 diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/conch_demod_tb.sv
---- a/tb/conch_demod_tb.sv	2026-12-22 17:59:13.014633153 +0000
-+++ b/tb/conch_demod_tb.sv	2026-12-22 17:59:13.024754515 +0000
+--- a/tb/conch_demod_tb.sv	2026-12-23 00:30:36.655604616 +0000
++++ b/tb/conch_demod_tb.sv	2026-12-23 00:30:36.661745092 +0000
 @@ -1,5 +1,9 @@
  `timescale 1ns/1ps
  
@@ -689,3 +689,41 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tb/conch_demod_tb.sv b/tb/
        else
          fail($sformatf("unknown test %s after +also", test_name));
      end
+diff -ruN '--exclude=__pycache__' '--exclude=cases' a/tests/fourstate/conch_demod_fourstate_tb.sv b/tests/fourstate/conch_demod_fourstate_tb.sv
+--- a/tests/fourstate/conch_demod_fourstate_tb.sv	2026-12-23 00:30:36.658263032 +0000
++++ b/tests/fourstate/conch_demod_fourstate_tb.sv	2026-12-23 00:30:36.664344457 +0000
+@@ -21,6 +21,7 @@
+   localparam logic [7:0] ADDR_TR_WORD = 8'h18;
+   localparam logic [7:0] ADDR_CR_INTEG = 8'h19;
+   localparam logic [7:0] ADDR_PAD = 8'h1A;
++  localparam logic [7:0] ADDR_LOCK_THR = 8'h15;
+ 
+   // clocks
+   logic clk_core = 1'b0;
+@@ -413,7 +414,8 @@
+     rst_reg_n = 1'b1;
+ 
+     // an access raised in the first clk_reg cycle after the release
+-    reg_expect(ADDR_ID, 16'hCD01);
++    reg_expect(ADDR_ID, 16'hCD02);
++    reg_expect(ADDR_LOCK_THR, 16'h00A8);
+ 
+     step = "settings";
+     for (int i = 0; i < setting_count; i++)
+@@ -447,6 +449,7 @@
+     if (rdata !== 16'h0000)
+       fail($sformatf("held read of OFFSET[0] returned %h, expected the reset value 0000", rdata));
+     reg_expect(ADDR_LATENCY, 16'h0100);
++    reg_expect(ADDR_LOCK_THR, 16'h00A8);
+     wait_for_symbols(SYMBOLS_WANTED);
+     @(negedge clk_reg);
+     reg_read_known(ADDR_STATUS);
+@@ -467,7 +470,7 @@
+     #3;
+     reg_held = 1'b0;
+     rst_reg_n = 1'b1;
+-    reg_expect(ADDR_ID, 16'hCD01);
++    reg_expect(ADDR_ID, 16'hCD02);
+     reg_read_known(ADDR_CR_FREQ);
+     reg_read_known(ADDR_CR_INTEG);
+     reg_read_known(ADDR_TR_WORD);

@@ -113,7 +113,7 @@ lock_checks: lock_gds
 	    case $$step in \
 	      scan_chains) $(MAKE) -s -f flow/Makefile check_scan DB=$(LOCK_DB) REPORT=$(LOCK_CHECKS)/scan_chains.txt ;; \
 	      scan_shift) tests/scan/run.sh $(LOCK_REPAIR)/$(TOP).v $(LOCK_ECO)/scan_chains.txt $(LOCK_CHECKS)/scan_shift ;; \
-	      fourstate) SOURCE_ROOT=$(LOCK_SRC) tests/fourstate/run.sh $(LOCK_CHECKS)/fourstate ;; \
+	      fourstate) $(LOCK_SRC)/tests/fourstate/run.sh $(LOCK_CHECKS)/fourstate ;; \
 	      clocks_*) corner=$${step#clocks_}; \
 	        env DB=$(LOCK_DB) CORNER=$$corner REPORT=$(LOCK_CHECKS)/$$step.txt SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" \
 	          SPEF=$$(ls $(LOCK_SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -1) \

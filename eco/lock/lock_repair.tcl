@@ -88,6 +88,41 @@ if {[catch {repair_design -slew_margin $slew_margin -cap_margin $cap_margin} mes
 unset_dont_use $delay_cells
 revert_resized
 
+# Third pass. repair_design leaves a net over the margin where the slow edge comes from its
+# driver's input slew rather than its load: on lock record 1, u_cfg.eco_lock_75 (o21ai_4, its
+# largest size) had 0.41 ns on A2 and drove 0.042 pF of wire to u_cfg.cfg_rdata[5] at 0.517 ns
+# on this stage's extraction, and sign-off measured 0.514 ns against 0.5 ns. Each patch net still
+# over the margin gets a buffer beside its driver that takes every load, so that the driver sees
+# only the buffer's input; buf_8, as beside a driver at its largest size in 1.0's slew stage.
+# Released nets are held and are left as they are.
+set slew_buffer sky130_fd_sc_hd__buf_8
+set target_share [expr {1.0 - $slew_margin / 100.0}]
+set slew_buffers 0
+foreach entry [slew_report_nets $out/slew_after_repair.txt $target_share] {
+  lassign $entry net_name slew limit
+  set net [get_nets $net_name]
+  set dnet [sta::sta_to_db_net $net]
+  if {[$dnet isDoNotTouch] || [$dnet isSpecial]} continue
+  set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  if {[llength $drivers] != 1 || [llength $loads] == 0 || [llength [$dnet getBTerms]] > 0} {
+    error "$eco_label: patch net $net_name ([format %.3f $slew] ns) has no single driving cell"
+  }
+  set dinst [sta::sta_to_db_inst [[lindex $drivers 0] instance]]
+  set box [$dinst getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu)}]]
+  insert_buffer -buffer_cell $slew_buffer -net $net -load_pins $loads -location $location \
+    -buffer_name eco_lock_slew -net_name eco_lock_slew_net
+  set buffer_pin [lindex [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction==output"] 0]
+  set buffer [sta::sta_to_db_inst [$buffer_pin instance]]
+  if {$buffer eq $dinst || [[$buffer getMaster] getName] ne $slew_buffer} {
+    error "$eco_label: no new buffer drives [get_full_name [lindex $loads 0]] after insert_buffer on $net_name"
+  }
+  puts "$eco_label: $net_name [format %.3f $slew] ns (limit $limit): [$buffer getName] beside [$dinst getName] ([[$dinst getMaster] getName]), [llength $loads] loads"
+  incr slew_buffers
+}
+puts "$eco_label: third pass, $slew_buffers buffers beside drivers"
+
 foreach inst $held_cells {
   $inst setDoNotTouch 0
 }
