@@ -136,8 +136,14 @@ routed database's own extraction found 32 patch nets over the slew limit. So ``m
 extracts the routed lock database (``flow/extract.tcl``) and runs ``eco/lock/lock_repair.tcl``
 on it: one pass of slew, setup and hold repair with only the ECO's signal nets open, a released
 driver that repair sizes sent back and held, and a second slew pass that buffers its net instead.
-The changed nets are routed again by ``lock_route.tcl`` as before, and
-``build/lock/repair/conch_demod.odb`` is the ECO's final database.
+``repair_design`` leaves a net over the margin where the slow edge comes from its driver's input
+slew rather than from its load: on lock rerun 2 the read-data mux ``u_cfg.eco_lock_75``, an
+``o21ai_4`` with 0.41 ns on one input, drove 0.042 pF into ``cfg_rdata[5]`` at 0.517 ns on the
+stage's own extraction and 0.514 ns on sign-off's. A third pass therefore gives each patch net
+still over the margin a ``buf_8`` beside its driver that takes every load, as 1.0's slew stage
+does beside a driver at its largest size; released nets stay held. The changed nets are routed
+again by ``lock_route.tcl`` as before, and ``build/lock/repair/conch_demod.odb`` is the ECO's
+final database.
 
 Frozen and goals
 ================
@@ -145,7 +151,17 @@ Frozen and goals
 The ``[frozen]`` table of ``signoff/conch_demod_lock.toml`` starts from 1.0.1's routed database
 and keeps the pins, their order, the outline, the placement (no released cell moved or removed)
 and the clock tree, except the 45 new registers, which hang on existing leaves. Fill is not
-judged. The goals bound the cells added and the nets routed again. The trial ECO on 1.0.1's
-database added 580 cells (the 459 of the patch and 121 repair buffers) and rerouted 135
-released nets before routing, so the goals allow 700 cells and 300 nets, for antenna diodes and for the
-nets that a DRT-1231 restart takes in.
+judged. The goals bound what the ECO may change:
+
+- ``cells_added`` at most 700: the patch's 420 cells, about 50 input buffers, and room for the
+  repair's buffers and the route's antenna diodes. Lock trial 2 added 554 before routing;
+  record 1 and rerun 2 ended with 560. ``lock_eco.tcl`` stops before routing if fewer than 40 cells
+  would be left under the goal.
+- ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0: no released cell is taken out,
+  sized or moved. The repair sends any released cell that it sizes back to its routed master.
+- ``nets_rerouted`` at most 1000: every added cell drives a net of its own (at most 700), and at
+  most 300 released nets get new wires: the tapped nets, the clock leaves, the scan hops, the
+  reset nets, the read-data nets, and the nets that a DRT-1231 restart or a violation marker
+  takes in. Until rerun 2 this goal was 300, which counted released nets alone; sign-off counts
+  every net with new wires, new nets too, and measured 809 on rerun 2 (``runs/lock-rerun-2.rst``),
+  so the goal was derived again before record 2.

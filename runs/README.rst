@@ -449,3 +449,13 @@ reached. Each run's record is beside this table.
      - --
      - --
      - ``release-1.0.1.rst``
+   * - lock-rerun-2
+     - 27a10f1, make lock_gds and lock_signoff on 1.0.1's final database
+     - full sign-off: SIGNOFF FAIL on one slew pin (0.5138 ns), nets_rerouted 809 against a goal of 300, and eleven stale pending rows; four-state check failed on the frozen bench's ID
+     - +0.163 at sign-off
+     - 0
+     - +0.082 at sign-off (shift, ff)
+     - --
+     - 0
+     - 555,478
+     - ``lock-rerun-2.rst``

@@ -46,8 +46,9 @@ buffers' nets to their SPEF names. The buffers are now named ``eco_input_buffer_
 
 Setup, hold, routing, antennas and the clock checks passed on this database, so the pending rows
 for slack and routing are taken out. The slew miss is the patch's read-data mux
-``u_cfg.eco_lock_75`` into ``cfg_rdata[5]``, 2.8% over the limit on sign-off's extraction after
-``lock_repair`` had seen it under its 5% margin on the project's. It stays in
+``u_cfg.eco_lock_75`` into ``cfg_rdata[5]``, 2.8% over the limit on sign-off's extraction. (This record first said that
+``lock_repair`` had seen it under its margin; on the stage's own extraction it read 0.517 ns, over
+the limit, and ``repair_design`` left it: ``runs/lock-rerun-2.rst``.) It stays in
 ``signoff/pending`` until a repair round on sign-off's parasitics takes it.
 
 Not checked
