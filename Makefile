@@ -12,7 +12,7 @@ $(STAGES):
 	$(MAKE) -f flow/Makefile $@ $(FLOW_ARGS)
 
 # release 1.1, the carrier lock ECO on 1.0.1's routed database
-LOCK_STAGES := lock_src lock_synth lock_patch lock_extract lock_eco lock_repair lock_gds lock_checks lock_views lock_check_views lock_signoff
+LOCK_STAGES := lock_src lock_synth lock_patch lock_extract lock_eco lock_repair lock_gds lock_checks lock_views lock_check_views lock_signoff lock_integration_report
 .PHONY: $(LOCK_STAGES)
 
 $(LOCK_STAGES):

@@ -359,3 +359,22 @@ bad tags against a scheduled deskew read    they cannot meet. A pair is written 
 symbol-buffer write against its read        they cannot meet. Even cycles write and odd cycles
                                             read
 =========================================== ====================================================
+
+Releases
+========
+
+================ ====== ============================================================================
+Release          ID     Interface
+================ ====== ============================================================================
+1.0, 1.0.1       0xCD01 as this document gives it without the lock indicator. STATUS bits 5 and 11
+                        read 0, and address 0x15 is not a register: it reads 0 and ignores writes
+1.1              0xCD02 adds the carrier lock indicator: CR_UNLOCK (STATUS bit 5, sticky), CR_LOCK
+                        (STATUS bit 11, live) and LOCK_THR (0x15, reset 0x00A8). Every other
+                        register, port, timing and reset behaviour is that of 1.0.1
+================ ====== ============================================================================
+
+Release 1.1 is an ECO on 1.0.1's layout, and its interface is this document with
+``eco/lock/01-spec.patch`` applied: ``make lock_src`` writes it to
+``build/lock/src/doc/interface.rst``, where the register table, the STATUS bits, the resets and
+the table of requests that meet give the lock indicator. The lock average, its bound and the
+reset value of LOCK_THR are derived in the same copy of ``doc/plan.rst``, Lock indicator.

@@ -159,3 +159,20 @@ lock_signoff: lock_gds
 	@cd $(ROOT) && signoff run signoff/conch_demod_lock.toml -j $(SIGNOFF_CORES) --out $(LOCK_SIGNOFF_OUT) --record; status=$$?; \
 	  $(MAKE) -s -f flow/Makefile -f eco/lock/lock.mk lock_checks; checks=$$?; \
 	  echo "lock signoff exit $$status, lock project checks exit $$checks"; test $$status -eq 0 -a $$checks -eq 0
+
+# the figures that doc/integration.rst quotes for 1.1, as integration_report gives them for 1.0.1,
+# from the ECO's final database with the parasitics that its sign-off extracted
+.PHONY: lock_integration_report
+lock_integration_report:
+	@mkdir -p $(LOCK)/reports
+	@cd $(ROOT); for run in $(INTEGRATION_RUNS); do \
+	    mode=$${run%_*}; corner=$${run#*_}; \
+	    spef=$$(ls $(LOCK_SIGNOFF_OUT)/parasitics/*$$corner*.spef 2>/dev/null | head -1); \
+	    if [ -z "$$spef" ]; then echo "lock integration $$run: no $$corner SPEF in $(LOCK_SIGNOFF_OUT)/parasitics" >&2; exit 1; fi; \
+	    if [ $$mode = shift ]; then sdc=$(SHIFT_SDC); else sdc=$(SDC); fi; \
+	    report=$(LOCK)/reports/integration_$$run.txt; \
+	    env DB=$(LOCK_DB) CORNER=$$corner MODE=$$mode SDC=$$sdc SPEF=$$spef SRAM_LIBS="$(SRAM_LIBS)" REPORT=$$report \
+	      $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/report_integration.tcl > $${report%.txt}.log 2>&1 \
+	      || { tail -3 $${report%.txt}.log; echo "lock integration $$run: FAIL" >&2; exit 1; }; \
+	    echo "lock integration $$run: $$report"; \
+	  done
