@@ -15,3 +15,19 @@ conch_demod,setup_slack_ns,0.164069
 conch_demod,synth_cells,65066
 conch_demod,timed_endpoints,29633
 conch_demod,wire_length_um,1.94819e+06
+conch_demod-lock,bench_cycles,20976
+conch_demod-lock,bench_symbols_per_kcycle,999
+conch_demod-lock,cell_area_um2,555510
+conch_demod-lock,core_area_um2,2.36888e+06
+conch_demod-lock,die_area_um2,2.43962e+06
+conch_demod-lock,die_aspect_ratio,2
+conch_demod-lock,excepted_endpoints,5200
+conch_demod-lock,exceptions,12
+conch_demod-lock,hold_slack_ns,0.081935
+conch_demod-lock,max_delays_ns,12
+conch_demod-lock,period_ns,12.121
+conch_demod-lock,power_mw,162.036
+conch_demod-lock,setup_slack_ns,0.162915
+conch_demod-lock,synth_cells,65539
+conch_demod-lock,timed_endpoints,29948
+conch_demod-lock,wire_length_um,1.99242e+06
