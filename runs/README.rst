@@ -459,3 +459,13 @@ reached. Each run's record is beside this table.
      - 0
      - 555,478
      - ``lock-rerun-2.rst``
+   * - lock-record-2
+     - 1d59022, make lock_signoff on 1.0.1's final database
+     - release 1.1's ECO: every sign-off check passed, electrical and goals failing only on stale pending rows; every lock project check passed
+     - +0.163 at sign-off
+     - 0
+     - +0.082 at sign-off (shift, ff)
+     - --
+     - 0
+     - 555,510
+     - ``lock-record-2.rst``
