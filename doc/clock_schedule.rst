@@ -163,3 +163,48 @@ clk_core's insertion (3.470 ns at ss) is within the 3.5 ns limit and its skew (0
 within 0.6 ns at every corner. clk_reg's mean lies 0.033 ns after clk_core's at ss, 0.001 ns
 after it at tt and 0.008 ns before it at ff, as the shift-mode match wants. Chip-level balancing
 should use the means of this table.
+
+Release 1.1
+-----------
+
+Release 1.1, the carrier lock ECO on 1.0.1's routed database, keeps this tree: no cell of it is
+moved, resized, added or removed, and sign-off's frozen check holds the clock tree except for
+the clock pins of the 45 new registers, which hang on existing clk_core leaves, at most three
+on a leaf. The measurement below is from lock record 2 (``runs/lock-record-2.rst``), by
+``flow/check_clocks.tcl`` on sign-off's extracted parasitics of the ECO's final database
+(``make lock_checks``, run by ``make lock_signoff``). Every pin lies within the 0.2 ns tolerance
+at every corner; the largest difference is -0.141 ns (``u_deskew.ram0.macro/clk1`` at ss).
+
+=========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
+Pin                         ss     plan   diff.  tt     plan   diff.  ff     plan   diff.
+=========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
+u_deskew.ram0.macro/clk0    -0.430 -0.400 -0.03  -0.255 -0.220 -0.04  -0.174 -0.150 -0.02
+u_deskew.ram0.macro/clk1    -0.541 -0.400 -0.14  -0.304 -0.220 -0.08  -0.201 -0.150 -0.05
+u_deskew.ram1.macro/clk0    -0.332 -0.400 +0.07  -0.199 -0.220 +0.02  -0.137 -0.150 +0.01
+u_deskew.ram1.macro/clk1    -0.351 -0.400 +0.05  -0.205 -0.220 +0.02  -0.140 -0.150 +0.01
+u_deskew.ram2.macro/clk0    -0.425 -0.400 -0.02  -0.251 -0.220 -0.03  -0.170 -0.150 -0.02
+u_deskew.ram2.macro/clk1    -0.540 -0.400 -0.14  -0.303 -0.220 -0.08  -0.200 -0.150 -0.05
+u_deskew.ram3.macro/clk0    -0.389 -0.400 +0.01  -0.229 -0.220 -0.01  -0.155 -0.150 -0.01
+u_deskew.ram3.macro/clk1    -0.386 -0.400 +0.01  -0.225 -0.220 -0.01  -0.151 -0.150 -0.00
+u_symbuf.ram0.macro/clk0    -0.534 -0.400 -0.13  -0.312 -0.220 -0.09  -0.212 -0.150 -0.06
+u_symbuf.ram0.macro/clk1    -0.443 -0.400 -0.04  -0.251 -0.220 -0.03  -0.167 -0.150 -0.02
+u_symbuf.ram1.macro/clk0    -0.447 -0.400 -0.05  -0.267 -0.220 -0.05  -0.184 -0.150 -0.03
+u_symbuf.ram1.macro/clk1    -0.410 -0.400 -0.01  -0.235 -0.220 -0.01  -0.158 -0.150 -0.01
+=========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+Against 1.0.1 no offset moved by more than 0.004 ns, the move of the mean flop arrival itself
+(3.291 to 3.295 ns at ss). Insertion of the unscheduled sinks on the
+same database, in ns with the SDC's 5% derate:
+
+============ ======= ======= ======= ======= ======= ======= ======= ======= =======
+Clock        ss min  ss mean ss max  tt min  tt mean tt max  ff min  ff mean ff max
+============ ======= ======= ======= ======= ======= ======= ======= ======= =======
+clk_core     3.168   3.295   3.470   1.771   1.842   1.934   1.194   1.240   1.299
+clk_reg      3.377   3.393   3.400   1.867   1.878   1.883   1.243   1.251   1.255
+============ ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+clk_core's insertion stays at 3.470 ns at ss and its skew at 0.303 ns; 4,856 sinks are counted
+in place of 4,811. clk_reg's arrival is later by 0.069 ns at ss: new wires of the ECO beside the
+wire into its root buffer add about 10 fF of coupling, though no wire of its tree changed. Its
+mean now lies 0.098 ns after clk_core's at ss, 0.036 ns at tt and 0.011 ns at ff, and every
+shift-mode hold check still passes.

@@ -38,6 +38,61 @@ the testbench and equivalence. Every project check passed too (``make checks``, 
 ``make signoff``). The slew check at ss, which closing-8 left open, is closed as described under
 Open items.
 
+Release 1.1
+===========
+
+Release 1.1 adds the carrier lock indicator (``doc/interface.rst``, Releases) as an ECO on
+1.0.1's routed database. Its pins, their order and shapes, the outline, the supply straps and
+the place of every 1.0.1 cell are unchanged, and sign-off's frozen check holds them. So
+everything in this note holds for 1.1 too, except the figures in the table below. They come
+from lock record 2 (``runs/lock-record-2.rst``): its sign-off on ``build/lock/repair/conch_demod.odb``,
+the project checks that ``make lock_signoff`` ran after it, and ``make lock_integration_report``,
+which runs ``flow/report_integration.tcl`` on that database with that sign-off's parasitics.
+The SRAM figures and power are estimates, as for 1.0.1.
+
+====================================================== ======================== ========================
+Figure                                                 1.0.1 (closing-9)        1.1 (lock record 2)
+====================================================== ======================== ========================
+sample bus in, worst setup at ss / hold at ff          4.267 / 0.089 ns         4.264 / 0.090 ns
+symbol bus out, worst setup at ss / hold at ff         5.101 / 0.254 ns         5.105 / 0.253 ns
+register port in, worst setup at ss / hold at ff       18.983 / 0.108 ns        18.975 / 0.108 ns
+register port out, worst setup at ss / hold at ff      19.962 / 0.375 ns        19.953 / 0.375 ns
+scan in, worst hold at ff (shift)                      0.080 ns                 0.082 ns (``scan_in[7]``)
+clk_core flops                                         4,811                    4,856
+clk_core arrival, all flops, ss (least, mean, most)    3.017, 3.135, 3.305      3.017, 3.138, 3.305
+clk_core arrival, all flops, tt                        1.684, 1.752, 1.842      1.687, 1.754, 1.842
+clk_core arrival, all flops, ff                        1.135, 1.179, 1.236      1.137, 1.181, 1.237
+sample and symbol bus registers' arrivals              as in Clocks             the same to 0.001 ns
+clk_core port register skew at ss (sign-off)           0.116 ns                 0.119 ns
+clk_reg mean arrival, ss / tt / ff                     3.166 / 1.753 / 1.171 ns 3.232 / 1.789 / 1.191 ns
+insertion, worst sink, ss / tt / ff (with derate)      3.470 / 1.934 / 1.298 ns 3.470 / 1.934 / 1.299 ns
+skew, unscheduled clk_core, ss / tt / ff               0.303 / 0.166 / 0.106 ns 0.303 / 0.163 / 0.105 ns
+clk_core mean, ss / tt / ff (with derate)              3.291 / 1.840 / 1.238 ns 3.295 / 1.842 / 1.240 ns
+clk_reg mean, ss / tt / ff (with derate)               3.324 / 1.841 / 1.230 ns 3.393 / 1.878 / 1.251 ns
+scan clock: hold, clk_core to clk_reg at ff            0.128 ns                 0.123 ns
+scan clock: hold, clk_reg to clk_core at ff            0.185 ns                 0.213 ns
+flops' clock-pin slew at tt, worst                     129.7 ps                 134.0 ps
+scan flops; chains 0 to 7                              4,863; 52, 688, 687,     4,908; 52, 694, 694,
+                                                       687, 688, 687, 687, 687  694, 694, 694, 693, 693
+full scan load                                         688 cycles               694 cycles (34.7 us)
+power in the workload, of it in the macros             161.4, 81.9 mW           162.0, 81.9 mW
+static drop, VDD / VSS                                 0.47% / 0.45%            0.47% (8.43 mV) /
+                                                                                0.46% (8.22 mV)
+read data to capture register, setup, ss / tt / ff     4.739 / 5.021 / 5.131 ns 4.736 / 5.020 / 5.130 ns
+macro inputs, setup, ss / tt / ff                      4.037 / 7.651 / 9.086 ns 4.028 / 7.646 / 9.082 ns
+macro inputs, hold, ss / tt / ff                       0.877 / 0.469 / 0.313 ns 0.879 / 0.469 / 0.313 ns
+LVS compared: instances, nets, ports                   163,882, 69,888, 123     163,942, 70,450, 123
+routing: signal nets, violations                       69,700, 0                70,262, 0
+====================================================== ======================== ========================
+
+clk_reg's arrival is later by 0.066 ns at ss although the ECO changed no cell or wire of its
+tree: new wires beside the wire into its root buffer add about 10 fF of coupling
+(``runs/lock-record-2.rst``). In shift mode the scan clock may therefore reach ``clk_reg`` at
+most about 0.12 ns after ``clk_core`` and at most about 0.21 ns before it. The chains of 1.1
+are in ``build/lock/eco/scan_chains.txt``, which the pattern generator must load in place of
+1.0.1's, since the 45 new registers sit in chains 1 to 7. The hand-off views of 1.1 come from
+``make lock_views`` in ``build/lock/views``.
+
 Outline and pins
 ================
 
