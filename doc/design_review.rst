@@ -175,8 +175,10 @@ lock database existed, so nothing here was timed after routing.
        global route detoured the new nets (-18.398 ns on its estimates). The
        combinational cells now go to the nearest bins under a third full,
        and the new paths meet setup by 3.419 ns and hold by 0.252 ns on
-       global-route estimates (``runs/lock-trial-2.rst``). Sign-off's slack
-       on a routed lock database is open.
+       global-route estimates (``runs/lock-trial-2.rst``). Closed on lock
+       record 2: sign-off's slack on the routed lock database is +0.163 ns
+       setup and +0.082 ns hold over both modes and three corners
+       (``runs/lock-record-2.rst``).
      - sign-off's slack on the ECO database; STA of the pre-route database
        in both modes at ss and ff; the bench's ``half_level`` places a write
        of 1 to CR_UNLOCK on the edge of a fall, which the model without the
@@ -203,16 +205,19 @@ lock database existed, so nothing here was timed after routing.
      - medium
      - The root ``make signoff`` now runs 1.0.1's sign-off and project
        checks and then ``lock_signoff``, and fails when either fails (read
-       in the ``Makefile``, not run). Open until a routed lock database
-       exists.
+       in the ``Makefile``). Closed by the ``make signoff`` run recorded in
+       ``runs/lock-record-2.rst``, which ran both configurations and their
+       project checks.
      - the record of a ``make signoff`` run (``make -n signoff`` is not a
        dry run, see L15)
    * - L4
      - The 1.1 configuration had no goals of its own on the ECO's size.
      - medium
-     - Goals on cells added and nets routed again, from the trial's 580
-       cells and 135 nets (``doc/eco_lock.rst``); removed and moved cells
-       are held at 0 by ``[frozen]``.
+     - Goals on cells added, removed, resized and moved and on nets routed
+       again, derived in ``doc/eco_lock.rst`` (700, 0, 0, 0 and 1,000) and
+       set before lock record 2, which measured 562, 0, 0, 0 and 813. The
+       first goal on nets (300) counted released nets alone and failed on
+       rerun 2 at 809 (``runs/lock-rerun-2.rst``).
      - ``signoff run signoff/conch_demod_lock.toml --only frozen,goals``
    * - L5
      - ``doc/eco_lock.rst`` said that only pins, pin order and outline are
@@ -270,7 +275,8 @@ lock database existed, so nothing here was timed after routing.
        the next register out lends its leaf to the rest, the lock registers
        may take the leaves of any free gate, and the log lists each touched
        leaf with its count. On lock trial 2, 16 leaves took 1 to 3 sinks each.
-       Clock-pin slew on a routed lock database is not yet measured.
+       On lock record 2 the worst clock-pin slew at tt is 134.0 ps
+       (``u_carrier.u_lock.magnitude_q[8]``), against 150 ps.
      - the pre-route report; sign-off's ``clocks`` and
        ``flow/check_clocks.tcl`` at tt on the lock database
    * - L9
@@ -288,7 +294,9 @@ lock database existed, so nothing here was timed after routing.
        the repair on placement estimates left 32 patch nets over the slew
        limit on lock trial 2's routed extraction, ``lock_repair.tcl`` now
        repairs the ECO's nets again on that extraction and routes them
-       again (``runs/lock-trial-2.rst``).
+       again (``runs/lock-trial-2.rst``), with a third pass that buffers the
+       nets that ``repair_design`` leaves over its margin (rerun 2). Lock
+       record 2's sign-off found no slew, capacitance or timing miss.
      - the next trial's pre-route report against sign-off's slack on the
        routed lock database
    * - L10
@@ -299,7 +307,8 @@ lock database existed, so nothing here was timed after routing.
        (clkdlybuf4s18_1, 0.625 ns), so repair can put one on the paths
        that L1 is about.
      - medium
-     - Fixed in ``lock_eco.tcl``, not yet run.
+     - Fixed in ``lock_eco.tcl``, which ran on lock records 1 and 2 and
+       rerun 2.
      - the ECO log's count of repair cells by master; the pre-route report
    * - L11
      - The goals rest on trial 1 before routing: 580 cells from a 459-cell
@@ -315,7 +324,9 @@ lock database existed, so nothing here was timed after routing.
      - Partly fixed: ``lock_eco.tcl`` reads the goal from the
        configuration and stops before routing when the cells added exceed
        it less 40 for diodes. The goals are still trial 1's until the next
-       trial measures both figures on a routed database.
+       trial measures both figures on a routed database. Measured on rerun
+       2 (560 cells, 809 nets) and derived again before lock record 2, as in
+       L4.
      - ``signoff run signoff/conch_demod_lock.toml --only frozen,goals`` on
        the next trial's routed database
    * - L12
@@ -328,8 +339,10 @@ lock database existed, so nothing here was timed after routing.
        with "violations left after clearing their nets twice" having
        cleared none. Sources written as ``obstruction:`` are not read.
      - medium
-     - Fixed in ``lock_route.tcl``, not yet run: the sources are the line's
-       words, and ``obstruction:`` is read. A name that is neither a net
+     - Fixed in ``lock_route.tcl``: the sources are the line's
+       words, and ``obstruction:`` is read. Its routes on lock records 1
+       and 2 and rerun 2 left no violation after the router's iterations,
+       so the clearing has not yet acted on a routed lock database. A name that is neither a net
        nor a cell is passed over, and a route whose markers name no
        clearable net stops with an error.
      - the route log's list of cleared nets on the next trial
@@ -343,7 +356,7 @@ lock database existed, so nothing here was timed after routing.
        30 ps to spare at ss and each SRAM pin must stay within 0.2 ns of
        its plan. Every such net also counts in ``nets_rerouted``.
      - medium
-     - Fixed in ``lock_route.tcl``, not yet run: clock, supply and special
+     - Fixed in ``lock_route.tcl`` (not yet acted, as L12): clock, supply and special
        nets and every net on an SRAM pin keep their wires, and a named SRAM
        gives no nets. Released signal nets under a marker may still be
        cleared, and count in ``nets_rerouted``.
