@@ -469,3 +469,13 @@ reached. Each run's record is beside this table.
      - 0
      - 555,510
      - ``lock-record-2.rst``
+   * - make-signoff-1.1
+     - d048598, make signoff on lock record 2's build
+     - SIGNOFF PASS on conch_demod (29 checks) and conch_demod-lock (30 checks), every project check of both passed
+     - +0.164 and +0.163 at sign-off
+     - 0
+     - +0.080 and +0.082 at sign-off (shift, ff)
+     - --
+     - 0
+     - 549,671 and 555,510
+     - ``lock-record-2.rst``

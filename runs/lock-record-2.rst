@@ -115,3 +115,23 @@ the buffers' new nets have no parasitics until the route; only sign-off's extrac
 database judged the result. The test run of the pass alone on rerun 2's database was stopped
 before its route (``runs/lock-rerun-2.rst``). Power and IR drop rest on the
 typical SRAM views and the configuration's 10 mW a macro, as for 1.0.1, and are estimates.
+
+make signoff
+============
+
+After the pending rows were taken out, ``make signoff`` ran at commit d048598 on this build
+(01:53 to 03:06 UTC, sign-off on 12 cores). Every build stage of 1.0.1 and of the ECO reported
+its inputs unchanged. Then:
+
+.. code-block:: none
+
+   SIGNOFF PASS conch_demod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   project checks: 0 failed
+   SIGNOFF PASS conch_demod-lock: 30 passed; not applicable: rebuilt, levels, faults, record
+   lock project checks: 0 failed
+   release 1.0.1 exit 0, release 1.1 exit 0
+
+Both sign-offs recorded the same figures in ``runs/signoff.csv`` as before (no change to the
+file). The lock configuration's figures equal those above; its views check read 71,405
+instances, 121 ports and 3 corners with 0 misses. The commits after d048598 and before the
+release change documents and records only.
