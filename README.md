@@ -19,57 +19,65 @@ shows its placement density.
 
 ## Targets and results
 
-Every figure below is from release-1.0.1's run: `make signoff` at f8ff63e
+The 1.0.1 column is from release-1.0.1's run: `make signoff` at f8ff63e
 from an empty build folder, which ended in SIGNOFF PASS with every project
 check passing (`runs/release-1.0.1.rst`). Its final database equals
 closing-9's by checksum (DEF and netlist), and every figure it gave equals
-closing-9's, which the earlier records and `doc/integration.rst` and
-`doc/clock_schedule.rst` quote. Figures are sign-off's unless marked as the
-project's own check, which reads sign-off's extracted parasitics. The SRAMs
-have only a typical timing view, so every timing figure that involves them
-is an estimate.
+closing-9's, which the earlier records quote. The 1.1 column is from lock
+record 2 (`runs/lock-record-2.rst`): the lock ECO's run of record on
+1.0.1's final database at 1d59022, its sign-off of
+`signoff/conch_demod_lock.toml` and the project checks on the ECO's
+database. `doc/integration.rst` and `doc/clock_schedule.rst` give both.
+Figures are sign-off's unless marked as the project's own check, which
+reads sign-off's extracted parasitics. The SRAMs have only a typical
+timing view, so every timing figure that involves them is an estimate.
 
-| Target | Limit | Measured on release-1.0.1 |
-|---|---|---|
-| throughput, symbols per 1,000 cycles | at least 995 | 999 |
-| testbench against the model | all pass | 16 of 16 items, with the pause and reset_stale cases |
-| line and branch coverage | at least 90% each | 100%, 100% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 93.3%, 100%; survivors 6 and 12 proved equivalent (`tests/mutants/`), 99 caught by reset_stale |
-| gate-level runs, synthesized and final netlists | all pass | 24 of 24 |
-| equivalence, synthesized against final netlist | proved | pass |
-| RTL against the final netlist | proved | pass; 466 of 4,934 registers' next states rest on 64 random runs of 20,000 cycles, not a proof |
-| latency between the buffers (P) | at most 40 cycles | 29 (RTL count, `doc/plan.rst`) |
-| die outline, held since RTL freeze | 2,439,000 to 2,440,300 um2 | 2208.90 x 1104.45 um (2,439,620 um2) |
-| macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 |
-| cells | about 37,000 estimated, 65,000 planned since (ceiling 74,000 logic) | 65,066 synthesized; 549,671 um2 of cells after routing |
-| setup at ss, both modes | met | +0.164 ns |
-| hold at ss, tt and ff, both modes | met | +0.080 ns (shift at ff) |
-| port register skew | 0.5 ns with macros | 0.116 ns (clk_core, func at ss) |
-| slew and capacitance | Liberty, SDC 0.5 ns | no pin over at any corner in either mode; worst 0.466 ns at ss (`u_symbuf.ram1.macro/addr0[4]`); no capacitance miss |
-| clock-pin slew at tt | 150 ps | 129.7 ps |
-| clock insertion (project check) | at most 3.5 ns | 3.470 ns ss, 1.934 tt, 1.298 ff |
-| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.303 ns ss, 0.166 tt, 0.106 ff |
-| SRAM clock offsets against the schedule (project check) | within 0.2 ns | 12 of 12 pins within at every corner |
-| hold buffers (project check) | under 8% of cell area | 0.08% |
-| final region densities (project check) | 66% | west 63.6%, middle 61.1%, east 56.9% |
-| power in the workload | estimate | 161.4 mW, of which 81.9 mW in the SRAMs: 21.9 mW from their typical views under the workload, and 60 mW that the configuration adds, the specification's 10 mW a macro (an estimate) |
-| static IR drop, fed at the west and east met5 pins | at most 2.5% per rail | 0.47% (8.4 mV), an estimate with the SRAMs at 10 mW |
-| routing, DRC, LVS | clean | clean (SRAMs as the kit's black boxes) |
-| antennas | clean | clean |
-| crossings, structure, grid, sdc, constrained | clean | pass in both modes |
-| scan chains (project check) | 8 chains, domains apart | 8 chains, 4,863 flops, shift simulation passes |
-| four-state start-up (project check) | no unknown control output | pass |
-| hand-off views read back (project check) | no mismatch | 0 misses over 121 ports and 3 corners |
+| Target | Limit | 1.0.1 | 1.1 (lock ECO) |
+|---|---|---|---|
+| throughput, symbols per 1,000 cycles | at least 995 | 999 | 999 |
+| testbench against the model | all pass | 16 of 16 items, with the pause and reset_stale cases | 16 of 16 items on the patched copy, with the lock cases (half_level, open_loop, lock_loss, unlock_set) |
+| line and branch coverage | at least 90% each | 100%, 100% | 100%, 100% (861 lines, 307 branches) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 93.3%, 100%; survivors 6 and 12 proved equivalent (`tests/mutants/`), 99 caught by reset_stale | 28 of 30, 20 of 20; the same survivors 6 and 12 as 1.0.1, in frozen units and proved equivalent there; none in the new logic |
+| gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 |
+| equivalence, synthesized against final netlist | proved | pass | pass, against the patched RTL's synthesis with the released settings |
+| RTL against the final netlist | proved | pass; 466 of 4,934 registers' next states rest on 64 random runs of 20,000 cycles, not a proof | pass; 460 of 4,979 rest on 64 random runs of 20,000 cycles, not a proof |
+| latency between the buffers (P) | at most 40 cycles | 29 (RTL count, `doc/plan.rst`) | 29 |
+| die outline, held since RTL freeze | 2,439,000 to 2,440,300 um2 | 2208.90 x 1104.45 um (2,439,620 um2) | the same; pins, order, outline, placement and clock tree frozen |
+| macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 | 1,331,927 um2 |
+| cells | about 37,000 estimated, 65,000 planned since (ceiling 74,000 logic) | 65,066 synthesized; 549,671 um2 of cells after routing | 65,539 in the reference synthesis; 562 cells added by the ECO, 555,510 um2 |
+| ECO goals | cells added at most 700, none removed, resized or moved, nets rerouted at most 1,000 | -- | 562; 0, 0, 0; 813 |
+| setup at ss, both modes | met | +0.164 ns | +0.163 ns |
+| hold at ss, tt and ff, both modes | met | +0.080 ns (shift at ff) | +0.082 ns (shift at ff) |
+| port register skew | 0.5 ns with macros | 0.116 ns (clk_core, func at ss) | 0.119 ns |
+| slew and capacitance | Liberty, SDC 0.5 ns | no pin over at any corner in either mode; worst 0.466 ns at ss (`u_symbuf.ram1.macro/addr0[4]`); no capacitance miss | no pin over; worst 0.4664 ns on the same pin; no capacitance miss |
+| clock-pin slew at tt | 150 ps | 129.7 ps | 134.0 ps (`u_carrier.u_lock.magnitude_q[8]`) |
+| clock insertion (project check) | at most 3.5 ns | 3.470 ns ss, 1.934 tt, 1.298 ff | 3.470 ns ss, 1.934 tt, 1.299 ff |
+| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.303 ns ss, 0.166 tt, 0.106 ff | 0.303 ns ss, 0.163 tt, 0.105 ff |
+| SRAM clock offsets against the schedule (project check) | within 0.2 ns | 12 of 12 pins within at every corner | 12 of 12 |
+| hold buffers (project check) | under 8% of cell area | 0.08% | 0.08% |
+| final region densities (project check) | 66% | west 63.6%, middle 61.1%, east 56.9% | west 63.6%, middle 62.2%, east 56.9% |
+| power in the workload | estimate | 161.4 mW, of which 81.9 mW in the SRAMs: 21.9 mW from their typical views under the workload, and 60 mW that the configuration adds, the specification's 10 mW a macro (an estimate) | 162.0 mW, 81.9 mW in the SRAMs (an estimate) |
+| static IR drop, fed at the west and east met5 pins | at most 2.5% per rail | 0.47% (8.4 mV), an estimate with the SRAMs at 10 mW | 0.47% (8.43 mV), an estimate |
+| routing, DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | clean |
+| antennas | clean | clean | clean |
+| crossings, structure, grid, sdc, constrained | clean | pass in both modes | pass in both modes |
+| scan chains (project check) | 8 chains, domains apart | 8 chains, 4,863 flops, shift simulation passes | 8 chains, 4,908 flops, shift simulation passes |
+| four-state start-up (project check) | no unknown control output | pass | pass, on the patched copy |
+| hand-off views read back (project check) | no mismatch | 0 misses over 121 ports and 3 corners | 0 misses over 121 ports and 3 corners |
 
 The design is flat, so flat timing across a hierarchy does not apply; the
 whole block is timed at once in every check.
 
 ## Status
 
-The block passes sign-off. Closing-9 gives the figures above and ends in
-SIGNOFF PASS: 29 of sign-off's checks pass, and frozen, rebuilt, levels,
-faults and record have nothing to judge in this configuration.
-`signoff/pending` is empty. Every project check passes. RTL freeze is
+The block passes sign-off in both releases. Closing-9 gives 1.0.1's
+figures above and ends in SIGNOFF PASS: 29 of sign-off's checks pass, and
+frozen, rebuilt, levels, faults and record have nothing to judge in this
+configuration. Release 1.1 (the lock ECO) passes all 30 checks of its own
+configuration, frozen and its goals among them, on lock record 2, and a
+`make signoff` at d048598 gave SIGNOFF PASS on both configurations with
+every project check passing (`runs/lock-record-2.rst`). `signoff/pending`
+is empty. Every project check passes. RTL freeze is
 declared at commit 0713b10, and the die outline is held at 2208.90 x
 1104.45 um.
 
@@ -121,33 +129,40 @@ build gave SIGNOFF PASS with 30 checks passed, the record check among them
 run shared the machine with the lock ECO's trials, so its stage times
 (slew ECO 5,730 s, trim 2,289 s) are longer than a run alone.
 
-**Release 1.1**, the carrier lock indicator, is being made as an ECO on
-1.0.1's routed database (`doc/eco_lock.rst`, `eco/lock`,
-`signoff/conch_demod_lock.toml`); it is not signed off. Its specification,
-model, bench and RTL are patches applied to a copy (`make lock_src`). The
-RTL registers abs(Ec) for one cycle before the lock average (review
-finding L1), and the interface gives the carrier level and the lowest
-Es/N0 (11 dB) at which LOCK_THR's reset value holds, and how to scale it
-(L2, L7). On the patched copy, sign-off's lock, design, bench (16 of 16
-items in 12 runs), coverage (100% line and branch) and mutants (28 of 30,
-20 of 20 control, no survivor in the new logic) pass, and CI runs them.
-A second review of the change found L7 to L17 (`doc/design_review.rst`);
-L15 (`make -n signoff` is not a dry run, since `flow/Makefile` is frozen)
-stays open. Lock trial 2, on the detailed-route database of this
-session's rebuild of 1.0.1, found the first placement beside the error
-registers unroutable (global-route estimates -18.4 ns on the new paths);
-the patch now goes to the nearest bins under a third full, with buffered
-inputs and the leaves of any free clock gate, and its new paths read
-+3.419 ns setup and +0.252 ns hold on global-route estimates
-(`runs/lock-trial-2.rst`). A repair stage on the routed database's own
-extraction followed (`make lock_repair`). The first run of record on
-1.0.1's final database (`runs/lock-record-1.rst`) routed clean, and its
-sign-off passed setup, hold, routing, antennas, clocks, bench and
-coverage, but the input buffers shared their nets' names, which stopped
-every check that reads the netlist; one slew pin at 0.5138 ns also
-missed. The names are fixed and the rerun had not finished when this was
-written. `signoff/pending` lists every open item of 1.1; the project
-checks, the views of 1.1 and the release are open.
+**Release 1.1**, the carrier lock indicator (CR_LOCK, CR_UNLOCK and
+LOCK_THR, ID 0xCD02; `doc/interface.rst`, Releases), is an ECO on 1.0.1's
+routed database (`doc/eco_lock.rst`, `eco/lock`,
+`signoff/conch_demod_lock.toml`). The frozen RTL, scripts and settings
+are unchanged, and `make` still rebuilds 1.0.1 from them. The
+specification, model, bench and RTL changes are patches that `make
+lock_src` applies to a copy; the reference netlist is the patched RTL
+synthesized with the released settings; `make lock_eco` adds the patch's
+cells beside their fan-in, stitches its 45 registers into chains 1 to 7,
+hangs them on existing clk_core leaves and routes only the changed nets;
+`make lock_repair` repairs the patch's nets on the routed database's own
+extraction and routes them again. A second review of the change found
+L1 to L17 (`doc/design_review.rst`). Lock record 2, the run of record at
+1d59022 (`runs/lock-record-2.rst`), passed every check of its sign-off
+except two stale pending rows, which were then taken out, and every lock
+project check: the scan chains and shift simulation, the four-state
+start-up on the patched copy, the clock checks at three corners, the
+area check and the hand-off views of 1.1 read back. The two runs before
+it each stopped on faults that are now fixed: record 1 on a netlist that
+named a buffer and its net alike (`runs/lock-record-1.rst`), rerun 2 on one slew pin
+at 0.5138 ns that `repair_design` left, a goal on rerouted nets that had
+counted released nets only, and a four-state bench that expected 1.0's ID
+(`runs/lock-rerun-2.rst`). `make signoff` at d048598 ran both
+configurations on this build and gave SIGNOFF PASS on each with every
+project check passing. **Release 1.1 is declared** at commit 7531c68,
+whose ECO scripts and patches are 1d59022's and whose flow is
+f8ff63e's: `signoff run signoff/conch_demod_lock.toml --release` on lock
+record 2's build gave SIGNOFF PASS with 31 checks passed, the record
+check among them (18 figures within 2% of `runs/signoff.csv`); rebuilt,
+levels and faults have nothing to judge. Its GDS has MD5
+3a43313b0aef1e62dd6cfd084a81233e. `signoff/pending` is empty for both
+configurations. The hand-off views of 1.1 are made by `make lock_views`
+in `build/lock/views` and read back by `make lock_signoff`; its scan
+chains for the pattern generator are `build/lock/eco/scan_chains.txt`.
 
 Closed since signoff-2, the last sign-off before closing-2 to closing-9:
 
@@ -195,6 +210,19 @@ Open:
 - `net2784` (buf_8 `wire2793`) carries 24 antenna diodes from repairs
   made while it still ran to `ram1`; they were left, since removing them
   reroutes the net.
+- Release 1.1: clk_reg's mean arrival is 0.069 ns later at ss than on
+  1.0.1, though the ECO changed no cell or wire of its tree; new wires
+  beside the wire into its root buffer add about 10 fF of coupling. Every
+  check passes with it, and the scan clock's balance window at ff is now
+  0.123 ns one way and 0.213 ns the other (`runs/lock-record-2.rst`).
+- Release 1.1: review finding L15 stays open: `make -n signoff` is not a
+  dry run, since `flow/Makefile` is frozen.
+- Release 1.1: the lock repair acts on its own extraction of the
+  database before it, and its new buffers' nets have no parasitics until
+  the route; only the closing sign-off judges the result.
+- Release 1.1: the bench's trace reads tolerate four lines either way;
+  only the `half_level` and `unlock_set` checks are exact to the cycle,
+  and at half level timing settles in only 6 of 10 cases.
 - The timing integrator's 24-bit saturation can never act and is excluded
   from coverage with that reason; the RTL is frozen with it.
 - A gap or a dropped pair within the first 256 frames after a core reset
@@ -241,7 +269,8 @@ the patched copy of the sources, with the model's self-tests, the equivalence pr
 mutants 6 and 12, a check that the generated files match their
 generators, the flow through global placement with its own checks, the
 scan chain check on that database, a check that the supply feed points
-match the floorplan, and `signoff run --early` on the placed database.
+match the floorplan, `signoff run --early` on the placed database, and
+the four-state start-up on the frozen sources and on the patched copy.
 
 ## Building
 
@@ -263,6 +292,8 @@ make checks              # the project's own checks on the final database
 make integration_report  # the figures that doc/integration.rst quotes, after sign-off
 make lock_src            # release 1.1: the patched sources in build/lock/src
 make lock_signoff        # release 1.1: reference synthesis, netlist patch, ECO on 1.0.1's database, route, repair on its extraction and route again, GDS, sign-off and project checks
+make lock_views          # release 1.1: the hand-off views in build/lock/views (lock_signoff makes and reads them back)
+make lock_integration_report  # release 1.1: the figures that doc/integration.rst quotes, after its sign-off
 ```
 
 The root `Makefile` pins the thread counts (`THREADS=8`,
@@ -274,4 +305,7 @@ build folder (detailed route 61 minutes, the ECO stage's three rounds
 about 3 h 50 min, sign-off 31 minutes), and the slew ECO stage took 73
 minutes on closing-8 (its first round routed the whole block again after
 a `DRT-1231` stop, its second did not), the trim ECO stage 30 minutes and
-sign-off about half an hour on closing-9; it runs outside CI and records its run in `runs/signoff.csv`.
+sign-off about half an hour on closing-9; it runs outside CI and records its run in `runs/signoff.csv`. After 1.0.1, `make
+signoff` runs release 1.1's stages; on lock record 2 they took 996 s
+(`lock_eco`), 1,118 s (`lock_repair`) and 46 s (`lock_gds`), its sign-off
+about 26 minutes and its project checks with the views about 20.
