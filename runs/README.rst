@@ -479,3 +479,13 @@ reached. Each run's record is beside this table.
      - 0
      - 549,671 and 555,510
      - ``lock-record-2.rst``
+   * - release-1.1
+     - 7531c68 (ECO scripts of 1d59022), signoff run --release on lock record 2's build
+     - SIGNOFF PASS, 31 checks, the record check among them (18 figures within 2% of runs/signoff.csv)
+     - +0.163 at sign-off
+     - 0
+     - +0.082 at sign-off (shift, ff)
+     - --
+     - 0
+     - 555,510
+     - ``lock-record-2.rst``

@@ -135,3 +135,17 @@ Both sign-offs recorded the same figures in ``runs/signoff.csv`` as before (no c
 file). The lock configuration's figures equal those above; its views check read 71,405
 instances, 121 ports and 3 corners with 0 misses. The commits after d048598 and before the
 release change documents and records only.
+
+Release
+=======
+
+``signoff run signoff/conch_demod_lock.toml --release -j 12`` at commit 7531c68 (documents and
+records only since d048598) on this build:
+
+.. code-block:: none
+
+   PASS  goals        14 of 14 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS conch_demod-lock: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.1 is declared on it in the README.
