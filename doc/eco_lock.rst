@@ -165,3 +165,6 @@ judged. The goals bound what the ECO may change:
   takes in. Until rerun 2 this goal was 300, which counted released nets alone; sign-off counts
   every net with new wires, new nets too, and measured 809 on rerun 2 (``runs/lock-rerun-2.rst``),
   so the goal was derived again before record 2.
+
+Lock record 2, the run of record with these goals, measured 562 cells added, none removed,
+resized or moved, and 813 nets routed again (``runs/lock-record-2.rst``).
