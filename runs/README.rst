@@ -489,3 +489,13 @@ reached. Each run's record is beside this table.
      - 0
      - 555,510
      - ``lock-record-2.rst``
+   * - lock-repair-pass-3-trial
+     - 1d59022's lock_repair.tcl before commit, on rerun 2's routed lock database, 3 threads
+     - repair with the third pass to its incremental global route: 2 nets buffered (0.517 and 0.492 ns on the stage's extraction); its detailed route was stopped during pin access to free cores for lock record 2
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``lock-rerun-2.rst``
