@@ -18,11 +18,22 @@ LOCK_STAGES := lock_src lock_synth lock_patch lock_extract lock_eco lock_repair 
 $(LOCK_STAGES):
 	$(MAKE) -f flow/Makefile -f eco/lock/lock.mk $@ $(FLOW_ARGS)
 
-# Release 1.0.1 and then release 1.1: each configuration's sign-off and project checks, the second
-# run whatever the first gives once 1.0.1's layout is built. Its recipe calls make, so make -n runs it.
-.PHONY: signoff
+# release 1.2, the clock power and insertion recovery ECO on 1.1's routed database
+CLOCK_STAGES := clock_extract clock_plan clock_eco clock_repair clock_gds clock_checks clock_views clock_check_views clock_signoff clock_tables clock_integration_report
+.PHONY: $(CLOCK_STAGES)
+
+$(CLOCK_STAGES):
+	$(MAKE) -f flow/Makefile -f eco/lock/lock.mk -f eco/clock/clock.mk $@ $(FLOW_ARGS)
+
+# Every release's layout from this checkout, 1.0.1, then 1.1 on it, then 1.2 on that, and the
+# newest release's sign-off and project checks. The older releases' sign-off and checks run on
+# the same build by their own targets.
+.PHONY: signoff signoff_1.0.1 signoff_1.1
 signoff:
-	@$(MAKE) -f flow/Makefile gds $(FLOW_ARGS) || exit 1; \
-	  $(MAKE) -f flow/Makefile signoff $(FLOW_ARGS); base=$$?; \
-	  $(MAKE) -f flow/Makefile -f eco/lock/lock.mk lock_signoff $(FLOW_ARGS); lock=$$?; \
-	  echo "release 1.0.1 exit $$base, release 1.1 exit $$lock"; test $$base -eq 0 -a $$lock -eq 0
+	$(MAKE) -f flow/Makefile -f eco/lock/lock.mk -f eco/clock/clock.mk clock_signoff $(FLOW_ARGS)
+
+signoff_1.0.1:
+	$(MAKE) -f flow/Makefile signoff $(FLOW_ARGS)
+
+signoff_1.1:
+	$(MAKE) -f flow/Makefile -f eco/lock/lock.mk lock_signoff $(FLOW_ARGS)
