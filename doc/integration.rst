@@ -93,6 +93,14 @@ are in ``build/lock/eco/scan_chains.txt``, which the pattern generator must load
 1.0.1's, since the 45 new registers sit in chains 1 to 7. The hand-off views of 1.1 come from
 ``make lock_views`` in ``build/lock/views``.
 
+The lock indicator asks one thing of the chip's software. CR_LOCK is decided by one threshold
+with no hysteresis, so it can toggle while the timing and carrier loops acquire, and every fall
+sets CR_UNLOCK. CR_UNLOCK may therefore be set before the carrier has ever locked. Whenever the
+loops acquire, after a core reset for example, software should wait until acquisition is over,
+clear CR_UNLOCK by writing 1 to STATUS bit 5 (0x0020 to address 0x02, which leaves the other
+sticky bits as they are), and only then treat a set CR_UNLOCK as a loss of lock. The bit and its
+timing are given under STATUS in 1.1's copy of the interface, ``build/lock/src/doc/interface.rst``.
+
 Outline and pins
 ================
 

@@ -20,7 +20,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  0x18    TR_WORD        RO     0x0083   period excess X in force, bits 19:4 (2^-16 sample)
  0x19    CR_INTEG       RO     0x0000   carrier integrator, bits 23:8 (2^-16 turn per symbol)
  0x1A    PAD            RO     0x00D7   pad in force, bits 10:0
-@@ -153,15 +154,41 @@
+@@ -153,15 +154,45 @@
                      4 ... 2040
  4     TR_CLAMP      every cycle in which the timing period word is clamped
                      at one symbol per cycle
@@ -40,8 +40,12 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
 +about 64 symbols, with LOCK_THR. A fall is a cycle in which CR_LOCK reads 0 after reading 1 in
 +the cycle before, with CR_OPEN low. Opening the carrier loop therefore clears CR_LOCK without
 +setting CR_UNLOCK. The average, its width and the reset value of LOCK_THR are derived in
-+Conch-DEMOD implementation, Lock indicator. CR_LOCK can toggle for a few cycles while the loop
-+acquires, so software clears CR_UNLOCK once the loop has locked.
++Conch-DEMOD implementation, Lock indicator.
++
++One threshold with no hysteresis decides CR_LOCK. While the timing and carrier loops acquire, the
++average can cross LOCK_THR more than once, and CR_LOCK then toggles. Every fall sets CR_UNLOCK,
++which may therefore be set before the carrier has ever locked. Software should clear CR_UNLOCK
++(write 1 to STATUS bit 5) once acquisition is over, and rely on the bit only after that clear.
 +
 +The reset value 0x0A8 is set for a carrier whose I and Q parts on ``smp_data`` are 23.5 LSB RMS
 +over all eight subchannels, at Es/N0 15 dB. The lock average scales with the carrier's
@@ -62,7 +66,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  Register port
  =============
  
-@@ -233,6 +260,8 @@
+@@ -233,6 +264,8 @@
                       transfer can read it
  CTRL, TR_*, CR_*     from the next clk_core cycle, so each loop takes the value
                       at its next update, without blanking
@@ -71,7 +75,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  STATUS               the bits written with 1 clear on the access edge
  ==================== ============================================================
  
-@@ -250,7 +279,9 @@
+@@ -250,7 +283,9 @@
  ----------
  
  ``rst_core_n`` clears the whole datapath, every configuration register to its reset value and
@@ -82,7 +86,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  After the release the block starts up as after power-on. The first pair is taken on the third
  clk_core edge after the pin rises, the deskew buffer waits for frame 0 and the symbol buffer
  blanks its output. The SRAM contents are not cleared. The port logic in clk_reg keeps its
-@@ -280,8 +311,8 @@
+@@ -280,8 +315,8 @@
  -------------------
  
  ``rst_reg_n`` clears only the port logic in clk_reg. ``reg_ack`` goes low and ``reg_rdata`` reads
@@ -93,7 +97,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  
  =================================== ==================================================
  Transfer when ``rst_reg_n`` falls   Outcome
-@@ -314,9 +345,9 @@
+@@ -314,9 +349,9 @@
  After ``rst_core_n`` rises, a request raised in the first clk_reg cycle, or one left waiting
  during the reset, runs with the normal timing. The bridge's copy of the reset is released on the
  second clk_reg edge and the internal request rises on the third. The access sees every register
@@ -106,7 +110,7 @@ diff -ruN '--exclude=__pycache__' '--exclude=cases' a/doc/interface.rst b/doc/in
  
  Requests that meet
  ==================
-@@ -350,9 +381,23 @@
+@@ -350,9 +385,23 @@
  while the datapath updates it               access edge, all 16 bits from that one edge. A bit
                                              set in the same cycle reads as 1 at the next read,
                                              and nothing is lost
