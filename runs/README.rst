@@ -4,7 +4,9 @@ Runs
 
 One row per run that decided something. Timing before the clock tree is
 with ideal clocks and placement parasitics; "--" means the stage was not
-reached. Each run's record is beside this table.
+reached. Each run's record is beside this table, and ``history.rst``
+tells in brief how the closing runs and the lock ECO's runs led to
+releases 1.0, 1.0.1 and 1.1.
 
 .. list-table::
    :header-rows: 1
