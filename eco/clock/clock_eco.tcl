@@ -73,6 +73,8 @@ set lines [split [string trim [read $plan]] \n]
 close $plan
 set counts [dict create remove 0 resize 0 pad 0 split 0 rule 0]
 set pad_index 0
+set moved_gates [dict create]
+set data_nets [dict create]
 
 foreach line $lines {
   set words [split $line]
@@ -151,6 +153,25 @@ foreach line $lines {
       }
       puts "$eco_label: $name takes [llength $moved] of the [llength $leaves] leaves of [$root getName]"
     }
+    move {
+      # A gate far from its roots goes to their centre. Its enable and scan enable nets are
+      # routed again with it.
+      set gate [find_inst [lindex $words 1]]
+      set roots {}
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend roots [$iterm getInst]
+        }
+      }
+      lassign [$gate getLocation] gx gy
+      $gate setLocation {*}[centroid $roots]
+      $gate setPlacementStatus PLACED
+      dict set moved_gates [$gate getName] 1
+      foreach pin {GATE SCE} {
+        dict set data_nets [[[$gate findITerm $pin] getNet] getName] 1
+      }
+      puts "$eco_label: [$gate getName] moves from [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] to the centre of its [llength $roots] roots"
+    }
     rule {
       lassign [lrange $words 1 end] pin rule_name
       set inst [find_inst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
@@ -160,7 +181,10 @@ foreach line $lines {
         error "$eco_label: no routing rule $rule_name"
       }
       $net setNonDefaultRule $rule
-      puts "$eco_label: [$net getName] takes the rule $rule_name"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "$eco_label: [$net getName] takes the rule $rule_name and is routed again"
     }
     default {
       error "$eco_label: plan line not understood: $line"
@@ -203,7 +227,7 @@ foreach name $added {
 # new cells into free sites, the rest locked where they stand
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before [$inst getName]] && ![dict exists $moved_gates [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -223,10 +247,13 @@ set changed [changed_nets $block $before]
 dict for {name net} $changed {
   set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"]
   set ports [lmap bterm [$net getBTerms] {$bterm getName}]
-  if {!([llength $driver] == 1 && [llength [get_property $driver clocks]] > 0) && !($ports in {clk_core clk_reg})} {
+  if {[dict exists $data_nets $name]} {
+    puts "$eco_label: $name, an enable of a moved gate, is routed again"
+  } elseif {!([llength $driver] == 1 && [llength [get_property $driver clocks]] > 0) && !($ports in {clk_core clk_reg})} {
     error "$eco_label: $name is changed but carries no clock"
+  } else {
+    $net setSigType CLOCK
   }
-  $net setSigType CLOCK
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -166,9 +166,11 @@ def plan(args):
             run = runs[label, corner]["tree"][gate]
             move = count * steps[corner] - padding(released[corner]["tree"][gate], steps[corner])
             if gate in split:
-                # a new root halves the load; its arrival is only known once routed, so the plan
-                # takes it at the target
+                # A new root halves the load and the gate moves to its roots. The arrival is only
+                # known once routed, so the plan takes the released tree to the target.
+                base = released[corner]["tree"][gate]
                 move = (target - trees[gate]["high"]) * steps[corner] / steps["ss"]
+                run = {"low": base["low"], "high": base["high"], "mean": base["mean"]}
                 row += [f"{run['low'] + move:.3f}*", f"{run['high'] + move:.3f}*"]
             else:
                 row += [f"{run['low'] + move:.3f}", f"{run['high'] + move:.3f}"]
@@ -198,6 +200,7 @@ def plan(args):
                     resizes.append(f"resize {leaf} {SMALL_LEAF}")
         if gate in split:
             splits.append(f"split {tree['roots'][0]}")
+            splits.append(f"move {gate}")
 
     # SRAM pins
     sram_rows = []
