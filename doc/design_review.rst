@@ -416,3 +416,64 @@ lock database existed, so nothing here was timed after routing.
      - Fixed in ``doc/eco_lock.rst``, the configuration's reason and the
        plan, whose bound now reads 2^18 - 1.
      - reading
+
+Release 1.2
+-----------
+
+The 1.2 change plan (``doc/eco_clock.rst``, ``eco/clock/plan.py`` and the ECO scripts) was
+reviewed against the specification by working cases through it on the plan's measurements and on
+1.1's database with the plan's edits made in memory and timed on placement estimates, before the
+run of record. C1 to C5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan does not time the split of ``u_synth.u_stage1_gate.u_cell``'s root and takes the
+       tree at the target (3.093 ns at ss). Timed, the gate drives two roots through its 270 um
+       wire (0.658 ns) and each root still takes about 0.48 ns, so the tree lands at about
+       3.17 ns, above every other tree, and skew at ss is 0.318 ns against the planned 0.3 ns.
+       Its predicted row also counted the leaf shrink twice.
+     - medium
+     - The gate moves to the centre of its two roots, so that it drives them through short wires
+       (``move`` in the plan, ``doc/eco_clock.rst``). The split row of ``predicted.tsv`` is taken
+       from the released tree. The project clock check measures every tree after the route.
+     - ``runs/clock-trial-2.rst``; ``make clock_checks`` (clocks_ss and the release targets)
+   * - C2
+     - The ``clock_trunk`` rule set on ``clk_reg``'s root net was never routed, since no cell of
+       the net changed and its wire was kept, so the 10 fF of coupling stays and later wires can
+       still move it.
+     - low
+     - ``clock_eco.tcl`` takes the wire off every net that it gives a rule, so that the net is
+       routed again with the rule. ``clk_reg``'s delay cells are still chosen on the coupled
+       arrival, which leaves it at most 0.1 ns under ``clk_core``'s mean.
+     - extraction of the ECO's database; ``make clock_checks`` (clk_reg mean at each corner)
+   * - C3
+     - The configuration had no goal on the ECO's size or its power, so a run that saved nothing
+       would pass, and the document announced goals, the ECO stage and tables that it did not
+       have. It also gave 1.0.1's register counts as 1.1's.
+     - low
+     - Goals on cells added, removed, resized and moved, nets rerouted, ``power_mw`` and
+       ``clock_power_mw``, derived in ``doc/eco_clock.rst``, and the missing sections.
+     - sign-off's goals check on the run of record
+   * - C4
+     - The plan's recorded measurements had fewer fields than the committed
+       ``measure_clock.tcl`` writes, so ``plan.py`` could not read them again.
+     - low
+     - ``make clock_plan`` runs again whenever a script that it uses changes, and the stage's
+       plan is quoted only from such a run.
+     - ``make clock_plan`` in the run of record
+   * - C5
+     - 1.1's patch ``eco/lock/01-spec.patch`` changed, though the change plan said that 1.1's
+       patches stay as they are.
+     - low
+     - The change is the CR_LOCK note that this release asks for in 1.1's interface, a document
+       alone. It has its own commit, and ``doc/eco_clock.rst`` says so. 1.1's layout stages hash no
+       document, so its database does not change.
+     - ``make lock_gds`` reports every stage unchanged

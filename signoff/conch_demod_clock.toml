@@ -94,19 +94,21 @@ figure = "die_height_um"
 max = 1104.45
 
 # The ECO starts from 1.1's routed database. It keeps the pins, their order, the outline and the
-# place of every released cell. The clock cells that the plan takes out are the only released
-# cells removed: the balance buffers of the trees, the SRAM trim buffers and clk_reg delay cells.
+# place of every released cell but one. The clock cells that the plan takes out are the only
+# released cells removed: the balance buffers of the trees, the SRAM trim buffers and clk_reg
+# delay cells. The gate of the split tree is the only one moved, to the centre of its two roots.
 [frozen]
 start = "build/lock/repair/conch_demod.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-except = ["clk_core_delay_*", "clk_core_trim_*", "clk_reg_delay_*"]
-reason = "the plan takes these balance, trim and delay buffers out of the clock network"
+except = ["clk_core_delay_*", "clk_core_trim_*", "clk_reg_delay_*", "u_synth.u_stage1_gate.u_cell"]
+reason = "the plan takes these balance, trim and delay buffers out of the clock network, and moves the split tree's gate to its roots"
 
 # The ECO's size, derived in doc/eco_clock.rst before the run of record: at most two balance
 # buffers a tree and one new root for the split tree, with room for repair buffers and antenna
-# diodes; at most every balance, trim and clk_reg delay cell taken out; at most every leaf and root
-# resized; no released cell moved; the clock nets below the gates, the SRAM branches, clk_reg's
-# root chain and the repair's nets routed again; and at least 1 mW saved in the workload.
+# diodes; at most every balance, trim and clk_reg delay cell taken out; at most every leaf and
+# root resized; no released cell moved but the split tree's gate; the clock nets below the gates,
+# the SRAM branches, clk_reg's root chain and the repair's nets routed again; and at least 1 mW
+# saved in the workload, all of it in the clock network.
 [[goal]]
 figure = "cells_added"
 max = 150
@@ -121,7 +123,7 @@ max = 346
 
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 1
 
 [[goal]]
 figure = "nets_rerouted"
@@ -130,3 +132,7 @@ max = 700
 [[goal]]
 figure = "power_mw"
 max = 161.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 10.06
