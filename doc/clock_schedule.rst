@@ -208,3 +208,23 @@ in place of 4,811. clk_reg's arrival is later by 0.069 ns at ss: new wires of th
 wire into its root buffer add about 10 fF of coupling, though no wire of its tree changed. Its
 mean now lies 0.098 ns after clk_core's at ss, 0.036 ns at tt and 0.011 ns at ff, and every
 shift-mode hold check still passes.
+
+Release 1.2
+-----------
+
+Release 1.2, the clock power and insertion recovery ECO on 1.1's routed database
+(``doc/eco_clock.rst``), keeps the trunk, the taps, the gates and the planned SRAM offsets, and
+changes the cells between each gate and its flops. Every tree now balances on its latest flop at
+ss against a target set by the slowest tree without padding, not on its middle against the
+slowest padded tree. The 99 ``clkbuf_4`` balance buffers of 1.0.1 are gone, and 40 new ones
+(``clk_eco_pad_*``) stand beside the gates of the trees that the smaller sizes do not bring
+within 0.15 ns of the target. 186 leaves and 7 roots are ``clkbuf_8`` where the flops' clock-pin
+slew and the leaves' input slew at tt stay under 130 ps. The slowest tree of 1.1,
+``u_synth.u_stage1_gate.u_cell``, has two roots of 8 leaves each, and its gate stands at their
+centre. Each SRAM clock pin keeps the trim buffers that hold its planned offset from the new mean
+flop arrival, 14 of the 30, and ``clk_reg`` keeps three of its five root delay cells, so that its
+mean at ss lies just under ``clk_core``'s. The wire into ``clkbuf_0_clk_reg`` is routed again with
+the trunk's double spacing.
+
+The planned offsets in the schedule table above are unchanged, since both of their reasons are
+offsets from the flops, and the check holds each pin to them against the measured mean of 1.2.

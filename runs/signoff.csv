@@ -15,6 +15,22 @@ conch_demod,setup_slack_ns,0.164069
 conch_demod,synth_cells,65066
 conch_demod,timed_endpoints,29633
 conch_demod,wire_length_um,1.94819e+06
+conch_demod-clock,bench_cycles,20976
+conch_demod-clock,bench_symbols_per_kcycle,999
+conch_demod-clock,cell_area_um2,552816
+conch_demod-clock,core_area_um2,2.36888e+06
+conch_demod-clock,die_area_um2,2.43962e+06
+conch_demod-clock,die_aspect_ratio,2
+conch_demod-clock,excepted_endpoints,5200
+conch_demod-clock,exceptions,12
+conch_demod-clock,hold_slack_ns,0.091593
+conch_demod-clock,max_delays_ns,12
+conch_demod-clock,period_ns,12.121
+conch_demod-clock,power_mw,160.606
+conch_demod-clock,setup_slack_ns,0.145986
+conch_demod-clock,synth_cells,65539
+conch_demod-clock,timed_endpoints,29948
+conch_demod-clock,wire_length_um,1.99269e+06
 conch_demod-lock,bench_cycles,20976
 conch_demod-lock,bench_symbols_per_kcycle,999
 conch_demod-lock,cell_area_um2,555510
