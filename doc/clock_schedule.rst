@@ -228,3 +228,42 @@ the trunk's double spacing.
 
 The planned offsets in the schedule table above are unchanged, since both of their reasons are
 offsets from the flops, and the check holds each pin to them against the measured mean of 1.2.
+
+The measurement below is from clock record 1 (``runs/clock-record-1.rst``), by
+``flow/check_clocks.tcl`` on sign-off's extracted parasitics of the ECO's final database
+(``make clock_checks``, run by ``make signoff``). Every pin lies within the 0.2 ns tolerance at
+every corner. The largest difference is +0.115 ns (``u_deskew.ram3.macro/clk1`` at ss), where 1.1
+had -0.141 ns (``u_deskew.ram0.macro/clk1`` at ss).
+
+=========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
+Pin                         ss     plan   diff.  tt     plan   diff.  ff     plan   diff.
+=========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
+u_deskew.ram0.macro/clk0    -0.344 -0.400 +0.06  -0.208 -0.220 +0.01  -0.141 -0.150 +0.01
+u_deskew.ram0.macro/clk1    -0.452 -0.400 -0.05  -0.255 -0.220 -0.04  -0.168 -0.150 -0.02
+u_deskew.ram1.macro/clk0    -0.443 -0.400 -0.04  -0.256 -0.220 -0.04  -0.173 -0.150 -0.02
+u_deskew.ram1.macro/clk1    -0.463 -0.400 -0.06  -0.263 -0.220 -0.04  -0.177 -0.150 -0.03
+u_deskew.ram2.macro/clk0    -0.326 -0.400 +0.07  -0.198 -0.220 +0.02  -0.135 -0.150 +0.01
+u_deskew.ram2.macro/clk1    -0.432 -0.400 -0.03  -0.242 -0.220 -0.02  -0.159 -0.150 -0.01
+u_deskew.ram3.macro/clk0    -0.310 -0.400 +0.09  -0.186 -0.220 +0.03  -0.126 -0.150 +0.02
+u_deskew.ram3.macro/clk1    -0.285 -0.400 +0.12  -0.169 -0.220 +0.05  -0.114 -0.150 +0.04
+u_symbuf.ram0.macro/clk0    -0.436 -0.400 -0.04  -0.258 -0.220 -0.04  -0.175 -0.150 -0.02
+u_symbuf.ram0.macro/clk1    -0.350 -0.400 +0.05  -0.200 -0.220 +0.02  -0.132 -0.150 +0.02
+u_symbuf.ram1.macro/clk0    -0.394 -0.400 +0.01  -0.236 -0.220 -0.02  -0.162 -0.150 -0.01
+u_symbuf.ram1.macro/clk1    -0.321 -0.400 +0.08  -0.186 -0.220 +0.03  -0.124 -0.150 +0.03
+=========================== ====== ====== ====== ====== ====== ====== ====== ====== ======
+
+Insertion of the unscheduled sinks on the same database, in ns with the SDC's 5% derate:
+
+============ ======= ======= ======= ======= ======= ======= ======= ======= =======
+Clock        ss min  ss mean ss max  tt min  tt mean tt max  ff min  ff mean ff max
+============ ======= ======= ======= ======= ======= ======= ======= ======= =======
+clk_core     2.868   2.993   3.111   1.613   1.679   1.748   1.089   1.132   1.177
+clk_reg      2.938   2.955   2.961   1.633   1.644   1.649   1.089   1.098   1.101
+============ ======= ======= ======= ======= ======= ======= ======= ======= =======
+
+clk_core's insertion is 3.111 ns at ss, 0.19 ns under the plan's 3.3 ns budget, and its skew
+0.243 ns, under the planned 0.3 ns. The latest sink is ``u_timing.u_time.increment[15]`` on
+``clk_core_free_30``, the tree whose root drives leaves spread over 380 um under the latest tap.
+clk_reg's mean lies 0.038 ns before clk_core's at ss, 0.035 ns at tt and 0.034 ns at ff. Chip-level
+balancing of 1.2 should use the means of this table, which are 0.30 ns (ss), 0.16 ns (tt) and
+0.11 ns (ff) earlier than 1.1's.

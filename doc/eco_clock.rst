@@ -80,9 +80,9 @@ Trees
 -----
 
 There are 43 gated trees (32 always-open gates and 11 RTL gates) and 12 SRAM branches. A tree
-of 150 flops has 8 leaves of 18 or 19 flops, a leaf net of about 60 to 90 fF and a root net of
-about 110 to 150 fF at ss. Without its padding, a tree's latest flop arrives at ss between
-2.47 ns and 3.11 ns, except one.
+of 150 flops has 8 leaves of 18 or 19 flops, leaf nets of about 20 to 65 fF and a root net of
+about 70 to 110 fF at ss (``doc/eco_clock_tables.rst`` gives every tree). Without its padding, a
+tree's latest flop arrives at ss between 2.47 ns and 3.11 ns, except one.
 
 That one, ``u_synth.u_stage1_gate.u_cell``, sets the balance target. It is the only unpadded tree
 and its middle arrival at ss (3.318 ns) is the target that every other tree was padded to. It is
@@ -269,3 +269,45 @@ clock-pin slew at tt (sign-off)              150 ps
 
 Every target of 1.1 still holds on the ECO's database, and sign-off and the project checks judge
 them there as for 1.1.
+
+Results
+=======
+
+Clock record 1 (``runs/clock-record-1.rst``) is the run of record: ``make signoff`` at 1e70d63,
+on the database of clock trial 2 (``runs/clock-trial-2.rst``). Sign-off gave SIGNOFF PASS with
+30 checks, the goals among them, and every project check passed, the release's clock targets
+too. The figures below are sign-off's and the project clock check's on sign-off's parasitics.
+
+============================================ =========== ===========
+Figure                                       1.1         1.2
+============================================ =========== ===========
+clk_core insertion, ss / tt / ff (ns)        3.470 /     3.111 /
+                                             1.934 /     1.748 /
+                                             1.299       1.177
+clk_core mean flop arrival at ss (ns)        3.295       2.993
+skew, unscheduled sinks, ss / tt / ff (ns)   0.303 /     0.243 /
+                                             0.163 /     0.134 /
+                                             0.105       0.088
+SRAM pins, worst distance from plan (ns)     0.141       0.115
+clk_reg mean less clk_core mean at ss (ns)   +0.098      -0.038
+flop clock-pin slew at tt, worst (ps)        134.0       134.0
+clock network power (mW, ``clock_power_mw``) 11.06       9.63
+power in the workload (mW, estimate)         162.04      160.61
+setup at ss / hold at ff, worst (ns)         +0.163 /    +0.146 /
+                                             +0.082      +0.092
+cells added, removed, resized, moved         562, 0,     42, 115,
+                                             0, 0        193, 1
+nets rerouted                                813         477
+============================================ =========== ===========
+
+The clock network costs 1.43 mW less (13%), in the workload's 162 mW of which 82 mW are the
+SRAMs' estimate: 0.98 mW in the leaves, 0.24 mW in balance buffers, 0.18 mW in the roots and
+0.06 mW in the SRAM trims, by the project's own calculation. Insertion at ss is 0.36 ns shorter
+and now 0.19 ns under the plan's 3.3 ns budget. The mean moved 0.30 ns earlier at ss, and every
+tree moved with it, so setup lost 0.017 ns and hold gained 0.010 ns. The SRAM pins moved with the
+mean and stay on their planned offsets. ``clk_reg``'s mean now lies 0.038 ns before
+``clk_core``'s at ss, 0.035 ns at tt and 0.034 ns at ff, so in shift mode the scan clock reaches
+the two trees within 0.04 ns of each other on the means. The data path was not touched, so the
+next recovery is there (48.1 mW of combinational logic).
+
+.. include:: eco_clock_tables.rst

@@ -101,6 +101,62 @@ clear CR_UNLOCK by writing 1 to STATUS bit 5 (0x0020 to address 0x02, which leav
 sticky bits as they are), and only then treat a set CR_UNLOCK as a loss of lock. The bit and its
 timing are given under STATUS in 1.1's copy of the interface, ``build/lock/src/doc/interface.rst``.
 
+Release 1.2
+===========
+
+Release 1.2 is a clock power and insertion ECO on 1.1's routed database (``doc/eco_clock.rst``).
+Its function, ports, registers, pins, outline, supply straps and scan chains are 1.1's, and every
+released cell keeps its place except the gate of one clock tree. It changes the clock network
+below the gates, so the block's clock arrivals are earlier at every corner and the timing views
+change. Chip-level clock balancing of 1.2 must use the means of the table below, which are
+0.30 ns (ss), 0.16 ns (tt) and 0.11 ns (ff) earlier than 1.1's. The figures come from clock
+record 1 (``runs/clock-record-1.rst``): its sign-off on ``build/clock/repair/conch_demod.odb``,
+the project checks that ``make signoff`` ran after it, and ``make clock_integration_report`` on
+that database with that sign-off's parasitics. The SRAM figures and power are estimates, as for
+1.1.
+
+====================================================== ======================== ========================
+Figure                                                 1.1 (lock record 2)      1.2 (clock record 1)
+====================================================== ======================== ========================
+sample bus in, worst setup at ss / hold at ff          4.264 / 0.090 ns         4.380 / 0.352 ns
+symbol bus out, worst setup at ss / hold at ff         5.105 / 0.253 ns         4.991 / 0.287 ns
+register port in, worst setup at ss / hold at ff       18.975 / 0.108 ns        19.017 / 0.123 ns
+register port out, worst setup at ss / hold at ff      19.953 / 0.375 ns        19.953 / 0.375 ns
+scan in, worst hold at ff (shift, ``scan_in[7]``)      0.082 ns                 0.133 ns
+clk_core flops                                         4,856                    4,856
+clk_core arrival, all flops, ss (least, mean, most)    3.017, 3.138, 3.305      2.731, 2.850, 2.963
+clk_core arrival, all flops, tt                        1.687, 1.754, 1.842      1.536, 1.599, 1.664
+clk_core arrival, all flops, ff                        1.137, 1.181, 1.237      1.037, 1.078, 1.121
+sample bus registers' arrivals at ss (least, mean)     3.040, 3.069 ns          2.848, 2.893 ns
+symbol bus registers' arrivals at ss (least, mean)     3.019, 3.025 ns          2.818, 2.821 ns
+clk_core port register skew at ss (sign-off)           0.119 ns                 0.067 ns
+clk_reg mean arrival, ss / tt / ff                     3.232 / 1.789 / 1.191 ns 2.814 / 1.566 / 1.046 ns
+insertion, worst sink, ss / tt / ff (with derate)      3.470 / 1.934 / 1.299 ns 3.111 / 1.748 / 1.177 ns
+skew, unscheduled clk_core, ss / tt / ff               0.303 / 0.163 / 0.105 ns 0.243 / 0.134 / 0.088 ns
+clk_core mean, ss / tt / ff (with derate)              3.295 / 1.842 / 1.240 ns 2.993 / 1.679 / 1.132 ns
+clk_reg mean, ss / tt / ff (with derate)               3.393 / 1.878 / 1.251 ns 2.955 / 1.644 / 1.098 ns
+scan clock: hold, clk_core to clk_reg at ff            0.123 ns                 0.198 ns
+scan clock: hold, clk_reg to clk_core at ff            0.213 ns                 0.212 ns
+flops' clock-pin slew at tt, worst                     134.0 ps                 134.0 ps
+scan flops; chains 0 to 7                              4,908; 52, 694, 694,     the same
+                                                       694, 694, 694, 693, 693
+power in the workload, of it in the macros             162.0, 81.9 mW           160.6, 81.9 mW
+clock network power (sign-off's ``clock_power_mw``)    11.06 mW                 9.63 mW
+static drop, VDD / VSS                                 0.47% (8.43 mV) /        0.46% (8.31 mV) /
+                                                       0.46% (8.22 mV)          0.45% (8.09 mV)
+read data to capture register, setup, ss / tt / ff     4.736 / 5.020 / 5.130 ns 4.778 / 5.046 / 5.141 ns
+macro inputs, setup, ss / tt / ff                      4.028 / 7.646 / 9.082 ns 3.850 / 7.551 / 9.022 ns
+macro inputs, hold, ss / tt / ff                       0.879 / 0.469 / 0.313 ns 0.887 / 0.471 / 0.309 ns
+LVS compared: instances, nets, ports                   163,942, 70,450, 123     164,293, 70,377, 123
+routing: signal nets, violations                       70,262, 0                70,189, 0
+====================================================== ======================== ========================
+
+In shift mode the scan clock reaches ``clk_reg`` 0.038 ns before ``clk_core`` on the means at ss,
+where 1.1 had it 0.098 ns after, because the ECO took two of ``clk_reg``'s root delay cells out
+with the 0.30 ns that ``clk_core`` moved. The wire into ``clkbuf_0_clk_reg`` now has twice the
+spacing on met3 and met4. The scan chains are 1.1's (``build/lock/eco/scan_chains.txt``). The
+hand-off views of 1.2 come from ``make clock_views`` in ``build/clock/views``.
+
 Outline and pins
 ================
 

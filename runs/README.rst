@@ -501,3 +501,53 @@ releases 1.0, 1.0.1 and 1.1.
      - --
      - --
      - ``lock-rerun-2.rst``
+   * - clock-plan
+     - 998fb3f, make clock_plan on lock record 2's final database
+     - release 1.2's plan: 1.1's trees timed at ss, tt and ff with smaller leaves and roots in place; target 3.093 ns at ss; 115 cells out, 193 resized, 40 pads, one root split
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``clock-trial-1.rst``
+   * - clock-trial-1
+     - 998fb3f, make clock_eco clock_repair and make signoff
+     - SIGNOFF PASS (30 checks) on the first clock ECO database; insertion 3.207 ns at ss on its own extraction, the split tree 0.17 ns later than planned; project checks not run
+     - +0.144 at sign-off
+     - 0
+     - +0.090 at sign-off (shift, ff)
+     - --
+     - 0
+     - 552,819
+     - ``clock-trial-1.rst``
+   * - clock-trial-2
+     - 2b1367d, the split tree's gate moved to its roots and the rule net routed again
+     - clock ECO and repair; insertion 3.110 ns and skew 0.243 ns at ss on its own extraction; 1 hold buffer
+     - +0.146 (repair stage)
+     - 0
+     - +0.059 (repair stage, before repair)
+     - --
+     - 0
+     - --
+     - ``clock-trial-2.rst``
+   * - clock-record-1
+     - 1e70d63, make signoff on clock trial 2's build
+     - release 1.2's run of record: SIGNOFF PASS (30 checks, goals among them) and every 1.2 project check passed; insertion 3.111 ns at ss, clock network 9.63 mW
+     - +0.146 at sign-off
+     - 0
+     - +0.092 at sign-off (func and shift, ff)
+     - --
+     - 0
+     - 552,816
+     - ``clock-record-1.rst``
+   * - make-signoff-1.2
+     - 2b1367d, make signoff_1.0.1 and make signoff_1.1 on the build of clock trial 2 and clock record 1
+     - SIGNOFF PASS on conch_demod (29 checks) and conch_demod-lock (30 checks), every project check of both passed
+     - +0.164 and +0.163 at sign-off
+     - 0
+     - +0.080 and +0.082 at sign-off (shift, ff)
+     - --
+     - 0
+     - 549,671 and 555,510
+     - ``clock-record-1.rst``

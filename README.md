@@ -10,12 +10,12 @@ that pad every symbol to a programmed constant latency. It is one flat
 block, `conch_demod`, in sky130hd at 82.5 MHz (12.121 ns) at
 ss_100C_1v60, with about 65,000 standard cells and six SRAM macros.
 
-![Routed layout, run closing-9](runs/routed.png)
+![Release 1.2, routed, clock record 1](runs/clock-routed.png)
 
-The routed block of run closing-9, whose database release 1.0.1 rebuilt
-bit for bit. The four deskew SRAMs sit at the west end and the two symbol
-SRAMs at the east end. Standard cells fill the centre band and the middle
-section, and the supply pins lie on the west and east edges.
+Release 1.2 as routed in clock record 1. The four deskew SRAMs sit at the
+west end and the two symbol SRAMs at the east end. Standard cells fill the
+centre band and the middle section, and the supply pins lie on the west and
+east edges. `runs/clock-nets.png` shows its clock nets alone.
 
 ## Targets and results
 
@@ -28,60 +28,67 @@ records and `doc/integration.rst` quote. Release 1.1's figures come from
 lock record 2 (`runs/lock-record-2.rst`), the lock ECO's run of record at
 1d59022 on 1.0.1's final database, with the sign-off of
 `signoff/conch_demod_lock.toml` and the project checks on the ECO's
-database. Figures are sign-off's unless the row names a project check,
+database. Release 1.2's figures come from clock record 1
+(`runs/clock-record-1.rst`), the clock ECO's run of record, a `make signoff`
+at 1e70d63 on 1.1's final database. Figures are sign-off's unless the row names a project check,
 which reads sign-off's extracted parasitics. The SRAMs have only a typical
 timing view, so every timing figure that involves them is an estimate. The
 power and the IR drop rest on the specification's 10 mW a macro and are
 estimates too.
 
-| Target | Limit | 1.0.1 (release-1.0.1) | 1.1 (lock record 2) |
-|---|---|---|---|
-| throughput, symbols per 1,000 cycles | at least 995 | 999 | 999 |
-| testbench against the model | all pass | 16 of 16 items, with the pause and reset_stale cases | 16 of 16 items on the patched copy, with the lock cases (half_level, open_loop, lock_loss, unlock_set) |
-| line and branch coverage | at least 90% each | 100%, 100% | 100%, 100% (861 lines, 307 branches) |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 93.3%, 100% | 28 of 30, 20 of 20 |
-| gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 |
-| equivalence, synthesized against final netlist | proved | pass | pass |
-| RTL against the final netlist | proved | pass (466 of 4,934 registers by random runs) | pass (460 of 4,979 by random runs) |
-| latency between the buffers (P) | at most 40 cycles | 29 (RTL count, `doc/plan.rst`) | 29 |
-| die outline, held since RTL freeze | 2,439,000 to 2,440,300 um2 | 2208.90 x 1104.45 um (2,439,620 um2) | the same |
-| macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 | 1,331,927 um2 |
-| cells | about 37,000 estimated, 65,000 planned since (ceiling 74,000 logic) | 65,066 synthesized, 549,671 um2 of cells after routing | 65,539 in the reference synthesis, 562 added by the ECO, 555,510 um2 |
-| ECO goals: cells added, removed, resized, moved, nets rerouted | at most 700, 0, 0, 0, at most 1,000 | -- | 562, 0, 0, 0, 813 |
-| setup at ss, both modes | met | +0.164 ns | +0.163 ns |
-| hold at ss, tt and ff, both modes | met | +0.080 ns (shift at ff) | +0.082 ns (shift at ff) |
-| port register skew | 0.5 ns with macros | 0.116 ns (clk_core, func at ss) | 0.119 ns |
-| slew and capacitance | Liberty, SDC 0.5 ns | no pin over at any corner in either mode, worst 0.466 ns at ss (`u_symbuf.ram1.macro/addr0[4]`), no capacitance miss | no pin over, worst 0.4664 ns on the same pin, no capacitance miss |
-| clock-pin slew at tt | 150 ps | 129.7 ps | 134.0 ps (`u_carrier.u_lock.magnitude_q[8]`) |
-| clock insertion (project check) | at most 3.5 ns | 3.470 ns ss, 1.934 tt, 1.298 ff | 3.470 ns ss, 1.934 tt, 1.299 ff |
-| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.303 ns ss, 0.166 tt, 0.106 ff | 0.303 ns ss, 0.163 tt, 0.105 ff |
-| SRAM clock offsets against the schedule (project check) | within 0.2 ns | 12 of 12 pins within, at every corner | 12 of 12 |
-| hold buffers (project check) | under 8% of cell area | 0.08% | 0.08% |
-| final region densities (project check) | at most 66% | west 63.6%, middle 61.1%, east 56.9% | west 63.6%, middle 62.2%, east 56.9% |
-| power in the workload | estimate | 161.4 mW, 81.9 mW of it in the SRAMs (estimate) | 162.0 mW, 81.9 mW in the SRAMs (estimate) |
-| static IR drop, fed at the west and east met5 pins | at most 2.5% per rail | 0.47% (8.4 mV), estimate | 0.47% (8.43 mV), estimate |
-| routing, DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | clean |
-| antennas | clean | clean | clean |
-| crossings, structure, grid, sdc, constrained | clean | pass in both modes | pass in both modes |
-| scan chains (project check) | 8 chains, domains apart | 8 chains, 4,863 flops, shift simulation passes | 8 chains, 4,908 flops, shift simulation passes |
-| four-state start-up (project check) | no unknown control output | pass | pass, on the patched copy |
-| hand-off views read back (project check) | no mismatch | 0 misses over 121 ports and 3 corners | 0 misses over 121 ports and 3 corners |
+| Target | Limit | 1.0.1 (release-1.0.1) | 1.1 (lock record 2) | 1.2 (clock record 1) |
+|---|---|---|---|---|
+| throughput, symbols per 1,000 cycles | at least 995 | 999 | 999 | 999 |
+| testbench against the model | all pass | 16 of 16 items, with the pause and reset_stale cases | 16 of 16 items on the patched copy, with the lock cases (half_level, open_loop, lock_loss, unlock_set) | 16 of 16 items on 1.1's patched copy |
+| line and branch coverage | at least 90% each | 100%, 100% | 100%, 100% (861 lines, 307 branches) | 100%, 100% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 93.3%, 100% | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
+| gate-level runs, synthesized and final netlists | all pass | 24 of 24 | 24 of 24 | 24 of 24 |
+| equivalence, synthesized against final netlist | proved | pass | pass | pass, against 1.1's reference synthesis |
+| RTL against the final netlist | proved | pass (466 of 4,934 registers by random runs) | pass (460 of 4,979 by random runs) | pass (460 of 4,979 by random runs) |
+| latency between the buffers (P) | at most 40 cycles | 29 (RTL count, `doc/plan.rst`) | 29 | 29 |
+| die outline, held since RTL freeze | 2,439,000 to 2,440,300 um2 | 2208.90 x 1104.45 um (2,439,620 um2) | the same | the same |
+| macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 | 1,331,927 um2 | 1,331,927 um2 |
+| cells | about 37,000 estimated, 65,000 planned since (ceiling 74,000 logic) | 65,066 synthesized, 549,671 um2 of cells after routing | 65,539 in the reference synthesis, 562 added by the ECO, 555,510 um2 | 65,539 in 1.1's reference synthesis; 552,816 um2 |
+| ECO goals: cells added, removed, resized, moved, nets rerouted | each release's own (1.1: at most 700, 0, 0, 0, 1,000) | -- | 562, 0, 0, 0, 813 | 42, 115, 193, 1, 477 (goals at most 150, 134, 346, 1, 700) |
+| setup at ss, both modes | met | +0.164 ns | +0.163 ns | +0.146 ns |
+| hold at ss, tt and ff, both modes | met | +0.080 ns (shift at ff) | +0.082 ns (shift at ff) | +0.092 ns (func and shift at ff) |
+| port register skew | 0.5 ns with macros | 0.116 ns (clk_core, func at ss) | 0.119 ns | 0.067 ns (clk_core, func at ss) |
+| slew and capacitance | Liberty, SDC 0.5 ns | no pin over at any corner in either mode, worst 0.466 ns at ss (`u_symbuf.ram1.macro/addr0[4]`), no capacitance miss | no pin over, worst 0.4664 ns on the same pin, no capacitance miss | no pin over, worst 0.4662 ns on the same pin, no capacitance miss |
+| clock-pin slew at tt | 150 ps | 129.7 ps | 134.0 ps (`u_carrier.u_lock.magnitude_q[8]`) | 134.0 ps (the same pin) |
+| clock insertion (project check) | at most 3.5 ns | 3.470 ns ss, 1.934 tt, 1.298 ff | 3.470 ns ss, 1.934 tt, 1.299 ff | 3.111 ns ss (release target 3.3), 1.748 tt, 1.177 ff |
+| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.303 ns ss, 0.166 tt, 0.106 ff | 0.303 ns ss, 0.163 tt, 0.105 ff | 0.243 ns ss, 0.134 tt, 0.088 ff |
+| SRAM clock offsets against the schedule (project check) | within 0.2 ns | 12 of 12 pins within, at every corner | 12 of 12 | 12 of 12, at most 0.115 ns from plan |
+| hold buffers (project check) | under 8% of cell area | 0.08% | 0.08% | 0.08% |
+| final region densities (project check) | at most 66% | west 63.6%, middle 61.1%, east 56.9% | west 63.6%, middle 62.2%, east 56.9% | west 63.0%, middle 62.0%, east 56.7% |
+| power in the workload | estimate | 161.4 mW, 81.9 mW of it in the SRAMs (estimate) | 162.0 mW, 81.9 mW in the SRAMs (estimate) | 160.6 mW, 81.9 mW in the SRAMs (estimate); clock network 9.63 mW against 11.06 on 1.1 (goals 161.0 and 10.06) |
+| static IR drop, fed at the west and east met5 pins | at most 2.5% per rail | 0.47% (8.4 mV), estimate | 0.47% (8.43 mV), estimate | 0.46% (8.31 mV), estimate |
+| routing, DRC, LVS | clean | clean (SRAMs as the kit's black boxes) | clean | clean |
+| antennas | clean | clean | clean | clean |
+| crossings, structure, grid, sdc, constrained | clean | pass in both modes | pass in both modes | pass in both modes |
+| scan chains (project check) | 8 chains, domains apart | 8 chains, 4,863 flops, shift simulation passes | 8 chains, 4,908 flops, shift simulation passes | 8 chains, 4,908 flops, shift simulation passes |
+| four-state start-up (project check) | no unknown control output | pass | pass, on the patched copy | pass, on 1.1's patched copy |
+| hand-off views read back (project check) | no mismatch | 0 misses over 121 ports and 3 corners | 0 misses over 121 ports and 3 corners | 0 misses over 121 ports and 3 corners |
 
 Notes on the table:
 
-- Mutants 6 and 12 survive in both releases and are proved equivalent
+- Mutants 6 and 12 survive in every release and are proved equivalent
   (`tests/mutants/`). On 1.0.1, mutant 99 is caught by reset_stale. On 1.1
   the two survivors are in frozen units, and none survives in the new
-  logic.
-- Equivalence on 1.1 is against the patched RTL's synthesis with the
-  released settings.
+  logic. 1.2's function, sources and bench are 1.1's.
+- Equivalence on 1.1 and 1.2 is against the patched RTL's synthesis with
+  the released settings.
 - In the RTL check, the next states of the registers counted in the table
   rest on 64 random runs of 20,000 cycles, not on a proof.
 - The SRAM share of power is 21.9 mW from their typical views under the
   workload and 60 mW that the configuration adds at the specification's
   10 mW a macro. The IR drop takes the same 10 mW a macro.
-- The ECO goals and the frozen layout (pins, order, outline, placement and
-  clock tree) apply to 1.1 only.
+- Each ECO has its own goals and frozen layout. 1.1 holds pins, order,
+  outline, placement and clock tree; 1.2 holds pins, order, outline and the
+  place of every released cell but the balance, trim and delay buffers it
+  takes out and the one gate it moves.
+- 1.2's clock insertion target is the plan's 3.3 ns at ss, checked by
+  `eco/clock/check_targets.py` on `flow/check_clocks.tcl`'s reports. The
+  specification's 3.5 ns holds for every release.
 - The design is flat, so flat timing across a hierarchy does not apply.
 
 ## Releases
@@ -124,11 +131,24 @@ pattern generator are in `build/lock/eco/scan_chains.txt`.
   violations (981, then 29,884 on closing-8). The fix to try is a restart
   from the database saved before the detailed route, as the lock ECO's
   route does (`runs/release-1.0.1.rst`).
-- Clock insertion is within 30 ps of the 3.5 ns limit at ss (3.470 ns in
-  both releases), and the plan's 3.3 ns is not met. About 0.5 ns of the mean insertion at ss is
-  balance padding, and the latest register (`u_timing.u_filter.fold[2][63]`)
-  has 0.706 ns of it in three clkbuf_4 (`flow/report_clock_padding.tcl`,
-  `runs/release-1.0.1.rst`).
+- In the frozen releases 1.0.1 and 1.1, clock insertion is within 30 ps
+  of the 3.5 ns limit at ss (3.470 ns), over the plan's 3.3 ns, because
+  of balance padding. Release 1.2 takes the padding out and reaches
+  3.111 ns (`doc/eco_clock.rst`).
+- A `make signoff` from an empty build folder does not fit in one working
+  session: release 1.0.1's frozen stages alone took about 7 h 40 min on
+  shared cores in release-1.0.1, most of it in its ECO, slew and trim
+  stages. It was not measured alone. With the build folder kept, the
+  `make signoff` of clock record 1 ran 1.2's sign-off and checks only,
+  in about 50 minutes beside the sign-off runs of 1.0.1 and 1.1.
+- The data path is the larger share of power: 48.1 mW of combinational
+  logic against 9.6 mW of clock network on 1.2. Data-path cells were not
+  resized for power, and they are the next recovery.
+- On 1.2, the plan does not time the split tree before routing. It takes
+  that tree at the target, and only the project clock check after the
+  route measures it (review finding C1). There is no second balance round.
+- On 1.2, the repair stage times the functional mode with the scan enable
+  free, and sign-off alone judges shift mode, where hold is +0.092 ns at ff.
 - `net2784` (buf_8 `wire2793`) carries 24 antenna diodes from repairs made
   while it still ran to `ram1`. They were left, because removing them
   reroutes the net.
@@ -170,9 +190,10 @@ pattern generator are in `build/lock/eco/scan_chains.txt`.
 | `tests/mutants/` | equivalence proofs of surviving mutants against the original modules |
 | `constraints/` | one SDC per mode, `func.sdc` and `shift.sdc` |
 | `flow/` | Yosys, OpenROAD and KLayout scripts, one per stage, the hand-off views and the project's checks, driven by `flow/Makefile` |
-| `signoff/` | the sign-off configurations of 1.0.1 (`conch_demod.toml`) and 1.1 (`conch_demod_lock.toml`), the locked limits, the supply feed points and the open items (`signoff/pending`) |
+| `signoff/` | the sign-off configurations of 1.0.1 (`conch_demod.toml`), 1.1 (`conch_demod_lock.toml`) and 1.2 (`conch_demod_clock.toml`), the locked limits, the supply feed points and the open items (`signoff/pending`) |
 | `eco/lock/` | release 1.1: the patches to the specification, model, bench and RTL, the netlist patch, the ECO and route scripts and their make rules |
-| `doc/` | the implementation plan, the interface, the integration notes, the clock schedule, the lock ECO and the design review table |
+| `eco/clock/` | release 1.2: the clock measurement, plan, ECO and repair scripts, the release's clock target check, the tables and pictures, and their make rules |
+| `doc/` | the implementation plan, the interface, the integration notes, the clock schedule, the lock and clock ECOs (`eco_clock_tables.rst` is generated by `eco/clock/tables.py`) and the design review table |
 | `runs/` | the table of runs, a record of each run that decided something, the run history, pictures, report excerpts and `signoff.csv` |
 
 ## Tools
@@ -196,13 +217,16 @@ equivalence proofs of mutants 6 and 12, a check that the generated files
 match their generators, the flow through global placement with its own
 checks, the scan chain check on that database, a check that the supply
 feed points match the floorplan, `signoff run --early` on the placed
-database, and the four-state start-up on the frozen sources and on the
-patched copy.
+database, the lock and design checks of release 1.2's configuration, a run
+of 1.2's clock target check on reports that must fail, and the four-state
+start-up on the frozen sources and on the patched copy.
 
 ## Building
 
 ```
-make signoff             # 1.0.1 from this checkout to GDS, sign-off, views and project checks, then the same for 1.1
+make signoff             # 1.0.1, then 1.1, then 1.2 from this checkout to GDS, and 1.2's sign-off, views and project checks
+make signoff_1.0.1       # release 1.0.1's sign-off and project checks on the same build
+make signoff_1.1         # release 1.1's sign-off and project checks on the same build
 make synth               # build/synth/conch_demod.v
 make floorplan           # build/floorplan/conch_demod.odb
 make place               # scan stitched, ports buffered, repaired
@@ -221,6 +245,13 @@ make lock_src            # release 1.1: the patched sources in build/lock/src
 make lock_signoff        # release 1.1: reference synthesis, netlist patch, ECO, repair, GDS, sign-off and project checks
 make lock_views          # release 1.1: the hand-off views in build/lock/views
 make lock_integration_report  # release 1.1: the figures that doc/integration.rst quotes, after its sign-off
+make clock_plan          # release 1.2: 1.1's trees measured with smaller sizes in place, and the plan
+make clock_eco           # release 1.2: the plan carried out on 1.1's database, clock nets routed
+make clock_repair        # release 1.2: hold and setup repair by new buffers, routed
+make clock_signoff       # release 1.2: GDS, sign-off and project checks with the release's clock targets
+make clock_views         # release 1.2: the hand-off views in build/clock/views
+make clock_tables        # release 1.2: doc/eco_clock_tables.rst, after both sign-offs
+make clock_integration_report  # release 1.2: the figures that doc/integration.rst quotes, after its sign-off
 ```
 
 The root `Makefile` pins the thread counts (`THREADS=8`,
@@ -251,4 +282,6 @@ be shorter:
 Sign-off, the project checks and the views took the rest. Release 1.1's
 stages on lock record 2 took 996 s (`lock_eco`), 1,118 s (`lock_repair`)
 and 46 s (`lock_gds`), its sign-off about 26 minutes and its project checks
-with the views about 20.
+with the views about 20. Release 1.2's stages on clock trial 1, with the
+machine nearly to themselves, took 88 s (`clock_plan`), 454 s (`clock_eco`)
+and 412 s (`clock_repair`); its sign-off took 31 minutes.
