@@ -31,8 +31,9 @@ Measurements
 Every figure in this section is from 1.1's final database (``build/lock/repair``) with the
 parasitics that its sign-off run extracted (lock record 2) and, for power, the workload activity
 that the same run simulated. The power breakdown is the project's own calculation with OpenSTA
-(``eco/clock/measure_power.tcl``), which reads exactly what sign-off's power check reads and
-gives 0.15 mW more than sign-off in total. The tree tables come from
+(``eco/clock/measure_power.tcl``). It reads the same database, typical parasitics, port loads and
+activity as sign-off's power check, with the SRAMs' own typical views, and gives 0.13 mW more
+than sign-off for the clock network and 0.15 mW more for all cells. The tree tables come from
 ``eco/clock/measure_clock.tcl``. ``make clock_tables`` makes them again for 1.1 and 1.2 and writes
 them to ``doc/eco_clock_tables.rst``, which is included at the end of this document.
 
@@ -173,8 +174,9 @@ clk_reg's root wire takes the trunk's spacing
   from the lock ECO's wires (+0.069 ns on ``clk_reg``'s mean at ss). It takes the
   ``clock_trunk`` rule (twice the spacing on met3 and met4), so that later wires cannot move it.
 
-Every clock net that the ECO changes keeps the clock routing layers (met3 and met4). Data-path
-cells are not resized. Hold and setup are repaired afterwards only on paths that miss, which are
+Every net that the ECO changes is marked as a clock net, so that the incremental global route
+gives it the clock layers (met3 and met4) as the flow does, and the trunk's nets keep their rule.
+Data-path cells are not resized. Hold and setup are repaired afterwards only on paths that miss, which are
 paths whose launch or capture arrival moved, by new buffers alone: a released cell that repair
 sizes goes back to its routed master.
 

@@ -98,16 +98,33 @@ Notes on the table:
 | 1.0 | 63c8504 (flow and sign-off configuration), `--release` on the tree of 6305a90 | closing-9 | SIGNOFF PASS, 30 checks | -- |
 | 1.0.1 | 09e2b45 (flow of f8ff63e) | release-1.0.1 | SIGNOFF PASS, 30 checks | 362d526895863a8f7414fbd9419f24f3 |
 | 1.1 | 7531c68 (ECO scripts and patches of 1d59022, flow of f8ff63e) | lock record 2 | SIGNOFF PASS, 31 checks | 3a43313b0aef1e62dd6cfd084a81233e |
+| 1.2 | 10c16c2 (ECO scripts of 2b1367d, configuration of 1e70d63, 1.1's patches and flow) | clock record 1 | SIGNOFF PASS, 31 checks | 4fe3744daf8e2f01c29eeff04b3bd8b2 |
 
 Each `--release` run included the record check, with 18 figures within 2%
-of `runs/signoff.csv`. Release 1.0's GDS carried a time stamp, and 1.0.1's
+of `runs/signoff.csv`. **Release 1.2 is declared** at commit 10c16c2:
+`signoff run signoff/conch_demod_clock.toml --release` on clock record 1's
+build gave SIGNOFF PASS with 31 checks passed, the goals and the record
+among them (`runs/excerpts/release-1.2-signoff.txt`). On the same build
+`make signoff_1.0.1` and `make signoff_1.1` gave SIGNOFF PASS with every
+project check passing, so 1.0.1 and 1.1 still stand. Release 1.0's GDS carried a time stamp, and 1.0.1's
 is the first GDS with a checksum on record. A `make signoff` at d048598
 then gave SIGNOFF PASS on both configurations (29 and 30 checks) with
-every project check passing. `signoff/pending` is empty for both. RTL
+every project check passing. `signoff/pending` is empty for every
+configuration. RTL
 freeze is declared at 0713b10, and the die outline has been held at
 2208.90 x 1104.45 um since. Release 1.0.1 changes only the form of 1.0's
 flow, and it rebuilt the same design from an empty build folder. How the
 releases were reached, run by run, is told in `runs/history.rst`.
+
+Release 1.2 is a clock power and insertion ECO on 1.1's routed database
+(`doc/eco_clock.rst`, `eco/clock`, `signoff/conch_demod_clock.toml`). Its
+function is 1.1's. It takes the clock trees' balance padding out, shrinks
+leaves and roots where the clock-pin slew allows, splits the slowest
+tree's root and moves its gate to the roots, keeps the SRAM clocks on their
+schedule and clk_reg on clk_core's mean, and repairs hold with one buffer.
+The clock network costs 9.63 mW in place of 11.06 mW and insertion at ss is
+3.111 ns in place of 3.470 ns. The hand-off views of 1.2 are made in
+`build/clock/views` by `make clock_views`.
 
 Release 1.1 adds the carrier lock indicator (CR_LOCK, CR_UNLOCK and
 LOCK_THR, ID 0xCD02) as an ECO on 1.0.1's routed database
