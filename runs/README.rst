@@ -551,3 +551,13 @@ releases 1.0, 1.0.1 and 1.1.
      - 0
      - 549,671 and 555,510
      - ``clock-record-1.rst``
+   * - release-1.2
+     - 10c16c2 (ECO scripts of 2b1367d), signoff run --release on clock record 1's build
+     - SIGNOFF PASS, 31 checks, the goals and the record check among them (18 figures within 2% of runs/signoff.csv)
+     - +0.146 at sign-off
+     - 0
+     - +0.092 at sign-off (func and shift, ff)
+     - --
+     - 0
+     - 552,816
+     - ``clock-record-1.rst``

@@ -76,6 +76,14 @@ Before the run, the release's target check was seen to fail on 1.1's clock repor
 against 3.3 ns) and on an empty report. CI runs it on reports that it writes, one at 3.45 ns and
 one without its verdict, and passes only if both fail.
 
+Release
+=======
+
+``signoff run signoff/conch_demod_clock.toml --release`` at 10c16c2, on this build, gave SIGNOFF
+PASS with 31 checks passed, the goals and the record (18 of 18 figures within 2% of
+``runs/signoff.csv``) among them (``runs/excerpts/release-1.2-signoff.txt``). Release 1.2 is
+declared at that commit. Its GDS has MD5 4fe3744daf8e2f01c29eeff04b3bd8b2.
+
 Not checked
 ===========
 
