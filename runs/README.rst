@@ -561,3 +561,13 @@ releases 1.0, 1.0.1 and 1.1.
      - 0
      - 552,816
      - ``clock-record-1.rst``
+   * - clock-rebuild-1
+     - 634120e, make signoff alone with build/clock moved aside
+     - 1.2's five stages rebuilt bit for bit (plan, ECO and final DEF, GDS), SIGNOFF PASS (30 checks) and every 1.2 project check passed; 3,858 s in all
+     - +0.146 at sign-off
+     - 0
+     - +0.092 at sign-off (func and shift, ff)
+     - --
+     - 0
+     - 552,816
+     - ``clock-rebuild-1.rst``

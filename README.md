@@ -155,9 +155,9 @@ pattern generator are in `build/lock/eco/scan_chains.txt`.
 - A `make signoff` from an empty build folder does not fit in one working
   session: release 1.0.1's frozen stages alone took about 7 h 40 min on
   shared cores in release-1.0.1, most of it in its ECO, slew and trim
-  stages. It was not measured alone. With the build folder kept, the
-  `make signoff` of clock record 1 ran 1.2's sign-off and checks only,
-  in about 50 minutes beside the sign-off runs of 1.0.1 and 1.1.
+  stages, and it was not measured alone. With 1.0.1's and 1.1's stages
+  kept in the build folder, `make signoff` rebuilt 1.2 bit for bit and
+  signed it off in 64 minutes alone (`runs/clock-rebuild-1.rst`).
 - The data path is the larger share of power: 48.1 mW of combinational
   logic against 9.6 mW of clock network on 1.2. Data-path cells were not
   resized for power, and they are the next recovery.
@@ -173,16 +173,19 @@ pattern generator are in `build/lock/eco/scan_chains.txt`.
   though the ECO changed no cell or wire of its tree. New wires beside the
   wire into its root buffer add about 10 fF of coupling. Every check passes
   with it, and the scan clock's balance window at ff is now 0.123 ns one
-  way and 0.213 ns the other (`runs/lock-record-2.rst`).
-- On 1.1, review finding L15 stays open. `make -n signoff` is not a dry
-  run, since `flow/Makefile` is frozen.
+  way and 0.213 ns the other (`runs/lock-record-2.rst`). Release 1.2
+  routes that wire again with the trunk's double spacing and brings
+  clk_reg's mean to 0.038 ns before clk_core's at ss.
+- Review finding L15 stays open. `make -n signoff` is not a dry run,
+  since recipes that call make run under `-n` too, and `flow/Makefile`
+  is frozen.
 - On 1.1, the lock repair acts on its own extraction of the database
   before it, and its new buffers' nets have no parasitics until the route.
   Only the closing sign-off judges the result.
 - On 1.1, the bench's trace reads tolerate four lines either way. Only the
   `half_level` and `unlock_set` checks are exact to the cycle, and at half
   level timing settles in only 6 of 10 cases.
-- On 1.1, CR_LOCK toggles while the loops acquire, because one threshold
+- On 1.1 and 1.2, CR_LOCK toggles while the loops acquire, because one threshold
   with no hysteresis decides it. CR_UNLOCK can therefore be set before the
   carrier has ever locked. Software should clear CR_UNLOCK (write 1 to
   STATUS bit 5) once acquisition is over, before it relies on the bit.
@@ -299,6 +302,8 @@ be shorter:
 Sign-off, the project checks and the views took the rest. Release 1.1's
 stages on lock record 2 took 996 s (`lock_eco`), 1,118 s (`lock_repair`)
 and 46 s (`lock_gds`), its sign-off about 26 minutes and its project checks
-with the views about 20. Release 1.2's stages on clock trial 1, with the
-machine nearly to themselves, took 88 s (`clock_plan`), 454 s (`clock_eco`)
-and 412 s (`clock_repair`); its sign-off took 31 minutes.
+with the views about 20. Release 1.2's stages, rebuilt alone in clock
+rebuild 1, took 100 s (`clock_extract`), 107 s (`clock_plan`), 897 s
+(`clock_eco`), 495 s (`clock_repair`) and 47 s (`clock_gds`), its sign-off
+about 26 minutes and its project checks with the views about 11, 3,858 s
+in all.
