@@ -571,3 +571,13 @@ releases 1.0, 1.0.1 and 1.1.
      - 0
      - 552,816
      - ``clock-rebuild-1.rst``
+   * - clock-trial-2-by-hand
+     - 2b1367d's plan and ECO scripts run by hand at 3 threads into a scratch folder, beside clock trial 1's sign-off
+     - stopped during its antenna round's detailed route, once the same change was rebuilding through make (clock trial 2); it decided nothing and its database was not measured
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``clock-trial-2.rst``

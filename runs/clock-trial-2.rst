@@ -45,3 +45,11 @@ Repair
 
 On the repair stage's extraction, setup was +0.146 ns at ss and hold +0.059 ns at ff with no
 endpoint below zero. Hold repair at its 0.08 ns margin inserted 1 buffer.
+
+Stopped run
+===========
+
+The same change was first run by hand at 3 threads into a scratch folder, while clock trial 1's
+sign-off held the machine. It was stopped during the detailed route of its antenna round, once the
+make rebuild above was carrying the same plan and scripts at the pinned 13 threads. Its database
+was not measured.
