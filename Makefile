@@ -25,15 +25,25 @@ CLOCK_STAGES := clock_extract clock_plan clock_eco clock_repair clock_gds clock_
 $(CLOCK_STAGES):
 	$(MAKE) -f flow/Makefile -f eco/lock/lock.mk -f eco/clock/clock.mk $@ $(FLOW_ARGS)
 
-# Every release's layout from this checkout, 1.0.1, then 1.1 on it, then 1.2 on that, and the
-# newest release's sign-off and project checks. The older releases' sign-off and checks run on
-# the same build by their own targets.
-.PHONY: signoff signoff_1.0.1 signoff_1.1
+# release 1.3, the data-path power ECO on 1.2's routed database
+POWER_STAGES := power_extract power_plan power_eco power_repair power_gds power_checks power_views power_check_views power_signoff power_measure power_tables power_integration_report
+.PHONY: $(POWER_STAGES)
+
+$(POWER_STAGES):
+	$(MAKE) -f flow/Makefile -f eco/lock/lock.mk -f eco/clock/clock.mk -f eco/power/power.mk $@ $(FLOW_ARGS)
+
+# Every release's layout from this checkout, 1.0.1, then 1.1 on it, 1.2 on that and 1.3 on 1.2,
+# and the newest release's sign-off and project checks. The older releases' sign-off and checks
+# run on the same build by their own targets.
+.PHONY: signoff signoff_1.0.1 signoff_1.1 signoff_1.2
 signoff:
-	$(MAKE) -f flow/Makefile -f eco/lock/lock.mk -f eco/clock/clock.mk clock_signoff $(FLOW_ARGS)
+	$(MAKE) -f flow/Makefile -f eco/lock/lock.mk -f eco/clock/clock.mk -f eco/power/power.mk power_signoff $(FLOW_ARGS)
 
 signoff_1.0.1:
 	$(MAKE) -f flow/Makefile signoff $(FLOW_ARGS)
 
 signoff_1.1:
 	$(MAKE) -f flow/Makefile -f eco/lock/lock.mk lock_signoff $(FLOW_ARGS)
+
+signoff_1.2:
+	$(MAKE) -f flow/Makefile -f eco/lock/lock.mk -f eco/clock/clock.mk clock_signoff $(FLOW_ARGS)
