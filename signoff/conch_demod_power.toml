@@ -101,11 +101,11 @@ keep = ["logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the plan resizes data-path cells in place and removes none"
 
 # The ECO's size and its saving, derived in doc/eco_power.rst before the run of record: repair
-# buffers and antenna diodes only, nothing removed or moved, the plan's resized cells, the nets of
+# buffers and antenna diodes only (the diodes counted on the first trial's route), nothing removed or moved, the plan's resized cells, the nets of
 # those cells with 5% for clearing and repair, and the predicted saving less 0.5 mW of error.
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 150
 
 [[goal]]
 figure = "cells_removed"

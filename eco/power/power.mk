@@ -51,7 +51,8 @@ power_eco: power_plan
 	    [ $$status -eq 3 ] || exit $$status; \
 	  done; exit 1'
 
-# hold and setup repair on the ECO's own extraction, as release 1.2's repair makes it
+# hold and setup repair on the ECO's own extraction, as release 1.2's repair makes it. Where it
+# adds and reverts nothing, the ECO's routed database stands, with no second route.
 power_repair: power_eco
 	@mkdir -p $(POWER_REPAIR)/extracted
 	@cd $(ROOT) && $(STAMP) $(POWER_REPAIR) $(POWER_DB) $(POWER_REPAIR)/repair.log \
@@ -64,6 +65,10 @@ power_repair: power_eco
 	    SPEF_FF=$(POWER_REPAIR)/extracted/ff.spef SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" THREADS=$(ROUTE_THREADS) \
 	    QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/clock/clock_repair.tcl || exit 1; \
+	  if [ ! -s $(POWER_REPAIR)/new_cells.txt ] && ! grep -q " back from " $(POWER_REPAIR)/repair.log; then \
+	    echo "power repair: nothing to repair, the ECO database stands"; \
+	    for suffix in odb def v; do cp $(POWER_ECO)/$(TOP).$$suffix $(POWER_REPAIR)/$(TOP).$$suffix || exit 1; done; exit 0; \
+	  fi; \
 	  for session in 1 2 3 4; do \
 	    env STAGE_DIR=$(POWER_REPAIR) PRE_ROUTE_DB=$(POWER_REPAIR)/pre_route.odb BLOCKED=$(POWER_REPAIR)/blocked.txt \
 	      THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
