@@ -477,3 +477,121 @@ run of record. C1 to C5 are its findings.
        alone. It has its own commit, and ``doc/eco_clock.rst`` says so. 1.1's layout stages hash no
        document, so its database does not change.
      - ``make lock_gds`` reports every stage unchanged
+
+Release 1.3
+-----------
+
+The 1.3 plan (``doc/eco_power.rst``, ``eco/power`` and ``signoff/conch_demod_power.toml``) was
+reviewed against the specification by a reviewer who had no part in it, while the first trial's
+route ran. The review worked the cases through the plan's timing tables on the released wires,
+repeated the power prediction and read the pre-route database of the first trial. It did not see
+the routed result. P1 to P12 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The ECO's document says that clock nets keep their wires, and ``eco/power/power_eco.tcl``
+       skips CLOCK nets when it takes wires off. Yet in the first trial's pre-route database the
+       69 clock leaf nets of the 154 resized registers (1,220 loads) have no wire and carry new
+       guides, so the detailed route lays them again (9,626 nets lose their wires, not the 9,557
+       that the log gives). The incremental global route, which marks every net of a swapped
+       cell, is the likely cause; it was not traced.
+     - high
+     - None in 1.3: the run of record routes those leaves again, and the clock figures judge
+       them. A later ECO that resizes registers must hold their clock wires or leave registers
+       out.
+     - ``make power_checks`` (clocks at ss, tt and ff against 1.2 within 10 ps,
+       ``eco/power/check_targets.py``); the ``clock_power_mw`` goal
+   * - P2
+     - The clock nets have 13.48 pF of wire at tt, 0.70 pF of it coupled to nets that the ECO
+       routes again, and the leaves of P1 hold another 2.05 pF. The ``clock_power_mw`` goal
+       leaves 12 uW (about 45 fF switched), and nothing predicts the arrivals before the route.
+     - medium
+     - None before the run; the goal stands as set.
+     - the ``clock_power_mw`` goal; the release clock targets
+   * - P3
+     - With the plan on 1.2's wires, three resized cells already have an input net over 0.475 ns
+       in both modes (``u_synth.g_branch[3].u_branch._702_`` 0.4869 ns, ``wire1411`` 0.4783 ns,
+       ``u_timing.u_filter._6500_`` 0.4758 ns). Each slow net is driven by a cell that the plan
+       leaves alone and was over 0.475 ns in 1.2 on the project's extraction, and the plan
+       accepts a net that is not slower than before.
+     - medium
+     - None before the run. The release target reads sign-off's parasitics, on which 1.2's worst
+       pin is 0.466 ns.
+     - ``eco/power/check_targets.py`` on the slews of every resized cell's nets
+   * - P4
+     - ``cells_added`` at most 60 leaves no room for antenna diodes: the first trial's route had
+       put in 65 in three rounds before any repair.
+     - high
+     - The goal is set again at 150 from the trial's count, before the run of record
+       (``doc/eco_power.rst``, goals).
+     - the ``cells_added`` goal
+   * - P5
+     - ``eco/power/check_plan.py`` writes held names without the backslashes that the database's
+       names of bus bits keep, so ``eco/power/plan.tcl`` never matches a held bracketed name on a
+       second attempt. The plan of record needed no second attempt.
+     - low
+     - Not fixed in 1.3, since a change to a plan script reruns the plan of record. A second
+       attempt that met it would resize the cell again and end on the three-attempt failure,
+       not pass.
+     - ``build/power/plan/plan.log`` (one attempt, 0 misses)
+   * - P6
+     - On 1.2's wires no cell of the block newly falls under 0.12 ns of hold at ff in either mode,
+       and the worst stays +0.0916 ns. But the check of the cells that feed a resized cell runs
+       in the functional mode only.
+     - note
+     - None.
+     - sign-off hold in both modes; the release hold target
+   * - P7
+     - Shrinking the ``rst_core_n`` distribution buffers costs shift mode's reset paths setup at
+       ss, from +3.956 to +2.622 ns, above the plan's floor.
+     - note
+     - None.
+     - sign-off setup in shift mode
+   * - P8
+     - 88 of the resized long-wire and slew buffers end above 0.38 ns, and of the rerouted nets
+       139 have a pin over 0.40 ns, 15 over 0.45 ns and 3 over 0.475 ns (those of P3). The 0.40
+       ns ceiling stands clear of 0.475 ns only for nets that started under it.
+     - low
+     - None.
+     - ``eco/power/check_targets.py``
+   * - P9
+     - SRAM and port neighbours: the 25 resized capture registers keep at least +4.82 ns of
+       setup, the SRAM pins' slews are unchanged and their setup moves by 0.11 ns at most
+       (typical-only view, an estimate), no port register is resized and the cells next to port
+       cells keep at least +0.1246 ns of hold.
+     - note
+     - None.
+     - sign-off timing and port skew; the release targets
+   * - P10
+     - The power prediction, run again in a session of the reviewer's own, gives -1.851,
+       -0.088, 0 and -1.939 mW exactly. A 14% rise in the rerouted nets' wire capacitance would
+       use the whole 0.5 mW allowance.
+     - note
+     - None.
+     - the ``power_mw`` and ``combinational_power_mw`` goals
+   * - P11
+     - The registers' clock pins stand at the same place in every size and their capacitance
+       changes by -0.03 fF over all 154, every one of the 4,057 swaps is in the database, and the
+       bracketed names reached the right cells in the timing sessions.
+     - note
+     - None.
+     - ``build/power/eco/eco.log``
+   * - P12
+     - Smaller points: ``eco/power/plan.tcl`` frees ``test_mode`` as well as the scan enable,
+       which its comment does not say; ``eco/power/plan.sh``'s header says at most twice where it
+       makes three attempts; a failure in the slews step of ``power_checks`` ends the recipe
+       before the later checks; the plan document called 0.466 ns the worst slew in the block
+       where it is the worst in sign-off's report, and counted all buffers where it meant the
+       repair buffers.
+     - note
+     - The document is corrected. The script comments stand, since a change to a plan script
+       reruns the plan of record.
+     - --

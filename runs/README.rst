@@ -581,3 +581,33 @@ releases 1.0, 1.0.1 and 1.1.
      - --
      - --
      - ``clock-trial-2.rst``
+   * - power-plan-1
+     - e4d73c9's plan scripts before the slew check looked three stages ahead, make power_plan
+     - plan of 5,752 resized cells; eco/power/check_plan.py listed 219 on the first attempt and 54 on the second (slews of 0.40 to 0.49 ns passed on downstream); stopped
+     - +0.211 (plan, released wires)
+     - 0
+     - +0.092 (plan, released wires)
+     - --
+     - --
+     - --
+     - ``power-record-1.rst``
+   * - power-record-1
+     - 224ec93, make signoff on clock record 1's build (plan, ECO and repair of the first trial)
+     - SIGNOFF FAIL: 6 pins over 0.5 ns on two rerouted nets and nets_rerouted 10,639 over its goal of 10,100; release slew target missed on 3 nets; every other check and project check passed; power 158.70 mW (1.2: 160.61)
+     - +0.168 at sign-off
+     - 0
+     - +0.092 at sign-off (func and shift, ff)
+     - --
+     - 0
+     - 536,429
+     - ``power-record-1.rst``
+   * - empty-build-1
+     - a193f55, make signoff from an empty build folder in a clean clone, started at the session's opening
+     - stages to the detailed route done with 1.0.1's checksums; in 1.0.1's ECO stage when the session's work ended; not alone from 15:10
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``empty-build-1.rst``

@@ -47,3 +47,19 @@ conch_demod-lock,setup_slack_ns,0.162915
 conch_demod-lock,synth_cells,65539
 conch_demod-lock,timed_endpoints,29948
 conch_demod-lock,wire_length_um,1.99242e+06
+conch_demod-power,bench_cycles,20976
+conch_demod-power,bench_symbols_per_kcycle,999
+conch_demod-power,cell_area_um2,536429
+conch_demod-power,core_area_um2,2.36888e+06
+conch_demod-power,die_area_um2,2.43962e+06
+conch_demod-power,die_aspect_ratio,2
+conch_demod-power,excepted_endpoints,5200
+conch_demod-power,exceptions,12
+conch_demod-power,hold_slack_ns,0.092058
+conch_demod-power,max_delays_ns,12
+conch_demod-power,period_ns,12.121
+conch_demod-power,power_mw,158.705
+conch_demod-power,setup_slack_ns,0.167693
+conch_demod-power,synth_cells,65539
+conch_demod-power,timed_endpoints,29948
+conch_demod-power,wire_length_um,1.99529e+06

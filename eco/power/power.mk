@@ -186,3 +186,10 @@ power_integration_report:
 	      || { tail -3 $${report%.txt}.log; echo "power integration $$run: FAIL" >&2; exit 1; }; \
 	    echo "power integration $$run: $$report"; \
 	  done
+
+# the picture of 1.3 in runs/
+.PHONY: power_pictures
+power_pictures:
+	@cd $(ROOT) && env DB=$(POWER_DB) OUT=$(POWER)/pictures QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit eco/power/pictures.tcl > $(POWER)/pictures.log 2>&1 \
+	  && cp $(POWER)/pictures/power-routed.png runs/power-routed.png

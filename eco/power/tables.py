@@ -153,7 +153,7 @@ def classify(power, timing, masters):
 
 def table(title, header, rows, out):
     out.append(title)
-    out.append("^" * len(title))
+    out.append("-" * len(title))
     out.append("")
     out.append(".. list-table::")
     out.append("   :header-rows: 1")
