@@ -74,27 +74,40 @@ among them (`runs/excerpts/release-1.2-signoff.txt`). On the same build `make si
 stand, and `signoff/pending` is empty for every configuration. Each release's account, figures
 and stage times are in `runs/releases.rst`, and the runs that led to it in `runs/history.rst`.
 
+**Release 1.3 is not declared.** It is a data-path power ECO on 1.2's routed database that takes
+4,057 cells down in size at their origins (`doc/eco_power.rst`, `eco/power`,
+`signoff/conch_demod_power.toml`). Its first run of record, power record 1 at 224ec93
+(`runs/power-record-1.rst`), saved 1.90 mW (158.70 mW against 160.61, an estimate) with setup
++0.168 ns, hold +0.092 ns and every clock figure within 8 ps of 1.2, but gave SIGNOFF FAIL. Two
+rerouted nets pass sign-off's 0.5 ns slew limit (0.518 and 0.505 ns), `nets_rerouted` is 10,639
+against its goal of 10,100, and the release's own 0.475 ns slew target misses on three nets.
+
 ## Open items
 
 - An ECO round that stops once on `DRT-1231` (a flop's `RESET_B` without access) routes the
   whole block again. A restart from the database saved before detailed routing is the fix to try.
-- In releases 1.0.1 and 1.1, balance padding holds clock insertion at 3.470 ns at ss, over the
-  plan's 3.3 ns and within 30 ps of the limit. Release 1.2 takes the padding out.
-- A `make signoff` from an empty build folder does not fit in one working session (about 7 h 40
-  min for 1.0.1's frozen stages on shared cores in release-1.0.1). With 1.0.1's and 1.1's stages
-  kept, it rebuilt 1.2 bit for bit and signed it off in 64 minutes alone (clock rebuild 1).
-- Data-path cells (48.1 mW of combinational logic in clock record 1) were not resized for power.
+- In 1.0.1 and 1.1, balance padding holds insertion at 3.470 ns at ss (1.2 takes it out).
+- Release 1.3 misses sign-off's slew limit on two rerouted nets, its `nets_rerouted` goal and its
+  own slew target on three nets (power record 1). The fix to finish is a stage on the routed
+  database that sizes the drivers of the slow rerouted nets back or up. Its first try stopped in
+  legalization (DPL-0033), since a larger cell does not fit at its origin beside locked cells.
+- A `make signoff` from an empty build folder does not fit in one working session. Empty build 1
+  (`runs/empty-build-1.rst`) took 8,005 s from synthesis to the end of the detailed route, with
+  1.0.1's checksums, and 1.0.1's ECO, slew and trim stages took about 4 h more in release-1.0.1.
+  It had the machine alone only until 15:10, so its later stage times are not a run alone.
+- On 1.3, the ECO's incremental global route lays the clock leaves of resized registers again,
+  though the ECO keeps clock wires (review P1). Every clock figure stayed within 8 ps of 1.2.
+- On 1.3, `eco/power/check_plan.py` writes held names without the escapes of bus bits, so a
+  second plan attempt would not hold them (review P5). The plan of record needed one attempt.
 - On 1.2, the split tree is timed only by the project clock check after the route (review
   finding C1), and no second balance round follows.
 - On 1.2, the repair stage times the functional mode with the scan enable free, and sign-off
   alone judges shift mode (hold +0.092 ns at ff).
 - `net2784` (buf_8 `wire2793`) keeps 24 antenna diodes, because removing them reroutes the net.
-- On 1.1, coupling on the wire into clk_reg's root buffer delays its mean arrival by 0.069 ns
-  at ss (lock record 2). Release 1.2 reroutes that wire with double spacing.
+- On 1.1, coupling into clk_reg's root delays its mean by 0.069 ns at ss (1.2 reroutes it).
 - Review finding L15 stays open. `make -n signoff` is not a dry run, because recipes that call
   make run under `-n` too, and `flow/Makefile` is frozen.
-- On 1.1, the lock repair works on its own extraction, where its new buffers' nets have no
-  parasitics until the route, and only the closing sign-off judges the result.
+- On 1.1, the lock repair's new nets have no parasitics until the route; sign-off judges them.
 - On 1.1, the bench's trace reads tolerate four lines either way. Only `half_level` and
   `unlock_set` are exact to the cycle, and at half level timing settles in only 6 of 10 cases.
 - CR_LOCK toggles during acquisition (one threshold, no hysteresis), so CR_UNLOCK can be set
@@ -109,28 +122,30 @@ and stage times are in `runs/releases.rst`, and the runs that led to it in `runs
 signoff run signoff/conch_demod.toml --only lock,design,bench,coverage,mutants
 ```
 
-`.ci/run` runs it, and the same checks of release 1.1's configuration on
-the patched copy of the sources, with the model's self-tests, the
-equivalence proofs of mutants 6 and 12, a check that the generated files
-match their generators, the flow through global placement with its own
-checks, the scan chain check on that database, a check that the supply
-feed points match the floorplan, `signoff run --early` on the placed
-database, the lock and design checks of release 1.2's configuration, a run
-of 1.2's clock target check on reports that must fail, and the four-state
-start-up on the frozen sources and on the patched copy.
+`.ci/run` runs it, and the same checks of release 1.1's configuration on the patched copy of the
+sources, with the model's self-tests, the equivalence proofs of mutants 6 and 12, a check that
+the generated files match their generators, the flow through global placement with its own
+checks, the scan chain check on that database, a check that the supply feed points match the
+floorplan, `signoff run --early` on the placed database, the lock and design checks of release
+1.2's configuration, a run of 1.2's clock target check on reports that must fail, the same for
+1.3's configuration and its target check, and the four-state start-up on the frozen sources and
+on the patched copy.
 
 ## Building
 
 ```
-make signoff          # 1.0.1, 1.1 and 1.2 to GDS, then 1.2's sign-off, views and project checks
+make signoff          # 1.0.1, 1.1, 1.2 and 1.3 to GDS, then 1.3's sign-off, views and project checks
 make signoff_1.0.1    # release 1.0.1's sign-off and project checks on the same build
 make signoff_1.1      # release 1.1's sign-off and project checks on the same build
+make signoff_1.2      # release 1.2's sign-off and project checks on the same build
 make synth            # 1.0.1's stages in order, each made with those before it: synth floorplan
 make gds              #   place cts groute droute eco slew trim gds (build/gds/conch_demod.gds)
 make views            # build/views: GDS, netlists, LEF, Liberty and SPEF per corner, SDC per mode
 make checks           # the project's own checks on the final database (check_views for the views)
 make lock_signoff     # release 1.1 from lock_src to sign-off (lock_views for its views)
 make clock_signoff    # release 1.2 from clock_plan to sign-off (clock_views for its views)
+make power_measure    # release 1.3: 1.2 measured by cell, after 1.2's sign-off (doc/eco_power_measure.rst)
+make power_signoff    # release 1.3 from power_plan to sign-off (power_views for its views)
 ```
 
 The root `Makefile` pins the thread counts (`THREADS=8`, `ROUTE_THREADS=13`, sign-off on 12
