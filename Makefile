@@ -26,7 +26,7 @@ $(CLOCK_STAGES):
 	$(MAKE) -f flow/Makefile -f eco/lock/lock.mk -f eco/clock/clock.mk $@ $(FLOW_ARGS)
 
 # release 1.3, the data-path power ECO on 1.2's routed database
-POWER_STAGES := power_extract power_plan power_eco power_repair power_gds power_checks power_views power_check_views power_signoff power_measure power_tables power_integration_report power_pictures
+POWER_STAGES := power_extract power_plan power_eco power_repair power_fix power_gds power_checks power_views power_check_views power_signoff power_measure power_tables power_integration_report power_pictures
 .PHONY: $(POWER_STAGES)
 
 $(POWER_STAGES):

@@ -101,8 +101,10 @@ Diagnosis
 What failed or went unchecked
 =============================
 
-- The release is not declared. ``signoff run --release`` was not run on this build.
-- A fix stage on this routed database was started and not finished in the session. It takes the
+- The release is not declared. ``signoff run --release`` was not run on this build. The three
+  misses stand in ``signoff/pending`` with their figures and causes.
+- A fix stage on this routed database (``eco/power/power_fix.tcl``, ``make power_fix``, not yet
+  in the chain to the GDS) was started and not finished in the session. It takes the
   driver of each rerouted net over 0.46 ns on the ECO's own extraction back to its released size,
   or one size up where the plan did not resize it. Its first run found 10 such drivers, and its
   legalization stopped with DPL-0033, because a larger cell does not fit at its origin beside

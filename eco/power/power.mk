@@ -8,11 +8,12 @@ POWER_ECO := $(POWER)/eco
 POWER_ROUTED := $(POWER_ECO)/$(TOP).odb
 POWER_REPAIR := $(POWER)/repair
 POWER_DB := $(POWER_REPAIR)/$(TOP).odb
+POWER_FIX := $(POWER)/fix
 POWER_GDS := $(POWER)/gds/$(TOP).gds
 POWER_SIGNOFF_OUT ?= $(ROOT)/build/signoff/conch_demod-power
 CLOCK_SIGNOFF_OUT ?= $(ROOT)/build/signoff/conch_demod-clock
 
-.PHONY: power_extract power_plan power_eco power_repair power_gds
+.PHONY: power_extract power_plan power_eco power_repair power_fix power_gds
 
 # 1.2's routed database, extracted for the plan
 power_extract: clock_gds
@@ -74,6 +75,29 @@ power_repair: power_eco
 	      THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
 	      $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit $(CLOCK_ROUTE); status=$$?; \
 	    echo "power repair route session $$session: exit $$status"; \
+	    [ $$status -eq 3 ] || exit $$status; \
+	  done; exit 1'
+
+# The last slew misses on the routed wires: the drivers of slow rerouted nets back at their
+# released size or one size up. Not yet in the chain to the GDS, since its first try stopped in
+# legalization (runs/power-record-1.rst).
+power_fix: power_repair
+	@mkdir -p $(POWER_FIX)/extracted
+	@cd $(ROOT) && $(STAMP) $(POWER_FIX) $(POWER_FIX)/$(TOP).odb $(POWER_FIX)/fix.log \
+	  $(POWER_DB) $(POWER_PLAN)/plan.txt $(SDC) eco/power/power_fix.tcl $(CLOCK_ROUTE) flow/extract.tcl \
+	  flow/eco_common.tcl flow/antenna_nets.tcl $(SETTINGS) flow/backend.tcl $(SRAM_LIBS) $(CELL_LIBS) -- \
+	  sh -c 'rm -f $(POWER_FIX)/blocked.txt && \
+	    env STAGE_DIR=$(POWER_FIX)/extracted ROUTED_DB=$(POWER_DB) \
+	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/extract.tcl || exit 1; \
+	    env STAGE_DIR=$(POWER_FIX) ROUTED_DB=$(POWER_DB) SPEF_SS=$(POWER_FIX)/extracted/ss.spef \
+	    SPEF_FF=$(POWER_FIX)/extracted/ff.spef SDC=$(SDC) SRAM_LIBS="$(SRAM_LIBS)" THREADS=$(ROUTE_THREADS) \
+	    PLAN=$(POWER_PLAN)/plan.txt QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/power/power_fix.tcl || exit 1; \
+	  for session in 1 2 3 4; do \
+	    env STAGE_DIR=$(POWER_FIX) PRE_ROUTE_DB=$(POWER_FIX)/pre_route.odb BLOCKED=$(POWER_FIX)/blocked.txt \
+	      THREADS=$(ROUTE_THREADS) QT_QPA_PLATFORM=offscreen \
+	      $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit $(CLOCK_ROUTE); status=$$?; \
+	    echo "power fix route session $$session: exit $$status"; \
 	    [ $$status -eq 3 ] || exit $$status; \
 	  done; exit 1'
 

@@ -71,7 +71,7 @@ every other figure is sign-off's. Older releases' figures are in `runs/releases.
 --release` on clock record 1's build gave SIGNOFF PASS with 31 checks, the goals and the record
 among them (`runs/excerpts/release-1.2-signoff.txt`). On the same build `make signoff_1.0.1` and
 `make signoff_1.1` gave SIGNOFF PASS with every project check passing, so 1.0.1 and 1.1 still
-stand, and `signoff/pending` is empty for every configuration. Each release's account, figures
+stand, and `signoff/pending` holds no row for 1.0.1, 1.1 or 1.2. Each release's account, figures
 and stage times are in `runs/releases.rst`, and the runs that led to it in `runs/history.rst`.
 
 **Release 1.3 is not declared.** It is a data-path power ECO on 1.2's routed database that takes
@@ -81,6 +81,7 @@ and stage times are in `runs/releases.rst`, and the runs that led to it in `runs
 +0.168 ns, hold +0.092 ns and every clock figure within 8 ps of 1.2, but gave SIGNOFF FAIL. Two
 rerouted nets pass sign-off's 0.5 ns slew limit (0.518 and 0.505 ns), `nets_rerouted` is 10,639
 against its goal of 10,100, and the release's own 0.475 ns slew target misses on three nets.
+These three misses stand in `signoff/pending` with their figures and causes.
 
 ## Open items
 
@@ -88,9 +89,10 @@ against its goal of 10,100, and the release's own 0.475 ns slew target misses on
   whole block again. A restart from the database saved before detailed routing is the fix to try.
 - In 1.0.1 and 1.1, balance padding holds insertion at 3.470 ns at ss (1.2 takes it out).
 - Release 1.3 misses sign-off's slew limit on two rerouted nets, its `nets_rerouted` goal and its
-  own slew target on three nets (power record 1). The fix to finish is a stage on the routed
-  database that sizes the drivers of the slow rerouted nets back or up. Its first try stopped in
-  legalization (DPL-0033), since a larger cell does not fit at its origin beside locked cells.
+  own slew target on three nets (power record 1). The fix to finish is `make power_fix`, a stage
+  on the routed database that sizes the drivers of slow rerouted nets back or up, not yet in the
+  chain to the GDS. Its first try stopped in legalization (DPL-0033), since a larger cell does not
+  fit at its origin beside locked cells.
 - A `make signoff` from an empty build folder does not fit in one working session. Empty build 1
   (`runs/empty-build-1.rst`) took 8,005 s from synthesis to the end of the detailed route, with
   1.0.1's checksums, and 1.0.1's ECO, slew and trim stages took about 4 h more in release-1.0.1.
