@@ -612,7 +612,7 @@ releases 1.0, 1.0.1 and 1.1.
      - --
      - ``empty-build-1.rst``
    * - power-fix-1
-     - eco/power/power_fix.tcl by make power_fix on power record 1's database, before commit 1ab3b1e's successor
+     - eco/power/power_fix.tcl (committed later at 9188e54) by make power_fix on power record 1's database
      - stopped: 10 drivers of slow rerouted nets chosen on the ECO's own extraction, legalization failed (DPL-0033) with the larger cells at their origins beside locked cells; the two nets over 0.5 ns were not among them
      - --
      - --
