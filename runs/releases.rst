@@ -282,3 +282,38 @@ clock rebuild 1, took 100 s (``clock_extract``), 107 s (``clock_plan``),
 897 s (``clock_eco``), 495 s (``clock_repair``) and 47 s (``clock_gds``),
 its sign-off about 26 minutes and its project checks with the views about
 11, 3,858 s in all.
+
+Open items of releases 1.1 to 1.3
+=================================
+
+The ECO scripts of these releases run at 1a6f534 and are outside the build
+from release 1.4 on. Their layouts leave these items open:
+
+- Release 1.3 misses sign-off's slew limit on two rerouted nets, its
+  ``nets_rerouted`` goal and its own slew target on three nets (power
+  record 1). The fix to finish is ``make power_fix``, a stage on the routed
+  database that sizes the drivers of slow rerouted nets back or up, not yet
+  in the chain to the GDS. Its first try stopped in legalization (DPL-0033),
+  since a larger cell does not fit at its origin beside locked cells.
+- On 1.3, the ECO's incremental global route lays the clock leaves of
+  resized registers again, though the ECO keeps clock wires (review P1).
+  Every clock figure stayed within 8 ps of 1.2.
+- On 1.3, ``eco/power/check_plan.py`` writes held names without the escapes
+  of bus bits, so a second plan attempt would not hold them (review P5).
+  The plan of record needed one attempt.
+- On 1.2, the split tree is timed only by the project clock check after
+  the route (review finding C1), and no second balance round follows.
+- On 1.2, the repair stage times the functional mode with the scan enable
+  free, and sign-off alone judges shift mode (hold +0.092 ns at ff).
+- In 1.0.1 and 1.1, balance padding holds insertion at 3.470 ns at ss (1.2
+  takes it out).
+- ``net2784`` (buf_8 ``wire2793``) keeps 24 antenna diodes, because removing
+  them reroutes the net.
+- On 1.1, coupling into clk_reg's root delays its mean by 0.069 ns at ss
+  (1.2 reroutes it), and the lock repair's new nets have no parasitics
+  until the route, so sign-off judges them.
+- A ``make signoff`` of 1.0.1 to 1.3 from an empty build folder does not
+  fit in one working session. Empty build 1 (``runs/empty-build-1.rst``)
+  took 8,005 s from synthesis to the end of the detailed route, with
+  1.0.1's checksums, and 1.0.1's ECO, slew and trim stages took about 4 h
+  more in release-1.0.1.

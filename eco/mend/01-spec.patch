@@ -244,7 +244,7 @@ index 18ec50b..466f673 100644
                                              its own address or not at all
  ``rst_reg_n`` low during a core reset       a request held for the core is dropped and never
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 38d1918..02fc23a 100644
+index 38d1918..43fa9cd 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -252,11 +252,13 @@ a valid pair m:
@@ -266,7 +266,7 @@ index 38d1918..02fc23a 100644
  
  Gardner detector and loop filter
  --------------------------------
-@@ -269,13 +271,21 @@ on-time point ``yp`` (zero after reset):
+@@ -269,13 +271,26 @@ on-time point ``yp`` (zero after reset):
     e = sat16((ym.I * (yp.I - y.I) + ym.Q * (yp.Q - y.Q)) >>> 4)
  
  The loop filter is proportional plus integral, with gains as right shifts
@@ -281,6 +281,11 @@ index 38d1918..02fc23a 100644
 +rounded to nearest, halves up, because a shift that rounds toward minus
 +infinity biases the integrator by half an LSB per strobe, and a loop
 +that starts near the detector's null has no timing error to balance it.
++Halves that round up leave a bias of half a unit of E itself, against
++up to 2^(ki-1) units for the shift alone. The carrier integrator below
++is rounded the same way. There the shift drops bits of its error only for
++``ki`` of 13 to 15, and the two roundings' biases are half a unit of Ec
++either way at 13, the rounding's being the smaller at 14 and 15.
 +
 +The word is clamped at ``X = 0``, one symbol per cycle, and at
 +``X = 2^20 - 1``. The guards ``LOW`` and ``HIGH`` are judged on the
@@ -295,7 +300,7 @@ index 38d1918..02fc23a 100644
  
  The loop registers, in cycle terms, with E the detector output register
  and VE its valid bit:
-@@ -283,13 +293,17 @@ and VE its valid bit:
+@@ -283,13 +298,17 @@ and VE its valid bit:
  .. code-block:: none
  
     Pr[t+1]  = (VE[t] and not TR_OPEN) ? E[t] >>> kp : 0
@@ -315,7 +320,7 @@ index 38d1918..02fc23a 100644
  
  ``TR_PERIOD`` is the nominal excess in units of 2^-20 samples, so a
  carrier at r symbols per cycle takes ``round((2/r - 2) * 2^20)`` (2099 for
-@@ -311,7 +325,9 @@ period word X                   1
+@@ -311,7 +330,9 @@ period word X                   1
  
  So the strobe of pair m gives ``E`` and ``VE`` in cycle m + 5, ``Pr`` and
  ``I`` in cycle m + 6 and ``X`` in cycle m + 7, which first moves ``p[m+8]``.
@@ -326,7 +331,7 @@ index 38d1918..02fc23a 100644
  
  Carrier recovery
  ================
-@@ -325,7 +341,7 @@ with valid bit ``V`` per cycle. ``V`` is the strobe of that pair.
+@@ -325,7 +346,7 @@ with valid bit ``V`` per cycle. ``V`` is the strobe of that pair.
     Z[t+2]  = derotate(Y[t], CS[t])
     Ec[t+1] = sgn(Z.I[t]) * Z.Q[t] - sgn(Z.Q[t]) * Z.I[t]      (sgn(v) = -1 if v < 0, else +1)
     Pc[t+1] = (VEc[t] and not CR_OPEN) ? (Ec[t] << 12) >>> kp : 0
@@ -335,7 +340,7 @@ index 38d1918..02fc23a 100644
     theta[t+1] = theta[t] + Pc[t] + (V[t] ? (CR_FREQ << 8) + Ic[t] : 0)   mod 2^24
  
  with the derotation
-@@ -339,9 +355,10 @@ and the table ``C[i] = min(1023, round(1024 cos(2 pi i / 256)))``,
+@@ -339,9 +360,10 @@ and the table ``C[i] = min(1023, round(1024 cos(2 pi i / 256)))``,
  ``S[i] = min(1023, round(1024 sin(2 pi i / 256)))`` (with -1023 as the
  lower limit too). The symbol in cycle t0 thus moves the phase used for the
  symbol in cycle t0 + 6. ``CR_FREQ`` is signed, in units of 2^-16 turn per
@@ -349,7 +354,7 @@ index 38d1918..02fc23a 100644
  
  The soft symbol is ``sat127((Z + 4) >>> 3)`` for each part, so I = -128
  never occurs in a symbol and marks an empty slot.
-@@ -393,99 +410,131 @@ STATUS read returns CR_LOCK and CR_UNLOCK from the cycle that ends with its
+@@ -393,99 +415,131 @@ STATUS read returns CR_LOCK and CR_UNLOCK from the cycle that ends with its
  access edge.
  
  LOCK_THR resets to 168 (0x0A8). We chose it with the reference model
@@ -539,7 +544,7 @@ index 38d1918..02fc23a 100644
  
  Symbol buffer and constant latency
  ==================================
-@@ -546,9 +595,8 @@ Blanking
+@@ -546,9 +600,8 @@ Blanking
  
  A write to ``LATENCY`` or to any offset moves the read pointer and the
  data behind it, so ``sym_valid`` is held low until every slot read was
@@ -551,7 +556,7 @@ index 38d1918..02fc23a 100644
  
  After a core reset the buffer holds slots that were never written. The
  write pointer starts at the reset release and every cycle writes a slot,
-@@ -577,10 +625,21 @@ fixed matched filter is designed for two samples per symbol, and
+@@ -577,10 +630,21 @@ fixed matched filter is designed for two samples per symbol, and
  carriers from 0.97 to 0.999 symbol per cycle. At 0.999 an empty slot
  appears once in every thousand cycles.
  

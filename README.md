@@ -17,9 +17,10 @@ the supply pins lie on the west and east edges. Its clock nets alone are in
 
 ## Targets
 
-The figures are release 1.2's, from clock record 1 (`runs/clock-record-1.rst`), a `make signoff`
-at 1e70d63 on 1.1's final database. A project check reads sign-off's extracted parasitics, and
-every other figure is sign-off's. Older releases' figures are in `runs/releases.rst`.
+The figures are release 1.2's, the newest declared release, from clock record 1
+(`runs/clock-record-1.rst`), a `make signoff` at 1e70d63 on 1.1's final database. A project check
+reads sign-off's extracted parasitics, and every other figure is sign-off's. Older releases'
+figures are in `runs/releases.rst`. Release 1.4 has no layout figures yet (see Releases).
 
 | Target | Limit | 1.2 (clock record 1) |
 |---|---|---|
@@ -66,57 +67,59 @@ every other figure is sign-off's. Older releases' figures are in `runs/releases.
 | 1.0.1 | 09e2b45 (flow of f8ff63e) | release-1.0.1 | SIGNOFF PASS, 30 checks | 362d526895863a8f7414fbd9419f24f3 |
 | 1.1 | 7531c68 (ECO scripts and patches of 1d59022, flow of f8ff63e) | lock record 2 | SIGNOFF PASS, 31 checks | 3a43313b0aef1e62dd6cfd084a81233e |
 | 1.2 | 10c16c2 (ECO scripts of 2b1367d, configuration of 1e70d63, 1.1's patches and flow) | clock record 1 | SIGNOFF PASS, 31 checks | 4fe3744daf8e2f01c29eeff04b3bd8b2 |
+| 1.3 | not declared; its scripts run at 1a6f534 | power record 1 | -- | -- |
+| 1.4 | not declared; sources at b496b62 | -- | -- | -- |
 
-**Release 1.2 is declared** at commit 10c16c2, where `signoff run signoff/conch_demod_clock.toml
---release` on clock record 1's build gave SIGNOFF PASS with 31 checks, the goals and the record
-among them (`runs/excerpts/release-1.2-signoff.txt`). On the same build `make signoff_1.0.1` and
-`make signoff_1.1` gave SIGNOFF PASS with every project check passing, so 1.0.1 and 1.1 still
-stand, and `signoff/pending` holds no row for 1.0.1, 1.1 or 1.2. Each release's account, figures
-and stage times are in `runs/releases.rst`, and the runs that led to it in `runs/history.rst`.
+**Release 1.2 is the newest declared release**, at commit 10c16c2, where `signoff run
+signoff/conch_demod_clock.toml --release` on clock record 1's build gave SIGNOFF PASS with 31
+checks (`runs/excerpts/release-1.2-signoff.txt`). Each release's account, figures and stage times
+are in `runs/releases.rst`, and the runs that led to it in `runs/history.rst`.
 
-**Release 1.3 is not declared.** It is a data-path power ECO on 1.2's routed database that takes
-4,057 cells down in size at their origins (`doc/eco_power.rst`, `eco/power`,
-`signoff/conch_demod_power.toml`). Its first run of record, power record 1 at 224ec93
-(`runs/power-record-1.rst`), saved 1.90 mW (158.70 mW against 160.61, an estimate) with setup
-+0.168 ns, hold +0.092 ns and every clock figure within 8 ps of 1.2, but gave SIGNOFF FAIL. Two
-rerouted nets pass sign-off's 0.5 ns slew limit (0.518 and 0.505 ns), `nets_rerouted` is 10,639
-against its goal of 10,100, and the release's own 0.475 ns slew target misses on three nets.
-These three misses stand in `signoff/pending` with their figures and causes.
+**Release 1.4 is in progress.** It mends four faults of 1.2's function: the timing loop's guards
+and anti-windup took the proportional swing, so a carrier at 0.999 set TR_CLAMP again and could
+slip, the timing integrator's increment rounded toward minus infinity and could walk away from
+lock, a core reset at the answer edge could make the bridge both answer a transfer and repeat it,
+and `reg_ack` was held for a new request after an early drop. The changes to the specification,
+model, bench and RTL are patches in `eco/mend` that `make mend_src` applies to a copy after 1.1's
+(`eco/lock`), and the mended `doc/plan.rst` and `doc/interface.rst` in `build/mend/src/doc` are
+1.4's. Their tests fail on 1.2's sources and pass on 1.4's (`runs/mend-tests-1.rst`), and sign-off's
+lock, design, bench, coverage and mutant checks pass on the copy. The layout is a new run of the
+flow on the mended copy (`eco/mend/mend.mk`, `signoff/conch_demod_mend.toml`), not yet signed off.
+
+The ECO scripts of 1.1, 1.2 and 1.3 (`eco/lock`, `eco/clock`, `eco/power`) stay in the tree
+outside the build and CI, since 1.4's layout does not build on them. They run at 1a6f534, where
+`make signoff_1.1`, `make signoff_1.2` and `make signoff` (1.3) are defined. 1.4 uses only 1.1's
+patches.
 
 ## Open items
 
+- Release 1.4's layout is not signed off. Its run uses 1.0.1's flow, so its clock trees keep the
+  balance padding that 1.2 took out (insertion 3.470 ns at ss and 11.06 mW of clock network in
+  1.0.1), unless 1.2's clock stages are carried over.
+- 1.4 rounds the loop integrators' halves up. That leaves a bias of half a unit of the error where
+  the dropped bits are exactly one half, and at `cr_ki` 13 the carrier integrator's bias is as
+  large as before with the other sign (CR_INTEG settles about one step high in the loop test).
+  Rounding halves to even would remove it.
+- In 1.4's loop test the first fault shows at 23.5 LSB RMS only as TR_CLAMP set again. The loss
+  of symbols at 0.999 is seen at 11.7 LSB RMS, not at the issue's level, on the model's carrier.
+- 1.4's lock figures and acquisition time are the reference model's. With four or eight taps
+  0x0A8 holds down to Es/N0 13 dB, with 2% to spare at eight taps.
+- The gate-level bridge test uses functional cell models with one flop delay, skews seven flops
+  and has no timing checks or metastability.
+- Release 1.3 is not declared. Its misses (slew over 0.5 ns on two rerouted nets, its
+  `nets_rerouted` goal and its own slew target) stand in `signoff/pending` (power record 1).
 - An ECO round that stops once on `DRT-1231` (a flop's `RESET_B` without access) routes the
   whole block again. A restart from the database saved before detailed routing is the fix to try.
-- In 1.0.1 and 1.1, balance padding holds insertion at 3.470 ns at ss (1.2 takes it out).
-- Release 1.3 misses sign-off's slew limit on two rerouted nets, its `nets_rerouted` goal and its
-  own slew target on three nets (power record 1). The fix to finish is `make power_fix`, a stage
-  on the routed database that sizes the drivers of slow rerouted nets back or up, not yet in the
-  chain to the GDS. Its first try stopped in legalization (DPL-0033), since a larger cell does not
-  fit at its origin beside locked cells.
-- A `make signoff` from an empty build folder does not fit in one working session. Empty build 1
-  (`runs/empty-build-1.rst`) took 8,005 s from synthesis to the end of the detailed route, with
-  1.0.1's checksums, and 1.0.1's ECO, slew and trim stages took about 4 h more in release-1.0.1.
-  It had the machine alone only until 15:10, so its later stage times are not a run alone.
-- On 1.3, the ECO's incremental global route lays the clock leaves of resized registers again,
-  though the ECO keeps clock wires (review P1). Every clock figure stayed within 8 ps of 1.2.
-- On 1.3, `eco/power/check_plan.py` writes held names without the escapes of bus bits, so a
-  second plan attempt would not hold them (review P5). The plan of record needed one attempt.
-- On 1.2, the split tree is timed only by the project clock check after the route (review
-  finding C1), and no second balance round follows.
-- On 1.2, the repair stage times the functional mode with the scan enable free, and sign-off
-  alone judges shift mode (hold +0.092 ns at ff).
-- `net2784` (buf_8 `wire2793`) keeps 24 antenna diodes, because removing them reroutes the net.
-- On 1.1, coupling into clk_reg's root delays its mean by 0.069 ns at ss (1.2 reroutes it).
 - Review finding L15 stays open. `make -n signoff` is not a dry run, because recipes that call
   make run under `-n` too, and `flow/Makefile` is frozen.
-- On 1.1, the lock repair's new nets have no parasitics until the route; sign-off judges them.
-- On 1.1, the bench's trace reads tolerate four lines either way. Only `half_level` and
-  `unlock_set` are exact to the cycle, and at half level timing settles in only 6 of 10 cases.
+- The bench's trace reads tolerate four lines either way. Only `half_level` and `unlock_set` are
+  exact to the cycle, and at half level timing settles in only 6 of 10 cases.
 - CR_LOCK toggles during acquisition (one threshold, no hysteresis), so CR_UNLOCK can be set
   before the carrier locks. Software should clear it (write 1 to STATUS bit 5) after acquisition.
 - The timing integrator's 24-bit saturation can never act and is excluded from coverage.
 - A gap or a dropped pair in the first 256 frames after a core reset can leave a stale or unknown
   word in a valid frame. The sticky bits flag it, and the bench case `reset_stale` records it.
+- The open items of 1.1 to 1.3's layouts are listed in `runs/releases.rst`.
 
 ## Test command
 
@@ -124,30 +127,27 @@ These three misses stand in `signoff/pending` with their figures and causes.
 signoff run signoff/conch_demod.toml --only lock,design,bench,coverage,mutants
 ```
 
-`.ci/run` runs it, and the same checks of release 1.1's configuration on the patched copy of the
-sources, with the model's self-tests, the equivalence proofs of mutants 6 and 12, a check that
-the generated files match their generators, the flow through global placement with its own
+`.ci/run` runs it on the frozen sources, and the same checks of release 1.4's configuration on
+the mended copy, with the model's self-tests, the equivalence proofs of mutants 6 and 12, a check
+that the generated files match their generators, the flow through global placement with its own
 checks, the scan chain check on that database, a check that the supply feed points match the
-floorplan, `signoff run --early` on the placed database, the lock and design checks of release
-1.2's configuration, a run of 1.2's clock target check on reports that must fail, the same for
-1.3's configuration and its target check, and the four-state start-up on the frozen sources and
-on the patched copy.
+floorplan, `signoff run --early` on the placed database, 1.4's loop and bridge tests, the bridge
+test's failure on 1.2's bridge, and the four-state start-up on the frozen sources and on the
+mended copy.
 
 ## Building
 
 ```
-make signoff          # 1.0.1, 1.1, 1.2 and 1.3 to GDS, then 1.3's sign-off, views and project checks
-make signoff_1.0.1    # release 1.0.1's sign-off and project checks on the same build
-make signoff_1.1      # release 1.1's sign-off and project checks on the same build
-make signoff_1.2      # release 1.2's sign-off and project checks on the same build
+make signoff          # 1.4 from its mended copy to GDS, then its sign-off and project checks
+make signoff_1.0.1    # release 1.0.1's sign-off and project checks, on the frozen sources
+make mend_src         # 1.4's sources: the frozen tree with 1.1's and 1.4's patches (build/mend/src)
+make mend_gds         # 1.4's flow stages, mend_synth to mend_trim, then the GDS (build/mend)
+make mend_tests       # 1.4's loop and bridge tests on the mended copy
+make mend_views       # 1.4's hand-off views (mend_check_views reads them back)
 make synth            # 1.0.1's stages in order, each made with those before it: synth floorplan
 make gds              #   place cts groute droute eco slew trim gds (build/gds/conch_demod.gds)
-make views            # build/views: GDS, netlists, LEF, Liberty and SPEF per corner, SDC per mode
-make checks           # the project's own checks on the final database (check_views for the views)
-make lock_signoff     # release 1.1 from lock_src to sign-off (lock_views for its views)
-make clock_signoff    # release 1.2 from clock_plan to sign-off (clock_views for its views)
-make power_measure    # release 1.3: 1.2 measured by cell, after 1.2's sign-off (doc/eco_power_measure.rst)
-make power_signoff    # release 1.3 from power_plan to sign-off (power_views for its views)
+make views            # 1.0.1's views: GDS, netlists, LEF, Liberty and SPEF per corner, SDC per mode
+make checks           # 1.0.1's project checks on its final database
 ```
 
 The root `Makefile` pins the thread counts (`THREADS=8`, `ROUTE_THREADS=13`, sign-off on 12
@@ -168,6 +168,6 @@ The project needs, on the machine's PATH: the `signoff` command (the project's s
 |---|---|
 | `rtl/`, `tb/`, `model/`, `tests/` | the RTL, the testbench, the reference model, the bench cases, the four-state and scan simulations and the mutant proofs |
 | `constraints/`, `flow/` | one SDC per mode, and one script per stage with the views and project checks |
-| `signoff/`, `eco/` | the sign-off configurations of 1.0.1, 1.1 and 1.2 with the limits and `pending`, and the ECOs of 1.1 (`eco/lock/`) and 1.2 (`eco/clock/`) |
+| `signoff/`, `eco/` | the sign-off configurations with the limits and `pending`, 1.4's patches and make rules (`eco/mend/`), 1.1's patches and ECO (`eco/lock/`), and the ECOs of 1.2 and 1.3 (`eco/clock/`, `eco/power/`) |
 | `doc/` | the plan, interface, integration notes, clock schedule, ECOs and review |
 | `runs/` | the table of runs, their records, the release figures and the history |
