@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 18ec50b..466f673 100644
+index 18ec50b..6b3e798 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -90,22 +90,24 @@ cycles in every 1,000, for example one at 0.999 symbol per cycle.
@@ -121,11 +121,11 @@ index 18ec50b..466f673 100644
 +R LSB RMS (0x054 at 11.7 LSB RMS). A threshold left at 0x0A8 for a weaker carrier can show a
 +carrier outside the loop's pull-in as locked.
 +
-+Noise raises the lock average of a locked carrier as well. With four taps, 0x0A8 and the rule
-+above hold down to Es/N0 13 dB, the lowest at which the model shows no fall of CR_LOCK on a
-+locked carrier, and there the threshold lies 11% above the largest locked average. Below 13 dB
-+CR_LOCK can fall on a locked carrier and set CR_UNLOCK, so software must raise LOCK_THR to
-+8 x R. That is 0x0C8 at 25 LSB RMS, the level of the carrier above at 10 dB, and a carrier
++Noise raises the lock average of a locked carrier as well. With four taps, 0x0A8 holds down to
++Es/N0 13 dB, the lowest at which the model shows no fall of CR_LOCK on a locked carrier, and
++there the threshold lies 11% above the largest locked average. The rule above, applied at the
++noisier carrier's level, holds down to 11 dB. Below that CR_LOCK can fall on a locked carrier
++and set CR_UNLOCK, so software must raise LOCK_THR to 8 x R. That is 0x0C8 at 25 LSB RMS, the level of the carrier above at 10 dB, and a carrier
 +outside the pull-in still reads at least 14% above it. Nothing below 10 dB was modelled.
 +
 +These figures and both rules hold for four taps. With eight taps the lock average of a carrier
@@ -244,7 +244,7 @@ index 18ec50b..466f673 100644
                                              its own address or not at all
  ``rst_reg_n`` low during a core reset       a request held for the core is dropped and never
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 38d1918..43fa9cd 100644
+index 38d1918..db78cf9 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -252,11 +252,13 @@ a valid pair m:
@@ -354,7 +354,7 @@ index 38d1918..43fa9cd 100644
  
  The soft symbol is ``sat127((Z + 4) >>> 3)`` for each part, so I = -128
  never occurs in a symbol and marks an empty slot.
-@@ -393,99 +415,131 @@ STATUS read returns CR_LOCK and CR_UNLOCK from the cycle that ends with its
+@@ -393,99 +415,133 @@ STATUS read returns CR_LOCK and CR_UNLOCK from the cycle that ends with its
  access edge.
  
  LOCK_THR resets to 168 (0x0A8). We chose it with the reference model
@@ -424,7 +424,7 @@ index 38d1918..43fa9cd 100644
 -largest locked A >> 6. The geometric mean of the two extremes, 129 and 228,
 -is 171.5, and we keep 168 next to it: it lies 30% above the largest locked
 -A >> 6, and the smallest unlocked one lies 36% above it.
-+geometric mean of the two averages, 146, would sit only 11% above the
++geometric mean of the two averages, 146, would sit only 10% above the
 +largest locked A >> 6. The geometric mean of the two extremes, 132 and 227,
 +is 173.1, and we keep 168 next to it: it lies 27% above the largest locked
 +A >> 6, and the smallest unlocked one lies 35% above it.
@@ -451,7 +451,7 @@ index 38d1918..43fa9cd 100644
  
  Noise raises the locked average much faster than the level. From 15 to
 -10 dB, R grows by 6% and the locked mean abs(Ec) by 67%, so the level rule
-+10 dB, R grows by 6% and the locked mean abs(Ec) by 68%, so the level rule
++10 dB, R grows by 6% and the locked mean abs(Ec) by 69%, so the level rule
  alone does not cover a noisier carrier. We counted the falls of CR_LOCK in
  the second half of each locked case, where the loop has long settled. The
 -bench's pulse peak clips the samples of ``workload`` at 11 dB and below and
@@ -491,8 +491,10 @@ index 38d1918..43fa9cd 100644
 -and 15% at half the level). 8 R also lies between the locked and unlocked
 -figures in every other row of the table, for example 188 at 15 dB against
 -129 and 228. Nothing was run below 10 dB.
-+The reset value and the level rule hold down to 13 dB, the lowest Es/N0 at
-+which no locked case falls at 168. The margin shrinks fast, though. 168
++The reset value holds down to 13 dB, the lowest Es/N0 at which no locked
++case falls at 168. The level rule, which raises the threshold with the
++noisier carrier's level (170 to 181 at 12 and 11 dB), shows no fall down
++to 11 dB and first falls at 10 dB. The margin shrinks fast, though. 168
 +lies 27% above the largest locked A >> 6 at 15 dB and 11% at 13 dB, and at
 +12 dB the largest locked one, 169, lies above it. For a carrier below
 +13 dB LOCK_THR must be raised to 8 R, which is 200 (0x0C8) at 25 LSB RMS
@@ -544,7 +546,7 @@ index 38d1918..43fa9cd 100644
  
  Symbol buffer and constant latency
  ==================================
-@@ -546,9 +600,8 @@ Blanking
+@@ -546,9 +602,8 @@ Blanking
  
  A write to ``LATENCY`` or to any offset moves the read pointer and the
  data behind it, so ``sym_valid`` is held low until every slot read was
@@ -556,7 +558,7 @@ index 38d1918..43fa9cd 100644
  
  After a core reset the buffer holds slots that were never written. The
  write pointer starts at the reset release and every cycle writes a slot,
-@@ -577,10 +630,21 @@ fixed matched filter is designed for two samples per symbol, and
+@@ -577,10 +632,22 @@ fixed matched filter is designed for two samples per symbol, and
  carriers from 0.97 to 0.999 symbol per cycle. At 0.999 an empty slot
  appears once in every thousand cycles.
  
@@ -574,8 +576,9 @@ index 38d1918..43fa9cd 100644
 +At the reset gains, a carrier in the supported range at 23.5 LSB RMS and
 +Es/N0 12 dB or more, whose frequency lies within 384 LSB of ``CR_FREQ``
 +(0.0059 turn per symbol), is acquired within 2,728 cycles of frame 0 at
-+either tap count. From then on every decision agrees and CR_LOCK reads 1,
-+in the reference model's runs of 40,000 cycles. A carrier 384 to 576 LSB
++either tap count. From then on CR_LOCK reads 1 and the decisions agree,
++apart from isolated errors that the noise causes, in the reference
++model's runs of 40,000 cycles (``model/acquisition.py``). A carrier 384 to 576 LSB
 +away can take up to 2,925 cycles, and about 1% of those are not pulled in
 +at all. Frame 0 plus 2,728 cycles is cycle 2,705 of the carrier loop,
 +whose cycle t follows edge c0 + t + 23.
