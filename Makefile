@@ -12,7 +12,7 @@ $(STAGES):
 	$(MAKE) -f flow/Makefile $@ $(FLOW_ARGS)
 
 # release 1.4, the timing loop and register bridge mends, as a new run of the flow on their sources
-MEND_STAGES := mend_src mend_synth mend_floorplan mend_place mend_cts mend_groute mend_droute mend_eco mend_slew mend_trim mend_gds
+MEND_STAGES := mend_src mend_synth mend_floorplan mend_place mend_cts mend_groute mend_droute mend_eco mend_slew mend_trim mend_clock_extract mend_clock_plan mend_clock_eco mend_clock_repair mend_gds
 .PHONY: $(MEND_STAGES)
 
 $(MEND_STAGES):

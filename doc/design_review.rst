@@ -595,3 +595,72 @@ the routed result. P1 to P12 are its findings.
      - The document is corrected. The script comments stand, since a change to a plan script
        reruns the plan of record.
      - --
+
+Release 1.4
+-----------
+
+Release 1.4's mends (``eco/mend``) were reviewed against the specification and the two issues
+behind them by a reviewer who had no part in them, on the mended sources before the layout. The
+review ran its own RTL and gate-level simulations of the loops and the bridge and read the
+documents. It did not see the layout, sign-off or the project's make rules. M1 to M6 are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan said that from 2,728 cycles after frame 0 every decision agrees and CR_LOCK reads
+       1 at Es/N0 12 dB and above. In 46 RTL runs at 12 dB, 42 made 1 to 7 wrong decisions after
+       that cycle (156 in 1.69 million symbols, the noise's own error rate), and the plan's lock
+       tables show CR_LOCK falling at 12 dB with the reset threshold.
+     - medium
+     - The plan now says that the decisions agreed apart from isolated errors that the noise
+       causes, and that below 13 dB a locked carrier can still make CR_LOCK fall.
+     - ``model/acquisition.py``, ``model/lock_threshold.py``
+   * - M2
+     - Sign-off's testbench had no run whose own outcome check fails on 1.2's timing loop or
+       bridge race. Its carrier runs failed there only through the comparison with the model,
+       and ``reset_answer`` and ``reset_window`` pass on 1.2 in zero-delay RTL. The outcome
+       checks were in ``tests/loop`` and ``tests/bridge`` alone.
+     - medium
+     - ``tests/loop`` and ``tests/bridge`` run in CI and in ``make mend_checks``, and the bridge
+       test's failure on 1.2's bridge is a CI step. The race needs clock skew, which zero-delay
+       RTL cannot give. Outcome tests of the loop in sign-off's bench are listed under Open in
+       the README until they land.
+     - ``.ci/run``; ``make mend_checks``; ``runs/mend-tests-1.rst``
+   * - M3
+     - The plan said that the 0.1% below one symbol per cycle covers oscillator and Doppler
+       error, with no figure. With TR_PERIOD set for 0.999, carriers at 0.9995 and 0.9996 set
+       TR_CLAMP again at TR_GAIN 0x0084 (7 of 7 runs), and from 0.9997 symbols are lost (8 of 8),
+       while 0.9993 kept every symbol in 14 runs. 1.2 set TR_CLAMP in 54 of 58 runs from 0.9993
+       to 0.9997.
+     - low
+     - The plan now gives these figures: about 0.03% of the margin covers rate error.
+     - the review's runs only
+   * - M4
+     - The interface's table of releases called 1.0 to 1.1 identical to the document apart from
+       the lock indicator, had no row for 1.2 or 1.4, and ID still reads 0xCD02, so software
+       cannot tell 1.4 from 1.1 although TR_CLAMP means something else.
+     - low
+     - The table now has rows for 1.1 and 1.2 and for 1.4 with their differences. ID is left at
+       0xCD02, since a new ID changes the RTL after the layout started, and this stays open.
+     - none
+   * - M5
+     - The lock figures at 13 dB and at eight taps could not be rerun from the repository.
+     - low
+     - ``model/lock_threshold.py`` prints the 13 dB rows and, with ``--taps 8``, the eight-tap
+       table.
+     - ``model/lock_threshold.py``
+   * - M6
+     - The specification asks that no port accepts a transfer while the logic behind it is in
+       reset. The bridge takes a request raised during a core reset and holds it for the core
+       (1.1's behaviour). No data is at risk, since the access is made after the reset.
+     - low
+     - None. The interface's Core reset table states the behaviour.
+     - the bench's ``resets`` run

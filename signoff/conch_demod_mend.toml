@@ -9,7 +9,7 @@ patience = 4
 
 [files]
 synth = "build/mend/synth/conch_demod.v"
-odb = "build/mend/trim/conch_demod.odb"
+odb = "build/mend/clock/repair/conch_demod.odb"
 gds = "build/mend/gds/conch_demod.gds"
 
 # The layout reads run-time copies of the SRAM LEFs with a gate area on each input, which the

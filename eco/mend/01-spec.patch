@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 18ec50b..6b3e798 100644
+index 18ec50b..eeeac1a 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -90,22 +90,24 @@ cycles in every 1,000, for example one at 0.999 symbol per cycle.
@@ -243,8 +243,39 @@ index 18ec50b..6b3e798 100644
  write while ``rst_reg_n`` falls             only that write is uncertain, and it lands whole at
                                              its own address or not at all
  ``rst_reg_n`` low during a core reset       a request held for the core is dropped and never
+@@ -417,13 +448,22 @@ Release          ID     Interface
+ ================ ====== ============================================================================
+ 1.0, 1.0.1       0xCD01 as this document gives it without the lock indicator. STATUS bits 5 and 11
+                         read 0, and address 0x15 is not a register: it reads 0 and ignores writes
+-1.1              0xCD02 adds the carrier lock indicator: CR_UNLOCK (STATUS bit 5, sticky), CR_LOCK
+-                        (STATUS bit 11, live) and LOCK_THR (0x15, reset 0x00A8). Every other
+-                        register, port, timing and reset behaviour is that of 1.0.1
++1.1, 1.2         0xCD02 adds the carrier lock indicator: CR_UNLOCK (STATUS bit 5, sticky), CR_LOCK
++                        (STATUS bit 11, live) and LOCK_THR (0x15, reset 0x00A8). TR_CLAMP is set
++                        while the period word is clamped at one symbol per cycle, ``reg_ack``
++                        stays high after an early drop for as long as the next request, and a
++                        core reset at the answer edge can answer a transfer and still make it
++                        again. Every other register, port, timing and reset behaviour is that
++                        of 1.0.1
++1.4              0xCD02 as this document gives it. TR_CLAMP is set while TR_PERIOD plus the timing
++                        integrator lies below zero, ``reg_ack`` is high one cycle after an early
++                        drop, a core reset at the answer edge follows Core reset, and the loops'
++                        integrators round to nearest, which changes the symbol stream of every
++                        carrier. ID is 1.1's, so software cannot tell 1.4 from 1.1 or 1.2 by it
+ ================ ====== ============================================================================
+ 
+-Release 1.1 is an ECO on 1.0.1's layout, and its interface is this document with
+-``eco/lock/01-spec.patch`` applied: ``make lock_src`` writes it to
+-``build/lock/src/doc/interface.rst``, where the register table, the STATUS bits, the resets and
+-the table of requests that meet give the lock indicator. The lock average, its bound and the
+-reset value of LOCK_THR are derived in the same copy of ``doc/plan.rst``, Lock indicator.
++Release 1.1 is an ECO on 1.0.1's layout, and release 1.2 an ECO on 1.1's that changes only the
++clock network. Their interface is this document as ``eco/lock/01-spec.patch`` leaves it, and
++release 1.4's is this document as ``eco/mend/01-spec.patch`` leaves it in turn: ``make mend_src``
++writes it to ``build/mend/src/doc/interface.rst``. The lock average, its bound and the reset
++value of LOCK_THR are derived in the same copy of ``doc/plan.rst``, Lock indicator.
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 38d1918..db78cf9 100644
+index 38d1918..868a002 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -252,11 +252,13 @@ a valid pair m:
@@ -558,7 +589,19 @@ index 38d1918..db78cf9 100644
  
  After a core reset the buffer holds slots that were never written. The
  write pointer starts at the reset release and every cycle writes a slot,
-@@ -577,10 +632,22 @@ fixed matched filter is designed for two samples per symbol, and
+@@ -571,16 +626,35 @@ The symbol bus carries at most one symbol per cycle, so a carrier faster
+ than 82.5 Msymbol/s cannot pass. A loop whose nominal rate sat exactly on
+ that ceiling could never move its strobes earlier, so the supported range
+ ends at 0.999 symbol per cycle (82.42 Msymbol/s). The 0.1% left over
+-covers oscillator and Doppler error and the loop's proportional swing. The
++covers oscillator and Doppler error and the loop's proportional swing.
++With ``TR_PERIOD`` set for 0.999, clean carriers up to 0.9993 symbol per
++cycle kept every symbol and left TR_CLAMP clear at both loop gains and
++tap counts in the design review's runs (finding M3). At 0.9995 and 0.9996
++TR_CLAMP was set again at ``TR_GAIN`` 0x0084, and from 0.9997 symbols were
++lost, so about 0.03% of the margin covers rate error. The
+ fixed matched filter is designed for two samples per symbol, and
+ ``TR_PERIOD`` reaches 0.0625 sample of excess, so the block supports
  carriers from 0.97 to 0.999 symbol per cycle. At 0.999 an empty slot
  appears once in every thousand cycles.
  
@@ -576,9 +619,11 @@ index 38d1918..db78cf9 100644
 +At the reset gains, a carrier in the supported range at 23.5 LSB RMS and
 +Es/N0 12 dB or more, whose frequency lies within 384 LSB of ``CR_FREQ``
 +(0.0059 turn per symbol), is acquired within 2,728 cycles of frame 0 at
-+either tap count. From then on CR_LOCK reads 1 and the decisions agree,
-+apart from isolated errors that the noise causes, in the reference
-+model's runs of 40,000 cycles (``model/acquisition.py``). A carrier 384 to 576 LSB
++either tap count. From then on CR_LOCK read 1 and the decisions agreed,
++apart from isolated errors that the noise causes, in every one of the
++reference model's runs of 40,000 cycles (``model/acquisition.py``). A
++locked carrier below 13 dB can still make CR_LOCK fall now and then at
++the reset LOCK_THR, as Lock indicator shows. A carrier 384 to 576 LSB
 +away can take up to 2,925 cycles, and about 1% of those are not pulled in
 +at all. Frame 0 plus 2,728 cycles is cycle 2,705 of the carrier loop,
 +whose cycle t follows edge c0 + t + 23.
