@@ -629,11 +629,12 @@ findings.
        and ``reset_answer`` and ``reset_window`` pass on 1.2 in zero-delay RTL. The outcome
        checks were in ``tests/loop`` and ``tests/bridge`` alone.
      - medium
-     - ``tests/loop`` and ``tests/bridge`` run in CI and in ``make mend_checks``, and the bridge
-       test's failure on 1.2's bridge is a CI step. The race needs clock skew, which zero-delay
-       RTL cannot give. Outcome tests of the loop in sign-off's bench are listed under Open in
-       the README until they land.
-     - ``.ci/run``; ``make mend_checks``; ``runs/mend-tests-1.rst``
+     - Sign-off's bench gains ``guard_clear`` (carrier A at four taps: TR_CLAMP clear after a
+       clear, every symbol out) and ``integrator_walk`` (carrier B at half level: the count and
+       the decisions), which fail on 1.2's loop by their own checks. The race needs clock skew,
+       which zero-delay RTL cannot give, so it stays with ``tests/bridge``, which runs in CI and
+       in ``make mend_checks`` with a CI step that it fails on 1.2's bridge.
+     - the bench's ``ceiling`` and ``resets`` runs; ``.ci/run``; ``runs/mend-tests-1.rst``
    * - M3
      - The plan said that the 0.1% below one symbol per cycle covers oscillator and Doppler
        error, with no figure. With TR_PERIOD set for 0.999, carriers at 0.9995 and 0.9996 set

@@ -55,6 +55,25 @@ equations cycle by cycle, of the carrier of the first fault at four and
 eight taps, and of the integrator's bias on the carrier of the second.
 Reverting each of the three rules in a copy of the model fails it.
 
+Sign-off's bench carries two outcome tests of the loop at four taps as
+well, attached to the ``ceiling`` and ``resets`` runs. ``guard_clear``
+plays carrier A for 36,000 cycles, clears TR_CLAMP through the register
+port near E0 + 24,000 and reads it near E0 + 36,000, and counts the
+symbols of output words 24,000 to 35,999. ``integrator_walk`` plays
+``bhalf`` for 24,000 cycles and checks the count in the last 3,000 and
+every decision against the sent ones under one rotation.
+
+=================== ============================================ ============
+Test                1.2's sources                                1.4
+=================== ============================================ ============
+``guard_clear``     FAIL, TR_CLAMP set again at E0 + 23,989      PASS
+``integrator_walk`` FAIL, 2,967 symbols against 2,952, 783 of    PASS
+                    2,952 decisions agree
+=================== ============================================ ============
+
+On 1.2's sources ``guard_clear``'s count still passes (11,988), so the
+loss of symbols of the first fault is not covered at four taps.
+
 Register bridge
 ===============
 

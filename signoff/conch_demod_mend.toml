@@ -9,7 +9,7 @@ patience = 4
 
 [files]
 synth = "build/mend/synth/conch_demod.v"
-odb = "build/mend/clock/repair/conch_demod.odb"
+odb = "build/mend/fix/conch_demod.odb"
 gds = "build/mend/gds/conch_demod.gds"
 
 # The layout reads run-time copies of the SRAM LEFs with a gate area on each input, which the
@@ -78,6 +78,14 @@ reason = "scan chains are stitched by location after global placement; scan_in i
 name = ["u_deskew.ram*.macro/addr0*", "u_deskew.ram*.macro/addr1*", "u_deskew.ram*.macro/wmask0*",
         "u_symbuf.ram*.macro/addr0*", "u_symbuf.ram*.macro/addr1*", "u_symbuf.ram*.macro/wmask0*"]
 reason = "a 40 ps pin limit that no standard cell meets at ss; the macro's timing tables are flat in slew, so the SDC's 0.5 ns limit holds"
+
+# Yosys names the matched filter's pre-add registers differently in this synthesis: fold[0] and
+# fold[1] with 180 bits each, where the RTL's fold[0] to fold[3] have 90. The same names then stand
+# for different registers, so they are not paired by name, and what they feed rests on the random
+# runs. equiv proves the final netlist against the synthesized one with these names.
+[[retimed]]
+registers = ["u_timing.u_filter.fold*"]
+reason = "synthesis renames the pre-add registers of the matched filter as two arrays of 180 bits in place of the RTL's four of 90, so the names pair different registers"
 
 [[coverage.exclude]]
 module = "timing_loop"

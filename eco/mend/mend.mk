@@ -97,14 +97,28 @@ mend_clock_repair: mend_clock_eco
 	    [ $$status -eq 3 ] || exit $$status; \
 	  done; exit 1'
 
-mend_gds: mend_clock_repair
+# The clock stages move the first synthesis stage's clock gate to the centre of its roots, which
+# leaves its enable net and its neighbour over the slew limit. The flow's slew stage runs again on
+# the repaired database to take them down.
+MEND_FIX := $(MEND)/fix
+.PHONY: mend_fix
+mend_fix: mend_clock_repair
+	@mkdir -p $(MEND_FIX)
+	@cd $(ROOT) && $(STAMP) $(MEND_FIX) $(MEND_FIX)/$(TOP).odb $(MEND_FIX)/fix.log \
+	  $(MEND_CLOCK_REPAIR)/$(TOP).odb $(SDC) flow/eco_slew.tcl flow/eco_room.tcl flow/extract.tcl flow/eco_common.tcl \
+	  flow/eco_measure.tcl flow/eco_choose.sh flow/eco_round.sh flow/eco_rounds.sh flow/antenna_nets.tcl $(SETTINGS) \
+	  flow/backend.tcl $(MEND_SRAM_LIBS) $(CELL_LIBS) -- \
+	  env TOP=$(TOP) OPENROAD=$(OPENROAD) THREADS=$(ROUTE_THREADS) SDC=$(SDC) SRAM_LIBS="$(MEND_SRAM_LIBS)" \
+	  QT_QPA_PLATFORM=offscreen flow/eco_rounds.sh flow/eco_slew.tcl $(MEND_CLOCK_REPAIR) $(MEND_FIX) 2
+
+mend_gds: mend_fix
 	@mkdir -p $(MEND)/gds
 	@cd $(ROOT) && $(STAMP) $(MEND)/gds $(MEND)/gds/$(TOP).gds $(MEND)/gds/gds.log \
-	  $(MEND_CLOCK_REPAIR)/$(TOP).odb flow/gds.py $(MEND_SRAM_LEFS) $(SRAM_GDS) -- \
-	  klayout -zz -rd def_file=$(MEND_CLOCK_REPAIR)/$(TOP).def -rd gds_file=$(MEND)/gds/$(TOP).gds -rd top_name=$(TOP) \
+	  $(MEND_FIX)/$(TOP).odb flow/gds.py $(MEND_SRAM_LEFS) $(SRAM_GDS) -- \
+	  klayout -zz -rd def_file=$(MEND_FIX)/$(TOP).def -rd gds_file=$(MEND)/gds/$(TOP).gds -rd top_name=$(TOP) \
 	  -rd sram_lefs="$(MEND_SRAM_LEFS)" -rd sram_gds="$(SRAM_GDS)" -r flow/gds.py
 
-MEND_DB := $(MEND_CLOCK_REPAIR)/$(TOP).odb
+MEND_DB := $(MEND_FIX)/$(TOP).odb
 MEND_GDS := $(MEND)/gds/$(TOP).gds
 MEND_CHECKS := $(MEND)/checks
 MEND_SIGNOFF_OUT ?= $(ROOT)/build/signoff/conch_demod-mend
@@ -127,7 +141,7 @@ mend_checks: mend_gds
 	  for step in scan_chains scan_shift fourstate clocks_ss clocks_tt clocks_ff targets area views tests; do \
 	    case $$step in \
 	      scan_chains) $(MAKE) -s -f flow/Makefile check_scan DB=$(MEND_DB) REPORT=$(MEND_CHECKS)/scan_chains.txt ;; \
-	      scan_shift) tests/scan/run.sh $(MEND_CLOCK_REPAIR)/$(TOP).v $(MEND)/place/scan_chains.txt $(MEND_CHECKS)/scan_shift ;; \
+	      scan_shift) tests/scan/run.sh $(MEND_FIX)/$(TOP).v $(MEND)/place/scan_chains.txt $(MEND_CHECKS)/scan_shift ;; \
 	      fourstate) $(MEND_SRC)/tests/fourstate/run.sh $(MEND_CHECKS)/fourstate ;; \
 	      clocks_*) corner=$${step#clocks_}; \
 	        env DB=$(MEND_DB) CORNER=$$corner REPORT=$(MEND_CHECKS)/$$step.txt SDC=$(SDC) SRAM_LIBS="$(MEND_SRAM_LIBS)" \
@@ -168,7 +182,7 @@ mend_views: mend_gds
 	    done'
 
 mend_check_views: mend_views
-	@cd $(ROOT) && $(PYTHON_EXE) flow/check_views.py --top $(TOP) --views $(MEND_VIEWS) --def $(MEND_CLOCK_REPAIR)/$(TOP).def \
+	@cd $(ROOT) && $(PYTHON_EXE) flow/check_views.py --top $(TOP) --views $(MEND_VIEWS) --def $(MEND_FIX)/$(TOP).def \
 	  --corners $(VIEW_CORNERS) --sdc func=$(SDC) shift=$(SHIFT_SDC) --sram-gds $(SRAM_GDS)
 
 # sign-off of 1.4 with the locked limits, then its project checks
@@ -191,3 +205,10 @@ mend_integration_report:
 	      || { tail -3 $${report%.txt}.log; echo "mend integration $$run: FAIL" >&2; exit 1; }; \
 	    echo "mend integration $$run: $$report"; \
 	  done
+
+# the routed block's picture for runs/, from the final database
+.PHONY: mend_pictures
+mend_pictures:
+	@cd $(ROOT) && env DB=$(MEND_DB) OUT=$(MEND)/pictures QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/pictures.tcl > $(MEND)/pictures.log 2>&1 \
+	  && cp $(MEND)/pictures/routed.png runs/mend-routed.png

@@ -84,18 +84,17 @@ model, bench and RTL are patches in `eco/mend` that `make mend_src` applies to a
 (`eco/lock`), and the mended `doc/plan.rst` and `doc/interface.rst` in `build/mend/src/doc` are
 1.4's. Their tests fail on 1.2's sources and pass on 1.4's (`runs/mend-tests-1.rst`), and sign-off's
 lock, design, bench, coverage and mutant checks pass on the copy. The layout is a new run of the
-flow on the mended copy (`eco/mend/mend.mk`, `signoff/conch_demod_mend.toml`), not yet signed off.
+flow on the mended copy, followed by release 1.2's clock stages with `eco/clock`'s scripts as they
+stand (`eco/mend/mend.mk`, `signoff/conch_demod_mend.toml`), not yet signed off.
 
-The ECO scripts of 1.1, 1.2 and 1.3 (`eco/lock`, `eco/clock`, `eco/power`) stay in the tree
-outside the build and CI, since 1.4's layout does not build on them. They run at 1a6f534, where
-`make signoff_1.1`, `make signoff_1.2` and `make signoff` (1.3) are defined. 1.4 uses only 1.1's
-patches.
+The ECO scripts of 1.1 and 1.3 (`eco/lock`'s ECO stages and `eco/power`) stay in the tree outside
+the build and CI, since 1.4's layout does not build on them. They run at 1a6f534, where `make
+signoff_1.1`, `make signoff_1.2` and `make signoff` (1.3) are defined. 1.4 uses 1.1's patches and
+1.2's clock scripts.
 
 ## Open items
 
-- Release 1.4's layout is not signed off. Its run uses 1.0.1's flow, so its clock trees keep the
-  balance padding that 1.2 took out (insertion 3.470 ns at ss and 11.06 mW of clock network in
-  1.0.1), unless 1.2's clock stages are carried over.
+- Release 1.4's layout is not signed off.
 - 1.4 rounds the loop integrators' halves up. That leaves a bias of half a unit of the error where
   the dropped bits are exactly one half, and at `cr_ki` 13 the carrier integrator's bias is as
   large as before with the other sign (CR_INTEG settles about one step high in the loop test).
@@ -141,7 +140,7 @@ mended copy.
 make signoff          # 1.4 from its mended copy to GDS, then its sign-off and project checks
 make signoff_1.0.1    # release 1.0.1's sign-off and project checks, on the frozen sources
 make mend_src         # 1.4's sources: the frozen tree with 1.1's and 1.4's patches (build/mend/src)
-make mend_gds         # 1.4's flow stages, mend_synth to mend_trim, then the GDS (build/mend)
+make mend_gds         # 1.4's flow stages mend_synth to mend_trim, 1.2's clock stages, the GDS
 make mend_tests       # 1.4's loop and bridge tests on the mended copy
 make mend_views       # 1.4's hand-off views (mend_check_views reads them back)
 make synth            # 1.0.1's stages in order, each made with those before it: synth floorplan
