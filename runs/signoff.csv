@@ -47,6 +47,22 @@ conch_demod-lock,setup_slack_ns,0.162915
 conch_demod-lock,synth_cells,65539
 conch_demod-lock,timed_endpoints,29948
 conch_demod-lock,wire_length_um,1.99242e+06
+conch_demod-mend,bench_cycles,20976
+conch_demod-mend,bench_symbols_per_kcycle,999
+conch_demod-mend,cell_area_um2,548441
+conch_demod-mend,core_area_um2,2.36888e+06
+conch_demod-mend,die_area_um2,2.43962e+06
+conch_demod-mend,die_aspect_ratio,2
+conch_demod-mend,excepted_endpoints,5204
+conch_demod-mend,exceptions,12
+conch_demod-mend,hold_slack_ns,0.083191
+conch_demod-mend,max_delays_ns,12
+conch_demod-mend,period_ns,12.121
+conch_demod-mend,power_mw,159.595
+conch_demod-mend,setup_slack_ns,0.422292
+conch_demod-mend,synth_cells,65623
+conch_demod-mend,timed_endpoints,29962
+conch_demod-mend,wire_length_um,1.91985e+06
 conch_demod-power,bench_cycles,20976
 conch_demod-power,bench_symbols_per_kcycle,999
 conch_demod-power,cell_area_um2,536429
