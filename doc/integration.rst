@@ -157,6 +157,22 @@ with the 0.30 ns that ``clk_core`` moved. The wire into ``clkbuf_0_clk_reg`` now
 spacing on met3 and met4. The scan chains are 1.1's (``build/lock/eco/scan_chains.txt``). The
 hand-off views of 1.2 come from ``make clock_views`` in ``build/clock/views``.
 
+Release 1.4
+===========
+
+Release 1.4 mends the timing loop and the register bridge, and its layout is a new run of the
+flow, so every cell position, the scan chains and the timing views are new. Its ports, pins,
+outline and supply straps are 1.2's. The interface and the plan are the copies that ``make
+mend_src`` writes to ``build/mend/src/doc``. The scan chains for the pattern generator are in
+``build/mend/place/scan_chains.txt`` (4,910 flops in eight chains), and the hand-off views come
+from ``make mend_views`` in ``build/mend/views``. Its sign-off figures are in the README and in
+``runs/mend-record-2.rst``. The port budget table above was not measured on 1.4.
+
+Software should clear CR_UNLOCK once acquisition is over, as for 1.1. At the reset gains, a
+carrier in the supported range at 23.5 LSB RMS and Es/N0 12 dB or more, whose frequency lies
+within 384 LSB of CR_FREQ, is acquired within 2,728 cycles of frame 0 in the reference model, so
+a clear 3,000 cycles after frame 0 covers it. ID reads 0xCD02 as in 1.1 and 1.2.
+
 Outline and pins
 ================
 

@@ -621,3 +621,33 @@ releases 1.0, 1.0.1 and 1.1.
      - --
      - --
      - ``power-record-1.rst``
+   * - mend-tests-1
+     - b496b62 to 0580aba, the release 1.4 tests on 1.2's and 1.4's sources
+     - loop test 20 and then 28 cases, bridge test 298 trials, bench's new tests; every test fails on 1.2 and passes on 1.4, but ``reset_answer`` and ``reset_window`` pass on both
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``mend-tests-1.rst``
+   * - mend-record-1
+     - RTL of b496b62, clock stages and sign-off at 0580aba, new run from an empty build folder
+     - sign-off, SIGNOFF FAIL: 3 pins over the slew limit after the clock stages, RTL check pairing 135 renamed registers; every project check passed
+     - +0.423
+     - 0.000
+     - +0.083
+     - 0
+     - 0
+     - 548,433
+     - ``mend-record-1.rst``
+   * - mend-record-2
+     - 49ef5f1, fix stage and sign-off on mend record 1's build; ``--release`` at 72c81db
+     - sign-off, SIGNOFF PASS (29 checks, 30 with the record); every project check passed
+     - +0.422
+     - 0.000
+     - +0.083
+     - 0
+     - 0
+     - 548,441
+     - ``mend-record-2.rst``

@@ -2,7 +2,8 @@
 Release figures
 ================
 
-Conch-DEMOD has three releases that are still built. Release 1.0.1 is made
+Conch-DEMOD has two releases that the build makes, 1.0.1 and 1.4, and the
+ECO releases 1.1 and 1.2, whose scripts run at 1a6f534. Release 1.0.1 is made
 from the frozen RTL and flow, release 1.1 adds the carrier lock indicator
 as an ECO on 1.0.1's routed database, and release 1.2 is a clock power and
 insertion ECO on 1.1's. Every release's figures against the targets and the
@@ -40,6 +41,14 @@ on their schedule and clk_reg on clk_core's mean, and repairs hold with one
 buffer. The clock network costs 9.63 mW in place of 11.06 mW and insertion
 at ss is 3.111 ns in place of 3.470 ns. The hand-off views of 1.2 are made
 in ``build/clock/views`` by ``make clock_views``.
+
+Release 1.4 mends two faults of the timing loop and two of the register
+bridge. It is a new run of the flow on a copy of the frozen sources with
+1.1's patches and its own (``eco/mend``), followed by 1.2's clock stages
+and the flow's slew stage once more. Its figures are in the README, and
+its runs in ``mend-tests-1.rst``, ``mend-record-1.rst`` and
+``mend-record-2.rst``. From an empty build folder its stages to the GDS
+took 7,281 s and the fix stage 335 s, on cores shared with tests.
 
 Each ``--release`` run included the record check, with 18 figures within 2%
 of ``runs/signoff.csv``.

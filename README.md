@@ -8,56 +8,57 @@ soft QPSK symbol per cycle to the decoder through two more SRAMs that pad every 
 programmed constant latency. It is one flat block, `conch_demod`, in sky130hd at 82.5 MHz
 (12.121 ns) at ss_100C_1v60, with about 65,000 standard cells and six SRAM macros.
 
-![Release 1.2, routed, clock record 1](runs/clock-routed.png)
+![Release 1.4, routed, mend record 2](runs/mend-routed.png)
 
-Release 1.2 as routed in clock record 1. The four deskew SRAMs sit at the west end and the two
+Release 1.4 as routed in mend record 2. The four deskew SRAMs sit at the west end and the two
 symbol SRAMs at the east end. Standard cells fill the centre band and the middle section, and
-the supply pins lie on the west and east edges. Its clock nets alone are in
-`runs/clock-nets.png`.
+the supply pins lie on the west and east edges.
 
 ## Targets
 
-The figures are release 1.2's, the newest declared release, from clock record 1
-(`runs/clock-record-1.rst`), a `make signoff` at 1e70d63 on 1.1's final database. A project check
-reads sign-off's extracted parasitics, and every other figure is sign-off's. Older releases'
-figures are in `runs/releases.rst`. Release 1.4 has no layout figures yet (see Releases).
+The figures are release 1.4's, from mend record 2 (`runs/mend-record-2.rst`), a `make signoff`
+at 49ef5f1 from the build of a new run of the flow. A project check reads sign-off's extracted
+parasitics, and every other figure is sign-off's. Older releases' figures are in
+`runs/releases.rst`.
 
-| Target | Limit | 1.2 (clock record 1) |
+| Target | Limit | 1.4 (mend record 2) |
 |---|---|---|
 | throughput, symbols per 1,000 cycles | at least 995 | 999 |
-| testbench against the model | all pass | 16 of 16 items on 1.1's patched copy |
+| testbench against the model | all pass | 16 of 16 items on 1.4's mended copy |
 | line and branch coverage | at least 90% each | 100%, 100% |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 |
 | gate-level runs, synthesized and final netlists | all pass | 24 of 24 |
-| equivalence, synthesized against final netlist | proved | pass, against 1.1's reference synthesis |
-| RTL against the final netlist | proved | pass (460 of 4,979 registers by 64 random runs of 20,000 cycles) |
+| equivalence, synthesized against final netlist | proved | pass |
+| RTL against the final netlist | proved | pass (468 of 15,203 points by random runs of 20,000 cycles) |
 | latency between the buffers (P) | at most 40 cycles | 29 |
 | die outline, held since RTL freeze | 2,439,000 to 2,440,300 um2 | 2208.90 x 1104.45 um (2,439,620 um2) |
 | macro area | 1,331,000 to 1,333,000 um2 | 1,331,927 um2 |
-| cells | about 37,000 estimated, 65,000 planned since (ceiling 74,000 logic) | 65,539 in 1.1's reference synthesis, 552,816 um2 after routing |
-| ECO cells added, removed, resized, moved, nets rerouted | at most 150, 134, 346, 1, 700 (1.2's own goals) | 42, 115, 193, 1, 477 |
-| setup at ss, both modes | met | +0.146 ns |
-| hold at ss, tt and ff, both modes | met | +0.092 ns (func and shift at ff) |
-| port register skew | 0.5 ns with macros | 0.067 ns (clk_core, func at ss) |
-| slew and capacitance | Liberty, SDC 0.5 ns | no pin over, worst 0.4662 ns (`u_symbuf.ram1.macro/addr0[4]`), no capacitance miss |
-| clock-pin slew at tt | 150 ps | 134.0 ps (`u_carrier.u_lock.magnitude_q[8]`) |
-| clock insertion (project check) | at most 3.5 ns, 1.2's own 3.3 ns at ss | 3.111 ns ss, 1.748 tt, 1.177 ff |
-| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.243 ns ss, 0.134 tt, 0.088 ff |
-| SRAM clock offsets against the schedule (project check) | within 0.2 ns | 12 of 12, at most 0.115 ns from plan |
-| hold buffers (project check) | under 8% of cell area | 0.08% |
-| final region densities (project check) | at most 66% | west 63.0%, middle 62.0%, east 56.7% |
-| power in the workload | estimate (1.2's goals 161.0 mW, clock network 10.06 mW) | 160.6 mW, 81.9 mW in the SRAMs, clock network 9.63 mW against 11.06 on 1.1 (estimate) |
-| static IR drop, fed at the west and east met5 pins | at most 2.5% per rail | 0.46% (8.31 mV), estimate |
+| cells | about 37,000 estimated, 65,000 planned since (ceiling 74,000 logic) | 65,623 synthesized, 548,441 um2 after routing |
+| setup at ss, both modes | met | +0.422 ns |
+| hold at ss, tt and ff, both modes | met | +0.083 ns (func at ff) |
+| port register skew | 0.5 ns with macros | 0.174 ns |
+| slew and capacitance | Liberty, SDC 0.5 ns | no pin over, no capacitance miss |
+| clock-pin slew at tt | 150 ps | 133.1 ps |
+| clock insertion (project check) | at most 3.5 ns, 1.2's own 3.3 ns at ss | 3.289 ns ss, 1.853 tt, 1.238 ff |
+| skew among unscheduled sinks (project check) | at most 0.6 ns | 0.300 ns ss, 0.161 tt, 0.103 ff |
+| SRAM clock offsets against the schedule (project check) | within 0.2 ns | 12 of 12, at most 0.102 ns from plan |
+| hold buffers (project check) | under 8% of cell area | 0.09% |
+| final region densities (project check) | at most 66% | west 62.4%, middle 61.6%, east 56.5% |
+| power in the workload | estimate | 159.6 mW, 81.9 mW in the SRAMs, clock network 9.79 mW (estimate) |
+| static IR drop, fed at the west and east met5 pins | at most 2.5% per rail | 0.45% (8.18 mV), estimate |
 | routing, DRC, LVS, antennas | clean | clean (SRAMs as the kit's black boxes) |
 | crossings, structure, grid, sdc, constrained | clean | pass in both modes |
-| scan chains (project check) | 8 chains, domains apart | 8 chains, 4,908 flops, shift simulation passes |
-| four-state start-up (project check) | no unknown control output | pass, on 1.1's patched copy |
+| scan chains (project check) | 8 chains, domains apart | 8 chains, 4,910 flops, shift simulation passes |
+| four-state start-up (project check) | no unknown control output | pass, on 1.4's mended copy |
+| loop and bridge tests of the mends (project check) | all pass | 28 loop cases, 298 gate-level bridge trials |
 | hand-off views read back (project check) | no mismatch | 0 misses over 121 ports and 3 corners |
 
 - Every timing figure that involves the SRAMs rests on their typical-only view, and power and IR
   drop rest on the specification's 10 mW a macro, so these figures are estimates.
-- Mutants 6 and 12 survive and are proved equivalent (`tests/mutants/`).
-- 1.2's own insertion target (the plan's 3.3 ns at ss) is checked by `eco/clock/check_targets.py`.
+- Mutants 5 and 12 of 1.4's draw survive. They are mutants 6 and 12 of the frozen draw, in
+  modules that 1.4 does not change, and are proved equivalent (`tests/mutants/`).
+- This synthesis names the matched filter's pre-add registers as two arrays of 180 bits, where
+  the RTL has four of 90, so the RTL check leaves them to random runs (`[[retimed]]`).
 
 ## Releases
 
@@ -68,24 +69,24 @@ figures are in `runs/releases.rst`. Release 1.4 has no layout figures yet (see R
 | 1.1 | 7531c68 (ECO scripts and patches of 1d59022, flow of f8ff63e) | lock record 2 | SIGNOFF PASS, 31 checks | 3a43313b0aef1e62dd6cfd084a81233e |
 | 1.2 | 10c16c2 (ECO scripts of 2b1367d, configuration of 1e70d63, 1.1's patches and flow) | clock record 1 | SIGNOFF PASS, 31 checks | 4fe3744daf8e2f01c29eeff04b3bd8b2 |
 | 1.3 | not declared; its scripts run at 1a6f534 | power record 1 | -- | -- |
-| 1.4 | not declared; sources at b496b62 | -- | -- | -- |
+| 1.4 | 72c81db (patches and make rules of 49ef5f1, flow of f8ff63e, 1.2's clock scripts) | mend record 2 | SIGNOFF PASS, 30 checks | b0d3d2fab564d26ee703061e35084004 |
 
-**Release 1.2 is the newest declared release**, at commit 10c16c2, where `signoff run
-signoff/conch_demod_clock.toml --release` on clock record 1's build gave SIGNOFF PASS with 31
-checks (`runs/excerpts/release-1.2-signoff.txt`). Each release's account, figures and stage times
-are in `runs/releases.rst`, and the runs that led to it in `runs/history.rst`.
+**Release 1.4 is declared** at commit 72c81db, where `signoff run signoff/conch_demod_mend.toml
+--release` on mend record 2's build gave SIGNOFF PASS with 30 checks, the record among them
+(`runs/excerpts/release-1.4-signoff.txt`). Each release's account, figures and stage times are in
+`runs/releases.rst`, and the runs that led to it in `runs/history.rst` and `runs/README.rst`.
 
-**Release 1.4 is in progress.** It mends four faults of 1.2's function: the timing loop's guards
-and anti-windup took the proportional swing, so a carrier at 0.999 set TR_CLAMP again and could
-slip, the timing integrator's increment rounded toward minus infinity and could walk away from
-lock, a core reset at the answer edge could make the bridge both answer a transfer and repeat it,
-and `reg_ack` was held for a new request after an early drop. The changes to the specification,
-model, bench and RTL are patches in `eco/mend` that `make mend_src` applies to a copy after 1.1's
-(`eco/lock`), and the mended `doc/plan.rst` and `doc/interface.rst` in `build/mend/src/doc` are
-1.4's. Their tests fail on 1.2's sources and pass on 1.4's (`runs/mend-tests-1.rst`), and sign-off's
-lock, design, bench, coverage and mutant checks pass on the copy. The layout is a new run of the
-flow on the mended copy, followed by release 1.2's clock stages with `eco/clock`'s scripts as they
-stand (`eco/mend/mend.mk`, `signoff/conch_demod_mend.toml`), not yet signed off.
+Release 1.4 mends four faults of 1.2's function: the timing loop's guards and anti-windup took
+the proportional swing, so a carrier at 0.999 set TR_CLAMP again and could slip, the timing
+integrator's increment rounded toward minus infinity and could walk away from lock, a core reset
+at the answer edge could make the bridge both answer a transfer and repeat it, and `reg_ack` was
+held for a new request after an early drop. The changes to the specification, model, bench and
+RTL are patches in `eco/mend` that `make mend_src` applies to a copy after 1.1's (`eco/lock`), and
+the mended `doc/plan.rst` and `doc/interface.rst` in `build/mend/src/doc` are 1.4's. Their tests
+fail on 1.2's sources and pass on 1.4's (`runs/mend-tests-1.rst`). The layout is a new run of the
+flow on the mended copy, then release 1.2's clock stages with `eco/clock`'s scripts as they
+stand, then the flow's slew stage again (`eco/mend/mend.mk`, `signoff/conch_demod_mend.toml`).
+From an empty build folder it took about two hours to the GDS (`runs/mend-record-1.rst`).
 
 The ECO scripts of 1.1 and 1.3 (`eco/lock`'s ECO stages and `eco/power`) stay in the tree outside
 the build and CI, since 1.4's layout does not build on them. They run at 1a6f534, where `make
@@ -94,7 +95,7 @@ signoff_1.1`, `make signoff_1.2` and `make signoff` (1.3) are defined. 1.4 uses 
 
 ## Open items
 
-- Release 1.4's layout is not signed off.
+- ID still reads 0xCD02 in 1.4, so software cannot tell it from 1.1 or 1.2 by ID (review M4).
 - 1.4 rounds the loop integrators' halves up. That leaves a bias of half a unit of the error where
   the dropped bits are exactly one half, and at `cr_ki` 13 the carrier integrator's bias is as
   large as before with the other sign (CR_INTEG settles about one step high in the loop test).
@@ -140,7 +141,7 @@ mended copy.
 make signoff          # 1.4 from its mended copy to GDS, then its sign-off and project checks
 make signoff_1.0.1    # release 1.0.1's sign-off and project checks, on the frozen sources
 make mend_src         # 1.4's sources: the frozen tree with 1.1's and 1.4's patches (build/mend/src)
-make mend_gds         # 1.4's flow stages mend_synth to mend_trim, 1.2's clock stages, the GDS
+make mend_gds         # 1.4's flow stages, 1.2's clock stages, the slew stage again (mend_fix), GDS
 make mend_tests       # 1.4's loop and bridge tests on the mended copy
 make mend_views       # 1.4's hand-off views (mend_check_views reads them back)
 make synth            # 1.0.1's stages in order, each made with those before it: synth floorplan
