@@ -621,6 +621,16 @@ releases 1.0, 1.0.1 and 1.1.
      - --
      - --
      - ``power-record-1.rst``
+   * - mend-trial-0
+     - first bridge mend (core reset assertion through two clk_reg flops), sources that b496b62 replaced
+     - stopped after the global route; the bench's ``resets`` run failed on its RTL (``reg_ack`` rose during a core reset, a read answered 0x0000)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``mend-record-1.rst``
    * - mend-tests-1
      - b496b62 to 0580aba, the release 1.4 tests on 1.2's and 1.4's sources
      - loop test 20 and then 28 cases, bridge test 298 trials, bench's new tests; every test fails on 1.2 and passes on 1.4, but ``reset_answer`` and ``reset_window`` pass on both

@@ -9,6 +9,14 @@ sign-off at 0580aba. The build folder was empty at the start.
 Other runs shared the machine: the tests' simulations, a CI run and the
 review's simulations, at most 9 cores beside the flow.
 
+An earlier start of the same run, with a first version of the bridge
+mend whose clk_reg copy of the core reset took its assertion through two
+flops, was stopped after the global route (place 687 s, clock tree 197 s,
+global route 420 s). The project's bench rejected that RTL: in the
+``resets`` run ``reg_ack`` rose while ``rst_core_n`` was asserted, and a
+read answered 0x0000. The RTL was replaced by the single-capture bridge
+and the run started again from synthesis.
+
 Stage times
 ===========
 

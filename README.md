@@ -119,6 +119,16 @@ signoff_1.1`, `make signoff_1.2` and `make signoff` (1.3) are defined. 1.4 uses 
 - The timing integrator's 24-bit saturation can never act and is excluded from coverage.
 - A gap or a dropped pair in the first 256 frames after a core reset can leave a stale or unknown
   word in a valid frame. The sticky bits flag it, and the bench case `reset_stale` records it.
+- The loop covers about 0.03% of rate error above 0.999 symbol per cycle before TR_CLAMP is set
+  again (review M3, the review's runs only). The plan states it.
+- The RTL check leaves the matched filter's `fold` registers to random runs (`[[retimed]]`),
+  since this synthesis names them as two arrays of 180 bits. equiv and gatesim pass on them.
+- `make mend_integration_report` was not run, so the integration notes' port budget table has no
+  1.4 column. 1.4's port register skew is 0.174 ns against 1.2's 0.067 ns.
+- The ECO stage's third round stopped in detailed placement (DPL-0036) in mend record 1 and was
+  not kept. The slew stage then took the misses left.
+- The ECO stages of 1.1 and 1.3 are outside CI, and `make signoff_1.1` and `make signoff_1.2`
+  are defined only at 1a6f534.
 - The open items of 1.1 to 1.3's layouts are listed in `runs/releases.rst`.
 
 ## Test command
