@@ -599,8 +599,9 @@ the routed result. P1 to P12 are its findings.
 Release 1.4
 -----------
 
-Release 1.4's mends (``eco/mend``) were reviewed against the specification and the two issues
-behind them by a reviewer who had no part in them, on the mended sources before the layout. The
+Release 1.4's mends (``eco/mend``) were reviewed against the specification and the faults that
+they mend (the timing loop's guards, its integrators' rounding and the bridge's handshake at a core
+reset) by a reviewer who had no part in them, on the mended sources before the layout. The
 review ran its own RTL and gate-level simulations of the loops and the bridge and read the
 documents. It did not see the layout, sign-off or the project's make rules. M1 to M6 are its
 findings.

@@ -169,9 +169,17 @@ from ``make mend_views`` in ``build/mend/views``. Its sign-off figures are in th
 ``runs/mend-record-2.rst``. The port budget table above was not measured on 1.4.
 
 Software should clear CR_UNLOCK once acquisition is over, as for 1.1. At the reset gains, a
-carrier in the supported range at 23.5 LSB RMS and Es/N0 12 dB or more, whose frequency lies
-within 384 LSB of CR_FREQ, is acquired within 2,728 cycles of frame 0 in the reference model, so
-a clear 3,000 cycles after frame 0 covers it. ID reads 0xCD02 as in 1.1 and 1.2.
+carrier in the supported range at 23.5 LSB RMS and Es/N0 12 dB or more was acquired within 2,975
+cycles of frame 0 in every run of the reference model with four taps when its frequency lay within
+128 LSB of CR_FREQ, and within 2,335 cycles with eight taps within 256 LSB (the plan's Carrier
+range and the timing clamp). The time grows as the first strobe nears halfway between two
+symbols, so these bound the model's runs rather than every carrier: a clear at frame 0 + 4,500
+cycles leaves half as much again. A carrier beyond those errors may not be acquired: its carrier
+loop then holds a false lock and CR_LOCK stays 0. From Es/N0 13 dB at four taps and 14 dB at
+eight, where CR_LOCK did not fall on a locked carrier, CR_LOCK at 0 after the clear therefore
+means that the carrier was not acquired, and a core reset starts acquisition again. With eight
+taps LOCK_THR 0x0A8 holds down to 14 dB and 0x0C8 down to 12 dB. ID reads 0xCD02 as in 1.1 and
+1.2.
 
 Outline and pins
 ================

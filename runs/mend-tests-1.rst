@@ -43,9 +43,9 @@ the other 14 cases               FAIL, differ from the mended model only     PAS
    PASS bhalf_taps4_gain00a2: symbols 2952 (sent 2952); decisions 2952 agree, ...
    loop tests: 0 failed
 
-Two of the issue's figures were not reproduced with the model's test
-carrier at 23.5 LSB RMS. At eight taps carrier A loses no symbol on 1.2's
-sources, and carrier B acquires normally for every centre offset over a
+Two figures of the faults as they were found were not reproduced with
+the model's test carrier at 23.5 LSB RMS. At eight taps carrier A loses no
+symbol on 1.2's sources, and carrier B acquires normally for every centre offset over a
 full symbol. Only TR_CLAMP shows the first fault there, and the second
 shows at 11.7 LSB RMS, which is why ``ahalf`` and ``bhalf`` were added. The
 loss of symbols at 0.999 is therefore seen only at half the level.
@@ -100,7 +100,7 @@ In zero-delay RTL the core reset clears the handshake before any flop
 samples it, so ``reset_answer`` and ``reset_window`` pass on 1.2's sources
 as well. They check the documented outcome, and the gate-level test is the
 one that fails before the mend. There, 12 answer trials show the fault as
-the issue gives it (``reg_ack`` rises, the acknowledged CR_FREQ write is
+it was found (``reg_ack`` rises, the acknowledged CR_FREQ write is
 made again and the LATENCY write is lost), and 32 split trials make an
 access after the reset that mixes two writes. Mutant ``u_bridge.dropped``
 stuck at 0, planted in a copy of the RTL, fails ``early_drop``.

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 18ec50b..eeeac1a 100644
+index 18ec50b..92c72aa 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -90,22 +90,24 @@ cycles in every 1,000, for example one at 0.999 symbol per cycle.
@@ -129,9 +129,9 @@ index 18ec50b..eeeac1a 100644
 +outside the pull-in still reads at least 14% above it. Nothing below 10 dB was modelled.
 +
 +These figures and both rules hold for four taps. With eight taps the lock average of a carrier
-+at the same level is higher, and 168 x R / 23.5 does not carry over. At 23.5 LSB RMS, 0x0A8
-+then holds down to 13 dB with 2% to spare, and 0x0C8 down to 11 dB. ``doc/plan.rst``, Lock
-+indicator, gives the figures for both tap counts.
++at the same level is higher, and 168 x R / 23.5 does not carry over. For a carrier whose parts
++are 23.5 LSB RMS before the noise, 0x0A8 then holds down to 14 dB and 0x0C8 down to 12 dB.
++``doc/plan.rst``, Lock indicator, gives the figures for both tap counts.
  
  CR_LOCK means carrier lock only once symbol timing has settled: while the timing loop acquires,
  or where it cannot settle, the average can fall below LOCK_THR with the carrier out of reach.
@@ -275,7 +275,7 @@ index 18ec50b..eeeac1a 100644
 +writes it to ``build/mend/src/doc/interface.rst``. The lock average, its bound and the reset
 +value of LOCK_THR are derived in the same copy of ``doc/plan.rst``, Lock indicator.
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 38d1918..868a002 100644
+index 38d1918..eaae59b 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -252,11 +252,13 @@ a valid pair m:
@@ -385,7 +385,7 @@ index 38d1918..868a002 100644
  
  The soft symbol is ``sat127((Z + 4) >>> 3)`` for each part, so I = -128
  never occurs in a symbol and marks an empty slot.
-@@ -393,99 +415,133 @@ STATUS read returns CR_LOCK and CR_UNLOCK from the cycle that ends with its
+@@ -393,99 +415,155 @@ STATUS read returns CR_LOCK and CR_UNLOCK from the cycle that ends with its
  access edge.
  
  LOCK_THR resets to 168 (0x0A8). We chose it with the reference model
@@ -550,23 +550,45 @@ index 38d1918..868a002 100644
 +other four CR_LOCK reads 1 in 37% to 66% of the second half.
 +
 +With eight taps the synthesis bank delivers a carrier about 16% larger for
-+the same level on ``smp_data``, so the locked average is higher, the level
-+rule does not carry over, and the same derivation would give about 196
-+rather than 168. At 23.5 LSB RMS the eight-tap figures are:
++the same level on ``smp_data``, so the locked average is higher and the
++level rule does not carry over. The eight-tap figures come from a random
++draw (``model/lock_threshold.py --taps 8``; ``--draw`` makes the same draw
++at four taps). At each Es/N0 it takes 200 carriers at rates from 0.97 to
++0.999 symbol per cycle, each at a frequency within 0.005 turn per symbol
++with ``CR_FREQ`` set to it, at any timing offset and phase, at the reset
++gains, with I and Q parts of 23.5 LSB RMS before the noise is added. Each
++runs for 40,000 cycles, and the figures count from cycle 10,000, after
++acquisition. The locked figures come from the carriers whose decisions hold
++by then, and the unlocked ones from the same carriers with ``CR_FREQ``
++1,024 LSB off, leaving out the at most five at each Es/N0 that the loop
++pulls in. A column of falls gives the carriers with a fall of CR_LOCK at
++that threshold:
 +
-+===== ===== ===== ============= ============= ======== ========
-+Es/N0 Level Cases Locked A >> 6 Unlocked from Falls at Falls at
-+                                              168      200
-+===== ===== ===== ============= ============= ======== ========
-+15 dB 23.5  8     70 ... 145    265           0        0
-+13 dB 23.9  7     86 ... 164    264           0        0
-+12 dB 24.2  7     97 ... 181    261           4        0
-+11 dB 24.5  7     107 ... 217   262           107      0
-+10 dB 25.0  7     121 ... 218   264           461      13
-+===== ===== ===== ============= ============= ======== ========
++===== ==== ===== ======== ============= ============= ======== ========
++Es/N0 Taps Level Carriers Locked A >> 6 Unlocked from Falling  Falling
++                                                      at 168   at 200
++===== ==== ===== ======== ============= ============= ======== ========
++15 dB 8    24.2  200      65 ... 132    268           0        0
++14 dB 8    24.4  200      69 ... 142    261           0        0
++13 dB 8    24.7  200      82 ... 159    262           0        0
++12 dB 8    25.0  200      87 ... 184    261           46       0
++11 dB 8    25.3  200      100 ... 204   256           200      1
++10 dB 8    25.8  200      110 ... 225   256           200      197
++15 dB 4    24.2  200      54 ... 109    230           0        0
++14 dB 4    24.4  200      61 ... 125    230           0        0
++13 dB 4    24.6  200      67 ... 136    227           0        0
++12 dB 4    24.9  200      77 ... 152    225           0        0
++11 dB 4    25.3  200      83 ... 170    227           4        0
++10 dB 4    25.7  199      99 ... 192    219           199      0
++===== ==== ===== ======== ============= ============= ======== ========
 +
-+So with eight taps 0x0A8 also holds down to 13 dB, with only 2% to spare,
-+and 0x0C8 down to 11 dB.
++So with eight taps 0x0A8 holds down to 14 dB, where it lies 18% above the
++largest locked A >> 6, and 0x0C8 down to 12 dB, with 9% to spare. At
++13 dB no carrier of the draw fell at 0x0A8, but with only 6% to spare,
++which is too little to rely on. At four taps the draw bears out the
++figures above: 0x0A8 shows no fall down to 12 dB and 0x0C8 none down to
++10 dB, where it lies 4% above the largest locked A >> 6 and the smallest
++unlocked one lies 9% above it.
  
  A >> 6 carries noise when it crosses LOCK_THR, so CR_LOCK can toggle for a
  few cycles during acquisition or a loss of lock, and each toggle from 1 to
@@ -577,7 +599,7 @@ index 38d1918..868a002 100644
  
  Symbol buffer and constant latency
  ==================================
-@@ -546,9 +602,8 @@ Blanking
+@@ -546,9 +624,8 @@ Blanking
  
  A write to ``LATENCY`` or to any offset moves the read pointer and the
  data behind it, so ``sym_valid`` is held low until every slot read was
@@ -589,7 +611,7 @@ index 38d1918..868a002 100644
  
  After a core reset the buffer holds slots that were never written. The
  write pointer starts at the reset release and every cycle writes a slot,
-@@ -571,16 +626,35 @@ The symbol bus carries at most one symbol per cycle, so a carrier faster
+@@ -571,16 +648,69 @@ The symbol bus carries at most one symbol per cycle, so a carrier faster
  than 82.5 Msymbol/s cannot pass. A loop whose nominal rate sat exactly on
  that ceiling could never move its strobes earlier, so the supported range
  ends at 0.999 symbol per cycle (82.42 Msymbol/s). The 0.1% left over
@@ -616,17 +638,51 @@ index 38d1918..868a002 100644
 +anti-windup rule above, the integrator unwinds as soon as the error turns,
 +for example after the nominal word is corrected in mid-traffic.
 +
-+At the reset gains, a carrier in the supported range at 23.5 LSB RMS and
-+Es/N0 12 dB or more, whose frequency lies within 384 LSB of ``CR_FREQ``
-+(0.0059 turn per symbol), is acquired within 2,728 cycles of frame 0 at
-+either tap count. From then on CR_LOCK read 1 and the decisions agreed,
-+apart from isolated errors that the noise causes, in every one of the
-+reference model's runs of 40,000 cycles (``model/acquisition.py``). A
-+locked carrier below 13 dB can still make CR_LOCK fall now and then at
-+the reset LOCK_THR, as Lock indicator shows. A carrier 384 to 576 LSB
-+away can take up to 2,925 cycles, and about 1% of those are not pulled in
-+at all. Frame 0 plus 2,728 cycles is cycle 2,705 of the carrier loop,
-+whose cycle t follows edge c0 + t + 23.
++The acquisition figures come from the reference model
++(``model/acquisition.py``), at the reset gains. Its draw takes 2,400
++carriers at four taps and 1,600 at eight, in the supported range, each at
++a frequency within 0.005 turn per symbol, with ``CR_FREQ`` set to that
++frequency plus an error of up to 576 LSB, at any phase, with I and Q parts
++of 23.5 LSB RMS before the noise is added, and with the first strobe
++anywhere in the symbol or, for half of them, within 0.05 symbol of halfway
++between two symbols, where the timing loop starts at its unstable point.
++Each runs for 40,000 cycles, once clean and once at an Es/N0 from 12 to
++20 dB. A run is acquired from the cycle from which its decisions agree,
++apart from isolated errors that the noise causes, and CR_LOCK reads 1 to
++the end. Below 13 dB at four taps and 14 dB at eight, where Lock indicator
++shows that CR_LOCK can fall on a locked carrier, a run is acquired once its
++decisions hold and CR_LOCK has first read 1 for 2,000 cycles. With
++``--sweep`` the script runs 200 clean carriers of each tap count at every
++first-strobe timing from 0.44 to 0.56 symbol in steps of 0.002:
++
++==== ============= ======================= ============================
++Taps CR_FREQ error Draw: runs not acquired Sweep: carriers not acquired
++     in LSB                                at some timing
++==== ============= ======================= ============================
++4    0 to 128      0 of 1,036              0 of 42
++4    129 to 256    0 of 1,152              3 of 41
++4    257 to 384    3 of 1,060              5 of 52
++4    385 to 576    65 of 1,552             44 of 65
++8    0 to 128      0 of 710                0 of 46
++8    129 to 256    0 of 726                0 of 51
++8    257 to 384    1 of 698                2 of 36
++8    385 to 576    36 of 1,066             42 of 67
++==== ============= ======================= ============================
++
++So at four taps a carrier within 128 LSB of ``CR_FREQ`` (0.0020 turn per
++symbol) was acquired in every run, within 2,975 cycles of frame 0, and at
++eight taps a carrier within 256 LSB (0.0039 turn per symbol), within 2,335
++cycles. Beyond those errors a carrier may not be acquired, most often with
++its first strobe near halfway: while the timing loop leaves its unstable
++point, the carrier loop runs off and settles on a false lock, with CR_INTEG
++between 1,281 and 2,083 in magnitude, and stayed there to the end of every
++such run. CR_LOCK then stays 0: no run that was not acquired read 1 after
++cycle 4,000. A core reset starts acquisition again. The time grows as the
++first strobe nears halfway and noise spreads it, so these times bound the
++model's runs rather than every carrier. Once CR_LOCK had read 1 for 2,000
++cycles it read 1 to the end in every clean run and every noisy run from
++13 dB at four taps and 14 dB at eight. Frame 0 plus 2,975 cycles is cycle
++2,952 of the carrier loop, whose cycle t follows edge c0 + t + 23.
  
  Latency budget
  ==============
