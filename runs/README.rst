@@ -661,3 +661,13 @@ releases 1.0, 1.0.1 and 1.1.
      - 0
      - 548,441
      - ``mend-record-2.rst``
+   * - mend-figures-1
+     - be5dbbc, release 1.4's model scripts: lock draw at eight and four taps, acquisition draw and timing sweep
+     - reference model only; 0x0A8 without a fall down to 13 dB at eight taps (6% to spare, 14 dB claimed), every run acquired within 128 LSB at four taps (2,975 cycles) and 256 LSB at eight (2,335 cycles), 105 of 8,000 runs not acquired beyond
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``mend-figures-1.rst``
