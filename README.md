@@ -88,11 +88,10 @@ flow on the mended copy, then release 1.2's clock stages with `eco/clock`'s scri
 stand, then the flow's slew stage again (`eco/mend/mend.mk`, `signoff/conch_demod_mend.toml`).
 From an empty build folder it took about two hours to the GDS (`runs/mend-record-1.rst`).
 
-1.4's plan and interface take their lock figures with eight taps and their acquisition figures
-from random draws of the reference model (`runs/mend-figures-1.rst`). The draws replaced the
-eight-tap figures from the bench's carrier cases and an acquisition draw too small to meet the
-carriers that are not acquired. This changed `eco/mend`'s documents and model scripts only: the RTL,
-the layout, the tests and the sign-off figures above are release 1.4's.
+1.4's plan and interface, as `eco/mend` leaves them from be5dbbc on, take their eight-tap lock
+figures and their acquisition figures from random draws of the reference model
+(`runs/mend-figures-1.rst`). In `eco/mend` only those documents and the model scripts differ
+from 72c81db: the RTL, the layout, the tests and the sign-off figures above are the release's.
 
 The ECO scripts of 1.1 and 1.3 (`eco/lock`'s ECO stages and `eco/power`) stay in the tree outside
 the build and CI, since 1.4's layout does not build on them. They run at 1a6f534, where `make
@@ -114,10 +113,10 @@ signoff_1.1`, `make signoff_1.2` and `make signoff` (1.3) are defined. 1.4 uses 
   frame 0 with CR_FREQ within 128 LSB at four taps and 256 LSB at eight. Beyond those errors a
   carrier whose first strobe lies near halfway between two symbols may settle on a false lock,
   with CR_LOCK at 0 until a core reset. The times bound the model's runs, not every carrier.
-- RTL runs with a carrier generator outside the model, reported when the old figures were found
-  false, gave locked lock averages about 12% above the model's draw at the same Es/N0 and acquisition up to 3,269 cycles within 128 LSB at
-  four taps. The cause of the difference was not found; the documents claim 14 dB at eight taps,
-  where the draw leaves 18%, and advise a clear at frame 0 + 4,500 cycles.
+- RTL runs with a carrier generator outside the model gave locked lock averages about 12% above
+  the model's draw at the same Es/N0, and acquisition up to 3,269 cycles within 128 LSB at four
+  taps. The cause of the difference was not found. The documents claim 14 dB at eight taps, where
+  the draw leaves 18%, and advise a clear at frame 0 + 4,500 cycles.
 - The gate-level bridge test uses functional cell models with one flop delay, skews seven flops
   and has no timing checks or metastability.
 - Release 1.3 is not declared. Its misses (slew over 0.5 ns on two rerouted nets, its
