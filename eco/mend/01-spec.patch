@@ -275,7 +275,7 @@ index 18ec50b..92c72aa 100644
 +writes it to ``build/mend/src/doc/interface.rst``. The lock average, its bound and the reset
 +value of LOCK_THR are derived in the same copy of ``doc/plan.rst``, Lock indicator.
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 38d1918..eaae59b 100644
+index 38d1918..c667d2b 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -252,11 +252,13 @@ a valid pair m:
@@ -594,8 +594,8 @@ index 38d1918..eaae59b 100644
  few cycles during acquisition or a loss of lock, and each toggle from 1 to
  0 counts as a fall. Software should therefore clear CR_UNLOCK once the loop
 -has locked, and not read a set bit from acquisition as a loss of lock.
-+has locked, which Carrier range and the timing clamp bounds in time, and
-+not read a set bit from acquisition as a loss of lock.
++has locked, for which Carrier range and the timing clamp gives the model's
++times, and not read a set bit from acquisition as a loss of lock.
  
  Symbol buffer and constant latency
  ==================================
