@@ -661,6 +661,16 @@ releases 1.0, 1.0.1 and 1.1.
      - 0
      - 548,441
      - ``mend-record-2.rst``
+   * - mend-figures-0
+     - working copies before be5dbbc, the first lock and acquisition draws
+     - set aside: lock window from the decisions (false falls at 14 and 15 dB), away runs judged by decisions (unlocked floor 67), noise rule fooled at the run's end (acquired at 39,972); measures fixed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``mend-figures-1.rst``, Trials before these runs
    * - mend-figures-1
      - be5dbbc, release 1.4's model scripts: lock draw at eight and four taps, acquisition draw and timing sweep
      - reference model only; 0x0A8 without a fall down to 13 dB at eight taps (6% to spare, 14 dB claimed), every run acquired within 128 LSB at four taps (2,975 cycles) and 256 LSB at eight (2,335 cycles), 105 of 8,000 runs not acquired beyond

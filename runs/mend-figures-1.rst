@@ -129,6 +129,31 @@ model's 2,975, so the integration notes advise a clear at frame 0 + 4,500
 cycles, half as much again, and say that the times bound the model's runs
 rather than every carrier.
 
+Trials before these runs
+========================
+
+Three earlier runs of the same draws were set aside, each for a fault in
+the script's measure rather than the design, and fixed before the runs
+above:
+
+- The first lock draws counted A >> 6 and falls from 1,000 cycles after the
+  decisions first hold. At 12 dB and below the noise rule let the decisions
+  "hold" during acquisition, so the window took in A's fall from its reset
+  value: 8 taps showed falls at 14 dB (4 carriers) and 4 taps at 15 dB (1).
+  The window now starts at cycle 10,000.
+- The same draws took an away run as unlocked when its decisions did not
+  hold, but a slowly rotating carrier gives a last run of one rotation, and
+  pulled-in carriers at 11 and 10 dB broke the rule with noise errors, so
+  the unlocked floor read 67 to 110. An away run now counts as pulled in
+  when its carrier integrator ends within 256 LSB of taking the 1,024 LSB
+  out.
+- The first acquisition draw forgave a wrong decision only with no other
+  within 200 strobes, and then only with full windows at the end of the
+  run, so two noise errors late in a 12 dB run made it look acquired at
+  19,962 and 39,972 cycles. The rule is now a share of 90% over 101 strobes,
+  normalised at the ends, and a noisy run below 13 or 14 dB counts from its
+  first 2,000-cycle hold of CR_LOCK.
+
 What was not run
 ================
 
