@@ -113,10 +113,14 @@ signoff_1.1`, `make signoff_1.2` and `make signoff` (1.3) are defined. 1.4 uses 
   frame 0 with CR_FREQ within 128 LSB at four taps and 256 LSB at eight. Beyond those errors a
   carrier whose first strobe lies near halfway between two symbols may settle on a false lock,
   with CR_LOCK at 0 until a core reset. The times bound the model's runs, not every carrier.
-- RTL runs with a carrier generator outside the model gave locked lock averages about 12% above
-  the model's draw at the same Es/N0, and acquisition up to 3,269 cycles within 128 LSB at four
-  taps. The cause of the difference was not found. The documents claim 14 dB at eight taps, where
-  the draw leaves 18%, and advise a clear at frame 0 + 4,500 cycles.
+- RTL runs with a carrier generator outside the repository, at the carrier that the documents
+  state, gave locked lock averages that agree with the model's draw (largest locked A >> 6 within
+  10 of the draw's at every row, at 15 to 12 dB with eight taps and 15 to 10 dB with four), and no
+  fall of CR_LOCK at the thresholds that the documents give. In those runs every carrier with a
+  CR_FREQ error within 128 LSB (four taps) or 256 LSB (eight taps) was acquired, the latest 3,330
+  cycles after frame 0, later than the model draw's longest (2,975) but within the advised clear
+  at frame 0 + 4,500 (`runs/mend-figures-1.rst`, RTL runs with the stated carrier). The generator
+  is not in the repository, so these runs do not rebuild from it.
 - The gate-level bridge test uses functional cell models with one flop delay, skews seven flops
   and has no timing checks or metastability.
 - Release 1.3 is not declared. Its misses (slew over 0.5 ns on two rerouted nets, its
