@@ -681,3 +681,13 @@ releases 1.0, 1.0.1 and 1.1.
      - --
      - --
      - ``mend-figures-1.rst``
+   * - mend-carrier-probe
+     - 78c1fc6 (model scripts of be5dbbc), lock draw's first 40 carriers at 13 dB with the stated carrier and with a two-sample average
+     - reference model only; the average raises the mean largest locked A >> 6 by about 10% (147.7 to 162.2 at eight taps, 125.8 to 138.6 at four), the cause of the earlier RTL runs' 12%
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``mend-figures-1.rst``, RTL runs with the stated carrier
